@@ -1,0 +1,119 @@
+===================
+crx design review
+===================
+
+The plan was reviewed twice before design work, from the requirements and the plan alone,
+for faults in ordinary operation, at limits, on errors and mode changes, and against its
+budgets. Each finding below gives the failing case, its severity, the change made, and the
+testbench run (``+test=NAME``) or flow run that covers it. Runs and their results are listed
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - An S=2 packet's header needs the scheme before the decoder can give it, and CI plus
+       TERM1 is five trellis stages, so a radix-4 pair straddles TERM1 and the PDU.
+     - high
+     - The second pass decides the CI from the ten soft bits of CI and TERM1 against the
+       four candidate codewords; the Viterbi decoder starts in state 0 after TERM1.
+     - ``s2``
+   * - DR-2
+     - A clock-gated first-pass unit holds a word or hit for 20 clk_acq cycles, and a
+       level-sampling write path takes it 20 times.
+     - medium
+     - Words, hits and record words cross as a value and a toggle bit.
+     - ``air_rate``
+   * - DR-3
+     - A failed packet's export and the next record have no order, and one order deadlocks.
+     - medium
+     - Records go to record pages, the export follows its own record at once, output reads
+       have second priority.
+     - ``crc_export``
+   * - DR-4
+     - One wrong length bit holds the store and the channel for 8 ms.
+     - medium
+     - Per-channel longest payload, a new hit ends the channel's previous packet, header
+       checks.
+     - ``headers``
+   * - DR-5
+     - The longest packet's pages are not reserved, so two short packets truncate it.
+     - medium
+     - The header run reserves the remaining pages; later hits are refused and counted.
+     - ``pressure``
+   * - DR-6
+     - A divider_sync that moves the phase resets only the divided domains, which leaks a
+       context and cuts a record.
+     - high
+     - divider_sync is honoured only inside reset; outside, a disagreeing one is ignored and
+       flagged.
+     - ``divider``, divider simulation in ``tests/clocking``
+   * - DR-7
+     - A CRC failure followed by a full run deadlocks the east path through the shared
+       record register.
+     - high
+     - Record pages, a full run starts only with a free record page, the export follows its
+       record.
+     - ``crc_export``
+   * - DR-8
+     - A long east stall stops header runs and fills the store.
+     - medium
+     - Record pages keep header runs going; storing stops at the channel's longest packet.
+     - ``crc_export`` (stall)
+   * - DR-9
+     - A false hit with an impossible header holds the store for 17 ms.
+     - medium
+     - A reserved CI or a length over the channel's limit closes the context at once.
+     - ``headers``
+   * - DR-10
+     - The divided clocks cannot reach their flops in 3.5 ns at ss through a divider flop
+       and a bypass mux.
+     - high
+     - Matched clock gates enabled by the counter in all three trees; acq and bit domains
+       within about 1 mm of the root.
+     - clock-tree insertion and skew report at ss and ff
+   * - DR-11
+     - Divided and clk_core arrivals drift apart at ff and in shift.
+     - medium
+     - The matched gates of DR-10.
+     - crossing arrival report at ss and ff, both modes
+   * - DR-12
+     - The late hypothesis reads a word that is not stored yet; a stale link; a read and a
+       write of one word in one cycle.
+     - medium
+     - No read outside the stored words, on-time hypothesis at both ends, no read of a word
+       in the cycle it is written.
+     - ``air_rate`` (shortest packet, longest packet)
+   * - DR-13
+     - Bank 8 and the context memory do not fit stacked in the band, and 40 um gaps are too
+       narrow.
+     - medium
+     - Side by side; 60 um gaps with soft blockages.
+     - global route of the first placement
+   * - DR-14
+     - Truncation depends on sample spacing, against the plan's claim.
+     - medium
+     - The specification says which outcomes depend on spacing; store-pressure runs keep
+       the air rate.
+     - ``pressure``
+   * - SR-1
+     - A packet whose storing ends before its header run's words are stored (a false hit
+       followed soon by a real hit on the same channel, or no page at word 72) waits for
+       ever, and keeps its context and pages.
+     - high
+     - Storing that ends before the header run's words, or before the packet's last word,
+       closes the context, frees its pages and counts CLOSED.
+     - ``cut_short``
+   * - SR-2
+     - Clearing both FIFO sides from one reset changes the running domain's pointers
+       asynchronously, so a waiting register write lands in part.
+     - high
+     - Each side learns of the other's reset through a synchronizer, stops and clears its
+       own pointers synchronously; the side in reset holds its pointer until then.
+     - ``resets``
