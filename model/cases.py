@@ -1,0 +1,244 @@
+"""The bench cases: which packets start when on which channel."""
+
+from model import ble
+from model import scenario
+from model.scenario import AIR, FAST, Case, Packet, Pacing
+
+S8 = ble.CI_S8
+S2 = ble.CI_S2
+
+
+def air_samples(ci, payload_length):
+    """Samples from the first preamble sample to the end of the packet."""
+    if ci == S2:
+        return 924 + 32 * payload_length
+    return 1440 + 128 * payload_length
+
+
+def chain(case, channel, start, items, gap=600):
+    """Place packets one after another on a channel, gap samples apart; return the next start."""
+    for item in items:
+        ci, payload_length = item[0], item[1]
+        options = item[2] if len(item) > 2 else {}
+        case.add(Packet(channel, start, ci, payload_length, **options))
+        start += air_samples(ci, payload_length) + gap
+    return start
+
+
+def workload():
+    case = Case("workload", 1001, 0x00100000, 64000,
+                "four channels busy at fast pacing; one S=8 packet of 255 octets on the "
+                "followed channel; S=8 and S=2 packets on the advertising channels")
+    long_start = 4000
+    case.add(Packet(3, long_start, S8, 255, measure=True, note="maximum-length packet"))
+    long_end = long_start + air_samples(S8, 255)
+
+    # before the long packet
+    chain(case, 0, 100, [(S8, 12)])
+    chain(case, 1, 300, [(S2, 40)])
+    chain(case, 2, 800, [(S2, 9)])
+
+    # beside the long packet: at most four pages on the advertising channels
+    start = 4500
+    pattern = [(0, S2, 7), (1, S8, 2), (2, S2, 10), (0, S8, 0), (1, S2, 3),
+               (2, S8, 3), (0, S2, 0), (1, S2, 8), (2, S8, 1), (0, S2, 5)]
+    index = 0
+    while True:
+        channel, ci, payload_length = pattern[index % len(pattern)]
+        if start + air_samples(ci, payload_length) > long_end - 1800:
+            break
+        case.add(Packet(channel, start, ci, payload_length))
+        start += 1500
+        index += 1
+
+    # after the long packet
+    after = long_end + 1500
+    chain(case, 3, after, [(S2, 255), (S8, 40), (S2, 17), (S8, 9)], gap=800)
+    chain(case, 0, after + 300, [(S8, 64), (S2, 33), (S8, 5)], gap=700)
+    chain(case, 1, after + 900, [(S2, 64), (S8, 30), (S2, 1), (S2, 50)], gap=500)
+    chain(case, 2, after + 2000, [(S8, 20), (S2, 21), (S8, 44)], gap=900)
+    return case
+
+
+def s2():
+    case = Case("s2", 1002, 0x00200000, 18500,
+                "S=2 packets of several lengths on every channel, and S=8 and S=2 back to "
+                "back on one channel, fast pacing")
+    chain(case, 0, 200, [(S2, 0), (S2, 1), (S2, 2), (S2, 3), (S2, 64)], gap=500)
+    chain(case, 1, 700, [(S2, 10), (S2, 37), (S2, 11), (S2, 28)], gap=700)
+    chain(case, 2, 1100, [(S2, 29), (S2, 5), (S2, 50)], gap=900)
+    case.add(Packet(3, 400, S2, 255))
+    # back to back: the next preamble starts 8 samples after the previous packet ends
+    chain(case, 3, 10000, [(S8, 6), (S2, 6), (S2, 31), (S8, 2), (S2, 0)], gap=8)
+    return case
+
+
+def air_rate():
+    case = Case("air_rate", 1003, 0x00300000, 5600,
+                "air-rate pacing (one sample per channel every 20 clk_acq cycles), with the "
+                "shortest packets (payload 0) at S=8 and S=2")
+    case.pacing = [Pacing(0, AIR)]
+    chain(case, 0, 150, [(S8, 0), (S2, 0), (S2, 4)], gap=400)
+    chain(case, 1, 500, [(S2, 0), (S8, 0), (S8, 3)], gap=300)
+    chain(case, 2, 350, [(S8, 1), (S2, 20)], gap=700)
+    chain(case, 3, 250, [(S2, 0), (S8, 10)], gap=900)
+    return case
+
+
+def failure_pair(case, start, failed_channel, failed_ci, failed_length, flips, other_channel,
+                 other_ci, other_length, later):
+    """A failed packet, and a good one on another channel ending later samples after it."""
+    case.add(Packet(failed_channel, start, failed_ci, failed_length, **flips))
+    end = start + air_samples(failed_ci, failed_length)
+    case.add(Packet(other_channel, end + later - air_samples(other_ci, other_length), other_ci,
+                    other_length, note="stored whole while the failed one is exported"))
+
+
+def crc_export():
+    case = Case("crc_export", 1004, 0x00400000, 26500,
+                "CRC failures, each followed by a packet that is stored whole while the "
+                "failed one is exported, with record_ready high and then random; a 3 ms "
+                "stall of record_ready at the air rate with packets arriving; then failures "
+                "in a row with record_ready high again")
+    payload_bit = {"flip_pdu_bits": [16 + 37], "note": "payload bit flipped"}
+    crc_bit = {"flip_crc_bits": [5], "note": "CRC bit flipped"}
+
+    # record_ready high
+    failure_pair(case, 200, 0, S8, 20, payload_bit, 1, S8, 6, 40)
+    failure_pair(case, 300, 3, S2, 100, crc_bit, 2, S2, 10, 20)
+
+    # record_ready random
+    case.east.append((5000, scenario.READY_RANDOM))
+    failure_pair(case, 5200, 0, S8, 10, payload_bit, 1, S2, 20, 30)
+    failure_pair(case, 5300, 3, S2, 60, crc_bit, 2, S8, 2, 20)
+
+    # record_ready held low for 3 ms of air-rate traffic
+    case.east.append((9000, scenario.READY_LOW))
+    case.pacing = [Pacing(0, FAST), Pacing(9000, AIR), Pacing(15000, FAST)]
+    case.add(Packet(0, 9100, S8, 20, note="arrives in the stall"))
+    case.add(Packet(1, 9300, S2, 30, note="arrives in the stall"))
+    case.add(Packet(2, 9500, S8, 20, note="arrives in the stall"))
+    case.add(Packet(3, 9700, S8, 20, note="arrives in the stall"))
+    case.add(Packet(1, 11500, S2, 5, note="arrives in the stall"))
+    case.add(Packet(1, 12800, S8, 0, note="arrives in the stall"))
+    case.add(Packet(0, 13300, S2, 12, note="arrives in the stall"))
+    case.add(Packet(2, 13800, S2, 40, note="ends after the stall"))
+
+    # record_ready high again: two failures in a row on one channel, a good packet ending
+    # just after the second, and one more failure with a packet stored behind it
+    case.east.append((15000, scenario.READY_HIGH))
+    start = chain(case, 3, 16500, [(S8, 20, {"flip_pdu_bits": [16 + 100, 16 + 101],
+                                             "note": "two payload bits flipped"}),
+                                   (S2, 30, {"flip_pdu_bits": [20],
+                                             "note": "payload bit flipped"})], gap=300)
+    end = start - 300
+    case.add(Packet(0, end + 60 - air_samples(S2, 2), S2, 2))
+    failure_pair(case, end + 300, 1, S8, 4, {"flip_pdu_bits": [16], "note": "first payload "
+                                             "bit flipped"}, 2, S8, 1, 30)
+    return case
+
+
+def headers():
+    case = Case("headers", 1005, 0x00500000, 13000,
+                "impossible headers: lengths over the channel limit (corrupted length bits "
+                "and real long packets), reserved CI, and a false-hit-like burst; each "
+                "channel then receives a good packet; fast pacing")
+    case.channels[3].max_payload = 30
+    case.add(Packet(0, 200, S8, 10, header_length=138, note="length bits corrupted to 138"))
+    case.add(Packet(0, 3000, S2, 64, note="length at the limit"))
+    # preamble, access address, CI and a header of length 250, then noise
+    case.add(Packet(0, 6300, S8, 8, header_length=250, cut=scenario.CI_OFFSET + 8 * 96,
+                    note="false-hit-like burst, noise after 96 words"))
+    case.add(Packet(0, 9000, S2, 7))
+    case.add(Packet(1, 400, S2, 12, header_length=200, note="length bits corrupted to 200"))
+    case.add(Packet(1, 2000, S8, 64, note="length at the limit"))
+    case.add(Packet(2, 600, 2, 20, note="reserved CI 10"))
+    case.add(Packet(2, 4800, S8, 3))
+    case.add(Packet(2, 7000, S2, 66, note="length 66 over the limit of 64"))
+    case.add(Packet(2, 10300, S8, 5))
+    case.add(Packet(3, 800, 3, 8, note="reserved CI 11"))
+    case.add(Packet(3, 3600, S8, 40, note="MAX_PAYLOAD of channel 3 set to 30"))
+    case.add(Packet(3, 10400, S2, 30, note="length at the limit"))
+    return case
+
+
+def pressure():
+    case = Case("pressure", 1006, 0x00600000, 40000,
+                "store pressure at the air rate: a maximum-length S=8 packet on the followed "
+                "channel overlapped by packets on the advertising channels; after 5,800 "
+                "sample periods only the followed channel is delivered, at fast pacing")
+    case.pacing = [Pacing(0, AIR), Pacing(5800, FAST, (3,))]
+    case.add(Packet(3, 300, S8, 255, note="58 pages, reserved after its header run"))
+    case.add(Packet(0, 100, S8, 3, note="2 pages"))
+    case.add(Packet(1, 250, S8, 2, note="2 pages"))
+    # all pages are held or reserved when this hit comes: expected refused
+    case.add(Packet(2, 1100, S8, 1, optional=True,
+                     note="expected refused, every page held or reserved"))
+    case.add(Packet(0, 3300, S2, 5, note="after channel 0 and 2 packets are gone"))
+    case.add(Packet(1, 4700, S2, 2))
+    return case
+
+
+def overlap():
+    case = Case("overlap", 1007, 0xFFFFE000, 20000,
+                "overlapping packets on all four channels, packets ending in the same and "
+                "in neighbouring sample periods, and the timebase wrapping through 0; fast "
+                "pacing")
+    case.add(Packet(3, 100, S2, 200, note="long S=2 overlapped by all others"))
+    end = 100 + air_samples(S2, 200)
+
+    # three packets ending in one sample period
+    for channel, ci, payload_length in [(0, S8, 8), (1, S2, 40), (2, S8, 15)]:
+        case.add(Packet(channel, 3600 - air_samples(ci, payload_length), ci, payload_length,
+                        note="ends with two others"))
+
+    # a packet ending together with the long one
+    case.add(Packet(1, end - air_samples(S8, 6), S8, 6, note="ends with the long one"))
+
+    # ending one period apart, in the reverse order of their starts
+    case.add(Packet(0, 5000, S8, 20))
+    case.add(Packet(1, 8999 - air_samples(S2, 10), S2, 10))
+    case.add(Packet(2, 8998 - air_samples(S2, 3), S2, 3))
+
+    chain(case, 3, 9500, [(S8, 40), (S2, 60)], gap=200)
+    chain(case, 2, 9300, [(S2, 64), (S8, 7)], gap=300)
+    chain(case, 0, 10000, [(S2, 30)])
+    chain(case, 1, 10500, [(S8, 25)])
+    return case
+
+
+def cut_short():
+    case = Case("cut_short", 1008, 0x00800000, 9000,
+                "packets cut on air by a new packet on the same channel: before the header "
+                "(S=8) and after the header (S=8 and S=2); fast pacing")
+    cut_ci = scenario.CI_OFFSET + 8 * 10
+    case.add(Packet(0, 300, S8, 20, cut=cut_ci, note="sent up to the end of TERM1"))
+    case.add(Packet(0, 300 + cut_ci, S8, 4, note="starts where the previous one stops"))
+    cut_payload = scenario.CI_OFFSET + 8 * 100
+    case.add(Packet(1, 500, S8, 30, cut=cut_payload, note="cut 100 words after its CI"))
+    case.add(Packet(1, 500 + cut_payload, S2, 3))
+    cut_s2 = scenario.CI_OFFSET + 8 * 40
+    case.add(Packet(3, 700, S2, 60, cut=cut_s2, note="cut 40 words after its CI"))
+    case.add(Packet(3, 700 + cut_s2, S2, 10))
+    case.add(Packet(2, 900, S8, 5, note="undisturbed"))
+    # again with a gap of noise before the new packet
+    case.add(Packet(0, 6000, S8, 9, cut=cut_ci, note="sent up to the end of TERM1"))
+    case.add(Packet(0, 6000 + cut_ci + 3, S2, 8))
+    return case
+
+
+def traffic():
+    case = Case("traffic", 1009, 0x00900000, 8000,
+                "short packets on all channels with the reset values of the registers, for "
+                "replay after resets; noise only in the first 500 sample periods; fast pacing")
+    case.channels[3] = scenario.ChannelConfig(3, ble.ADVERTISING_ACCESS_ADDRESS,
+                                              ble.ADVERTISING_CRC_INIT, 0,
+                                              scenario.FOLLOWED_MAX_PAYLOAD)
+    chain(case, 0, 500, [(S8, 0), (S2, 20), (S8, 5)], gap=600)
+    chain(case, 1, 600, [(S2, 3), (S8, 12), (S2, 0)], gap=400)
+    chain(case, 2, 900, [(S2, 10), (S8, 2)], gap=800)
+    chain(case, 3, 700, [(S8, 20), (S2, 15)], gap=300)
+    return case
+
+
+ALL = [workload, s2, air_rate, crc_export, headers, pressure, overlap, cut_short, traffic]
