@@ -1,0 +1,32 @@
+# ideal clocks until the tree is built; the flow sets clock_tree_built and reads this again
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the srams have a typical view only
+set sram_cells [get_lib_cells */sky130_sram_*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# board side of every port
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The srams' address and mask pins are characterised to 0.04 ns only, which no cell
+# drives; the flow reads their views without that limit and holds them to this one.
+set_max_transition 1.0 [current_design]
+
+# hclk crossings
+# Both FIFOs pass Gray pointers and the reset state through two-flop synchronizers,
+# so only the wire and cell delay of a crossing is bounded, not its phase.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core] ;# asynchronous, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk] ;# asynchronous, no hold relation
