@@ -26,7 +26,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $::env(SYNTH_STAGES)
 report_design_area
 report_cell_usage
 report_checks -path_count 5

@@ -27,3 +27,26 @@ EQUIVALENCE_TOOL := eqcheck
 define run_equivalence
 	cd $(dir $(1)) && $(EQUIVALENCE_TOOL) --config $(notdir $(1))
 endef
+
+# clock checks: a router session that exits 1 on a miss; the table goes to the screen
+# and to a file
+define run_check
+	$(ROUTER_TOOL) -exit -threads $(NUM_THREADS) $(1) > $(2) 2>&1; status=$$?; \
+	    grep -v '^\(read \|generated-by\|\[INFO\|\[WARNING\)' $(2); exit $$status
+endef
+
+# layout stream: klayout in batch mode
+STREAM_TOOL := klayout
+define run_stream
+	$(STREAM_TOOL) -zz -rd def_file=$(2) -rd gds_file=$(3) -r $(1) > $(dir $(3))stream.log 2>&1 || { tail -20 $(dir $(3))stream.log; exit 1; }
+endef
+
+# scan flush: the simulator compiles and runs the bench on the stitched netlist
+define run_scan_flush
+	$(MAKE) -C tests/scan run SIM="$(SIMULATOR_TOOL) sim"
+endef
+
+# own benches in tests/: each folder's makefile takes the simulator command as SIM
+define run_simulation_make
+	$(MAKE) -C $(1) $(2) SIM="$(SIMULATOR_TOOL) sim --threads 2"
+endef
