@@ -45,11 +45,15 @@ set_output_delay {*}$core_outside -max 6.0 $east
 set_output_delay {*}$core_outside -min 0.0 $east
 
 # south: reset, divider phase and scan at half the clk_core period
-set south [get_ports {reset_n divider_sync scan_en scan_mode scan_in[*]}]
+# chain 7 holds the hclk flops, so its scan ports sit with the ahb ports
+set south [get_ports {reset_n divider_sync scan_en scan_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 6.25 $south
 set_input_delay {*}$core_outside -min 0.0 $south
-set_output_delay {*}$core_outside -max 6.25 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 6.25 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
 # north: ahb-lite slave on hclk
 set hclk_outside [at_mean_arrival hclk]
@@ -61,3 +65,7 @@ set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 set ahb_out [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$hclk_outside -max 8.0 $ahb_out
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_out
+set_input_delay {*}$hclk_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$hclk_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -16,17 +16,20 @@ source /opt/signoff/sdc.tcl
 
 # every port at half the period of its clock
 set core_outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {reset_n divider_sync scan_en scan_mode scan_in[*] sample_* record_ready}]
+# chain 7 holds the hclk flops, chains 0 to 6 the clk_core tree's
+set core_inputs [get_ports {reset_n divider_sync scan_en scan_mode sample_* record_ready
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 25.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set core_outputs [get_ports {scan_out[*] record_data[*] record_last record_valid}]
+set core_outputs [get_ports {record_data[*] record_last record_valid
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -max 25.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 set hclk_outside [at_mean_arrival hclk]
-set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set hclk_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[7]}]
 set_input_delay {*}$hclk_outside -max 25.0 $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
-set hclk_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set hclk_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[7]}]
 set_output_delay {*}$hclk_outside -max 25.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
