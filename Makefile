@@ -1,5 +1,5 @@
 NUM_THREADS ?= 8
-BUILD := build
+BUILD ?= build
 
 export DESIGN_TOP := crx
 export NUM_THREADS
@@ -12,13 +12,14 @@ export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # kit
-PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-export MACRO_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export MACRO_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
@@ -34,7 +35,16 @@ $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The srams' LEFs give no antenna values, so the router would leave their input nets
+# unguarded; every stage reads copies that give each input pin a gate area.
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 include tools/tools.mk
+include tools/equiv.mk
 
 # A stage reruns when the content of its inputs changes: each keeps a hash of them,
 # rewritten only when it differs.
@@ -44,14 +54,17 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan macros pins tapcell pdn scan place report check-floorplan clean-flow
+.PHONY: FORCE synth floorplan macros pins tapcell pdn scan place report check-floorplan clean-flow \
+	stitch cts cts_repair global_route antenna detailed_route fill final gds picture \
+	clock-checks clean-route
 FORCE:
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC := $(FUNC_SDC)
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS)
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)
 
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(DONT_USE_CELLS) $(SLOW_LIB))
@@ -74,7 +87,7 @@ $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(DESIGN_TOP).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),))
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(MACRO_LEFS)))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_order.cfg))
 $(eval $(call layout_stage,tapcell,$(BUILD)/pins/$(DESIGN_TOP).odb,))
@@ -94,10 +107,114 @@ $(REPORT_DIR)/timing.rpt: $(REPORT_DIR)/inputs.sha
 
 report: $(REPORT_DIR)/timing.rpt
 
+# scan chains, stitched by location once the cells are placed; without the stitch
+# script the placed database passes through unchanged
+STITCH_SCRIPT := $(wildcard flow/scan_stitch.tcl)
+STITCH_DIR := $(BUILD)/stitch
+$(STITCH_DIR)/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb $(STITCH_SCRIPT) $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,$(BUILD)/place/$(DESIGN_TOP).odb $(STITCH_SCRIPT) $(LAYOUT_COMMON),stitch $(STITCH_SCRIPT))
+
+$(STITCH_DIR)/$(DESIGN_TOP).odb: $(STITCH_DIR)/inputs.sha
+ifneq ($(STITCH_SCRIPT),)
+	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb STAGE_OUTPUT=$(STITCH_DIR) $(call run_stage,scan_stitch,$(STITCH_DIR))
+else
+	cp $(BUILD)/place/$(DESIGN_TOP).odb $(BUILD)/place/$(DESIGN_TOP).def $(STITCH_DIR)/
+endif
+
+stitch: $(STITCH_DIR)/$(DESIGN_TOP).odb
+
+# clock trees, repair, routing and fill; from here on every stage times ss and ff
+ROUTE_COMMON := flow/corners.tcl flow/stage_report.tcl
+
+$(eval $(call layout_stage,cts,$(STITCH_DIR)/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,cts_repair,$(BUILD)/cts/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts_repair/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,antenna,$(BUILD)/global_route/$(DESIGN_TOP).odb,$(ROUTE_COMMON) $(MACRO_LEFS)))
+$(eval $(call layout_stage,detailed_route,$(BUILD)/antenna/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,fill,$(BUILD)/detailed_route/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,final,$(BUILD)/fill/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+
+# layout stream: the cells' and srams' own layouts merged under the routed DEF
+GDS_DIR := $(BUILD)/gds
+GDS_INPUTS := $(BUILD)/final/$(DESIGN_TOP).def flow/gds.py
+$(GDS_DIR)/inputs.sha: $(GDS_INPUTS) FORCE
+	$(call hash_inputs,$(GDS_INPUTS),gds)
+
+$(GDS_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/inputs.sha
+	$(call run_stream,flow/gds.py,$(BUILD)/final/$(DESIGN_TOP).def,$@)
+
+gds: $(GDS_DIR)/$(DESIGN_TOP).gds
+
+# picture of the routed layout
+$(REPORT_DIR)/routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN_TOP).def STAGE_OUTPUT=$(REPORT_DIR) $(call run_picture,routed_picture,$(REPORT_DIR))
+
+picture: $(REPORT_DIR)/routed.png
+
+# clock insertion, skew and crossing arrivals, one corner a session, on the database
+# of CLOCK_STAGE (cts_repair by default, final once routed)
+CLOCK_STAGE ?= cts_repair
+CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival,$(foreach corner,ss ff,$(check)-$(corner)))
+
+$(CLOCK_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
+	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) \
+	    $(call run_check,scripts/$(firstword $(subst -, ,$@)).tcl,$(BUILD)/$(CLOCK_STAGE)/$@.txt)
+
+.PHONY: $(CLOCK_CHECKS)
+clock-checks: $(CLOCK_CHECKS)
+
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN_TOP).odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN_TOP).def \
 	    --placed $(BUILD)/place/$(DESIGN_TOP).def --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB)
 
-clean-flow:
+clean-flow: clean-route
 	rm -rf $(SYNTH_DIR) $(VIEWS) $(addprefix $(BUILD)/,floorplan macros pins tapcell pdn scan_replace place report)
+
+clean-route:
+	rm -rf $(addprefix $(BUILD)/,stitch cts cts_repair global_route antenna detailed_route fill final gds)
+
+# the sign-off command, in parts while working
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+
+.PHONY: bench mutants early signoff ci ci-function ci-flow ci-equiv divider-sim xprop scan-flush
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
+
+# constraints and taps on the stitched placement
+early: stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+# the whole sign-off on the final layout
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# own simulations
+divider-sim:
+	$(call run_simulation_make,tests/clocking,run)
+
+xprop:
+	$(call run_simulation_make,tests/xprop,run)
+	$(call run_simulation_make,tests/xprop,run-without-sync)
+
+scan-flush: stitch
+	$(call run_simulation_make,tests/scan,run)
+
+# continuous integration: the function checks, the flow through placement and scan
+# stitching, the stitched netlist proved equal to the rtl, constraints and taps on the
+# placed layout, and the floorplan and scan targets
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-equiv: stitch
+	$(MAKE) equiv EQUIV_NETLIST=$(STITCH_DIR)/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_REMOVED_PORTS= EQUIV_DIR=$(BUILD)/equiv-stitch
+
+ci-flow: stitch check-floorplan ci-equiv early
+
+ci: ci-function ci-flow divider-sim xprop
