@@ -54,7 +54,7 @@ Ports
      - out
      - south
      - clk_core
-     - scan chain outputs
+     - scan chain outputs, low while ``scan_mode`` is 0
    * - ``sample_phase[7:0]``
      - in
      - west
@@ -124,7 +124,7 @@ Port timing
 
    * - Ports
      - Clock
-     - Budget
+     - Budget (func mode)
    * - west inputs
      - clk_acq
      - input delay 11 ns
@@ -134,21 +134,32 @@ Port timing
    * - ``record_ready``
      - clk_core
      - input delay 5.0 ns
+   * - ``reset_n``, ``divider_sync``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``
+     - clk_core
+     - input delay 6.25 ns
+   * - ``scan_out[6:0]``
+     - clk_core
+     - output delay 6.25 ns
    * - AHB inputs
      - hclk
      - input delay 9 ns
    * - AHB outputs
      - hclk
      - output delay 8 ns
-   * - ``divider_sync``, ``scan_en``, ``scan_in``, ``scan_out``
-     - clk_core
-     - half the period
+   * - ``hresetn``, ``scan_in[7]``
+     - hclk
+     - input delay 10 ns
+   * - ``scan_out[7]``
+     - hclk
+     - output delay 10 ns
 
-Budgets count from the mean clock arrival at the port registers. Every port is driven by a
-``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF. The west ports are timed on clk_acq,
-whose phase at the boundary is set by ``divider_sync``. The hand-off Liberty model states
-them against clk_core with that phase: a west sample is launched by the channelizer on a
-clk_core edge on which clk_acq rises, and taken by the block on the next clk_acq edge.
+Budgets count from the mean clock arrival at the port registers, and every minimum delay is
+0. Every port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF. In shift mode
+every port has half of the 50 ns period, chain 7 on hclk and the rest on clk_core. The west
+ports are timed on clk_acq, whose phase at the boundary is set by ``divider_sync``. The
+hand-off Liberty model states them against clk_core with that phase: a west sample is
+launched by the channelizer on a clk_core edge on which clk_acq rises, and taken by the
+block on the next clk_acq edge.
 
 Clock phase
 ===========
@@ -167,25 +178,36 @@ Resets
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 26 30 32
 
    * - Reset
      - Minimum length
      - At the ports while asserted
-     - First accepted transfer after release
+     - First transfer answered OKAY after release
    * - ``reset_n``
      - 32 clk_core cycles, with ``divider_sync`` high for at least one clk_core cycle and
        low at least 8 cycles before ``reset_n`` rises
-     - west samples are dropped; ``record_valid`` is low; every AHB transfer gets ERROR
-     - to be completed
+     - west samples are dropped, ``record_valid`` is low, every AHB transfer gets ERROR
+     - address phase on the 8th hclk edge after ``reset_n`` rises, or later
    * - ``hresetn``
      - 8 hclk cycles
-     - ``hreadyout`` high, ``hresp`` OKAY
-     - the first cycle after ``hresetn`` rises
+     - ``hreadyout`` high, ``hresp`` OKAY, ``hrdata`` 0
+     - address phase on the 8th hclk edge after ``hresetn`` rises, or later
+   * - both
+     - as above
+     - as above
+     - address phase on the 8th hclk edge after the later release, or later
+
+An earlier transfer gets the two-cycle ERROR response and changes nothing. The figures hold
+for hclk at 20 ns and clk_core at 12.5 ns, and they rest on a handshake between the two FIFO
+sides (crx specification, Resets). Both resets must be asserted once at power-up, with both
+clocks running.
 
 A reset of one domain alone leaves the other domain running. ``hresetn`` alone does not
-disturb the receiver: records continue, and a register write that was waiting in the
-request FIFO is either applied whole or not at all. ``reset_n`` alone clears every packet in
-flight; the AHB side answers ERROR until the clk_core side is ready again.
+disturb the receiver. Records continue, the counters go on counting, and a register write
+that was waiting in the request FIFO is applied whole or not at all. ``reset_n`` alone
+clears every packet in flight and every register. A transfer in progress when it asserts
+ends in ERROR, or, if its answer was already on its way, OKAY with the right data.
 
 West port: samples
 ==================
@@ -199,16 +221,20 @@ modulo 16.
 Channels 0, 1 and 2 are meant for the advertising channels 37, 38 and 39, and channels 3
 and up for followed connections, but the block treats every channel alike: each has its own
 access address, CRC initial value, whitening channel index and longest payload in the
-registers. ``sample_timebase`` is stored with the packet and returned as its timestamp. Two
-samples of one channel in consecutive clk_acq cycles are accepted.
+registers. ``sample_timebase`` is stored with the packet and returned as its timestamp, and
+no relation between the timebase values of successive samples is assumed. Two samples of
+one channel in consecutive clk_acq cycles are accepted. Records depend on the order of each
+channel's samples and on their timebase values, not on the spacing of valid cycles, except
+where the store runs short (crx specification, Rates).
 
 East port: records
 ==================
 
 A word moves when ``record_valid`` and ``record_ready`` are both high at a rising edge of
 ``clk_core``. While ``record_valid`` is high and ``record_ready`` low, ``record_data`` and
-``record_last`` hold. ``record_last`` is high on the last word of every record and every
-export.
+``record_last`` hold, and ``record_valid`` does not fall before its word is taken.
+``record_last`` is high on the last word of every record and every export. ``record_data``
+and ``record_last`` are defined only while ``record_valid`` is high.
 
 Record
 ------
@@ -230,7 +256,8 @@ payload length from the PDU header. The longest record has 69 words.
        which is the first sample of the CI's first coded bit, as the receiver estimates it
    * - 2
      - [31:24] frequency estimate (signed, 2 pi / 256 per sample), [23:16] carrier phase
-       estimate (2 pi / 256), [15:7] 0, [6:0] access-address correlation quality (0 to 64)
+       estimate at the last sample of the access address (2 pi / 256), [15:7] 0, [6:0]
+       access-address correlation quality (0 to 64)
    * - 3 to 2 + ceil(N / 4)
      - PDU octets, header first; octet i in word 3 + i div 4 at bits [8 (i mod 4) + 7 :
        8 (i mod 4)]; unused octets of the last word are 0
@@ -238,8 +265,10 @@ payload length from the PDU header. The longest record has 69 words.
      - [31] crc_ok, [30:24] 0, [23:0] received CRC, with the first received CRC bit in
        bit 23
 
-The timestamp may differ from the true first sample of the CI by up to two samples. Words 2
-and the quality are estimates and are not part of the functional check.
+crc_ok is 1 when the received CRC equals the CRC-24 computed over the received PDU from the
+channel's CRC_INIT. The timestamp may differ from the true first sample of the CI by up to
+two samples. Word 2 holds estimates and is not part of the functional check, apart from its
+zero bits and a quality of at most 64.
 
 Export
 ------
@@ -267,20 +296,43 @@ S=2 (crx specification, Packet layout).
 Order
 -----
 
-Records leave in the order in which their packets' full runs end, which is the order in
-which the packets were stored whole. A record's words may start to leave before its last
-word is decoded. An export follows its own record with no other word between them.
+Records leave in the order of their packets' full runs. A full run starts when its packet
+is stored whole and one of the two record pages is free, and among packets waiting at that
+moment the one with the lowest context number goes first, so two packets that end close
+together may leave in either order. A record's words may start to leave before its last
+word is decoded. An export follows its own record with no other word between them, and the
+next record follows the export.
 
 AHB-Lite slave
 ==============
 
-The slave accepts word transfers only. A transfer with ``hsize`` other than 2, with
-``haddr[1:0]`` not 0, or to an unmapped address gets a two-cycle ERROR response and changes
-nothing. Every transfer is carried to the register file on clk_core through a FIFO and waits
-for its answer, so ``hreadyout`` is low for some cycles in every data phase. While the
-clk_core side is in reset, every transfer gets ERROR.
+The slave accepts word transfers only. A transfer is taken when ``hsel``, ``htrans[1]``
+(NONSEQ or SEQ) and ``hready`` are high in its address phase. IDLE and BUSY transfers, and
+cycles with ``hsel`` low, get a zero-wait OKAY. Every accepted transfer is carried to the
+register file on clk_core through a FIFO and waits for its answer, so ``hreadyout`` is low
+for some cycles in every data phase. Only one transfer is outstanding at a time, and the
+next address phase is taken in the last cycle of the data phase, as AHB-Lite defines.
 
-To be completed from the host interface's design: wait states of a read and a write.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Transfer
+     - Data phase
+   * - Read or write of a mapped address
+     - 5 to 6 wait states, then OKAY (6 to 7 hclk cycles), 8 wait states at most when a
+       synchronizer resolves late
+   * - Read or write of an unmapped address
+     - the same wait states, then the two-cycle ERROR response
+   * - ``hsize`` other than 2, or ``haddr[1:0]`` not 0
+     - the two-cycle ERROR response at once
+   * - Any transfer while the clk_core side is in reset or not yet ready again
+     - the two-cycle ERROR response at once
+
+The wait states hold for hclk at 20 ns and clk_core at 12.5 ns. The ERROR response is one
+cycle with ``hreadyout`` low and ``hresp`` high, then one with both high. A transfer that
+gets ERROR changes nothing. A write to ID is answered OKAY. ``hrdata`` is loaded
+by a read answered OKAY and holds its value until the next such read (0 after ``hresetn``).
 
 Registers
 =========
@@ -298,19 +350,21 @@ Byte addresses, 32-bit registers. Reserved bits read 0 and ignore writes.
      - Fields
    * - 0x000
      - ID
-     - RO
+     - RO, write ignored
      - 0x43525801
      -
    * - 0x004
      - CONTROL
      - RW
-     - 0x00000F01
-     - [0] receive enable, [8 + c] channel c enable
+     - 0x00003F01
+     - [0] receive enable, [8 + c] channel c enable (bits 8 to 7 + ``CHANNELS`` are set at
+       reset; ``CHANNELS`` is 6)
    * - 0x008
      - STATUS
      - RO, W1C on [0]
      - 0
-     - [0] divider_sync error (sticky), [1] store full (live: no free page)
+     - [0] divider_sync error (sticky), [1] store full (live, no page that a new hit could
+       take, which includes free pages that are all reserved for packets being stored)
    * - 0x00C
      - HIT_THRESHOLD
      - RW
@@ -362,7 +416,8 @@ Byte addresses, 32-bit registers. Reserved bits read 0 and ignore writes.
      - 64 for c < 3, else 255
      - [7:0] longest payload in octets
 
-Counters saturate at 0xFFFFFFFF.
+Counters saturate at 0xFFFFFFFF, and a write clears them whatever its value. Unmapped addresses are
+0x024 to 0x0FC and 0x100 + 0x10 ``CHANNELS`` and up.
 
 Where requests meet
 ===================
@@ -373,14 +428,53 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - A register write that clears a counter, and a hardware event of that counter, in one
-       clk_core cycle
-     - the counter ends at 1
+   * - Hits of two channels in one clk_core cycle
+     - The lower channel number is served first and the other a few cycles later. When one
+       context, or one page that a hit may take, is left, the lower channel gets it and the
+       other hit is refused (REFUSED).
+   * - A new hit on a channel whose previous packet is still being stored
+     - The previous packet ends at the new packet's start, and the new hit is served next.
+       The previous packet gets its record if all its words were stored by then, and is
+       closed (CLOSED) otherwise.
+   * - A record word and a sample word to be written in one cycle
+     - The record word is written first and the sample word waits. At the west port's
+       highest rate no word is lost.
+   * - A page release and a page allocation (a hit or a packet's next page) in one cycle
+     - The release goes first and the allocation waits up to two cycles. A hit that meets a
+       release is decided after it, with the released pages counted.
+   * - An export and the next record
+     - The export follows its own record at once, and the next record leaves after the
+       export's last word. The next full run may start, and fill its record page, while
+       the export is still leaving.
+   * - A read and a write of one bank word in one cycle
+     - Never happens. A record word is read one cycle after it is written at the earliest,
+       and packet words are read only after they are stored.
+   * - A write that clears a counter, and an event of that counter, in one clk_core cycle
+     - The counter ends at 1.
    * - A write of 1 to STATUS bit 0, and a divider_sync error, in one clk_core cycle
-     - the bit ends at 1
-   * - A write to a channel's configuration while a packet of that channel is in flight
-     - the packet keeps the values copied at its hit; the next packet uses the new ones
-   * - To be completed from the store's design: two channels' hits in one cycle, a record
-       word and a sample word in one cycle, page release against allocation, an export
-       against a record, a read and a write of one bank word
-     -
+     - The bit ends at 1.
+   * - A write to a channel's ACCESS_ADDRESS, CRC_INIT, CHANNEL_INDEX or MAX_PAYLOAD in the
+       cycle of that channel's hit
+     - The hit takes the value from before the write.
+   * - A write to ACCESS_ADDRESS, CRC_INIT, CHANNEL_INDEX or MAX_PAYLOAD while a packet of
+       that channel is in flight
+     - The packet keeps the values copied at its hit, and the next packet uses the new
+       ones. A new access address or HIT_THRESHOLD applies at once to the detection of
+       later packets.
+   * - A channel's enable bit cleared while one of its packets is being stored
+     - The channel's words stop at once, and the word in progress is lost. The packet keeps
+       its context and pages until the channel's next hit after it is enabled again, and
+       then ends like a packet cut by a new hit. If the channel stays disabled, the context
+       and pages stay held until ``reset_n``.
+   * - CONTROL bit 0 cleared while packets are being stored
+     - Samples of every channel are dropped. A packet being stored continues with the
+       samples that follow when the bit is set again, so its record does not describe the
+       packet on air.
+   * - ``divider_sync`` high while ``reset_n`` is high
+     - The divider's phase does not change. STATUS bit 0 is set unless the edge is a
+       clk_bit edge of the running phase.
+   * - ``hresetn`` while a register write waits in the request FIFO
+     - The write is applied whole or not at all. The register file keeps counting.
+   * - ``reset_n`` while a transfer waits
+     - The transfer ends in ERROR, or in OKAY with the right data if its answer was already
+       on its way.

@@ -43,19 +43,22 @@ Units
    * - ``crx_write_path``
      - clk_core
      - Takes words and hits from the first pass and record words from the packet decoder,
-       and writes them through the banks' port 0
+       allocates contexts and pages, and writes through the banks' port 0
    * - ``crx_context_manager``
      - clk_core
-     - Context memory, the 32 contexts, page table, free lists, reservations and record
-       pages, and the schedule of header runs, full runs, records and exports
+     - Context memory, the 32 contexts, link table, free list, reservations and record
+       pages, and the schedule of header runs, full runs and page releases
    * - ``crx_bank_arbiter``
      - clk_core
      - Port 1 of every bank: second pass first, output second, the read capture registers
        and the word multiplexers
    * - ``crx_second_pass``
      - clk_core
-     - Coding-indicator decision, coherent re-demapping at S=8 and S=2 with early, on-time
-       and late hypotheses, carrier phase loop, the 4:1 soft-bit register
+     - Run control, coding-indicator decision, the 4:1 soft-bit register
+   * - ``crx_demapper``
+     - clk_core
+     - Coherent demapping at S=8 and S=2 with early, on-time and late windows, the
+       carrier loop and the timing tracker (inside ``crx_second_pass``)
    * - ``crx_viterbi``
      - clk_bit
      - Radix-4, 8-state Viterbi decoder for the K=4 code, two trellis stages per cycle
@@ -64,7 +67,7 @@ Units
      - Dewhitening, CRC-24, header result and record words
    * - ``crx_output``
      - clk_core
-     - Sends records and exports on the east stream
+     - Sends records and exports on the east stream and requests page releases
    * - ``crx_ahb_slave``, ``crx_async_fifo``, ``crx_registers``
      - hclk, clk_core
      - AHB-Lite slave, a Gray-pointer FIFO each way, and the register file
@@ -102,10 +105,10 @@ four symbols, so eight 4-bit samples, packed into one 32-bit word, hold exactly 
 coded bit. At S=2 one coded bit is one symbol, so one word holds four S=2 coded bits. One
 channel fills 250,000 words/s, and the store's 4,608 words hold 18.43 ms of one channel.
 
-clk_core runs at 80 MHz, which is 40 samples per sample period of a channel. clk_acq
-(40 MHz) is the channelizer's rate: the west port can deliver one sample of any channel in
-every clk_acq cycle, and at the air rate each channel delivers one sample every 20 clk_acq
-cycles.
+clk_core runs at 80 MHz, which is 40 clk_core cycles per sample period of a channel.
+clk_acq (40 MHz) is the channelizer's rate. The west port can deliver one sample of any
+channel in every clk_acq cycle, and at the air rate each channel delivers one sample every
+20 clk_acq cycles.
 
 Records depend on the order of each channel's samples and on ``sample_timebase`` only, not
 on the spacing of valid cycles, so a packet can be delivered faster than the air rate.
@@ -143,8 +146,10 @@ names. The receiver stores a packet from the first coded bit of the CI on.
      - 2 (43 + 8L)
      - ceil(2 (43 + 8L) / 4)
 
-A packet therefore takes 10 + 2 (43 + 8L) words at S=8 and 10 + ceil((43 + 8L) / 2) words
-at S=2. The longest S=8 packet (L = 255, 17,040 us on air) takes 4,176 words.
+A packet therefore takes 10 + 2 (43 + 8L) words at S=8 (96 to 4,176) and
+10 + ceil((43 + 8L) / 2) words at S=2 (32 to 1,052). The longest S=8 packet (L = 255,
+17,040 us on air) takes 4,176 words. At S=2, coded bit 4j + k of FEC block 2 lies in
+samples 2k and 2k + 1 of word 10 + j.
 
 The code is the Bluetooth LE convolutional code with K = 4. For input bit b[n],
 c0[n] = b[n] ^ b[n-1] ^ b[n-2] ^ b[n-3] and c1[n] = b[n] ^ b[n-2] ^ b[n-3], and c0 is sent
@@ -155,6 +160,583 @@ symbol 1 is the positive frequency deviation. Whitening (x^7 + x^4 + 1, seeded w
 the 6-bit channel index) covers PDU and CRC. The CRC-24 (polynomial 0x00065B) is computed
 over the PDU from the channel's CRC_INIT register.
 
+The header of FEC block 2 is decided from its first 40 trellis stages, 80 coded bits. These
+lie in words 10 to 89 at S=8 and in words 10 to 29 at S=2, so a header run needs 90 or 30
+stored words.
+
+First pass
+----------
+
+Every channel has its own first-pass unit. Its clock gate passes one clk_acq edge per
+accepted sample of the channel, so its results depend on the order of the samples and on
+their timebase values, never on their spacing. When the channel is disabled while the unit
+is busy, the unit gets one more edge without a sample. That edge clears the tracker, the
+word stream and the preamble timer, and the word in progress is lost. The histories keep
+their contents, and a new hit needs a whole preamble and access address after the channel
+is enabled again.
+
+In the table, x[n] is the 4-bit phase of the channel's n-th sample and tb[n] its timebase.
+The unit takes sample n at its edge n. All histories are zero after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Quantity
+     - Definition
+     - Format
+   * - Discriminator
+     - d[n] = (x[n] - x[n-1]) mod 16
+     - signed 4 bits, 1/16 turn
+   * - Unwrapped phase
+     - P[n] = (P[n-1] + d[n]) mod 128
+     - 7 bits
+   * - Coded-bit metric
+     - m[n] = (2 P[n-4] - P[n-8] - P[n]) mod 128
+     - signed 7 bits
+   * - Hard decision
+     - h[n] = 1 when 1 <= m[n] <= 63, else 0
+     - 503-bit history
+   * - Expected pattern
+     - p[2i] = c0[i], p[2i+1] = c1[i] of the AA (LSB first) encoded from state 0
+     - 64 bits, from ACCESS_ADDRESS
+   * - Correlation
+     - C[n] = number of j in 0..63 with h[n-8j] = p[63-j]
+     - 0 to 64
+   * - Alternation run
+     - R[n] = min(R[n-8] + 1, 15) when h[n] differs from h[n-8], else 0
+     - 4 bits per sample phase
+   * - Preamble timer
+     - loaded with 576 when R[n] >= 14, else decremented when not 0
+     - 10 bits
+   * - Frequency
+     - F[n] = F[n-1] + 128 d[n] - floor(F[n-1] / 128)
+     - signed 18 bits
+
+The metric m compares the phase rise over the first half of a coded bit with the rise over
+its second half, so the carrier offset cancels and a coded 1 (symbols 1100) gives a positive
+value. The preamble is the coded sequence 0, 1, 0, 1 and so on, so h alternates at a spacing
+of eight samples. Fourteen alternations in a row at one sample phase load the preamble timer
+with 576 samples, the 512 samples of the access address and a margin of 64. F is an
+exponential mean of d over 128 samples, scaled by 16,384. The preamble and every coded bit
+of the access address hold as many positive as negative symbols, so this mean is the carrier
+offset.
+
+A change of ACCESS_ADDRESS takes effect one sample later for the newest pattern bit, which
+is registered.
+
+Peak rule
+~~~~~~~~~
+
+A hit window opens at C[n] when the channel is enabled, the preamble timer is running and
+C[n] reaches HIT_THRESHOLD. The window covers the five correlations C[start] to C[start+4].
+It keeps the highest value, the first and the last sample at which that value occurs, and
+the frequency F one sample after its first occurrence. When the window closes, the centre
+c = start + floor((first + last) / 2) is taken as the last sample of the access address,
+because hard decisions give a plateau of one to three equal maxima around it. The preamble
+timer is then cleared, so one preamble gives one hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Estimate
+     - Definition
+     - Unit
+   * - ``hit_timestamp``
+     - tb[c+1]
+     - timebase of the first sample of word 0
+   * - ``hit_frequency``
+     - f = floor((F + 512) / 1024), with F taken as above
+     - signed, 2 pi / 256 per sample (7.8125 kHz at 2 Msps), -128 to 112
+   * - ``hit_phase``
+     - (16 x[c] + 2 S[c] - 64 (2 p[63] - 1) + 3 f + floor((f + 1) / 2)) mod 256, where
+       S[c] = sum over k = 0..7 of ((P[c-k] - P[c]) mod 128)
+     - 2 pi / 256, carrier phase at sample c
+   * - ``hit_quality``
+     - the highest C in the window
+     - 0 to 64
+
+The carrier phase is the received phase minus the modulation phase, with the modulation
+phase taken as zero at every coded-bit boundary. ``hit_phase`` is the mean phase of the last
+coded bit of the access address, less that bit's mean modulation (a quarter turn for a coded
+1 and minus a quarter turn for a coded 0, rectangular model), moved forward by 3.5 samples at
+frequency f. The second pass can therefore expect sample i of coded bit 0 at
+``hit_phase`` + f (i + 1) plus the pattern's own phase.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+Word k of a packet holds the samples x[c+1+8k] to x[c+8+8k], sample i (i = 0 first in time)
+in bits [4i+3:4i]. A word is emitted at the edge of its own eighth sample, so the stream adds
+no delay. Words continue until 4,176 words or a new hit on the channel. At a new hit the old
+packet's word in progress is dropped and the new packet's word 0 follows.
+``hit_timestamp`` and ``hit_quality`` change at the decision, and ``hit_frequency`` and
+``hit_phase`` at the next sample, two to six samples before word 0. No word is emitted in
+between, so a reader that takes the estimates with word 0 sees the new packet's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Unit edge (samples of the channel)
+   * - P[n]
+     - n
+   * - h[n], C[n]
+     - n + 1
+   * - peak rule step for C[n]
+     - n + 2
+   * - hit decision
+     - start + 6, which is c + 2 to c + 6
+   * - word k
+     - c + 8 + 8k
+
+Measured accuracy
+~~~~~~~~~~~~~~~~~
+
+The figures below were measured on the unit in simulation against a bit-exact model, on 600
+packets (GFSK, BT 0.5, h 0.5, two samples per symbol, offset uniform within +-30 kHz, random
+timing and carrier phase, white phase noise of 0.05 rad, four access addresses, 273 packets
+at S=2). Every packet gave exactly one hit with quality 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - First sample of word 0 against the first sample of the CI
+     - the same sample in 79.5% of packets, one sample late in 20.5%, never other
+   * - Start of word 0 against the start of the CI (continuous)
+     - 0.12 to 1.22 samples late, mean 0.68
+   * - Frequency error before rounding
+     - mean -0.04, standard deviation 0.14, at most 0.40 (2 pi / 256 per sample)
+   * - ``hit_frequency`` error
+     - standard deviation 0.33, at most 0.78
+   * - ``hit_phase`` error
+     - mean 0.9, standard deviation 7.5, at most 15.1 (2 pi / 256), about 11 degrees rms
+   * - False hits at threshold 56
+     - none in 26 million samples of phase noise, GFSK, S=8 coded data and preambles
+       followed by coded data, where the highest correlation was 51 to 52
+
+At thresholds below 48 a partial correlation in the preamble can open a window early, and
+the rest of the preamble starts the timer again, so a packet gives several hits of which the
+last is the true one. The rule that a new hit ends the channel's previous packet discards
+the others. Thresholds of 48 and more are recommended.
+
+Second pass
+-----------
+
+The second pass makes two kinds of run over a packet, one run at a time, and never stops
+within a run. It reads one word pair per clk_core cycle through the bank arbiter, demaps one
+coded bit per cycle, and hands four soft bits (two trellis stages) to the Viterbi decoder
+per clk_bit cycle.
+
+The header run starts when 30 words of the packet are stored, or when its storing ends with
+at least 30. It decides the coding indicator from words 0 to 9, then demaps the first 40
+trellis stages of FEC block 2 at that scheme for the header. At S=8 those stages need 90
+stored words. If the CI says S=8 and fewer than 90 words were stored when the run started,
+the run reports the CI and ends at once without soft bits. The context manager then asks for
+a second header run when 90 words are stored, or closes the packet if its storing has
+already ended. An S=8 packet therefore takes two header runs, the first of about 30 cycles,
+unless 90 words are already stored when its first one starts. An S=2 packet takes one.
+
+The full run starts when the packet is stored whole and a record page is free. It reads the
+ten CI and TERM1 words again with their coded bits known, so that the carrier loop is trained
+on known data, and sends no soft bits for them. It then demaps every coded bit of FEC block
+2, one per cycle, and ends with one known zero stage after TERM2. Because 43 + 8L is odd,
+every full run has this pad stage and feeds 44 + 8L stages.
+
+Run control
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Work
+   * - IDLE
+     - ``run_idle`` is high. Every idle cycle loads the run constants and starts the loop at
+       frequency f0 = 256 ``run_frequency`` and phase 256 ``run_phase`` + f0, since
+       ``run_phase`` is the phase one sample before word 0. Nothing is lost in the
+       ``run_start`` cycle.
+   * - ALIGN
+     - Waits until the first soft-bit group will line up with clk_bit.
+   * - HEADER
+     - Ten tokens, words 0 to 9, one per cycle. Decision-directed in a header run,
+       data-aided in a full run.
+   * - DECIDE
+     - Header run only. Pulses ``ci_valid`` with the decided CI. A reserved CI, or S=8 with
+       fewer than 90 stored words, ends the run here with ``run_done`` in the same cycle.
+   * - BLOCK
+     - 2 ``run_stages`` tokens, one per cycle. The first N are demapped and the rest are
+       pad tokens (soft value -7, no read).
+   * - DRAIN
+     - Waits until the last soft bit is in the soft-bit register, then pulses ``run_done``.
+
+N is min(2 ``run_stages``, V - 10) at S=8. At S=2 it is min(2 ``run_stages``, 4 (V - 10))
+in a header run and min(2 ``run_stages``, 4 (V - 10) - 2) in a full run, because the last
+S=2 word holds two coded bits only. V is ``run_stored_words``, and the S=2 limit saturates
+above 2,057 words so that a late header run cannot wrap it. The word pointer holds the
+(bank, row) pairs of words w and w + 1 and follows the page chain through the link table. It
+advances every token at S=8 and every fourth token at S=2. Stream 0 reads word w and stream 1
+word w + 1, which always lie in different banks. Stream 1 is not requested for a word at or
+beyond V, and stream 0 only for demapped tokens, so no word beyond the stored ones is read.
+
+Coding indicator
+~~~~~~~~~~~~~~~~
+
+The four candidate codewords follow from the encoder state (AA[31], AA[30], AA[29]) with the
+inputs CI[0], CI[1], 0, 0, 0, as ten coded bits c0, c1 per stage in words 0 to 9. For every
+candidate the ten soft values are summed with the sign of the codeword bit (8 bits, signed).
+The highest sum gives the CI, ties going to the lower value. A full run does not report the
+CI.
+
+Window and hypotheses
+~~~~~~~~~~~~~~~~~~~~~
+
+The previous, current and next words give samples -8 to 15 around the current word. The
+window W[0..9] starts at sample o - 1 at S=8 and at 2k + o - 1 at S=2, where k is the coded
+bit within the word and o the tracked timing offset (-2 to +2). W[1..8] is the on-time
+window at S=8 and W[1..3] at S=2, and the early and late windows lie one sample before and
+after it. Word 0 has no previous word, so its missing samples repeat sample 0 of word 0, and
+the samples of a word that is not stored repeat sample 7 of the last stored word. Such first
+and last bits are decided on the on-time window and are not used for timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Carrier phase theta
+     - 16 bits, 2^-16 turn, phase at the start of the coded bit
+   * - Frequency
+     - signed 14 bits, 2^-16 turn per sample, limited to +-8,191 (+-250 kHz), starts at
+       256 ``run_frequency`` with ``run_frequency`` limited to +-31
+   * - Ramp
+     - ramp[j] = round((j - 1) f / 1024) mod 64, 1/64 turn, j = 0 to 9
+   * - Rotated sample
+     - d[j] = 4 W[j] - ramp[j] - theta[15:10], 6 bits, 1/64 turn
+   * - Sine and cosine
+     - round(7 sin(2 pi (d - 0.5) / 64)), cosine as the sine of d + 16, signed 4 bits
+   * - Metrics and phase errors
+     - signed 10 bits
+   * - Soft value
+     - signed 4 bits, +-1 to +-7, never 0
+
+The templates are the mean GFSK trajectories of a coded 1 (BT 0.5, h 0.5), taken half a
+sample after the start of the bit. The weights are w = round(3 sin t) and c = round(3 cos t)
+of the template phase t: w = 1, 3, 3, 2, 2, 3, 2, 0 and c = 3, 2, -1, -2, -2, 0, 2, 3 at S=8,
+and w = 1, 2, 3 and c = 3, 2, 1 at S=2. The metric of hypothesis h (0 early, 1 on time,
+2 late) is M_h = sum of w_i sin(d[i+h]), the coherent correlation with the template of a 1
+less that of a 0. The phase errors for a decided 1 and a decided 0 are
+E1 = sum of (c_i sin(d[i+1]) - w_i cos(d[i+1])) and
+E0 = sum of (c_i sin(d[i+1]) + w_i cos(d[i+1])).
+
+Carrier loop
+~~~~~~~~~~~~
+
+A token passes through six registered stages. The loop closes over three of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - t
+     - request
+     - read of words w and w + 1
+   * - t + 3
+     - window
+     - ten samples picked, the frequency ramp subtracted
+   * - t + 4
+     - rotate
+     - theta subtracted, sine and cosine tables
+   * - t + 5
+     - correlate
+     - M for the three windows, E1 and E0
+   * - t + 6
+     - update
+     - decision, phase error, theta and frequency updated
+   * - t + 7
+     - soft
+     - soft value, timing tracker
+   * - t + 8
+     -
+     - soft value in its register, grouped for the soft-bit bus
+
+In the update stage the decision is c[n] = (M_1 >= 0) xor s, or the known bit in a
+data-aided stretch, and the phase error is e = (-1)^s E1 for a decided 1 and (-1)^s E0 for
+a decided 0. Theta then takes the advance of the bit now in the rotate stage plus the
+correction e times 32 on the ten header words, 16 on S=8 block 2 and 8 at S=2. The advance
+is 8f for an S=8 bit and 2f less a quarter turn for an S=2 bit. The frequency takes e/4 at
+S=8 and e/8 at S=2, limited as above.
+
+The rotate stage of bit n runs in the same cycle as the update of bit n - 2 and the correlate
+stage of bit n - 1. Theta as bit n reads it was last written by the update of bit n - 3, so
+the estimate for coded bit n includes every bit up to n - 3 and none after. The advance term
+extrapolates it across the two bits still in flight. Each stage ends in a register, so each
+path of the loop meets the 12.5 ns cycle alone, and bubbles only skip terms without
+stalling the pipeline.
+
+At S=2 the phase moves by plus or minus a quarter turn per coded bit. Written as minus a
+quarter turn plus half a turn for a coded 1, the fixed part goes into the advance and the
+data part is added in the update stage (theta[15] inverted when c[n] = 1). For bit n the half
+turns of bits n - 1 and n - 2 are not yet in theta. A half turn only inverts the sign of the
+metric and of the phase error, so s = c[n-1] xor c[n-2] (0 for S=8 bits and bubbles) applied
+in the update stage gives exactly the result of a reference with every decision in place. A
+wrong decision gives a pair of errors, as in coherent MSK, which the Viterbi decoder
+corrects.
+
+The gains take about 0.26 of the phase error per S=8 bit (0.52 on the ten header words, to
+pull in the first pass's frequency error before block 2) and about 0.1 at S=2. They were
+chosen by sweep over initial frequency errors up to 1.2 units of 2 pi / 256 per sample and
+initial phase errors of 30 to 45 degrees.
+
+Timing tracking
+~~~~~~~~~~~~~~~
+
+Only S=8 bits that are not a packet's first or last bit move the timing. The tracker keeps
+acc (signed 8 bits), acc = acc - acc/4 + abs(M_2) - abs(M_0). Above +90 the offset o grows by one
+(at most +2) and acc is cleared, and below -90 it falls by one (at least -2). A bit windowed
+before the last step is still in the pipeline and is not counted, so one drift cannot give
+two steps. The metric crosses zero about 0.65 sample after the start of a bit, and the limits
+of +-90 give a dead band of about 1.3 samples, wider than one step, so the offset does not
+toggle on a long S=8 packet.
+
+S=2 bits keep the offset that the ten S=8 header words leave, because the early and late
+energies are biased at S=2 (the phase does not return). The sample rate and symbol rate
+share their clock, so no drift needs tracking (+-50 ppm would move 0.1 sample over 2,000
+symbols). A late S=2 window suffers from the next symbol, so the lower limit for the last
+header word (word 9) is -40 instead of -90.
+
+Soft values
+~~~~~~~~~~~
+
+The soft value is raw / 16 at S=8 and raw / 8 at S=2, rounded down, plus 1 when raw is not
+negative, and limited to +-7. raw is the on-time metric with the sign s applied. The
+quantizer is symmetric about zero and never gives 0, so every soft bit has a sign. Pad
+tokens give -7.
+
+A two-bit counter follows ``bit_phase``. The first block-2 token is issued in the first
+cycle after a clk_bit edge, and the full run's first header token ten cycles earlier, so
+soft bit 4m + 3 is in the soft register in a ``bit_phase`` cycle. The four soft
+bits are loaded into ``sb_soft`` together with ``sb_valid``, ``sb_first``, ``sb_last`` and
+``sb_full`` only on edges that end a ``bit_phase`` cycle, so they hold for four clk_core
+cycles, and ``sb_valid`` is 0 after such an edge without a group. ``run_stages`` is always
+even, so every group is whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - clk_core cycles
+   * - ``run_start`` in cycle s
+     - first read, header run
+     - s + 1
+   * - ``run_start`` in cycle s
+     - first read, full run
+     - s + 2 to s + 5
+   * - read in cycle t
+     - read data
+     - t + 3
+   * - read in cycle t
+     - soft value in the soft register
+     - t + 8
+   * - header run start s
+     - ``ci_valid`` (and ``run_done`` when the run ends there)
+     - s + 20
+   * - last read t, header run
+     - ``run_done``
+     - t + 9
+   * - last read t, full run
+     - ``sb_last`` group loaded
+     - end of t + 10
+   * - last read t, full run
+     - ``run_done``
+     - t + 11
+   * - last read t, full run
+     - Viterbi decoder samples the last group
+     - end of t + 14
+   * - ``run_start``, longest S=8 packet (4,176 words) and S=2 with 255 octets
+     - ``run_done``
+     - 4,188
+
+Measured quality
+~~~~~~~~~~~~~~~~
+
+The statistics below come from a cycle-exact model of the demapper, which matched the RTL on
+every soft value of the unit testbench (48,240 soft bits). The signal had 3.5 degrees of
+white phase noise and a random phase walk of 0.2 units of 2 pi / 256 per sample. The first
+pass's estimates were given errors of up to ferr units of frequency (before rounding) and
+perr degrees of phase, and word 0 started 0.2 to 1.2 samples after the CI ("first pass"),
+within half a sample ("nearest") or a further sample either way ("stress").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - Word start
+     - ferr, perr
+     - Packets
+     - Sign errors, full runs
+     - Packets decoded wrong
+   * - S=2
+     - first pass
+     - 0.7, 30
+     - 200
+     - 0 of 418,336
+     - 0
+   * - S=2
+     - first pass
+     - 0.3, 20
+     - 400
+     - 0 of 475,360
+     - 0
+   * - S=2
+     - nearest
+     - 0.7, 30
+     - 200
+     - 0 of 419,536
+     - 0
+   * - S=2
+     - stress
+     - 1.0, 45
+     - 150
+     - 26 of 326,036
+     - 1
+   * - S=8
+     - first pass
+     - 0.7, 30
+     - 150
+     - 0 of 312,628
+     - 0
+   * - S=8
+     - nearest
+     - 0.7, 30
+     - 150
+     - 0 of 307,988
+     - 0
+   * - S=8
+     - stress
+     - 1.0, 45
+     - 120
+     - 0 of 255,760
+     - 0
+
+No CI decision was wrong in any of these header runs.
+
+Viterbi decoder
+---------------
+
+The Viterbi decoder starts every run in state 0 after TERM1. It takes one group of four soft
+bits, two trellis stages, per clk_bit cycle, which matches the second pass's one coded bit
+per clk_core cycle. Groups may also come with gaps, and the trellis steps on valid groups
+only.
+
+The state is (b[n-1], b[n-2], b[n-3]). One radix-4 step with the inputs u0 and u1 leads from
+(x1, x2, x3) to (u1, u0, x1), so each state has four predecessors and keeps a 2-bit decision.
+The expected coded bits of a branch are c0 = u0 ^ x1 ^ x2 ^ x3, c1 = u0 ^ x2 ^ x3,
+c0' = u1 ^ u0 ^ x1 ^ x2 and c1' = u1 ^ x1 ^ x2, matched to ``sb_soft`` bits [3:0], [7:4],
+[11:8] and [15:12].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Design
+   * - Input
+     - ``sb_*`` registered at every clk_bit edge with no logic in front
+   * - Branch metric
+     - a cost per soft bit s, which is -s for hypothesis 1 when s < 0, s for hypothesis 0
+       when s > 0, and else 0 (-8 counts as -7, 0 is an erasure), 16 branch costs of 0 to 28
+   * - Add, compare, select
+     - 8 states times 4 candidates in one clk_bit cycle, compare tree with ties to the lower
+       predecessor
+   * - Path metrics
+     - 8 bits modulo 256, no normalisation, compared by the sign of the difference
+   * - Start
+     - state 0 at 0 and every other state at 64
+   * - Survivors
+     - register exchange, 31 bits per state beside the state index (248 flops)
+   * - Readout
+     - from state 0, one bit pair per step from step 18 on, decision depth 33 and 34 stages
+   * - Header run end
+     - the state with the lowest metric gives bits 6 to 15, bit 15 with 24 stages of
+       decision depth
+   * - Full run end
+     - state 0 (TERM2 and pad), its survivor is final, four tail octets one per cycle
+
+The spread of the path metrics is at most 42 (three stages of cost 14), because every state
+is reachable from the best one in three stages, so two candidates differ by at most
+42 + 28 = 70, below the 128 that the modulo compare allows. The start value of 64 is above 56,
+the highest cost of reaching any state from state 0 in four stages, so from stage 4 on every
+survivor starts in state 0, and the spread in the first steps stays under
+64 + 28 + 28 = 120. The tail copy is taken in the cycle after the last step, so the next run
+can start with the very next group. A run must be at least 17 groups long, and both kinds of
+run are at least 20.
+
+The decoder sends the packet decoder exactly the octets it needs, octets 0 and 1 in a header
+run and the PDU and CRC octets 0 to P + 2 in a full run, where P is the number of PDU octets.
+Each octet has its first decided bit in bit 0.
+
+Packet decoder
+--------------
+
+At the start of a run the packet decoder loads the whitening register from
+``run_channel_index`` (position 0 with 1, positions 1 to 6 with index bits 5 to 0), the CRC
+register from ``run_crc_init``, an octet count from ``run_pdu_octets`` and the record page.
+A full run then sends record words 0, 1 and 2 on the next three cycles, built from the run
+parameters. No run parameter is read after that, so the context manager may change them once
+the run's last group has been sent.
+
+Every octet is dewhitened with eight steps of the LFSR (output at position 6). PDU octets go
+through the CRC-24 (eight steps per cycle, first received bit first) and into a word buffer,
+and a PDU word leaves when its fourth octet or the last PDU octet arrives, with unused bytes
+0. The three CRC octets are collected with the first received bit in bit 23. The last word
+is crc_ok, seven zero bits and the received CRC, where crc_ok is 1 when the received CRC
+equals the computed one. ``done_toggle`` follows one cycle later. A header run gives
+``hdr_bits`` = octet 1 and octet 0, dewhitened, with the first received bit in bit 0, and
+then ``hdr_toggle``. Record words leave at most one per clk_bit cycle with ``rec_index`` 0 to
+n - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - clk_bit edge
+   * - group through the add-compare-select step
+     - 1
+   * - PDU octet i decided (groups back to back, first group sampled at edge 0)
+     - 21 + 4i
+   * - PDU word w on ``rec_*``, before the tail
+     - 34 + 16w
+   * - record words 0, 1, 2 (decoder idle)
+     - 3, 4, 5
+   * - record words 0, 1, 2 right behind a header run
+     - 5, 6, 7
+   * - tail octets after the ``sb_last`` group (edge 0)
+     - 2, 3, 4, 5
+   * - last record word after the ``sb_last`` group
+     - 6
+   * - ``done_toggle`` after the ``sb_last`` group
+     - 7
+   * - ``hdr_toggle`` after a header run's last group
+     - 4
+
+Counted in clk_core cycles from the edge that loads the ``sb_last`` group, the last record
+word is written after 28 cycles and ``done_toggle`` after 32.
+
+In a unit simulation with Gaussian noise on the soft values (400 packets of 2 to 39 octets),
+the decoder lost up to 5% more packets than a maximum-likelihood decoder with full
+traceback at the worst point (304 against 300 at 1.2 dB Eb/N0 of the code), and its header
+decisions matched the reference. crc_ok was 0 for every wrongly decoded record.
+
 The store
 ---------
 
@@ -164,8 +746,7 @@ consecutive words of a packet always lie in two different banks. Pointers advanc
 (bank, row) pairs and never divide by nine.
 
 Pages 0 to 61 hold packets and pages 62 and 63 hold records. A 64-entry link table in flops
-chains each packet's pages. The longest packet takes 58 pages, which leaves four for
-packets on other channels while it is stored.
+chains each packet's pages, and the free pages form a list through the same table.
 
 .. list-table::
    :header-rows: 1
@@ -181,73 +762,203 @@ packets on other channels while it is stored.
      - 8 rows x 9 banks
    * - Longest packet
      - 4,176 words, 58 pages
-     - 10 + 2 (43 + 8 x 255); 4,176 / 72 = 58
+     - 10 + 2 (43 + 8 x 255), and 4,176 / 72 = 58
    * - Pages left beside the longest packet
      - 4
      - 62 - 58
    * - Longest record
      - 69 words
-     - 4 + ceil(257 / 4); fits one 72-word record page
+     - 4 + ceil(257 / 4), within one 72-word record page
+   * - Header run
+     - 30 stored words, 90 at S=8
+     - 10 + 80 / 4 and 10 + 80 coded bits of 40 stages
+   * - Storing limit before the header
+     - 96 + 16 MAX_PAYLOAD words
+     - the channel's longest S=8 packet
+   * - Output queue
+     - 8 words
+     - read issued only while queue, reads in flight and the pending request are under 8
+   * - Decode latency margin
+     - 60 cycles
+     - 4,299 - 4,239 (Decode latency)
 
-Page accounting follows the packet. A hit takes a context and a first page, or is refused
-and counted (REFUSED) when either is missing. The header run gives the packet's length, and
-its remaining pages are then reserved, so that a later hit is refused rather than the long
-packet truncated. Storing of a packet stops at its last word, at the longest packet that its
-channel allows (MAX_PAYLOAD, copied into the context at the hit), or at a new hit on the
-same channel, which ends the previous packet at the new packet's start.
+Context memory
+~~~~~~~~~~~~~~
 
-A packet is closed without a record, its pages freed and CLOSED counted, when
+Context k occupies words 8k to 8k + 7 of the context memory. Only the context manager's
+sequencer uses it, so a read and a write of one word never meet.
 
-* its coding indicator is reserved (10 or 11),
-* its payload length exceeds the channel's MAX_PAYLOAD,
-* its storing ends before the words of its header run are stored (fewer than 30 words, or
-  fewer than 90 words at S=8), or
-* its storing ends before its last word (truncated).
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
 
-First pass
-----------
+   * - Word
+     - Bits
+     - Written
+   * - 0
+     - [31:0] access address
+     - hit
+   * - 1
+     - [23:0] CRC initial value, [29:24] channel index, [31:30] 0
+     - hit
+   * - 2
+     - [31:0] timestamp
+     - hit
+   * - 3
+     - [7:0] frequency, [15:8] phase, [22:16] quality, [23] 0, [26:24] channel, [31:27] 0
+     - hit
+   * - 4
+     - [7:0] longest payload, [9:8] coding indicator, [17:10] payload length L, [31:18] 0
+     - hit (longest payload), header result
+   * - 5
+     - [12:0] stored words, [18:13] first page, [24:19] last page, [30:25] pages, [31] 0
+     - hit, end of storing, header result
+   * - 6, 7
+     - unused
+     -
 
-To be completed from the unit's design: discriminator, preamble check, access-address
-correlator, peak rule, frequency and phase estimators, word alignment.
+The configuration of the channel and the first pass's estimates are copied in the cycle in
+which word 0 of the hit is written. The state needed for scheduling lives in flops, in a free
+bitmap, a header-run waiting bitmap and a full-run waiting bitmap of 32 contexts each. The
+storing state of the packets being stored (at most one per channel) lives in the write path.
 
-Second pass
------------
+Pages and contexts
+~~~~~~~~~~~~~~~~~~
 
-The second pass makes two runs over every packet, one packet at a time, and never stops
-within a run.
+A page is taken when its first word is written, word 0 at the hit and then word 72k. The new
+page is the head of the free list, and the previous page's link is set to it. The context
+manager keeps the free count F and the unreserved count U, which is F less the pages promised
+to packets after their header runs.
 
-The header run starts when 90 words of the packet are stored, or when its storing has ended
-with at least 30. It first decides the coding indicator from the ten S=8 soft bits of CI and
-TERM1 against the four candidate codewords, which follow from the encoder state after the
-AA. It then demaps the first 40 trellis stages of FEC block 2 at that scheme and feeds them
-to the Viterbi decoder, which decides the 16 header bits with 24 stages of decision depth.
-The packet decoder dewhitens them and returns the header to the context manager, which
-checks the length, computes the packet's words and reserves its pages.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The full run starts when the packet is stored whole and a record page is free. It demaps
-every coded bit of FEC block 2, one coded bit per clk_core cycle, reading one word pair per
-cycle, and pads an odd stage count with one known zero stage after TERM2. It never reads a
-word that is not stored, so the first and last coded bits use the on-time hypothesis only.
+   * - Event
+     - Accounting
+   * - Hit
+     - needs a free context and U > 0, else refused (REFUSED). Takes the lowest free
+       context and one page (U - 1).
+   * - Page take of a packet with a reservation
+     - needs F > 0, the reservation falls by 1, U unchanged
+   * - Page take without a reservation
+     - needs U > 0 (U - 1)
+   * - No page can be taken
+     - storing ends and the word is dropped
+   * - Header result, packet still storing
+     - reservation R = ceil(N / 72) - pages taken, U - R, storing limit N
+   * - End of storing
+     - the unused reservation returns to U
+   * - Release
+     - F and U grow by the packet's pages, the context is freed
 
-To be completed from the unit's design: demapping, hypotheses and timing tracking, the
-three-cycle carrier phase loop, soft-bit scaling, latencies.
+U may become negative when a header result finds fewer unreserved pages than the packet still
+needs. Every hit is then refused until U is positive again, and reserved takes go on while F
+is positive. If no pages are released in time, the packet that runs out first is truncated
+and closed. STATUS bit 1 (store full) is U <= 0, one cycle late, so it is also high while
+free pages exist that are all promised.
 
-The Viterbi decoder starts every run in state 0 after TERM1. It takes four soft bits, two
-trellis stages, per clk_bit cycle, which matches the second pass's one coded bit per
-clk_core cycle.
+Packet rules
+~~~~~~~~~~~~
 
-To be completed from the unit's design: Viterbi and packet decoder structure and latencies.
+A word with the first-word flag on an inactive channel is a hit. On an active channel it
+ends the stored packet at the new packet's start and is taken as a hit in a later cycle. The
+write path writes every other word of an active channel at its pointer. Storing stops at the
+packet's last word, at the storing limit, or at a new hit, and words that arrive after a
+packet's last word are dropped.
+
+When 30 words are stored, or storing ends with at least 30, the packet joins the header-run
+list. The header result then decides.
+
+* A reserved CI, or a payload length over the channel's MAX_PAYLOAD, closes the packet.
+* S=8 with fewer than 90 words at the run's start asks for a second header run at 90 words,
+  or closes the packet when its storing has already ended.
+* A packet with all its words stored joins the full-run list, and its stored word count is
+  set to its length.
+* A packet still storing gets its length as the storing limit and a reservation for its
+  remaining pages.
+* A packet whose storing has ended short of its length is closed (truncated).
+
+A closed packet has its pages returned and its context freed, and CLOSED counts it. It
+gives no record and no export. A packet whose storing ends with fewer than 30 words is
+closed without a run.
+
+The first pass stops a channel's words at once when the channel is disabled, but the store
+is not told. A packet that is being stored when its channel is disabled keeps its context and
+pages until the channel's next hit, or until ``reset_n`` if it stays disabled.
+
+Scheduling
+~~~~~~~~~~
+
+One sequencer in the context manager does every context-memory access and makes one decision
+per cycle, in this order:
+
+1. a report from the write path (a hit, which writes words 0 to 5 in six cycles, an end of
+   storing, or a header-run request),
+2. the header job, once a header run has ended and its result is known,
+3. a release request from the output,
+4. a run load, when no run is active, the second pass is idle, and either a full run waits
+   with the next record page free or a header run waits. Full runs go first, and within a
+   list the lowest context number goes first.
+
+A run load takes four cycles (three reads of two context words each, then the derived
+fields), and ``run_start`` follows with every run parameter stable. A run is finished for the
+context manager when the header run has ended and its header job is done, or when the full
+run has ended and ``done_toggle`` has been seen. The run parameters hold until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From (first cycle in which the producer's toggle is seen)
+     - To
+     - clk_core cycles
+   * - word seen
+     - word on the bank write bus
+     - 1
+   * - last word of a packet seen
+     - ``run_start`` of its full run (second pass idle, record page free)
+     - 6
+   * - 30th word seen (90th for a second S=8 header run)
+     - ``run_start`` of the header run (second pass idle)
+     - 8
+   * - header result seen
+     - next run may load
+     - about 8
+   * - record word i seen
+     - word i offered at the east port (``record_ready`` high)
+     - 6
+   * - ``done_toggle`` seen (crc_ok = 0)
+     - first export word offered at the east port
+     - 5
+
+Words are not buffered in the store. A value is taken straight from the first pass's
+registers, which hold it until the channel's next word, at least 16 clk_core cycles later at
+the west port's full rate. A hit waits for the report register and the sequencer (six cycles
+for a hit, about eight for a header job, four for a run load). At the west port's highest
+rate, one sample per clk_acq cycle over all channels, every word is taken in time.
 
 Records and export
 ------------------
 
 The packet decoder writes each record's words into a record page as they are decoded, so
 a stalled east port never stops the second pass, and header runs go on while it waits. The
-output sends a record's words as soon as they are written, records in the order in which
-their full runs end. The export of a failed packet follows its own record at once. Output
-reads have second priority at the banks. The second pass uses two of the nine banks in a
-cycle, so the output waits at most a few cycles for a bank. A packet's pages are freed after
-its record, or after its export, and a record page after its last word leaves.
+output has two slots, one per record page, which are filled when a full run starts. It reads
+each record word as soon as it is written and sends records in slot order, which is the
+order of the full runs. A full run waits for a free record page.
+
+Output reads have second priority at the banks and are held until granted. A bank is busy
+for the second pass for at most two consecutive cycles at S=8 (word w is read by stream 1
+and then by stream 0) and eight at S=2, so an output read waits at most that long. Read data
+returns three cycles after the grant into an 8-entry queue, whose head drives the east port.
+
+When the last record word's data is back, the record page is freed and a new full run may
+take it. With crc_ok = 1 the packet's pages are then released. With crc_ok = 0 the output
+queues the two export header words and reads the packet's W stored words along its page
+chain, and releases the pages once the last of them is read into the queue. An export
+runs at one word per cycle when the banks are free and ``record_ready`` is high. A new full
+run may take the record page while the export of the previous record is still going,
+because the export's data are copied from the slot when the page is freed. RECORDS counts a
+record, and CRC_FAILS a record with crc_ok = 0, in the cycle after its last word leaves.
 
 Decode latency
 --------------
@@ -255,11 +966,58 @@ Decode latency
 ``decode_cycles`` counts clk_core cycles from the acceptance of the last sample of a
 maximum-length S=8 packet at the west port to the acceptance of the last word of its record
 at the east port, with ``record_ready`` high and nothing else pending. It must be under
-4,300. The full run's 4,176 coded bits take 4,176 cycles, which leaves 123 cycles for the
-write, the context load, the read and demapping pipeline, the soft-bit bus, the Viterbi
-decoder's tail, the CRC, the record page and the output.
+4,300, and the testbench's workload run measures 4,239. The full run reads 4,176 words in
+4,176 cycles, so the rest of the path takes 63 cycles.
 
-To be completed with the measured budget.
+The table gives the path of that run. The total is measured by the testbench. Each interval
+is the unit latency given above, and every one was seen on the block's internal signals in
+the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Interval
+     - Cycles
+     - Source
+   * - last sample of the packet accepted, to the next sample of its channel accepted
+     - 8
+     - word 0 of this packet began one sample late, so the last word ends with one more
+       sample, one sample period later with four busy channels at full rate
+   * - that sample, to the last word emitted by the first pass
+     - 2
+     - ingress register, then the first pass's edge
+   * - word emitted, to word written to its bank
+     - 2
+     - store, word on the write bus one cycle after it is seen
+   * - word written, to ``run_start``
+     - 5
+     - store, ``run_start`` six cycles after the word is seen
+   * - ``run_start``, to the first read
+     - 2
+     - second pass, 2 to 5 by the phase of clk_bit
+   * - first read, to the last read
+     - 4,175
+     - 4,176 reads, ten CI and TERM1 words and 4,166 words of block 2
+   * - last read, to the ``sb_last`` group loaded
+     - 10
+     - eight pipeline stages and the pad stage
+   * - ``sb_last`` loaded, to the Viterbi decoder's sampling edge
+     - 4
+     - soft-bit bus held for one clk_bit cycle
+   * - sampling edge, to the last record word
+     - 24
+     - six clk_bit cycles of tail
+   * - last record word, to its acceptance at the east port
+     - 7
+     - store, word offered six cycles after it is seen
+   * - total
+     - 4,239
+     - measured
+
+The same path with word 0 on time takes 4,231 cycles, and the clk_bit phase can add up to 3.
+At the air rate a late word 0 costs one sample period of 40 cycles instead of 8, which gives
+at most 4,274.
 
 Clocks
 ======
@@ -304,24 +1062,25 @@ it leaves 3 passes to clk_bit. The divided clocks' high phase is half a clk_core
 The counter has no reset. While the core reset is asserted, a clk_core edge that samples
 ``divider_sync`` high loads it with 0. After such an edge E, clk_acq rises on the clk_core
 edges E+2, E+4 and so on, and clk_bit on E+4, E+8 and so on, where E+k is the k-th rising
-edge of clk_core after E. Outside reset the counter runs free and ``divider_sync`` is
-ignored. If it is sampled high on an edge where the running counter would not become 0, the
-STATUS bit ``divider_sync_error`` is set.
+edge of clk_core after E. Until the first such edge the counter and both divided clocks are
+unknown in a four-state simulation. Outside reset the counter runs free and
+``divider_sync`` is ignored. If it is sampled high on an edge where the running counter
+would not become 0, the STATUS bit ``divider_sync_error`` is set.
 
 The clk_core domain keeps two flags from the counter: ``acq_phase`` is high in a clk_core
 cycle that ends with a clk_acq edge, and ``bit_phase`` in one that ends with a clk_bit edge.
 
 The three functional clocks are timed together and never grouped. Words and hits cross from
-clk_acq, and header results and record words from clk_bit, as a value and a toggle bit: the
+clk_acq, and header results and record words from clk_bit, as a value and a toggle bit. The
 clk_core side takes the value once, when the toggle differs from its own copy, so a value
 that a gated unit holds for many cycles is taken once. The 4:1 soft-bit register is written
 only on clk_core edges that coincide with clk_bit edges and holds for four cycles. These are
 single-cycle paths of 12.5 ns between clk_core edges and the divided clocks' edges, and none
 needs a multicycle exception.
 
-hclk is asynchronous to all others. Its crossings are the two FIFOs' Gray pointers and the
-synchronizers that carry each side's reset state, bounded in the constraints by a maximum
-delay of 10 ns without clock latency.
+hclk is asynchronous to all others. Its crossings are the two FIFOs' Gray pointers and data
+and the synchronizers that carry each side's reset state, bounded in the constraints by a
+maximum delay of 10 ns without clock latency.
 
 Insertion delay and skew
 ------------------------
@@ -349,16 +1108,97 @@ chip releases it synchronously to hclk.
      - 32 clk_core cycles, with ``divider_sync`` high for at least one clk_core cycle and low
        again at least 8 cycles before ``reset_n`` rises
      - every register of clk_core, clk_acq and clk_bit: contexts, pages, runs, records, the
-       register file; the clk_core side of both FIFOs
+       register file, and the clk_core side of both FIFOs
    * - ``hresetn``
      - 8 hclk cycles
      - the AHB slave and the hclk side of both FIFOs
 
-To be completed from the host interface's design: the FIFO reset handshake step by step, the
-hclk cycles after ``reset_n`` rises until the slave answers OKAY again.
+After ``reset_n`` every context is free, the free list holds pages 0 to 61 in order,
+F = U = 62, no run is active and the output queue is empty. The register file is not
+touched by ``hresetn``, so its counters go on counting. Both clocks must run during either
+reset, and both resets must be asserted once at power-up, because the FIFO pointers are
+defined only by the handshake below.
 
 While the clk_core side is in reset, the AHB slave answers every transfer with an ERROR
 response and changes nothing, the west port drops samples, and ``record_valid`` is low.
+
+FIFO reset handshake
+--------------------
+
+Each side of each FIFO has a request flag (set at once by its own reset), an acknowledge flag
+and a run flag, and sends its Gray pointer, request and acknowledge to the other side
+through a two-flop synchronizer that is never reset. A side pushes or pops only while its run
+flag is set. The side in reset holds its pointer, because an asynchronous clear would change
+a pointer that the running side is reading. In the table, X is the side whose reset is
+asserted and Y the other side. Edges are counted on each side's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Step
+     - Event
+     - Time
+   * - 1
+     - X's reset asserts. X's request rises and its run flag falls at once. X's pointer and
+       storage hold.
+     - at once
+   * - 2
+     - Y sees the request, stops and clears its own pointer. A push or pop on that edge
+       still completes, so a register write is applied whole or not at all.
+     - 3 to 4 Y edges
+   * - 3
+     - Y raises its acknowledge.
+     - 1 Y edge
+   * - 4
+     - X sees the acknowledge and clears its pointer, inside its reset.
+     - 3 to 4 X edges
+   * - 5
+     - X's request falls on the first X edge after its reset is released, with its pointer 0
+       and the acknowledge seen.
+     - after release
+   * - 6
+     - Y sees the request fall, drops its acknowledge and runs again.
+     - 4 to 5 Y edges
+   * - 7
+     - X sees the acknowledge fall and runs again.
+     - 3 to 4 X edges
+
+When both resets are asserted together, each side clears on the other's request and
+acknowledges it, and each drops its request after its own release. A reset of any length
+completes the handshake, because the request holds until it is served. Steps 2 to 4 take at
+most 5 edges of the running clock and 4 of the clock in reset. For ``hresetn`` that is
+5 x 12.5 + 4 x 20 = 142.5 ns, within the 160 ns of 8 hclk cycles. For ``reset_n`` it is
+5 x 20 + 4 x 12.5 = 150 ns, 12 clk_core cycles. The minimum of 32 cycles covers this and
+the divider's need of one cycle with ``divider_sync`` high followed by 8 low, with margin.
+The reset synchronizers assert at once and need no length of their own. A shorter reset only lengthens the time until
+the slave answers OKAY again. In simulation the time to ready no longer changed from 4 hclk
+cycles of ``hresetn`` and from 6 clk_core cycles of ``reset_n`` on.
+
+``divider_sync`` is honoured up to and including the third clk_core edge after ``reset_n``
+rises, because the divider's reset flag clears on the first edge after the core reset's
+release. Holding it low for 8 cycles before ``reset_n`` rises keeps clear of that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Time until the slave runs again
+     - Measured
+   * - ``reset_n``
+     - 137.5 ns at most (core reset released on clk_core edge 2, request falls on edge 3,
+       then up to 3 hclk edges to see it and 2 to run)
+     - 5 to 7 hclk edges
+   * - ``hresetn``
+     - 8 hclk edges at most
+     - 6 hclk edges
+   * - both together
+     -
+     - 6 hclk edges
+
+These times hold for hclk at 20 ns and clk_core at 12.5 ns, and a synchronizer flop that
+resolves a changed bit one edge late adds one edge. The interface document gives the first
+transfer answered OKAY (crx interface, Resets).
 
 Modes
 =====
@@ -377,12 +1217,41 @@ Modes
      - ``scan_mode`` = 1, ``scan_en`` = 1
 
 In shift mode the divider gates' test enable, on ``scan_mode``, passes every edge, the reset
-synchronizers pass ``reset_n`` directly, and every SRAM is deselected. Scan is full: every
-flop is replaced by its scan twin after the floorplan, and the flops are stitched by
-location after a first placement into eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Chain 7 holds the hclk flops, and chains 0 to 6 are shared between clk_core, clk_acq and
-clk_bit in proportion to their flop counts, each chain in one domain. No chain ends on a
-synchronizer's first stage. Functional clock gates have their test enable on ``scan_en``.
+synchronizers pass ``reset_n`` directly, and every SRAM is deselected on both ports.
+Functional clock gates have their test enable on ``scan_en``. Scan is full. Every flop is
+replaced by its scan twin after the power grid is built, and after a first placement the
+flops are stitched by location into eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+
+Each chain holds the flops of one clock domain. Chain 7 holds the hclk flops. Each of the
+other three domains gets one chain, and each further chain goes to the domain whose chains
+are then the longest, which makes the longest chain as short as one domain per chain allows.
+Within a domain the flops are ordered along a Hilbert curve over the core, improved by
+segment reversal within a window of 40 places, and cut into equal consecutive pieces. No
+chain ends on the first stage of a synchronizer, or on a flop whose data comes straight from
+another domain. Each ``scan_out`` is the chain's last flop gated with ``scan_mode``, so it is
+low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain (stitched layout)
+   * - 0, 1, 2
+     - clk_core
+     - 1,235, 1,235, 1,236
+   * - 3, 4, 5
+     - clk_acq
+     - 1,400, 1,401, 1,401
+   * - 6
+     - clk_bit
+     - 537
+   * - 7
+     - hclk
+     - 164
+
+A flush in shift mode, longest chain plus 256 cycles with a different pattern on each
+chain, checks every chain's length on the stitched netlist.
 
 Floorplan
 =========
@@ -390,27 +1259,45 @@ Floorplan
 The outline is a rectangle of 1.6:1, long side east to west, and its core is sized so that
 the synthesized standard-cell area plus the macro area is 44% of it.
 
-To be completed from the first synthesis and floorplan: the die's width, height and area.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Standard-cell area
+     -
+     - final synthesis
+   * - Macro area
+     -
+     - nine 2 kbyte and one 1 kbyte SRAM
+   * - Core
+     -
+     - (cells + macros) / 0.44, at 1.6:1
+   * - Die
+     -
+     - core and its margin
 
 Banks 0 to 3 form a row along the north edge (orientation MX) and banks 4 to 7 a row along
 the south edge (R0), each about 70 um in from the edge, with 60 um between banks and soft
-placement blockages over those gaps. The read data pins face the central band, where the
-read capture registers sit against each bank's read edge and the word multiplexers and the
-second pass sit at the centre. Bank 8 and the context memory stand side by side in the
-south-west of the band, 60 um apart. The ingress, the first-pass units, the write path and
-the context manager lie between them and the centre. The Viterbi decoder, the packet decoder
-and the output lie east of the centre, and the host interface in the north-west of the band.
+placement blockages over those gaps. The read data pins of the two rows face the central
+band, where the read capture registers sit against each bank's read edge. Bank 8 and the
+context memory are turned by 270 degrees and stand side by side at the west end of the band,
+60 um apart and 120 um above the south row. Every macro has a 10 um halo. The units are not
+fenced but placed along their connections, so the first-pass units lie between the
+west ports, the host interface and bank 8, and the logic gathers west of the centre.
 
-``clk_core`` enters on the south edge below the gap between banks 5 and 6 and runs up that
-gap to the band's centre, where the three clock gates stand. ``divider_sync``, ``reset_n``
-and the scan ports sit beside it. The west ports enter above bank 8, the east ports leave at
-mid-height of the east edge, and the AHB ports sit on the north edge beside the north row's
-west end.
+``clk_core`` enters on the south edge below the gap between banks 5 and 6, and the three
+clock gates stand side by side above that gap at the band's centre. ``divider_sync``,
+``reset_n`` and the scan ports sit beside ``clk_core`` in the gap. The west ports enter
+between bank 8 and the north row, the east ports leave within 100 um of mid-height on the
+east edge, and the AHB ports sit on the north edge west of bank 0.
 
 The supplies are vccd1 and vssd1. The grid has met1 rails, met4 straps north to south and
-met5 straps east to west, which also cross every macro and join its met4 ring. The block's
-supply pins are the met5 straps. Signals route on met1 to met4. Static drop is at most 3% on
-each rail, with each SRAM modeled at 3 mW.
+met5 straps east to west, which also cross every macro and join its ring. The met5 straps
+are placed so that they lie on the rings of the two turned macros, whose met4 rings run east
+to west. The block's supply pins are the met5 straps. Signals route on met1 to met4. Static
+drop is at most 3% on each rail, with each SRAM modeled at 3 mW.
 
 Verification
 ============
