@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst setup slack at
+ss_100C_1v60 in func mode with 5% derates and the specification's uncertainty; hold is the
+worst hold slack before hold repair. Placement runs time ideal clocks. Area is the placed
+standard-cell area without taps. The record of each run, with its cause and fix, is in the
+file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells (synthesis / placed)
+     - Area (um2)
+   * - `01 <01_flow_bring_up.rst>`_
+     - stand-in units
+     - placement
+     - +0.796
+     - 0
+     - -0.482
+     - not routed
+     - not routed
+     - 7,460 / 10,888
+     -
+   * - `02 <02_first_full_placement.rst>`_
+     - every unit, store and second pass unfinished
+     - placement
+     - +1.120
+     - 0
+     - -0.551
+     - 28 tracks on 26 edges (trial global route)
+     - not routed
+     - 27,854 / 33,814
+     -
+   * - `03 <03_complete_rtl.rst>`_
+     - complete, CHANNELS = 4
+     - stitched placement
+     - +0.629
+     - 0
+     - -0.555
+     - not routed
+     - not routed
+     - 27,746 / 34,250
+     - 444,294
+   * - `04 <04_six_channels.rst>`_
+     - complete, CHANNELS = 6
+     - stitched placement
+     - +0.859
+     - 0
+     - -0.542
+     - not routed
+     - not routed
+     - 33,652 / 40,896
+     - 549,583
