@@ -79,20 +79,30 @@ Grouping modules (``crx_store``, ``crx_bit_decoder``, ``crx_host``) only connect
 Size
 ====
 
-``CHANNELS`` is set in the package ``crx_pkg``. The plan allows 3 to 6 channels and sizes
-the block at about 38,000 cells.
+``CHANNELS`` is set in the package ``crx_pkg``. The plan allows 3 to 6 channels and sized
+the block at about 38,000 cells. The first full synthesis counted the cells, and
+``CHANNELS`` was then set to the value that comes nearest that size.
 
 .. list-table::
    :header-rows: 1
 
-   * - Synthesis run
+   * - Run
      - CHANNELS
      - Cells
-     - Note
-   * - to be filled at the first full synthesis
-     -
-     -
-     -
+     - Registers
+   * - 03
+     - 4
+     - 27,746
+     - 8,613
+   * - 04
+     - 6
+     - 33,652
+     - 10,987
+
+Each first-pass unit takes about 1,930 cells, so even six channels leave the block about
+4,300 cells under the planned figure. The planned size of the block is therefore 33,700
+cells with six channels. Cell counts include the ten macros and exclude taps, fill and the
+buffers that placement adds.
 
 Data flow
 =========
@@ -1266,17 +1276,19 @@ the synthesized standard-cell area plus the macro area is 44% of it.
      - Value
      - Derivation
    * - Standard-cell area
-     -
-     - final synthesis
+     - 0.4355 mm2
+     - synthesis of run 04 (CHANNELS = 6)
    * - Macro area
-     -
-     - nine 2 kbyte and one 1 kbyte SRAM
+     - 2.7516 mm2
+     - nine 683.1 x 416.54 um and one 479.78 x 397.5 um SRAM
    * - Core
-     -
-     - (cells + macros) / 0.44, at 1.6:1
+     - 3411.82 x 2124.32 um, 7.248 mm2
+     - (cells + macros) / 0.44 = 7.243 mm2, at 1.6:1, snapped to sites and rows
    * - Die
-     -
-     - core and its margin
+     - 3432.06 x 2146.08 um, 7.366 mm2, 1.5992:1
+     - core with a margin of 10.12 um east and west and 10.88 um north and south
+
+These figures are those of run 04 and move with the netlist until RTL freeze.
 
 Banks 0 to 3 form a row along the north edge (orientation MX) and banks 4 to 7 a row along
 the south edge (R0), each about 70 um in from the edge, with 60 um between banks and soft
