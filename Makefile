@@ -218,3 +218,8 @@ ci-equiv: stitch
 ci-flow: stitch check-floorplan ci-equiv early
 
 ci: ci-function ci-flow divider-sim xprop
+
+# the readme's picture: the routed layout, about 3.5 um a pixel
+doc-picture: $(REPORT_DIR)/routed.png
+	@mkdir -p doc/images
+	cp $< doc/images/crx_layout.png

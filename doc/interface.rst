@@ -233,8 +233,8 @@ East port: records
 A word moves when ``record_valid`` and ``record_ready`` are both high at a rising edge of
 ``clk_core``. While ``record_valid`` is high and ``record_ready`` low, ``record_data`` and
 ``record_last`` hold, and ``record_valid`` does not fall before its word is taken.
-``record_last`` is high on the last word of every record and every export. ``record_data``
-and ``record_last`` are defined only while ``record_valid`` is high.
+``record_last`` is high on the last word of every record and every export, and low whenever
+``record_valid`` is low. ``record_data`` is defined only while ``record_valid`` is high.
 
 Record
 ------
@@ -462,14 +462,13 @@ Where requests meet
        ones. A new access address or HIT_THRESHOLD applies at once to the detection of
        later packets.
    * - A channel's enable bit cleared while one of its packets is being stored
-     - The channel's words stop at once, and the word in progress is lost. The packet keeps
-       its context and pages until the channel's next hit after it is enabled again, and
-       then ends like a packet cut by a new hit. If the channel stays disabled, the context
-       and pages stay held until ``reset_n``.
+     - The channel's words stop at once, and the word in progress is lost. Storing of the
+       packet ends two clk_core cycles after the write. The packet then gets a header run if
+       at least 30 words are stored, and is otherwise closed (CLOSED); a packet cut short of
+       its last word is closed as truncated. Words after the bit is set again are dropped
+       until the channel's next hit.
    * - CONTROL bit 0 cleared while packets are being stored
-     - Samples of every channel are dropped. A packet being stored continues with the
-       samples that follow when the bit is set again, so its record does not describe the
-       packet on air.
+     - Samples of every channel are dropped, and every packet being stored ends as above.
    * - ``divider_sync`` high while ``reset_n`` is high
      - The divider's phase does not change. STATUS bit 0 is set unless the edge is a
        clk_bit edge of the running phase.

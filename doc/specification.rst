@@ -893,9 +893,15 @@ A closed packet has its pages returned and its context freed, and CLOSED counts 
 gives no record and no export. A packet whose storing ends with fewer than 30 words is
 closed without a run.
 
-The first pass stops a channel's words at once when the channel is disabled, but the store
-is not told. A packet that is being stored when its channel is disabled keeps its context and
-pages until the channel's next hit, or until ``reset_n`` if it stays disabled.
+The first pass stops a channel's words at once when the channel is disabled, and the store
+ends that channel's packet two clk_core cycles after the CONTROL change, once any word
+already delivered has been written. The packet then follows the rules above: a header run if
+at least 30 words are stored, otherwise it is closed, and it is closed as truncated if it
+ended before its last word. A packet stored whole before the disable is sent as usual.
+Words that arrive after the enable returns are dropped until the channel's next hit. The
+same holds for CONTROL bit 0, which disables every channel. A hit whose word 0 crosses the
+enable change still opens a context, which is then closed at once, so that HITS and CLOSED
+both count it.
 
 Scheduling
 ~~~~~~~~~~
