@@ -43,10 +43,10 @@ endef
 
 # scan flush: the simulator compiles and runs the bench on the stitched netlist
 define run_scan_flush
-	$(MAKE) -C tests/scan run SIM="$(SIMULATOR_TOOL) sim"
+	$(MAKE) -C tests/scan run SIM="$(abspath tools/simulate)"
 endef
 
 # own benches in tests/: each folder's makefile takes the simulator command as SIM
 define run_simulation_make
-	$(MAKE) -C $(1) $(2) SIM="$(SIMULATOR_TOOL) sim --threads 2"
+	$(MAKE) -C $(1) $(2) SIM="$(abspath tools/simulate)"
 endef
