@@ -1,4 +1,5 @@
-# SIM is the command that compiles and runs a testbench in the simulator; the caller sets it.
+# SIM compiles and runs a testbench in the simulator (SIM TOP SEED SOURCES PLUSARGS); the
+# caller sets it.
 SIM ?=
 PDK_ROOT ?= /opt/pdk
 RTL := ../../rtl
@@ -19,7 +20,7 @@ PLUSARGS ?=
 .PHONY: run check-sim
 
 run: check-sim
-	$(SIM) $(DEFINES) $(SOURCES) --top tb_clocking --seed $(SEED) $(PLUSARGS)
+	$(SIM) tb_clocking $(SEED) $(DEFINES) $(SOURCES) $(PLUSARGS)
 
 check-sim:
 	@test -n "$(SIM)" || { echo "SIM is not set"; exit 1; }

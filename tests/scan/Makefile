@@ -1,5 +1,5 @@
-# SIM is a command that compiles and runs a testbench (SIM OPTIONS SOURCES --top TOP --seed N
-# PLUSARGS). Left empty, the bench is built and run in Verilator.
+# SIM is a command that compiles and runs a testbench (SIM TOP SEED SOURCES PLUSARGS).
+# Left empty, the bench is built and run in Verilator.
 SIM ?=
 VERILATOR ?= verilator
 JOBS ?= 8
@@ -57,6 +57,6 @@ ifeq ($(SIM),)
 	$(WORK)/tb_scan_flush +verilator+seed+$(SEED) +verilator+rand+reset+2 \
 	  +chains=$(CHAINS_COPY) +flops=$$(grep -c '\.SCD(' $(NETLIST_COPY)) $(PLUSARGS)
 else
-	$(SIM) $(DEFINES) $(SOURCES) --top tb_scan_flush --seed $(SEED) \
+	$(SIM) tb_scan_flush $(SEED) $(DEFINES) $(SOURCES) \
 	  +chains=$(CHAINS_COPY) +flops=$$(grep -c '\.SCD(' $(NETLIST_COPY)) $(PLUSARGS)
 endif

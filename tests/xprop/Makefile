@@ -1,4 +1,5 @@
-# SIM is the command that compiles and runs a testbench in the simulator; the caller sets it.
+# SIM compiles and runs a testbench in the simulator (SIM TOP SEED SOURCES PLUSARGS); the
+# caller sets it.
 SIM ?=
 PDK_ROOT ?= /opt/pdk
 RTL := ../../rtl
@@ -23,12 +24,12 @@ PLUSARGS ?=
 .PHONY: run run-without-sync check-sim
 
 run: check-sim
-	$(SIM) $(DEFINES) $(SOURCES) --top crx_xprop_tb --seed $(SEED) $(PLUSARGS)
+	$(SIM) crx_xprop_tb $(SEED) $(DEFINES) $(SOURCES) $(PLUSARGS)
 
 # The bench has to fail here, as the divided clocks never leave x. Its own report is
 # required, so a simulator that does not run at all counts as a failure too.
 run-without-sync: check-sim
-	$(SIM) $(DEFINES) $(SOURCES) --top crx_xprop_tb --seed $(SEED) +no_divider_sync 2>&1 \
+	$(SIM) crx_xprop_tb $(SEED) $(DEFINES) $(SOURCES) +no_divider_sync 2>&1 \
 	    | grep -m 1 "divided clock unknown"
 
 check-sim:
