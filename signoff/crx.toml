@@ -11,16 +11,26 @@ sdc = ["constraints/crx_shift.sdc"]
 
 [files]
 synth = "build/synth/crx.v"
-def = "build/place/crx.def"
+def = "build/final/crx.def"
+gds = "build/gds/crx.gds"
 
+# the lef copies give each input pin a gate area, so that the router guards their nets
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[timing.macro_pin]]
+name = ["u_bank0/u_macro/addr0[0]", "u_bank0/u_macro/addr0[1]", "u_bank0/u_macro/addr0[2]", "u_bank0/u_macro/addr0[3]", "u_bank0/u_macro/addr0[4]", "u_bank0/u_macro/addr0[5]", "u_bank0/u_macro/addr0[6]", "u_bank0/u_macro/addr0[7]", "u_bank0/u_macro/addr0[8]", "u_bank0/u_macro/wmask0[0]", "u_bank0/u_macro/wmask0[1]", "u_bank0/u_macro/wmask0[2]", "u_bank0/u_macro/wmask0[3]", "u_bank0/u_macro/addr1[0]", "u_bank0/u_macro/addr1[1]", "u_bank0/u_macro/addr1[2]", "u_bank0/u_macro/addr1[3]", "u_bank0/u_macro/addr1[4]", "u_bank0/u_macro/addr1[5]", "u_bank0/u_macro/addr1[6]", "u_bank0/u_macro/addr1[7]", "u_bank0/u_macro/addr1[8]", "u_bank1/u_macro/addr0[0]", "u_bank1/u_macro/addr0[1]", "u_bank1/u_macro/addr0[2]", "u_bank1/u_macro/addr0[3]", "u_bank1/u_macro/addr0[4]", "u_bank1/u_macro/addr0[5]", "u_bank1/u_macro/addr0[6]", "u_bank1/u_macro/addr0[7]", "u_bank1/u_macro/addr0[8]", "u_bank1/u_macro/wmask0[0]", "u_bank1/u_macro/wmask0[1]", "u_bank1/u_macro/wmask0[2]", "u_bank1/u_macro/wmask0[3]", "u_bank1/u_macro/addr1[0]", "u_bank1/u_macro/addr1[1]", "u_bank1/u_macro/addr1[2]", "u_bank1/u_macro/addr1[3]", "u_bank1/u_macro/addr1[4]", "u_bank1/u_macro/addr1[5]", "u_bank1/u_macro/addr1[6]", "u_bank1/u_macro/addr1[7]", "u_bank1/u_macro/addr1[8]", "u_bank2/u_macro/addr0[0]", "u_bank2/u_macro/addr0[1]", "u_bank2/u_macro/addr0[2]", "u_bank2/u_macro/addr0[3]", "u_bank2/u_macro/addr0[4]", "u_bank2/u_macro/addr0[5]", "u_bank2/u_macro/addr0[6]", "u_bank2/u_macro/addr0[7]", "u_bank2/u_macro/addr0[8]", "u_bank2/u_macro/wmask0[0]", "u_bank2/u_macro/wmask0[1]", "u_bank2/u_macro/wmask0[2]", "u_bank2/u_macro/wmask0[3]", "u_bank2/u_macro/addr1[0]", "u_bank2/u_macro/addr1[1]", "u_bank2/u_macro/addr1[2]", "u_bank2/u_macro/addr1[3]", "u_bank2/u_macro/addr1[4]", "u_bank2/u_macro/addr1[5]", "u_bank2/u_macro/addr1[6]", "u_bank2/u_macro/addr1[7]", "u_bank2/u_macro/addr1[8]", "u_bank3/u_macro/addr0[0]", "u_bank3/u_macro/addr0[1]", "u_bank3/u_macro/addr0[2]", "u_bank3/u_macro/addr0[3]", "u_bank3/u_macro/addr0[4]", "u_bank3/u_macro/addr0[5]", "u_bank3/u_macro/addr0[6]", "u_bank3/u_macro/addr0[7]", "u_bank3/u_macro/addr0[8]", "u_bank3/u_macro/wmask0[0]", "u_bank3/u_macro/wmask0[1]", "u_bank3/u_macro/wmask0[2]", "u_bank3/u_macro/wmask0[3]", "u_bank3/u_macro/addr1[0]", "u_bank3/u_macro/addr1[1]", "u_bank3/u_macro/addr1[2]", "u_bank3/u_macro/addr1[3]", "u_bank3/u_macro/addr1[4]", "u_bank3/u_macro/addr1[5]", "u_bank3/u_macro/addr1[6]", "u_bank3/u_macro/addr1[7]", "u_bank3/u_macro/addr1[8]", "u_bank4/u_macro/addr0[0]", "u_bank4/u_macro/addr0[1]", "u_bank4/u_macro/addr0[2]", "u_bank4/u_macro/addr0[3]", "u_bank4/u_macro/addr0[4]", "u_bank4/u_macro/addr0[5]", "u_bank4/u_macro/addr0[6]", "u_bank4/u_macro/addr0[7]", "u_bank4/u_macro/addr0[8]", "u_bank4/u_macro/wmask0[0]", "u_bank4/u_macro/wmask0[1]", "u_bank4/u_macro/wmask0[2]", "u_bank4/u_macro/wmask0[3]", "u_bank4/u_macro/addr1[0]", "u_bank4/u_macro/addr1[1]", "u_bank4/u_macro/addr1[2]", "u_bank4/u_macro/addr1[3]", "u_bank4/u_macro/addr1[4]", "u_bank4/u_macro/addr1[5]", "u_bank4/u_macro/addr1[6]", "u_bank4/u_macro/addr1[7]", "u_bank4/u_macro/addr1[8]", "u_bank5/u_macro/addr0[0]", "u_bank5/u_macro/addr0[1]", "u_bank5/u_macro/addr0[2]", "u_bank5/u_macro/addr0[3]", "u_bank5/u_macro/addr0[4]", "u_bank5/u_macro/addr0[5]", "u_bank5/u_macro/addr0[6]", "u_bank5/u_macro/addr0[7]", "u_bank5/u_macro/addr0[8]", "u_bank5/u_macro/wmask0[0]", "u_bank5/u_macro/wmask0[1]", "u_bank5/u_macro/wmask0[2]", "u_bank5/u_macro/wmask0[3]", "u_bank5/u_macro/addr1[0]", "u_bank5/u_macro/addr1[1]", "u_bank5/u_macro/addr1[2]", "u_bank5/u_macro/addr1[3]", "u_bank5/u_macro/addr1[4]", "u_bank5/u_macro/addr1[5]", "u_bank5/u_macro/addr1[6]", "u_bank5/u_macro/addr1[7]", "u_bank5/u_macro/addr1[8]", "u_bank6/u_macro/addr0[0]", "u_bank6/u_macro/addr0[1]", "u_bank6/u_macro/addr0[2]", "u_bank6/u_macro/addr0[3]", "u_bank6/u_macro/addr0[4]", "u_bank6/u_macro/addr0[5]", "u_bank6/u_macro/addr0[6]", "u_bank6/u_macro/addr0[7]", "u_bank6/u_macro/addr0[8]", "u_bank6/u_macro/wmask0[0]", "u_bank6/u_macro/wmask0[1]", "u_bank6/u_macro/wmask0[2]", "u_bank6/u_macro/wmask0[3]", "u_bank6/u_macro/addr1[0]", "u_bank6/u_macro/addr1[1]", "u_bank6/u_macro/addr1[2]", "u_bank6/u_macro/addr1[3]", "u_bank6/u_macro/addr1[4]", "u_bank6/u_macro/addr1[5]", "u_bank6/u_macro/addr1[6]", "u_bank6/u_macro/addr1[7]", "u_bank6/u_macro/addr1[8]", "u_bank7/u_macro/addr0[0]", "u_bank7/u_macro/addr0[1]", "u_bank7/u_macro/addr0[2]", "u_bank7/u_macro/addr0[3]", "u_bank7/u_macro/addr0[4]", "u_bank7/u_macro/addr0[5]", "u_bank7/u_macro/addr0[6]", "u_bank7/u_macro/addr0[7]", "u_bank7/u_macro/addr0[8]", "u_bank7/u_macro/wmask0[0]", "u_bank7/u_macro/wmask0[1]", "u_bank7/u_macro/wmask0[2]", "u_bank7/u_macro/wmask0[3]", "u_bank7/u_macro/addr1[0]", "u_bank7/u_macro/addr1[1]", "u_bank7/u_macro/addr1[2]", "u_bank7/u_macro/addr1[3]", "u_bank7/u_macro/addr1[4]", "u_bank7/u_macro/addr1[5]", "u_bank7/u_macro/addr1[6]", "u_bank7/u_macro/addr1[7]", "u_bank7/u_macro/addr1[8]", "u_bank8/u_macro/addr0[0]", "u_bank8/u_macro/addr0[1]", "u_bank8/u_macro/addr0[2]", "u_bank8/u_macro/addr0[3]", "u_bank8/u_macro/addr0[4]", "u_bank8/u_macro/addr0[5]", "u_bank8/u_macro/addr0[6]", "u_bank8/u_macro/addr0[7]", "u_bank8/u_macro/addr0[8]", "u_bank8/u_macro/wmask0[0]", "u_bank8/u_macro/wmask0[1]", "u_bank8/u_macro/wmask0[2]", "u_bank8/u_macro/wmask0[3]", "u_bank8/u_macro/addr1[0]", "u_bank8/u_macro/addr1[1]", "u_bank8/u_macro/addr1[2]", "u_bank8/u_macro/addr1[3]", "u_bank8/u_macro/addr1[4]", "u_bank8/u_macro/addr1[5]", "u_bank8/u_macro/addr1[6]", "u_bank8/u_macro/addr1[7]", "u_bank8/u_macro/addr1[8]", "u_store/u_context_manager/u_context/u_macro/addr0[0]", "u_store/u_context_manager/u_context/u_macro/addr0[1]", "u_store/u_context_manager/u_context/u_macro/addr0[2]", "u_store/u_context_manager/u_context/u_macro/addr0[3]", "u_store/u_context_manager/u_context/u_macro/addr0[4]", "u_store/u_context_manager/u_context/u_macro/addr0[5]", "u_store/u_context_manager/u_context/u_macro/addr0[6]", "u_store/u_context_manager/u_context/u_macro/addr0[7]", "u_store/u_context_manager/u_context/u_macro/wmask0[0]", "u_store/u_context_manager/u_context/u_macro/wmask0[1]", "u_store/u_context_manager/u_context/u_macro/wmask0[2]", "u_store/u_context_manager/u_context/u_macro/wmask0[3]", "u_store/u_context_manager/u_context/u_macro/addr1[0]", "u_store/u_context_manager/u_context/u_macro/addr1[1]", "u_store/u_context_manager/u_context/u_macro/addr1[2]", "u_store/u_context_manager/u_context/u_macro/addr1[3]", "u_store/u_context_manager/u_context/u_macro/addr1[4]", "u_store/u_context_manager/u_context/u_macro/addr1[5]", "u_store/u_context_manager/u_context/u_macro/addr1[6]", "u_store/u_context_manager/u_context/u_macro/addr1[7]"]
+reason = "the sram views limit address and mask slew to 0.04 ns, which no cell drives; held to the SDC's limit"
