@@ -146,8 +146,11 @@ $(GDS_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/inputs.sha
 gds: $(GDS_DIR)/$(DESIGN_TOP).gds
 
 # picture of the routed layout
-$(REPORT_DIR)/routed.png: $(BUILD)/final/$(DESIGN_TOP).odb flow/routed_picture.tcl
-	@mkdir -p $(@D)
+PICTURE_INPUTS := $(BUILD)/final/$(DESIGN_TOP).def flow/routed_picture.tcl
+$(REPORT_DIR)/routed.sha: $(PICTURE_INPUTS) FORCE
+	$(call hash_inputs,$(PICTURE_INPUTS),routed picture)
+
+$(REPORT_DIR)/routed.png: $(REPORT_DIR)/routed.sha
 	STAGE_INPUT=$(BUILD)/final/$(DESIGN_TOP).def STAGE_OUTPUT=$(REPORT_DIR) $(call run_picture,routed_picture,$(REPORT_DIR))
 
 picture: $(REPORT_DIR)/routed.png

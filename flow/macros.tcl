@@ -67,6 +67,14 @@ for {set column 0} {$column < 3} {incr column} {
     }
 }
 
+# and beside bank 8's east edge, which holds its read port, over the gap to the context
+# memory and on up to the bank's top, where the read nets turn towards the centre
+set west [[lindex $banks 8] getBBox]
+set east [$context getBBox]
+set blockage [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+    [$east xMin] [$west yMax]]
+$blockage setSoft
+
 # halos: no rows within 10 um of a macro
 set halo 10.0
 set margin [expr {round($halo * $dbu)}]

@@ -1,0 +1,110 @@
+set ::clock_tree_built 0
+source flow/corners.tcl
+
+# A buffer at every port that switches. The chains are stitched by now, so the scan
+# ports get theirs too. buffer_ports leaves out ports that case analysis holds (scan_en,
+# scan_mode, the gated scan outputs), so those get one here.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|inv|clkinv)_} \
+                [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name port_buffer
+    }
+}
+detailed_placement
+
+# The tree builder would balance the far sram clock pins together with the registers
+# and pull the whole target up to them, so they leave the tree here and get their own
+# branch from the core gate afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach term {clk0 clk1} {
+            set iterm [$inst findITerm $term]
+            lappend sram_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+clock_tree_synthesis -max_skew 0.3
+
+# The builder delays the core gate's input to line clk_core up with the divided clocks.
+# That delay goes (the core gate moves to the earliest gate input), so the clk_core
+# registers run a little ahead and the sram branch has room to reach the far banks.
+estimate_parasitics -placement
+set core_clock [[$block findInst u_clocking/u_core_gate/u_cell] findITerm CLK]
+set earliest $core_clock
+foreach gate {u_core_gate u_acq_gate u_bit_gate} {
+    set pin [get_pins u_clocking/$gate/u_cell/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$gate eq "u_core_gate" || $arrival < $earliest_arrival} {
+        set earliest [[$block findInst u_clocking/$gate/u_cell] findITerm CLK]
+        set earliest_arrival $arrival
+    }
+}
+set padded [$core_clock getNet]
+set target [$earliest getNet]
+if {$padded ne $target} {
+    $core_clock disconnect
+    $core_clock connect $target
+}
+while {[llength [$padded getITerms]] == 1} {
+    set driver [[lindex [$padded getITerms] 0] getInst]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    puts "removed [$driver getName] ([[$driver getMaster] getName]) before the core gate"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $padded
+    set padded $input_net
+}
+
+# sram branch: one root buffer beside the core gate, then a tree of its own
+set gate [$block findInst u_clocking/u_core_gate/u_cell]
+set gate_output [[$gate findITerm GCLK] getNet]
+set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set root [odb::dbInst_create $block $root_master clkbuf_sram_root]
+set gate_box [$gate getBBox]
+$root setLocation [$gate_box xMax] [$gate_box yMin]
+$root setPlacementStatus PLACED
+set sram_net [odb::dbNet_create $block clknet_sram_root]
+$sram_net setSigType CLOCK
+[$root findITerm A] connect $gate_output
+[$root findITerm X] connect $sram_net
+foreach iterm $sram_pins {
+    $iterm connect $sram_net
+}
+global_connect
+clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
+
+detailed_placement
+check_placement -verbose
+
+# the clocks are propagated from here on
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 3
+source flow/stage_report.tcl
+
+write_db $stage_output/$design.odb
+write_def $stage_output/$design.def
