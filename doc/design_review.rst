@@ -108,12 +108,17 @@ in ``runs/``.
        ever, and keeps its context and pages.
      - high
      - Storing that ends before the header run's words, or before the packet's last word,
-       closes the context, frees its pages and counts CLOSED.
-     - ``cut_short``
+       closes the context, frees its pages and counts CLOSED. The header run starts at 30
+       stored words, and again at 90 for S=8, so a short S=2 packet whose channel goes quiet
+       is decided too. A channel disabled in mid-packet ends its packet by the same rules.
+     - ``cut_short``, ``pressure``
    * - SR-2
      - Clearing both FIFO sides from one reset changes the running domain's pointers
        asynchronously, so a waiting register write lands in part.
      - high
      - Each side learns of the other's reset through a synchronizer, stops and clears its
-       own pointers synchronously; the side in reset holds its pointer until then.
-     - ``resets``
+       own pointers synchronously; the side in reset holds its pointer until then. One
+       window stays open: an ``hresetn`` that asserts within the setup window of the very
+       hclk edge that pushes a request can leave that entry partly written while its
+       pointer advances.
+     - ``host`` (``hresetn`` swept over a waiting write), ``resets``
