@@ -209,11 +209,11 @@ xprop:
 scan-flush: stitch
 	$(call run_simulation_make,tests/scan,run)
 
-# continuous integration: the function checks, the flow through placement and scan
-# stitching, the stitched netlist proved equal to the rtl, constraints and taps on the
-# placed layout, and the floorplan and scan targets
+# continuous integration: the function checks with coverage and mutants, the flow through
+# placement and scan stitching, the stitched netlist proved equal to the rtl, constraints
+# and taps on the placed layout, and the floorplan and scan targets
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 ci-equiv: stitch
 	$(MAKE) equiv EQUIV_NETLIST=$(STITCH_DIR)/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_REMOVED_PORTS= EQUIV_DIR=$(BUILD)/equiv-stitch
