@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst setup slack at
 ss_100C_1v60 in func mode with 5% derates and the specification's uncertainty; hold is the
-worst hold slack before hold repair. Placement runs time ideal clocks. Area is the placed
+worst hold slack, before hold repair in the placement runs, which time ideal clocks, and
+after it in routed runs, at both corners. Area is the placed
 standard-cell area without taps. The record of each run, with its cause and fix, is in the
 file named in the first column.
 
@@ -61,3 +62,13 @@ file named in the first column.
      - not routed
      - 33,652 / 40,896
      - 549,583
+   * - `05 <05_routed_and_signed.rst>`_
+     - complete, CHANNELS = 6
+     - routed, GDS, whole sign-off
+     - +1.279
+     - 0
+     - +0.118
+     - one edge one track over its reserve
+     - 0
+     - 33,642 / 41,939
+     - 566,317
