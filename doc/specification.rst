@@ -104,6 +104,13 @@ Each first-pass unit takes about 1,930 cells, so even six channels leave the blo
 cells with six channels. Cell counts include the ten macros and exclude taps, fill and the
 buffers that placement adds.
 
+RTL freeze
+----------
+
+The RTL is frozen as of run 05. The die is 3432.06 x 2146.08 um, an area of 7,365,480 um2
+(die_area_um2 in the sign-off of run 05). Every later change to the RTL cites the report,
+review finding or failing test that calls for it.
+
 Data flow
 =========
 
