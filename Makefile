@@ -182,7 +182,8 @@ clean-route:
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
-.PHONY: bench mutants early signoff ci ci-function ci-flow ci-equiv divider-sim xprop scan-flush
+.PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim xprop \
+	scan-flush doc-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -194,9 +195,14 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# the whole sign-off on the final layout
+# the whole sign-off on the final layout, then the project's own checks; both run before
+# the verdict of either stops make
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) own-checks || status=1; exit $$status
+
+own-checks: check-floorplan ci-equiv divider-sim xprop scan-flush
+	$(MAKE) clock-checks CLOCK_STAGE=final
 
 # own simulations
 divider-sim:
@@ -220,7 +226,7 @@ ci-equiv: stitch
 
 ci-flow: stitch check-floorplan ci-equiv early
 
-ci: ci-function ci-flow divider-sim xprop
+ci: ci-function ci-flow divider-sim xprop scan-flush
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
