@@ -1260,12 +1260,12 @@ low in functional mode.
    * - Chains
      - Domain
      - Flops per chain (stitched layout)
-   * - 0, 1, 2
+   * - 0, 1
      - clk_core
-     - 1,235, 1,235, 1,236
-   * - 3, 4, 5
+     - 2,001, 2,001
+   * - 2, 3, 4, 5
      - clk_acq
-     - 1,400, 1,401, 1,401
+     - 1,571 each
    * - 6
      - clk_bit
      - 537
@@ -1273,8 +1273,9 @@ low in functional mode.
      - hclk
      - 164
 
-A flush in shift mode, longest chain plus 256 cycles with a different pattern on each
-chain, checks every chain's length on the stitched netlist.
+The 10,987 flops of the six-channel layout of run 05 split as above. A flush in shift mode,
+longest chain plus 256 cycles with a different pattern on each chain, checks every chain's
+length on the stitched netlist (``make scan-flush``).
 
 Floorplan
 =========
