@@ -182,7 +182,7 @@ clean-route:
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
-.PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim xprop \
+.PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
 	scan-flush doc-picture
 
 bench:
@@ -201,12 +201,16 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
-own-checks: check-floorplan ci-equiv divider-sim xprop scan-flush
+own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush
 	$(MAKE) clock-checks CLOCK_STAGE=final
 
 # own simulations
 divider-sim:
 	$(call run_simulation_make,tests/clocking,run)
+
+# the same divider edges on the routed netlist
+divider-sim-netlist: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(call run_simulation_make,tests/clocking,run-netlist)
 
 xprop:
 	$(call run_simulation_make,tests/xprop,run)

@@ -13,14 +13,31 @@ SOURCES := \
   $(RTL)/crx_clocking.sv \
   tb_clocking.sv
 
+# routed netlist with the cycle models of the srams, which carry no timescale and take
+# the one of the cell models before them
+NETLIST ?= ../../build/final/crx.v
+MODELS := ../../tb/models
+
+NETLIST_SOURCES := \
+  $(CELLS)/primitives.v \
+  $(CELLS)/sky130_fd_sc_hd.v \
+  $(MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  $(NETLIST) \
+  tb_clocking_netlist.sv
+
 DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 SEED ?= 1
 PLUSARGS ?=
 
-.PHONY: run check-sim
+.PHONY: run run-netlist check-sim
 
 run: check-sim
 	$(SIM) tb_clocking $(SEED) $(DEFINES) $(SOURCES) $(PLUSARGS)
+
+run-netlist: check-sim
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	$(SIM) tb_clocking_netlist $(SEED) $(DEFINES) $(NETLIST_SOURCES) $(PLUSARGS)
 
 check-sim:
 	@test -n "$(SIM)" || { echo "SIM is not set"; exit 1; }
