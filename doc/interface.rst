@@ -255,9 +255,10 @@ payload length from the PDU header. The longest record has 69 words.
      - timestamp: ``sample_timebase`` of the first sample of the packet's first stored word,
        which is the first sample of the CI's first coded bit, as the receiver estimates it
    * - 2
-     - [31:24] frequency estimate (signed, 2 pi / 256 per sample), [23:16] carrier phase
-       estimate at the last sample of the access address (2 pi / 256), [15:7] 0, [6:0]
-       access-address correlation quality (0 to 64)
+     - [31:24] frequency estimate (signed, 2 pi / 256 per sample, within 2 of the true
+       offset), [23:16] carrier phase estimate at the last sample of the access address
+       (2 pi / 256, within 24 of the true phase), [15:7] 0, [6:0] access-address correlation
+       quality (HIT_THRESHOLD to 64)
    * - 3 to 2 + ceil(N / 4)
      - PDU octets, header first; octet i in word 3 + i div 4 at bits [8 (i mod 4) + 7 :
        8 (i mod 4)]; unused octets of the last word are 0
@@ -267,8 +268,10 @@ payload length from the PDU header. The longest record has 69 words.
 
 crc_ok is 1 when the received CRC equals the CRC-24 computed over the received PDU from the
 channel's CRC_INIT. The timestamp may differ from the true first sample of the CI by up to
-two samples. Word 2 holds estimates and is not part of the functional check, apart from its
-zero bits and a quality of at most 64.
+two samples. The estimates in word 2 are compared with the true frequency offset and carrier
+phase of the test signal, the phase taken at the sample before the record's timestamp. The
+tolerances of 2 and 24 units allow for the first pass's measured errors of at most 0.8 and
+15 units (crx specification, Measured accuracy).
 
 Export
 ------

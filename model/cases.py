@@ -98,8 +98,8 @@ def crc_export():
     case = Case("crc_export", 1004, 0x00400000, 26500,
                 "CRC failures, each followed by a packet that is stored whole while the "
                 "failed one is exported, with record_ready high and then random; a 3 ms "
-                "stall of record_ready at the air rate with packets arriving; then failures "
-                "in a row with record_ready high again")
+                "stall of record_ready at the air rate with nine packets open at once; then "
+                "failures in a row with record_ready high again")
     payload_bit = {"flip_pdu_bits": [16 + 37], "note": "payload bit flipped"}
     crc_bit = {"flip_crc_bits": [5], "note": "CRC bit flipped"}
 
@@ -115,14 +115,16 @@ def crc_export():
     # record_ready held low for 3 ms of air-rate traffic
     case.east.append((9000, scenario.READY_LOW))
     case.pacing = [Pacing(0, FAST), Pacing(9000, AIR), Pacing(15000, FAST)]
-    case.add(Packet(0, 9100, S8, 20, note="arrives in the stall"))
+    # nine packets open at once, the first still being stored when the others have left
+    case.add(Packet(0, 9100, S8, 60, note="arrives in the stall, ends after the next hits"))
     case.add(Packet(1, 9300, S2, 30, note="arrives in the stall"))
     case.add(Packet(2, 9500, S8, 20, note="arrives in the stall"))
     case.add(Packet(3, 9700, S8, 20, note="arrives in the stall"))
     case.add(Packet(1, 11500, S2, 5, note="arrives in the stall"))
     case.add(Packet(1, 12800, S8, 0, note="arrives in the stall"))
-    case.add(Packet(0, 13300, S2, 12, note="arrives in the stall"))
+    case.add(Packet(3, 13750, S2, 12, note="arrives in the stall"))
     case.add(Packet(2, 13800, S2, 40, note="ends after the stall"))
+    case.add(Packet(1, 14300, S2, 0, note="ends after the stall"))
 
     # record_ready high again: two failures in a row on one channel, a good packet ending
     # just after the second, and one more failure with a packet stored behind it
@@ -164,18 +166,24 @@ def headers():
 
 def pressure():
     case = Case("pressure", 1006, 0x00600000, 40000,
-                "store pressure at the air rate: a maximum-length S=8 packet on the followed "
-                "channel overlapped by packets on the advertising channels; after 5,800 "
-                "sample periods only the followed channel is delivered, at fast pacing")
-    case.pacing = [Pacing(0, AIR), Pacing(5800, FAST, (3,))]
-    case.add(Packet(3, 300, S8, 255, note="58 pages, reserved after its header run"))
+                "store pressure at the air rate: a maximum-length S=8 packet on an "
+                "advertising channel overlapped by packets on the others; after 5,800 "
+                "sample periods channels 0 and 1 at fast pacing, with a 4-page packet on "
+                "channel 0 that leaves no page unreserved, and after 9,600 channel 1 alone")
+    case.channels[1] = scenario.ChannelConfig(1, ble.ADVERTISING_ACCESS_ADDRESS,
+                                              ble.ADVERTISING_CRC_INIT, 38,
+                                              scenario.FOLLOWED_MAX_PAYLOAD)
+    case.pacing = [Pacing(0, AIR), Pacing(5800, FAST, (0, 1)), Pacing(9600, FAST, (1,))]
+    case.add(Packet(1, 300, S8, 255, note="58 pages, reserved after its header run"))
     case.add(Packet(0, 100, S8, 3, note="2 pages"))
-    case.add(Packet(1, 250, S8, 2, note="2 pages"))
+    case.add(Packet(3, 250, S8, 2, note="2 pages"))
     # all pages are held or reserved when this hit comes: expected refused
     case.add(Packet(2, 1100, S8, 1, optional=True,
                      note="expected refused, every page held or reserved"))
     case.add(Packet(0, 3300, S2, 5, note="after channel 0 and 2 packets are gone"))
-    case.add(Packet(1, 4700, S2, 2))
+    case.add(Packet(3, 4700, S2, 2))
+    # the long packet takes its next pages from its reservation while none is unreserved
+    case.add(Packet(0, 6000, S8, 12, note="4 pages, every page held or reserved after its header"))
     return case
 
 
