@@ -137,7 +137,7 @@ $(eval $(call layout_stage,final,$(BUILD)/fill/$(DESIGN_TOP).odb,$(ROUTE_COMMON)
 # layout stream: the cells' and srams' own layouts merged under the routed DEF
 GDS_DIR := $(BUILD)/gds
 GDS_INPUTS := $(BUILD)/final/$(DESIGN_TOP).def flow/gds.py
-$(GDS_DIR)/inputs.sha: $(GDS_INPUTS) FORCE
+$(GDS_DIR)/inputs.sha: $(BUILD)/final/$(DESIGN_TOP).odb $(GDS_INPUTS) FORCE
 	$(call hash_inputs,$(GDS_INPUTS),gds)
 
 $(GDS_DIR)/$(DESIGN_TOP).gds: $(GDS_DIR)/inputs.sha
