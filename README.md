@@ -67,10 +67,13 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the sign-off command's function checks (lock, design, bench, mutants), the flow
+`.ci/run` installs what the checks use and runs the five parts of `make ci` one by one
+(ci-function, ci-flow, divider-sim, xprop, scan-flush), counting them. They are the sign-off
+command's function checks (lock, design, bench, coverage, mutants), the flow
 through placement and scan stitching, the floorplan and scan check, the equivalence of the
 stitched netlist with the RTL, the early sign-off of the constraints and taps on the
-stitched layout, and the divider and reset simulations. `make gds` builds the layout
+stitched layout, the divider and reset simulations, and the scan flush. A clean checkout
+took about 20 minutes on 8 cores. `make gds` builds the layout
 through routing and the stream; `make signoff` runs the whole sign-off.
 
 The project needs the `signoff` command, which is the sign-off of this design, the tools
