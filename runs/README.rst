@@ -72,3 +72,13 @@ file named in the first column.
      - 0
      - 33,642 / 41,939
      - 566,317
+   * - `06 <06_reroute_after_reset_gate.rst>`_
+     - frozen, with the first-pass reset gate
+     - global route, stopped
+     - +1.494 (after the tree)
+     - 0
+     - +0.111
+     - 10 edges one track over the reserve
+     - not routed
+     - 33,664 /
+     -

@@ -16,9 +16,12 @@ the routed layout; the mutant scores are below their bars and stand in `signoff/
 and the checks whose configuration was mended after that run (crossings, structure, rtl,
 record) have not yet passed in a whole run.
 
-The RTL is frozen at commit de5c597 (the last change to `rtl/`), with a die of
-3432.06 x 2146.08 um, 7,365,480 um2. A later change to `rtl/` cites the report, review
-finding or failing test that calls for it.
+The RTL was frozen at commit de5c597, with a die of 3432.06 x 2146.08 um, 7,365,480 um2.
+A later change to `rtl/` cites the report, review finding or failing test that calls for
+it. One has followed: commit 340d25f opens the first-pass clock gates during reset, so that
+runs from a random start state pass (runs/06). Its re-route stopped at global route with
+ten edges one track over the reserve, so the routed figures below are those of run 05, on
+the RTL of de5c597; a whole sign-off of the frozen RTL's own layout has not been run.
 
 ## Targets
 
