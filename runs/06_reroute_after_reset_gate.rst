@@ -22,7 +22,8 @@ Every edge was one track over the reserve, inside the dense logic west of the ba
 centre (around x 1035 to 1160 um and 1650 to 1725 um, y 835 to 1460 um), mostly on met2
 with the host's configuration buses among the nets; the layer use was 13.4% in all. The
 stage lets up to four such edges pass. A run with the met2 reserve lowered to that of met3
-and met4, since no cell pin lies on met2, left five edges, and was not kept.
+and met4, since no cell pin lies on met2, left five edges, and a routability-driven global
+placement left ten; neither was kept.
 
 The routed layout of run 05, on the RTL of commit de5c597, stays the best routed database.
 It differs from the frozen RTL only by the six gates of 340d25f, which change nothing in
