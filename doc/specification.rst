@@ -190,7 +190,9 @@ their timebase values, never on their spacing. When the channel is disabled whil
 is busy, the unit gets one more edge without a sample. That edge clears the tracker, the
 word stream and the preamble timer, and the word in progress is lost. The histories keep
 their contents, and a new hit needs a whole preamble and access address after the channel
-is enabled again.
+is enabled again. The gate is also open while the clk_acq reset is asserted, so that the
+unit's registers are cleared on a clock edge even where the reset was already low at
+power-up.
 
 In the table, x[n] is the 4-bit phase of the channel's n-th sample and tb[n] its timebase.
 The unit takes sample n at its edge n. All histories are zero after reset.
