@@ -7,7 +7,8 @@ ss_100C_1v60 in func mode with 5% derates and the specification's uncertainty; h
 worst hold slack, before hold repair in the placement runs, which time ideal clocks, and
 after it in routed runs, at both corners. Area is the placed
 standard-cell area without taps. The record of each run, with its cause and fix, is in the
-file named in the first column.
+file named in the first column. `07 <07_mutants.rst>`_ records the mutant runs and the
+survivors that remain.
 
 .. list-table::
    :header-rows: 1
