@@ -42,13 +42,6 @@ scheme = "qualified"
 from = ["u_host.u_request_fifo.memory", "u_host.u_response_fifo.memory"]
 reason = "FIFO words, read on the other side only once the synchronized write pointer shows them written, and held until the read pointer passes them"
 
-# The first pass keeps these phases as [7:1] vectors. The netlist names their bits 1 to 7,
-# and the register-by-register comparison with the RTL pairs each bit with its neighbour.
-# The project's equivalence check (make ci-equiv) proves them equal to the RTL.
-[[retimed]]
-registers = ["g_channel*.u_first_pass.phase_history*", "g_channel*.u_first_pass.peak_phase*"]
-reason = "vectors declared [7:1], whose bits the comparison pairs off by one; proved equal to the RTL by the equivalence check"
-
 [[allow]]
 what = "unread_input"
 names = ["sample_phase[0]", "sample_phase[1]", "sample_phase[2]"]
