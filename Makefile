@@ -26,14 +26,17 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
 export TRACKS_TCL := $(PLATFORM_DIR)/make_tracks.tcl
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 
-# The srams' typical views limit address and mask slew to 0.04 ns, which stops slew
-# repair; the flow reads copies without that limit and the constraints set their own.
+# The srams' typical views limit address and mask slew to 0.04 ns, the edge of their
+# tables, which no cell meets and which stops slew repair. The flow reads copies that hold
+# those pins to 0.15 ns instead, about what a driver beside the pin reaches at ss, so that
+# repair places a driver at each pin; scripts/macro_slew.tcl reports what each reaches.
+SRAM_PIN_SLEW := 0.15
 VIEWS := $(BUILD)/views
 export MACRO_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $< > $@
 
 # The srams' LEFs give no antenna values, so the router would leave their input nets
 # unguarded; every stage reads copies that give each input pin a gate area.

@@ -20,7 +20,8 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # The srams' address and mask pins are characterised to 0.04 ns only, which no cell
-# drives; the flow reads their views without that limit and holds them to this one.
+# drives. OpenSTA takes no limit on a pin, so the flow holds them to 0.15 ns through its
+# copies of the views (SRAM_PIN_SLEW in the Makefile) and the rest of the design to this one.
 set_max_transition 1.0 [current_design]
 
 # hclk crossings
