@@ -34,11 +34,15 @@ set_global_routing_layer_adjustment met3-met4 0.15
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The router writes its congestion report only when a gcell edge is over the reserve.
-# It often ends with an edge or two one track over, which still has free tracks where
-# the edge holds six or more (the reserve is then at least one track); up to four of
-# those pass, anything else stops the stage.
+# A layout to be signed off has none. A trial may let up to OVERFLOW_TRIAL_EDGES edges one
+# track over pass where the edge holds six or more, since the reserve then keeps a track.
 proc check_overflow {report} {
+    set allowed 0
+    if {[info exists ::env(OVERFLOW_TRIAL_EDGES)] && $::env(OVERFLOW_TRIAL_EDGES) ne ""} {
+        set allowed $::env(OVERFLOW_TRIAL_EDGES)
+    }
     if {![file exists $report]} {
+        puts "global route: 0 gcell edges over the reserve"
         return
     }
     set edges 0
@@ -53,8 +57,8 @@ proc check_overflow {report} {
         }
     }
     close $stream
-    puts "global route: $edges gcell edge(s) over the reserve, $failed beyond one track or on a narrow edge"
-    if {$edges > 4 || $failed} {
+    puts "global route: $edges gcell edge(s) over the reserve, $failed beyond one track or on a narrow edge, $allowed allowed for a trial"
+    if {$edges > $allowed || $failed} {
         error "global route overflow, see $report"
     }
 }

@@ -18,6 +18,7 @@ repair_timing -hold -hold_margin 0.05
 # the moved cells and the nets they touch are routed again
 global_route -start_incremental
 detailed_placement
+file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 check_overflow $congestion
 
