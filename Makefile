@@ -96,7 +96,7 @@ $(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_order
 $(eval $(call layout_stage,tapcell,$(BUILD)/pins/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/tapcell/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/pdn/$(DESIGN_TOP).odb,))
-$(eval $(call layout_stage,place,$(BUILD)/scan_replace/$(DESIGN_TOP).odb,))
+$(eval $(call layout_stage,place,$(BUILD)/scan_replace/$(DESIGN_TOP).odb,flow/fanout_trees.tcl))
 scan: scan_replace
 
 # timing at ss in func mode, utilization and a picture of the placed design

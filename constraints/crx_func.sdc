@@ -45,7 +45,7 @@ set_output_delay {*}$core_outside -max 6.0 $east
 set_output_delay {*}$core_outside -min 0.0 $east
 
 # south: reset, divider phase and scan at half the clk_core period
-# chain 7 holds the hclk flops, so its scan ports sit with the ahb ports
+# chain 7 holds the hclk flops, so its scan ports are timed on hclk with the ahb ports
 set south [get_ports {reset_n divider_sync scan_en scan_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 6.25 $south

@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -max_skew 0.3
+# Clusters of up to 40 registers within 150 um take a level out of the tree over the
+# spread band: insertion at ss fell from 3.69 to 3.04 ns (runs 08).
+clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 40 -sink_clustering_max_diameter 150
 
 # The builder delays the core gate's input to line clk_core up with the divided clocks.
 # That delay goes (the core gate moves to the earliest gate input), so the clk_core
@@ -95,6 +97,28 @@ foreach iterm $sram_pins {
 }
 global_connect
 clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
+
+# The sram branch is shorter than the register tree, so it gets delay cells at its root
+# until its mean arrival is within 0.25 ns of the clk_core registers'.
+set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]
+set register_pins [all_registers -clock clk_core -clock_pins]
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+for {set count 0} {$count < 12} {incr count} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+    puts [format "sram branch: %d delay cells, %.3f ns before the registers" $count $gap]
+    if {$gap < 0.25} {
+        break
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net clknet_sram_root \
+        -buffer_name clkdly_sram -net_name clknet_sram_delay
+}
 
 detailed_placement
 check_placement -verbose

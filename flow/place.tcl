@@ -49,10 +49,21 @@ foreach name [lsort [lmap gate $gates {get_full_name $gate}]] {
     incr x [expr {$width + 4 * $site_width}]
 }
 
-global_placement -timing_driven -density 0.55
+# The band between the bank rows offers about 3.4 mm2 for 0.58 mm2 of cells after repair,
+# 17% on average. A target density of 0.35 spreads the logic over about half of it, so
+# that the west half keeps no dense heap and the east half carries the decoders' and
+# output's wires. Unit regions at that density were tried and dropped: they pulled every
+# bank's write port to the same inner channels, which overflowed (runs 08).
+source flow/fanout_trees.tcl
+set wide_nets [wide_net_drivers $block]
+global_placement -timing_driven -density 0.35
+rebuild_wide_nets $block $wide_nets
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in both modes, so its tree needs -case_ports
+# The configuration registers drive every channel; a fanout limit for this repair only
+# lets it buffer them by placement. scan_en is held by case analysis in both modes, so
+# its tree needs -case_ports.
+set_max_fanout 16 [current_design]
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
