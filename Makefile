@@ -239,3 +239,6 @@ ci: ci-function ci-flow divider-sim xprop scan-flush
 doc-picture: $(REPORT_DIR)/routed.png
 	@mkdir -p doc/images
 	cp $< doc/images/crx_layout.png
+
+# timing reports of the routed layout
+include scripts/reports.mk

@@ -1,17 +1,41 @@
-# one corner a session, as sign-off times it
+# one corner a session, as sign-off times it; a check that weighs setup against hold
+# names both corners and gets them as scenes of one session
 set corner $::env(CHECK_CORNER)
 set libraries [dict create ss $::env(SLOW_LIB) ff $::env(FAST_LIB)]
-if {![dict exists $libraries $corner]} {
-    puts "FAIL unknown corner $corner"
-    exit 1
+foreach name $corner {
+    if {![dict exists $libraries $name]} {
+        puts "FAIL unknown corner $name"
+        exit 1
+    }
 }
-read_liberty [dict get $libraries $corner]
-foreach view $::env(MACRO_LIBS) {
-    read_liberty $view
+if {[llength $corner] == 1} {
+    read_liberty [dict get $libraries $corner]
+    foreach view $::env(MACRO_LIBS) {
+        read_liberty $view
+    }
+} else {
+    define_corners {*}$corner
+    foreach name $corner {
+        read_liberty -corner $name [dict get $libraries $name]
+        foreach view $::env(MACRO_LIBS) {
+            read_liberty -corner $name $view
+        }
+    }
 }
 read_db $::env(CHECK_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+
+# func constraints unless the check asks for shift
+set mode func
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+    set mode $::env(CHECK_MODE)
+}
+set constraints [dict create func FUNC_SDC shift SHIFT_SDC]
+if {![dict exists $constraints $mode]} {
+    puts "FAIL unknown mode $mode"
+    exit 1
+}
+read_sdc $::env([dict get $constraints $mode])
 source $::env(RC_TCL)
 
 # parasitics from the routed wires, the global routes or the placement
@@ -56,11 +80,29 @@ proc clock_pins {clock} {
 }
 
 # late or early rising arrival at a clock pin; an unreached pin stops the check
-proc clock_arrival {pin kind} {
-    set arrival [get_property $pin arrival_${kind}_rise]
+proc clock_arrival {pin kind {scene ""}} {
+    if {$scene eq ""} {
+        set arrival [get_property $pin arrival_${kind}_rise]
+    } else {
+        set arrival [scene_arrival $pin $kind $scene]
+    }
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         puts "FAIL no $kind arrival at [get_full_name $pin]"
         exit 1
     }
     return $arrival
+}
+
+# With two scenes the pin's properties give the extreme over both, so the arrival of one
+# scene is read from its report line, "(clock ^) r early:late".
+proc scene_arrival {pin kind scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    foreach clock [get_property $pin clocks] {
+        set head "([get_name $clock] ^) r "
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            return [expr {$kind eq "max" ? $late : $early}]
+        }
+    }
+    return ""
 }

@@ -1,0 +1,24 @@
+# timing reports on the database of REPORT_STAGE: the worst paths of each mode and corner,
+# the slew at the srams' pins and the two named crossing risks
+REPORT_STAGE ?= final
+REPORT_INPUT := $(BUILD)/$(REPORT_STAGE)/$(DESIGN_TOP).odb
+REPORT_OUTPUT := $(BUILD)/$(REPORT_STAGE)
+PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,worst_paths-$(corner)-$(mode)))
+export SRAM_PIN_SLEW
+
+.PHONY: path-reports macro-slew named-risks $(PATH_REPORTS) macro_slew-ss named_risks
+
+$(PATH_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=$(word 3,$(subst -, ,$@)) \
+	    $(call run_check,scripts/worst_paths.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+macro_slew-ss: $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER=ss $(call run_check,scripts/macro_slew.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+# setup and hold together, since the margin of each risk weighs one against the other
+named_risks: $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER="ss ff" $(call run_check,scripts/named_risks.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+path-reports: $(PATH_REPORTS)
+macro-slew: macro_slew-ss
+named-risks: named_risks
