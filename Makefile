@@ -240,5 +240,6 @@ doc-picture: $(REPORT_DIR)/routed.png
 	@mkdir -p doc/images
 	cp $< doc/images/crx_layout.png
 
-# timing reports of the routed layout
+# timing reports, hand-off views and power of the routed layout
 include scripts/reports.mk
+include scripts/views.mk
