@@ -243,3 +243,4 @@ doc-picture: $(REPORT_DIR)/routed.png
 # timing reports, hand-off views and power of the routed layout
 include scripts/reports.mk
 include scripts/views.mk
+include scripts/power.mk
