@@ -23,16 +23,18 @@ foreach inst [$block getInsts] {
 }
 
 puts "clock insertion and skew at $corner, $parasitics parasitics, late arrivals from the clk_core pin (ns)"
-puts [format "%-9s %6s %6s %7s %7s %7s %7s  %s" domain sinks srams earliest latest skew ocv_skew verdict]
+puts [format "%-9s %6s %6s %7s %7s %7s %7s %7s  %s" domain sinks srams earliest mean latest skew ocv_skew verdict]
 foreach clock $domains {
     set latest -1e9
     set earliest 1e9
     set early_min 1e9
+    set total 0.0
     set srams 0
     set pins [clock_pins $clock]
     foreach pin $pins {
         set late [clock_arrival $pin max]
         set early [clock_arrival $pin min]
+        set total [expr {$total + $late}]
         if {$late > $latest} {
             set latest $late
             set latest_pin [get_full_name $pin]
@@ -52,8 +54,8 @@ foreach clock $domains {
         set verdict FAIL
         incr failures
     }
-    puts [format "%-9s %6d %6d %7.3f %7.3f %7.3f %7.3f  %s" $clock [llength $pins] $srams \
-        $earliest $latest $skew [expr {$latest - $early_min}] $verdict]
+    puts [format "%-9s %6d %6d %7.3f %7.3f %7.3f %7.3f %7.3f  %s" $clock [llength $pins] $srams \
+        $earliest [expr {$total / [llength $pins]}] $latest $skew [expr {$latest - $early_min}] $verdict]
     puts "          earliest $earliest_pin"
     puts "          latest   $latest_pin"
 }
