@@ -22,3 +22,13 @@ named_risks: $(REPORT_INPUT) $(MACRO_LIBS)
 path-reports: $(PATH_REPORTS)
 macro-slew: macro_slew-ss
 named-risks: named_risks
+
+# worst slack at each edge's ports, setup at ss and hold at ff, in each mode
+INTERFACE_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,interface_slack-$(corner)-$(mode)))
+.PHONY: interface-slack $(INTERFACE_REPORTS)
+
+$(INTERFACE_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=$(word 3,$(subst -, ,$@)) \
+	    $(call run_check,scripts/interface_slack.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+interface-slack: $(INTERFACE_REPORTS)
