@@ -186,7 +186,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 .PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
-	scan-flush doc-picture
+	scan-flush powerup doc-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -204,7 +204,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
-own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush
+own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush powerup
 	$(MAKE) clock-checks CLOCK_STAGE=final
 
 # own simulations
@@ -222,6 +222,10 @@ xprop:
 scan-flush: stitch
 	$(call run_simulation_make,tests/scan,run)
 
+# the bench's powerup run from ten start states, with the resets low from time zero
+powerup:
+	$(MAKE) -C tests/powerup run BUILD=$(abspath $(BUILD))/powerup
+
 # continuous integration: the function checks with coverage and mutants, the flow through
 # placement and scan stitching, the stitched netlist proved equal to the rtl, constraints
 # and taps on the placed layout, and the floorplan and scan targets
@@ -233,7 +237,7 @@ ci-equiv: stitch
 
 ci-flow: stitch check-floorplan ci-equiv early
 
-ci: ci-function ci-flow divider-sim xprop scan-flush
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png

@@ -74,7 +74,8 @@
       "+test=cut_short",
       "+test=resets",
       "+test=host",
-      "+test=divider"
+      "+test=divider",
+      "+test=margins"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,8 @@ crx design review
 
 The plan was reviewed twice before design work, from the requirements and the plan alone,
 for faults in ordinary operation, at limits, on errors and mode changes, and against its
-budgets. Each finding below gives the failing case, its severity, the change made, and the
+budgets. The first routed layout was reviewed a third time, from the README, the runs, the
+routed picture, the constraints, the flow and the sign-off configuration (RV rows). Each finding below gives the failing case, its severity, the change made, and the
 testbench run (``+test=NAME``) or flow run that covers it. Runs and their results are listed
 in ``runs/``.
 
@@ -122,3 +123,50 @@ in ``runs/``.
        hclk edge that pushes a request can leave that entry partly written while its
        pointer advances.
      - ``host`` (``hresetn`` swept over a waiting write), ``resets``
+   * - RV-1
+     - Placement at a density of 0.55 packed about 0.57 mm2 of cells into the west half of
+       a band that offers about 3.4 mm2, and the re-route of the frozen RTL overflowed there
+       (ten edges one track over the reserve).
+     - high
+     - A target density of 0.35 from the band's own figure, trees for the resets and other
+       nets of over 100 loads, and the configuration registers' nets buffered at a fanout
+       of 16 by the placement's repair. Unit regions sized at that density were tried and
+       overflowed in the channels between banks, so the placement keeps none.
+     - runs 08 and 09: no edge over the reserve, setup and hold better than run 05
+   * - RV-2
+     - A ``[[retimed]]`` entry claimed that synthesis had moved the first pass's
+       ``phase_history`` and ``peak_phase``; it had not, and 72 registers went to random
+       runs instead of proof.
+     - high
+     - The vectors are declared zero-based, with no change of function, and the entry is
+       gone.
+     - sign-off ``rtl`` and ``equiv`` of run 09
+   * - RV-3
+     - The SRAM address and mask pins were held to 1.0 ns, while the views' tables stop at
+       0.04 ns, so their setup and hold were extrapolated 25-fold.
+     - medium
+     - The flow holds those pins to 0.15 ns, so that repair places a driver at each pin;
+       the integration notes state the extrapolation that remains.
+     - ``make macro-slew`` on run 09
+   * - RV-4
+     - No worst paths were on record for the routed layout.
+     - medium
+     - ``make path-reports`` and ``make named-risks`` list the worst paths of each mode and
+       corner and the worst slack of every clock pair; their output for the final layout is
+       in the run's record.
+     - run 09
+   * - RV-5
+     - The first pass's clock gates were shut during reset, so a reset held from power-up
+       left its registers at random; the Viterbi decoder, packet decoder and bank arbiter
+       have gates of their own.
+     - medium
+     - No change beyond the first pass's (its gates open during reset). The run
+       ``powerup`` checks every unit's first result after a reset held from time zero
+       against the model exactly; it passes from all-zero, all-one and random starts at
+       seeds 1 to 8, and fails at seeds 1 and 4 with the first pass's fix taken out.
+     - ``powerup``, ``make powerup``
+   * - RV-6
+     - Global route let four edges over the reserve pass.
+     - low
+     - The stage passes none unless a trial sets an allowance, and says so in its log.
+     - runs 08 and 09

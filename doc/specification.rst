@@ -109,7 +109,20 @@ RTL freeze
 
 The RTL is frozen as of run 05. The die is 3432.06 x 2146.08 um, an area of 7,365,480 um2
 (die_area_um2 in the sign-off of run 05). Every later change to the RTL cites the report,
-review finding or failing test that calls for it.
+review finding or failing test that calls for it. Two have followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The first-pass clock gates are open while reset is asserted.
+     - Bench runs from a random start state failed at seeds 1 and 4, since a reset held
+       from power-up left the gated registers at their start values (run 06).
+   * - The first pass's ``phase_history``, ``center_phase`` and ``peak_phase`` are declared
+       [6:0] instead of [7:1], with no change of function.
+     - The sign-off's register comparison paired their bits off by one (review finding
+       RV-2); the equivalence check proves the netlist equal to the RTL.
 
 Data flow
 =========
@@ -1334,3 +1347,10 @@ A Python reference model (``model/``) generates LE Coded packets, the channelize
 streams and the expected records and exports, and writes the test cases in ``tests/cases/``.
 The self-checking top-level testbench (``tb/``) was written from this specification and the
 interface document. Its runs are listed in the design review table (crx design review).
+Two more runs hold results that rest on small margins or on the start state. The run
+``margins`` decodes packets at high phase noise, where a weaker demapper or a lost pad stage
+decodes them wrongly, and holds record_ready low so that a record's last reads meet the next
+packet's reads at the banks. The run ``powerup`` starts with both resets low from time zero
+and compares every record word with a bit-exact model of the first pass
+(``model/first_pass.py``); ``make powerup`` repeats it from all-zero, all-one and eight
+random start states of every register and memory.

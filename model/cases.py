@@ -1,8 +1,10 @@
 """The bench cases: which packets start when on which channel."""
 
+import numpy as np
+
 from model import ble
 from model import scenario
-from model.scenario import AIR, FAST, Case, Packet, Pacing
+from model.scenario import AIR, FAST, Case, Excerpt, Packet, Pacing
 
 S8 = ble.CI_S8
 S2 = ble.CI_S2
@@ -249,4 +251,90 @@ def traffic():
     return case
 
 
-ALL = [workload, s2, air_rate, crc_export, headers, pressure, overlap, cut_short, traffic]
+def powerup():
+    case = Case("powerup", 1010, 0x00A00000, 1900,
+                "one packet on each of the six channels, the first preambles within 60 sample "
+                "periods of the reset and the registers at their reset values; the first "
+                "pass's timestamp and word 2 are modelled exactly; channel 2 fails its CRC; "
+                "fast pacing")
+    case.channels = scenario.reset_channels(6)
+    case.pacing = [Pacing(0, FAST, range(6))]
+    for channel, start, ci, payload_length, options in [
+            (0, 12, S8, 0, {}),
+            (1, 20, S2, 5, {}),
+            (2, 28, S2, 2, {"flip_pdu_bits": [16 + 3], "note": "payload bit flipped"}),
+            (3, 36, S8, 1, {}),
+            (4, 44, S2, 12, {}),
+            (5, 52, S2, 0, {})]:
+        case.add(Packet(channel, start, ci, payload_length, exact=True, **options))
+    return case
+
+
+def last_reads():
+    case = Case("last_reads", 41, 0x00C00000, 1,
+                "two pairs of packets ending together, record_ready held low from 20 sample "
+                "periods before their end, so that the last reads of the first record's page "
+                "meet the second packet's full run at the banks; fast pacing")
+    finish = 900
+    for long_length, short_length, short_end, release in [(54, 5, 3, 138), (40, 1, -2, 106)]:
+        longest = air_samples(S8, long_length)
+        finish = max(finish, longest + 100)
+        case.add(Packet(2, finish - longest, S8, long_length, note="record longer than the output queue"))
+        case.add(Packet(3, finish + short_end - air_samples(S2, short_length), S2, short_length,
+                        note="full run while the record above is read"))
+        case.east.append((finish - 20, scenario.READY_LOW))
+        case.east.append((finish + release, scenario.READY_HIGH))
+        finish += 900 + longest
+    case.periods = finish
+    return case
+
+
+def noisy(name, seed, noises, per_channel, s8_share, lengths2, lengths8):
+    """Packets in a row on every channel, each at one of the white phase noise levels given."""
+    rng = np.random.RandomState(seed)
+    case = Case(name, seed, 0x00B00000, 1, "packets at low signal-to-noise ratios")
+    end = 0
+    for channel in range(scenario.CHANNELS):
+        start = 100 + 37 * channel
+        for _ in range(per_channel):
+            if rng.rand() < s8_share:
+                ci, payload_length = S8, int(rng.randint(lengths8[0], lengths8[1] + 1))
+            else:
+                ci, payload_length = S2, int(rng.randint(lengths2[0], lengths2[1] + 1))
+            noise = float(noises[rng.randint(len(noises))])
+            case.add(Packet(channel, start, ci, payload_length, white_noise=noise))
+            start += air_samples(ci, payload_length) + 300
+        end = max(end, start)
+    case.periods = end + 200
+    return case
+
+
+def noisy_a():
+    return noisy("noisy_a", 13, [18.0, 20.0, 22.0, 24.0], 10, 0.3, (0, 12), (0, 3))
+
+
+def noisy_b():
+    return noisy("noisy_b", 24, [16.0, 18.0, 20.0, 22.0], 25, 0.3, (0, 12), (0, 3))
+
+
+def noisy_c():
+    return noisy("noisy_c", 113, [18.0, 20.0, 22.0, 24.0], 25, 0.25, (0, 12), (0, 3))
+
+
+def noisy_d():
+    return noisy("noisy_d", 114, [18.0, 20.0, 22.0, 24.0], 25, 0.25, (0, 12), (0, 3))
+
+
+def low_snr():
+    # The first three packets are decoded wrongly when the header words and block 2 swap
+    # their carrier-loop gains, the last two when the pad stage is left out. Each was picked
+    # from its source case because the second pass decodes it right and so does the model's
+    # receiver, so a change in the demapper may call for a new pick.
+    return Excerpt("low_snr", 7, 0x00D00000,
+                   "five packets at white phase noise of 18 to 24 units (2 pi / 256), at the edge "
+                   "of what the second pass decodes; fast pacing",
+                   [(noisy_a, 15), (noisy_a, 36), (noisy_b, 74), (noisy_c, 80), (noisy_d, 12)])
+
+
+ALL = [workload, s2, air_rate, crc_export, headers, pressure, overlap, cut_short, traffic, powerup, last_reads,
+       low_snr]

@@ -57,6 +57,7 @@ class Burst:
         self.frequency_offset = float(rng.uniform(-FREQUENCY_OFFSET_MAX, FREQUENCY_OFFSET_MAX))
         self.carrier_phase = float(rng.uniform(0.0, 2.0 * math.pi))
         self.seed = int(rng.randint(0, 2**31))
+        self.white_noise = PHASE_NOISE_WHITE
 
     def samples(self, symbols, count):
         rng = np.random.RandomState(self.seed)
@@ -65,7 +66,7 @@ class Burst:
         radians = radians + self.carrier_phase
         radians = radians + 2.0 * math.pi * self.frequency_offset * index / SAMPLE_RATE
         units = radians * PHASE_UNITS / (2.0 * math.pi)
-        units = units + rng.normal(0.0, PHASE_NOISE_WHITE, count)
+        units = units + rng.normal(0.0, self.white_noise, count)
         units = units + np.cumsum(rng.normal(0.0, PHASE_NOISE_WALK, count))
         return np.mod(np.round(units), PHASE_UNITS).astype(np.int64)
 

@@ -1,5 +1,7 @@
 """Multi-channel traffic: packets placed on channel streams, and the west-port sample order."""
 
+import copy
+
 import numpy as np
 
 from model import ble
@@ -35,6 +37,19 @@ class ChannelConfig:
         self.max_payload = max_payload
 
 
+def reset_channels(count):
+    """The register file's reset values for count channels."""
+    configs = []
+    for channel in range(count):
+        advertising = channel < len(ADVERTISING_INDEX)
+        configs.append(ChannelConfig(channel, ble.ADVERTISING_ACCESS_ADDRESS,
+                                     ble.ADVERTISING_CRC_INIT,
+                                     ADVERTISING_INDEX[channel] if advertising else 0,
+                                     ADVERTISING_MAX_PAYLOAD if advertising
+                                     else FOLLOWED_MAX_PAYLOAD))
+    return configs
+
+
 def default_channels():
     configs = []
     for channel in range(3):
@@ -50,7 +65,7 @@ class Packet:
 
     def __init__(self, channel, start, ci, payload_length, note="", flip_pdu_bits=(),
                  flip_crc_bits=(), header_length=None, cut=None, optional=False,
-                 measure=False):
+                 measure=False, exact=False, white_noise=None):
         self.channel = channel
         self.start = start
         self.ci = ci
@@ -62,6 +77,8 @@ class Packet:
         self.cut = cut
         self.optional = optional
         self.measure = measure
+        self.exact = exact
+        self.white_noise = white_noise
         self.frame = None
         self.burst = None
         self.count = 0
@@ -128,9 +145,11 @@ class Case:
             packet.frame = ble.Frame(config.access_address, packet.ci, pdu, config.crc_init,
                                      config.channel_index, flips, packet.flip_crc_bits)
             packet.burst = gfsk.Burst(rng)
+            if packet.white_noise is not None:
+                packet.burst.white_noise = packet.white_noise
 
         streams = []
-        for channel in range(CHANNELS):
+        for channel in range(len(self.channels)):
             streams.append(gfsk.idle_noise(rng, self.periods))
         for packet in sorted(self.packets, key=lambda item: item.start):
             full = len(packet.frame.symbols) * gfsk.SAMPLES_PER_SYMBOL
@@ -186,3 +205,48 @@ class Case:
                 return self.periods
             period = min(later)
         return period
+
+
+class Excerpt(Case):
+    """Packets taken from other cases with the samples around them, placed one after another
+    on their own channels over fresh idle noise. A packet keeps every sample that its first
+    pass and its decode read: its burst, the frequency mean's history before it and the
+    samples after its end that its last stored word holds."""
+
+    BEFORE = 800
+    AFTER = 200
+    GAP = 100
+
+    def __init__(self, name, seed, base, description, picks):
+        super().__init__(name, seed, base, 1, description)
+        # (function that makes the source case, index of the packet in it)
+        self.picks = picks
+
+    def build(self):
+        sources = {}
+        parts = {channel: [] for channel in range(len(self.channels))}
+        for make, index in self.picks:
+            if make not in sources:
+                sources[make] = make()
+                sources[make].build()
+            source = sources[make]
+            packet = source.packets[index]
+            first = packet.start - self.BEFORE
+            last = packet.start + packet.count + self.AFTER
+            parts[packet.channel].append((source.streams[packet.channel][first:last], packet))
+
+        self.periods = max(sum(len(samples) + self.GAP for samples, _ in part)
+                           for part in parts.values()) + 4 * self.GAP
+        rng = np.random.RandomState(self.seed)
+        self.packets = []
+        self.streams = []
+        for channel in range(len(self.channels)):
+            stream = gfsk.idle_noise(rng, self.periods)
+            position = self.GAP
+            for samples, packet in parts[channel]:
+                stream[position:position + len(samples)] = samples
+                placed = copy.copy(packet)
+                placed.start = position + self.BEFORE
+                self.add(placed)
+                position += len(samples) + self.GAP
+            self.streams.append(stream)

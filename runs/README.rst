@@ -83,3 +83,33 @@ survivors that remain.
      - not routed
      - 33,664 /
      -
+   * - `08 <08_band_placement.rst>`_
+     - frozen, zero-based phase vectors
+     - global route, trials
+     - +1.031 (best trial)
+     - 0
+     - +0.098
+     - 0 edges (best trial); 2 to 4,430 in the others
+     - not routed
+     - 33,644 / 44,673
+     - 577,993
+   * - `09 <09_frozen_rtl_signed.rst>`_
+     - frozen, zero-based phase vectors
+     - routed, GDS, whole sign-off
+     - +1.775
+     - 0
+     - +0.140
+     - 0 edges
+     - 0
+     - 33,644 / 44,825
+     - 578,795
+   * - `10 <10_powerup_and_mutants.rst>`_
+     - frozen, zero-based phase vectors
+     - bench runs ``powerup`` and ``margins``, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
