@@ -99,7 +99,8 @@ global_connect
 clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
 
 # The sram branch is shorter than the register tree, so it gets delay cells at its root
-# until its mean arrival is within 0.25 ns of the clk_core registers'.
+# until its mean arrival is within 0.25 ns of the clk_core registers'. A cell that leaves
+# the branch further off than before comes out again.
 set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]
 set register_pins [all_registers -clock clk_core -clock_pins]
 proc mean_arrival {pins} {
@@ -109,16 +110,22 @@ proc mean_arrival {pins} {
     }
     expr {$total / [llength $pins]}
 }
-for {set count 0} {$count < 12} {incr count} {
+estimate_parasitics -placement
+set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+for {set count 0} {$count < 12 && $gap >= 0.25} {incr count} {
+    set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net clknet_sram_root \
+        -buffer_name clkdly_sram -net_name clknet_sram_delay]
     estimate_parasitics -placement
-    set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
-    puts [format "sram branch: %d delay cells, %.3f ns before the registers" $count $gap]
-    if {$gap < 0.25} {
+    set next_gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+    if {abs($next_gap) > abs($gap)} {
+        remove_buffers [get_cells [get_full_name $delay_cell]]
+        estimate_parasitics -placement
         break
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net clknet_sram_root \
-        -buffer_name clkdly_sram -net_name clknet_sram_delay
+    set gap $next_gap
 }
+set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+puts [format "sram branch: %d delay cells, %.3f ns before the registers" $count $gap]
 
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-# core at 44% of the synthesized cells plus the macros
+# synthesized cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -12,24 +12,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.44
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die of 1.6:1, long side east to west, with the core a few sites and rows inside it
-set aspect 1.6
+# The outline was sized at RTL freeze from that netlist, for 44% utilization at 1.6:1 (crx
+# specification, Floorplan), and later netlists keep it.
 set site_width 0.46
 set row_height 2.72
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set sum [expr {2 * $margin_x + $aspect * 2 * $margin_y}]
-set product [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect * $product)) / (2 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {7417 * $site_width}]
+set core_height [expr {781 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.4f:1)" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4f:1), utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
