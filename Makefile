@@ -204,8 +204,12 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
+# the clock, path and port reports, views, density and power of the final layout; the
+# views take the corner parasitics of the sign-off run before them
 own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush powerup
 	$(MAKE) clock-checks CLOCK_STAGE=final
+	$(MAKE) path-reports macro-slew named-risks interface-slack
+	$(MAKE) views check-views density power
 
 # own simulations
 divider-sim:
