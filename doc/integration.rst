@@ -5,28 +5,168 @@ crx integration notes
 ``crx`` is placed in the chip as one hard block with its own clock trees, power grid and
 pins. It needs two clocks, two resets and the channelizer's ``divider_sync`` from the chip,
 and it draws power through met5 straps only. Port functions and budgets are given in the
-interface document (crx interface, Ports and Port timing) and the block's behaviour in the specification
-(crx specification). These notes give what the chip has to provide around the block.
+interface document (crx interface, Ports and Port timing) and the block's behaviour in the
+specification (crx specification). These notes give what the chip has to provide around
+the block. Figures are from the routed layout of run 09 unless another run is named.
 
 Clocks and phase at the boundary
 ================================
 
 ``clk_core`` (80 MHz) enters on the south edge, and the block makes clk_acq and clk_bit from
 it with its own clock gates, so the chip delivers one clock to the block's pin and builds no
-divided clock for it. The block's tree reaches every flop and SRAM within its own insertion
-delay limit (crx specification, Insertion delay and skew). The hand-off timing model states
-that delay at the ``clk_core`` pin, and the chip balances the channelizer's and the capture
-DMA's clocks against it.
+divided clock for it. The block's tree reaches every flop and SRAM clock pin. The chip
+balances the channelizer's and the capture DMA's clocks against the insertion below, which
+the hand-off timing models also carry (their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs).
+
+Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
+(``make clock-checks CLOCK_STAGE=final``, run 09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - ss earliest / mean / latest (ns)
+     - ss skew (ns)
+     - ff earliest / mean / latest (ns)
+     - ff skew (ns)
+   * - clk_core, with 20 SRAM clock pins
+     - 4,022
+     - 2.645 / 3.046 / 3.107
+     - 0.461
+     - 1.042 / 1.207 / 1.236
+     - 0.194
+   * - clk_acq
+     - 6,284
+     - 3.147 / 3.223 / 3.310
+     - 0.163
+     - 1.206 / 1.257 / 1.297
+     - 0.091
+   * - clk_bit
+     - 537
+     - 3.243 / 3.260 / 3.274
+     - 0.031
+     - 1.192 / 1.225 / 1.230
+     - 0.039
+
+These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
+insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
+The timing models give the insertion without derates and at a sharp clock edge: from the
+``clk_core`` pin 2.42 to 3.07 ns at ss, 1.34 to 1.68 ns at tt and 0.90 to 1.13 ns at ff, and
+from the ``hclk`` pin to its 492 flops 0.54 to 0.55, 0.32 and 0.22 to 0.23 ns (their
+clock-tree arcs, ``make views``, run 09).
 
 The channelizer and the block must agree on the phase of clk_acq. The chip sets the block's
 phase with ``divider_sync``, driven high for at least one clk_core cycle inside every
 ``reset_n`` (crx interface, Clock phase), and the channelizer launches west samples on the
-clk_core edges on which clk_acq then rises. The
-east port and ``record_ready`` are plain clk_core ports.
+clk_core edges on which clk_acq then rises. The east port and ``record_ready`` are plain
+clk_core ports.
 
 ``hclk`` (50 MHz) is asynchronous to ``clk_core`` and enters on the north edge with the AHB
 ports. No timing relation between the two clocks is assumed, and none is needed in the
 chip's constraints.
+
+Interface budgets
+=================
+
+The constraints time every port against the mean arrival of its clock at the block's
+registers, so a port's budget is its share of the period outside the block, and the chip
+must deliver its clock to the block about one insertion ahead of its neighbours (or give
+the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 09, func
+mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Outside the block (ns)
+     - Setup slack at ss (ns)
+     - Hold slack at ff (ns)
+   * - west
+     - ``sample_*`` (44)
+     - clk_acq, 25 ns
+     - 11.0 input delay
+     - 9.881
+     - 0.251
+   * - east
+     - ``record_ready``
+     - clk_core
+     - 5.0 input delay
+     - 2.029
+     - 0.189
+   * - east
+     - ``record_data``, ``record_last``, ``record_valid``
+     - clk_core
+     - 6.0 output delay
+     - 2.066
+     - 0.516
+   * - south
+     - ``reset_n``, ``divider_sync``
+     - clk_core
+     - 6.25 input delay
+     - 2.148
+     - 0.199
+   * - north
+     - AHB inputs, ``hresetn``
+     - hclk, 20 ns
+     - 9.0 (``hresetn`` 10.0) input delay
+     - 6.656
+     - 0.200
+   * - north
+     - ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     - 8.0 output delay
+     - 9.194
+     - 0.294
+
+In shift mode every port has half of the 50 ns period outside the block; the worst setup
+slack at the ports is 8.145 ns and the worst hold slack 0.200 ns (scan ports 0.268 ns).
+The copies of the SDC among the hand-off views source the sign-off command's own
+``sdc.tcl`` for ``at_mean_arrival``; a chip flow without it replaces that call by the mean
+insertion above.
+
+Timed paths between the clocks
+==============================
+
+The three clk_core domains are timed as one clock tree with its divided clocks, never
+grouped. The two named risks, the 2:1 write path from the first passes into the store and
+the 4:1 soft-bit bus into the Viterbi decoder, meet with the margins below
+(``make named-risks``, run 09). The last column is how far the clk_core insertion on the
+side that moves can shift before a check fails, which is the smaller of the two slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Ends
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Clock arrival difference, setup / hold (ns)
+     - Insertion margin (ns)
+   * - clk_acq to clk_core, write path 2:1
+     - 816
+     - 2.609
+     - 0.306
+     - -0.481 / +0.096
+     - 0.306, capture side later
+   * - clk_core to clk_bit, soft bits 4:1
+     - 37
+     - 7.880
+     - 0.208
+     - -1.052 / +0.131
+     - 0.208, launch side earlier
+
+Both read setup and hold in one session with the two corners loaded; their slacks equal
+those of the one-corner reports of ``make path-reports`` for the same clock pairs. What
+breaks first if the clk_core insertion moved is hold on these buses, at 0.21 to 0.31 ns.
+
+``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
+handshake pass through two-flop synchronizers. Those paths keep a 10 ns
+``set_max_delay -ignore_clock_latency`` and no hold check; they use 1.8 to 3.1 ns of it
+(setup slack 7.276 and 6.218 ns at ss). The sign-off's crossing check lists them.
 
 Resets
 ======
@@ -47,7 +187,8 @@ Either reset may later be asserted alone. ``hresetn`` alone leaves the receiver 
 ``reset_n`` alone clears every packet in flight. The chip must send ``divider_sync`` again
 inside every ``reset_n``, because the divider takes its phase only there. A
 ``divider_sync`` outside reset is ignored and sets STATUS bit 0 if it disagrees with the
-running phase.
+running phase. Each clock gate of the block is open while its domain's reset is asserted,
+so a reset held from power-up clears every register.
 
 Scan
 ====
@@ -55,17 +196,133 @@ Scan
 In shift mode ``scan_mode`` and ``scan_en`` are high, and ``clk_core`` and ``hclk`` run at
 50 ns. Chain 7 is clocked by hclk and the other seven by clk_core, so both clocks must pulse
 during shift. ``scan_mode`` is static during a test. While ``scan_mode`` is 0 every
-``scan_out`` is low.
-Chain lengths are given in the specification (crx specification, Modes).
+``scan_out`` is low. Chain lengths are given in the specification (crx specification,
+Modes). The hand-off timing models are of func mode only, so the chip's shift timing is
+checked flat or with a view of its own.
+
+SRAM assumptions
+================
+
+The SRAMs come with a typical view only (tt, 1.8 V, 25 C), which is read at every corner
+with a 10% derate on its delays, early and late. Every figure that involves an SRAM path is
+therefore an estimate. The views characterise the address and mask inputs to 0.04 ns of
+slew, which no cell reaches. The flow holds those pins to 0.15 ns, and the worst slew
+reached at them is reported by ``make macro-slew``; setup and hold there are read past the
+table, which is flat in the views (0.103 ns setup, -0.056 ns hold for every slew). The
+SRAM LEFs give no antenna values, so the flow reads copies with an ``ANTENNAGATEAREA`` of
+0.06 um2 on every input pin, and the antenna check holds the routed nets to it.
 
 Power
 =====
 
 The block's supplies are vccd1 and vssd1 and there are no other power pins. The pins are
-the met5 straps, 1.6 um wide, running east to west in vssd1 and vccd1 pairs 1.8 um apart at a
-pitch of 27.2 um. The block's own grid has met1 rails and met4 straps (1.6 um wide at a pitch of 27.14 um), and
-reaches every SRAM through its ring. The static drop inside the block is held to 3% of each
-rail, with each SRAM modeled at 3 mW.
+the met5 straps, 1.6 um wide, running east to west in vssd1 and vccd1 pairs 1.8 um apart at
+a pitch of 27.2 um. The block's own grid has met1 rails and met4 straps (1.6 um wide at a
+pitch of 27.14 um), and reaches every SRAM through its ring.
+
+Power at tt (25 C, 1.8 V) over a 1 ms window of the sustained four-channel workload,
+simulated on the routed netlist and annotated for 99.7% of the pins (``make power``,
+run 09). Every watt flows through both rails, 40.1 mA at 1.8 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Power (mW)
+   * - first passes (six channels)
+     - 14,211
+     - 2.71
+   * - store logic and bank wrappers
+     - 11,961
+     - 8.46
+   * - ten SRAMs
+     - 10
+     - 43.01
+   * - bank arbiter
+     - 3,107
+     - 0.51
+   * - second pass
+     - 4,639
+     - 2.60
+   * - Viterbi decoder and packet decoder
+     - 3,893
+     - 0.03
+   * - host
+     - 4,627
+     - 3.17
+   * - ingress and clocking
+     - 287
+     - 0.43
+   * - clock trees
+     - 1,443
+     - 11.22
+   * - total
+     - 44,840
+     - 72.13
+
+The SRAMs' typical views charge every clock edge whether the memory is selected or not,
+which makes their share an upper estimate. The decoders were idle in this window, since
+packets are decoded only after they are stored; a window at 4 to 5 ms of run 05's layout
+gave 0.9% more in total. Gates from synthesis keep no module name, and each is counted
+with the unit of its nearest register.
+
+The static drop with each SRAM at 3 mW and the logic at the power above, with ideal
+supplies on every met5 pin shape, is 8.36 mV (0.46%) on vccd1 and 8.45 mV (0.47%) on vssd1;
+fed only at the two ends of each strap it is 11.06 and 11.29 mV (0.61% and 0.63%). The limit
+is 3%. The worst point is in bank 8, which is turned, so that only one side of its ring
+meets the met5 straps; standard cells see at most 0.21 mV (3.8 mV fed at the ends). The
+sign-off's own drop figure is in run 09's record.
+
+Metal fill and density
+======================
+
+The block contains no metal fill. Its density on the GDS (``make density``, run 09, windows of
+700 x 700 um stepped by 70 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Die (%)
+     - Lowest window (%)
+     - Highest window (%)
+     - Kit's range (%)
+   * - li1
+     - 14.1
+     - 6.7
+     - 22.2
+     - 35 to 60
+   * - met1
+     - 21.4
+     - 17.2
+     - 29.5
+     - 35 to 60
+   * - met2
+     - 10.7
+     - 0.8
+     - 21.0
+     - 35 to 60
+   * - met3
+     - 5.6
+     - 1.5
+     - 14.3
+     - 35 to 60
+   * - met4
+     - 9.6
+     - 4.1
+     - 20.8
+     - 35 to 60
+   * - met5
+     - 11.6
+     - 11.3
+     - 11.9
+     - 45 to 76
+
+Every layer is under the kit's minimum in every window, so the chip's fill must be drawn
+inside the block's outline on the merged GDS, on li1 and met1 to met5, clear of the block's
+shapes by the kit's spacing rules. The LEF abstract obstructs every layer over the block,
+so a fill step that reads only the abstract leaves the block empty.
 
 Floorplan edges
 ===============
@@ -92,13 +349,40 @@ Floorplan edges
 
 Pins on the north and south edges are on met2 and pins on the east and west edges on met3.
 Signals inside the block route on met1 to met4, and met5 holds only the power straps. The
-SRAM rows lie about 70 um
-inside the north and south edges.
+SRAM rows lie about 70 um inside the north and south edges.
 
 Hand-off views
 ==============
 
-The block will be handed over after its final sign-off as the routed layout (GDS) and its
-LEF abstract, the gate-level netlist with the scan chains stitched, a Liberty timing model,
-the constraints of both modes, and the list of scan chains. The die's size is given in the
-specification (crx specification, Floorplan).
+``make views`` writes the views into ``build/handoff/`` from the signed-off layout, and
+``make check-views`` reads each back and holds it to the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``crx.gds``
+     - the routed layout with the cells' and SRAMs' layouts merged
+   * - ``crx.lef``
+     - outline, signal pins on met2 and met3 as placed, vccd1 and vssd1 pins on met5,
+       li1 and met1 to met4 obstructed, met5 obstructed except at the pins
+   * - ``crx.v``, ``crx_pg.v``
+     - the gate-level netlist with the scan chains stitched, and a copy with supplies for
+       the chip's LVS
+   * - ``crx_ss_100C_1v60.lib``, ``crx_tt_025C_1v80.lib``, ``crx_ff_n40C_1v95.lib``
+     - timing models of func mode, timed from the ``clk_core`` and ``hclk`` pins with the
+       corner's sign-off parasitics, one corner a session
+   * - ``crx_*.spef``
+     - the sign-off parasitics at each corner
+   * - ``crx_func.sdc``, ``crx_shift.sdc``, ``crx_common.sdc``
+     - the constraints as signed off
+   * - ``crx.def``, ``crx_pins.csv``
+     - the routed DEF and the pin order (name, edge, layer, position, direction)
+
+The timing models are written from the func constraints without ``set_driving_cell``.
+Their setup and hold arcs carry the block's 5% derates (10% on SRAM cells), while the
+clock-to-output and insertion arcs carry none, so a chip that derates cell delays counts
+each derate once. The models leave out exceptions given with ``-through`` or ``-to``; every port arc still
+matched the block timed again with those exceptions at its corner, within 8.0 ps
+(``make check-views``, run 09). The die's size is given in the specification (crx specification, Floorplan).
