@@ -91,18 +91,18 @@ survivors that remain.
      - +0.098
      - 0 edges (best trial); 2 to 4,430 in the others
      - not routed
-     - 33,644 / 44,673
+     - 33,654 / 44,673
      - 577,993
    * - `09 <09_frozen_rtl_signed.rst>`_
      - frozen, zero-based phase vectors
-     - routed, GDS, whole sign-off
-     - +1.775
+     - routed, GDS, whole sign-off (PASS)
+     - +1.696 (sign-off +1.753)
      - 0
-     - +0.140
+     - +0.155 (sign-off +0.145)
      - 0 edges
      - 0
-     - 33,644 / 44,825
-     - 578,795
+     - 33,654 / 44,830
+     - 574,697
    * - `10 <10_powerup_and_mutants.rst>`_
      - frozen, zero-based phase vectors
      - bench runs ``powerup`` and ``margins``, mutants
