@@ -50,3 +50,9 @@ endef
 define run_simulation_make
 	$(MAKE) -C $(1) $(2) SIM="$(abspath tools/simulate)"
 endef
+
+# gate-level simulation with delays: the simulator's SDF annotation of the bench's dut,
+# with the delay of the given kind (min, typ or max)
+define sdf_annotation
+-sdf $(1):crx_tb.dut=$(2)
+endef
