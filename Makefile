@@ -252,3 +252,4 @@ doc-picture: $(REPORT_DIR)/routed.png
 include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/gatesim.mk

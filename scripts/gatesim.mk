@@ -1,0 +1,28 @@
+# the bench's powerup run on the routed netlist with its delays: max delays at ss, min
+# delays at ff, from the corner parasitics of the sign-off run before it
+GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+GATESIM_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+    $(foreach sram,$(SRAMS),tb/models/$(sram).v) rtl/crx_pkg.sv $(BUILD)/final/$(DESIGN_TOP).v \
+    +incdir+tb tb/crx_tb.sv
+GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
+
+.PHONY: gatesim-sdf $(foreach corner,ss ff,gatesim-$(corner))
+
+$(GATESIM_DIR)/crx_%.sdf: $(BUILD)/final/$(DESIGN_TOP).def scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	SDF_CORNER=$* SDF_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb SDF_OUTPUT=$@ \
+	    SDF_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib SDF_SPEF=$(GATESIM_SPEF_DIR)/$*.spef \
+	    $(call run_check,scripts/write_sdf.tcl,$(GATESIM_DIR)/sdf_$*.log)
+
+define gatesim_corner
+gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1))).sdf
+	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
+	    $$(call sdf_annotation,$(word 3,$(subst :, ,$(1))),$$<) +test=powerup \
+	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \
+	    grep -E "BENCH (PASS|FAIL)|timing checks|annotat" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log; \
+	    test $$$$status -eq 0 && grep -qx "BENCH PASS" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log
+endef
+$(foreach corner,$(GATESIM_CORNERS),$(eval $(call gatesim_corner,$(corner))))
+
+gatesim-sdf: gatesim-ss gatesim-ff
