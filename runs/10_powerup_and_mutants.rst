@@ -71,9 +71,23 @@ These survivors remain, each with the reason that no port shows it:
      - It loads ``hdr_toggle`` on every clock edge while the core is in reset, so it holds its
        reset value from the first edge of every reset on.
 
-A gate-level run of ``powerup`` with SDF delays of run 05's netlist passed at ff. At ss it
-failed on the export timestamp, because the bench samples the east port on the falling clock
-edge, 6.25 ns after the rising one, and record_data arrives up to 6.86 ns after the edge at
-the block's clock pin; the interface's budget counts from the port registers' clock, which
-the design meets. The run is not part of the project, since the bench would have to sample
-the east port later; the sign-off's gate-level runs are without delays.
+Gate-level run with delays
+==========================
+
+``make gatesim-sdf`` runs ``powerup`` on the routed netlist of run 09, annotated from the
+sign-off parasitics with max delays at ss and min delays at ff; every one of the 44,740 cells
+and 10 SRAMs took its delays. At ff the run passes with no timing-check violation. At ss it
+fails:
+
+.. code-block:: text
+
+   BENCH FAIL powerup: record_data or record_last unknown in a valid word (at 149588000, clk_core cycle 11967)
+   [tchk] timing checks (report-only, unit 1ps): 100 violation(s) on 100 instance(s)
+
+The bench samples the east port on the falling clock edge, 6.25 ns after the rising edge at
+the block's clock pin, and at ss record_data arrives about 7.1 ns after that edge (3.05 ns of
+clock insertion and the register's and port's delays), inside the port's budget, which
+counts from the mean arrival of the clock at the port registers (interface slack 2.066 ns).
+The same run on run 05's netlist failed the same way. The miss stays listed until the bench
+samples the east port later in the cycle; the timing checks that the ss run reports were not
+read one by one.
