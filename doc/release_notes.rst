@@ -8,7 +8,7 @@ Release 1.0
 Release 1.0 is the first hand-off of ``crx`` to chip integration: the six-channel receiver
 at full size (33,654 cells from synthesis, 44,830 after placement, clock trees and repair,
 and ten SRAMs), routed on the floorplan of RTL freeze and signed off in the modes func and
-shift at ss, tt and ff (run 09). The views are built by ``make views`` from committed files
+shift at ss, tt and ff, also with the release bars (run 09). The views are built by ``make views`` from committed files
 and described in the integration notes (crx integration notes, Hand-off views).
 
 Changes since the first routed layout

@@ -181,3 +181,18 @@ bench alone too), 33,654 cells from synthesis and 44,830 placed, die 3432.06 x 2
 - the LVS and DRC read the SRAMs as black boxes;
 - the bench's runs took 42 s together, over the 40 s that the sign-off asks for, which only
   slows the gate-level and mutant checks.
+
+Release run
+===========
+
+``signoff run signoff/crx.toml --release -j 8`` on the same layout, with the bench of run 10
+(12 runs in the design's bench, ``powerup`` beside it), 56 minutes, compared the figures
+with runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
