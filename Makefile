@@ -27,16 +27,26 @@ export TRACKS_TCL := $(PLATFORM_DIR)/make_tracks.tcl
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 
 # The srams' typical views limit address and mask slew to 0.04 ns, the edge of their
-# tables, which no cell meets and which stops slew repair. The flow reads copies that hold
-# those pins to 0.15 ns instead, about what a driver beside the pin reaches at ss, so that
-# repair places a driver at each pin; scripts/macro_slew.tcl reports what each reaches.
+# tables, which no cell meets and which stops slew repair, and leave data, select and write
+# enable at the library default of 0.5 ns, beyond the tables too. The flow reads copies that
+# hold every input pin of both ports to 0.15 ns, about what a driver beside the pin reaches
+# at ss, so that repair places a driver at each pin; scripts/macro_slew.tcl reports what
+# each reaches. The build stops unless all seven pin groups of each view get the limit.
 SRAM_PIN_SLEW := 0.15
 VIEWS := $(BUILD)/views
 export MACRO_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 
-$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
+SRAM_VIEW_EDIT := -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' \
+    -e '/^ *\(bus(din0)\|pin(csb[01])\|pin(web0)\) *{/a\        max_transition : $(SRAM_PIN_SLEW) ;'
+
+$(VIEWS)/lib_edit.sha: FORCE
+	$(call hash_inputs,/dev/null,$(subst ',,$(SRAM_VIEW_EDIT)))
+
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib $(VIEWS)/lib_edit.sha
 	@mkdir -p $(@D)
-	sed -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_PIN_SLEW) ;/' $< > $@
+	sed $(SRAM_VIEW_EDIT) $< > $@.new
+	test $$(grep -c 'max_transition : $(SRAM_PIN_SLEW) ;' $@.new) -eq 7
+	mv $@.new $@
 
 # The srams' LEFs give no antenna values, so the router would leave their input nets
 # unguarded; every stage reads copies that give each input pin a gate area.

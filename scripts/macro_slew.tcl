@@ -10,7 +10,7 @@ if {![info exists ::env(SRAM_PIN_SLEW)] || ![string is double -strict $::env(SRA
 }
 set limit $::env(SRAM_PIN_SLEW)
 set groups {addr0 addr1 wmask0 din0 csb0 csb1 web0 clk0 clk1}
-set held {addr0 addr1 wmask0}
+set held {addr0 addr1 wmask0 din0 csb0 csb1 web0}
 
 # slew on the nets that case analysis holds, as sign-off sees them
 unset_case_analysis [get_ports {scan_en scan_mode}]
