@@ -32,3 +32,13 @@ $(INTERFACE_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
 	    $(call run_check,scripts/interface_slack.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 interface-slack: $(INTERFACE_REPORTS)
+
+# loads, depth and latest release of each asynchronous reset net at ss, in each mode
+RESET_REPORTS := $(foreach mode,func shift,reset_trees-ss-$(mode))
+.PHONY: reset-trees $(RESET_REPORTS)
+
+$(RESET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=$(word 3,$(subst -, ,$@)) \
+	    $(call run_check,scripts/reset_trees.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+reset-trees: $(RESET_REPORTS)
