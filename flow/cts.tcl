@@ -98,9 +98,11 @@ foreach iterm $sram_pins {
 global_connect
 clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
 
-# The sram branch is shorter than the register tree, so it gets delay cells at its root
-# until its mean arrival is within 0.25 ns of the clk_core registers'. A cell that leaves
-# the branch further off than before comes out again.
+# The sram branch is shorter than the register tree, so it gets delay cells ahead of its
+# root buffer until its mean arrival is within 0.25 ns of the clk_core registers'. A cell
+# that leaves the branch further off than before comes out again. Each cell drives only the
+# root buffer, a step of about 0.15 ns at ss: one on the root's own net drove the whole
+# branch and moved it by 0.85 ns, from 0.45 ns early to 0.4 ns late (runs 11).
 set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]
 set register_pins [all_registers -clock clk_core -clock_pins]
 proc mean_arrival {pins} {
@@ -113,7 +115,8 @@ proc mean_arrival {pins} {
 estimate_parasitics -placement
 set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
 for {set count 0} {$count < 12 && $gap >= 0.25} {incr count} {
-    set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net clknet_sram_root \
+    set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins clkbuf_sram_root/A] \
+        -location [list [expr {double([[$root getBBox] xMin]) / $dbu}] [expr {double([[$root getBBox] yMin]) / $dbu}]] \
         -buffer_name clkdly_sram -net_name clknet_sram_delay]
     estimate_parasitics -placement
     set next_gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
