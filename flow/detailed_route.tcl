@@ -3,7 +3,7 @@ source flow/corners.tcl
 detailed_route -output_drc $stage_output/drc.rpt -verbose 1
 
 # slew, load, setup and hold on extracted wires, each round routed again
-repair_routed_timing -hold_margin 0.12 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+repair_routed_timing -hold_margin 0.16 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -design_args {-case_ports -slew_margin 10}
 check_antennas -report_file $stage_output/antenna.rpt
 
