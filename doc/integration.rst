@@ -373,16 +373,97 @@ Hand-off views
    * - ``crx_ss_100C_1v60.lib``, ``crx_tt_025C_1v80.lib``, ``crx_ff_n40C_1v95.lib``
      - timing models of func mode, timed from the ``clk_core`` and ``hclk`` pins with the
        corner's sign-off parasitics, one corner a session
+   * - ``crx_shift_ss_100C_1v60.lib``, ``crx_shift_tt_025C_1v80.lib``,
+       ``crx_shift_ff_n40C_1v95.lib``
+     - timing models of shift mode, written in the same way (libraries
+       ``crx_shift_<corner>``, cell ``crx``)
    * - ``crx_*.spef``
      - the sign-off parasitics at each corner
-   * - ``crx_func.sdc``, ``crx_shift.sdc``, ``crx_common.sdc``
-     - the constraints as signed off
+   * - ``crx_func_ss_100C_1v60.sdc``, ``crx_func_tt_025C_1v80.sdc``,
+       ``crx_func_ff_n40C_1v95.sdc``, ``crx_shift_ss_100C_1v60.sdc``,
+       ``crx_shift_tt_025C_1v80.sdc``, ``crx_shift_ff_n40C_1v95.sdc``
+     - the signed-off constraints of each mode, one file a corner, with every port delay
+       as a plain number
    * - ``crx.def``, ``crx_pins.csv``
      - the routed DEF and the pin order (name, edge, layer, position, direction)
 
-The timing models are written from the func constraints without ``set_driving_cell``.
+Constraints
+-----------
+
+Each SDC holds what sign-off read for its mode: the clocks, and the generated clocks on
+the named pins of the divider gates, the uncertainty, the derates, the case analysis, the
+hclk crossing bounds and false paths with their reasons, the board's driving cell and
+load, and the transition limit. It reads no other file, so it is read beside the netlist
+and the SPEF of the same corner alone, with the kit's Liberty. It is written from the
+routed layout and that corner's sign-off parasitics in a session of its own.
+
+The repository's constraints count each port budget from the mean clock arrival at the
+block's registers (Interface budgets). In the hand-off SDC that reference is the block's
+mean clock insertion at the file's corner, which the chip balances the neighbours' clocks
+to. As in sign-off, the insertion is read at the register nearest the mean, late with the
+5% derate for ``-max`` and early for ``-min``. An input delay is the budget plus that
+insertion, and an output delay the budget less it, so every ``-min`` output delay is
+negative. The comment above the port delays of each file lists these insertions and the
+register, and each delay names its budget and the insertion it holds. The references of
+run 09's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ss mean / late / early (ns)
+     - tt mean / late / early (ns)
+     - ff mean / late / early (ns)
+   * - func
+     - clk_core
+     - 3.1265 / 3.2828 / 2.9702
+     - 1.7303 / 1.8168 / 1.6438
+     - 1.1490 / 1.2065 / 1.0916
+   * - func
+     - clk_acq
+     - 3.2425 / 3.4046 / 3.0804
+     - 1.7847 / 1.8739 / 1.6955
+     - 1.1966 / 1.2564 / 1.1367
+   * - func
+     - hclk
+     - 0.7527 / 0.7904 / 0.7151
+     - 0.4386 / 0.4604 / 0.4166
+     - 0.3009 / 0.3159 / 0.2858
+   * - shift
+     - clk_core
+     - 3.1971 / 3.3570 / 3.0373
+     - 1.7622 / 1.8503 / 1.6741
+     - 1.1771 / 1.2359 / 1.1182
+   * - shift
+     - hclk
+     - as in func
+     - as in func
+     - as in func
+
+In shift mode clk_core reaches the registers of all three func domains, so its mean
+differs from func mode's. The west inputs count from clk_acq, a generated clock, and
+carry ``-source_latency_included``, because their numbers already hold the way through the
+clock gate. Note that a timer which still credits clock reconvergence on these inputs,
+although they start from no clock path, reads them optimistic by the spread of the gate's
+insertion (about 0.1 ns at ss).
+
+``make check-views`` copies the netlist, the SPEF and one SDC into an empty folder, times
+the block there, and holds every port's worst setup and hold slack to the sign-off's
+within 20 ps, at each corner in both modes. Outputs are held to the sign-off's own report
+and inputs to a session that reads the repository's constraints as sign-off does. It also
+holds that the timer reads the same constraints from the hand-off SDC as from the
+repository's, port delays aside. On run 09's layout every port agreed within 3.0 ps.
+
+Timing models
+-------------
+
+The timing models are written from each mode's constraints without ``set_driving_cell``.
 Their setup and hold arcs carry the block's 5% derates (10% on SRAM cells), while the
 clock-to-output and insertion arcs carry none, so a chip that derates cell delays counts
-each derate once. The models leave out exceptions given with ``-through`` or ``-to``; every port arc still
+each derate once. The shift models time the scan chains at 50 ns on both clocks, with the
+``scan_out`` ports, which are held low in func mode, as clocked outputs. The models leave
+out exceptions given with ``-through`` or ``-to``; every port arc of both modes still
 matched the block timed again with those exceptions at its corner, within 8.0 ps
-(``make check-views``, run 09). The die's size is given in the specification (crx specification, Floorplan).
+(``make check-views``, run 09). The die's size is given in the specification (crx
+specification, Floorplan).

@@ -429,9 +429,9 @@ def corner_conditions(corner):
     return temperature, float(f"{match.group(3)}.{match.group(4)}")
 
 
-def liberty_arcs(path, design, corner, load, def_pins, clock_ports):
+def liberty_arcs(path, design, library, corner, load, def_pins, clock_ports):
     root = read_liberty(path)
-    if root["kind"] != "library" or root["args"] != [f"{design}_{corner}"]:
+    if root["kind"] != "library" or root["args"] != [f"{library}_{corner}"]:
         miss(f"liberty: {os.path.basename(path)} is library {root['args']}")
     temperature, voltage = corner_conditions(corner)
     attrs = root["attrs"]
@@ -502,11 +502,11 @@ def liberty_arcs(path, design, corner, load, def_pins, clock_ports):
     return set(pins) | supplies, arcs, listed
 
 
-def read_port_timing(path, corner):
+def read_port_timing(path, mode, corner):
     timing = {}
     with open(need(path)) as stream:
         first = stream.readline()
-        if not first.startswith("# port timing of ") or f" at {corner}:" not in first:
+        if not first.startswith("# port timing of ") or f", {mode} mode at {corner}:" not in first:
             raise Unparsed(f"{path}: header '{first.strip()}'")
         for number, line in enumerate(stream, 2):
             fields = line.rstrip("\n").split("\t")
@@ -539,42 +539,44 @@ def sdc_load(paths):
     return float(loads[0])
 
 
-def check_timing(handoff, design, corners, timing_files, load, def_pins, clock_ports):
+def check_timing(handoff, work, design, modes, libraries, corners, load, def_pins, clock_ports):
     names = {}
     rows = []
-    for corner, timing_file in zip(corners, timing_files):
-        path = os.path.join(handoff, f"{design}_{corner}.lib")
-        ports, arcs, listed = liberty_arcs(path, design, corner, load, def_pins, clock_ports)
-        names[os.path.basename(path)] = ports
-        timed = read_port_timing(timing_file, corner)
-        for key in sorted(set(arcs) - set(timed)):
-            miss(f"timing: {corner} view has a {key[0]} {key[2]} arc on {key[1]} that the block does not time")
-        for key in sorted(set(timed) - set(arcs)):
-            miss(f"timing: {corner} view lacks the {key[0]} {key[2]} arc on {key[1]} that the block times")
-        worst = {}
-        counts = {}
-        for key in sorted(set(arcs) & set(timed)):
-            related, value = arcs[key]
-            clock, measured = timed[key]
-            if clock != related:
-                miss(f"timing: {corner} {key[0]} {key[2]} on {key[1]} is related to {related}, the block times it on {clock}")
-            difference = value - measured
-            if abs(difference) > TOLERANCE_NS:
-                miss(f"timing: {corner} {key[0]} {key[2]} on {key[1]}: view {value:.4f} ns, block {measured:.4f} ns")
-            kind = key[0]
-            if kind not in worst or abs(difference) > abs(worst[kind][0]):
-                worst[kind] = (difference, key[1], key[2])
-            counts[kind] = counts.get(kind, 0) + 1
-        for kind in ("setup", "hold", "delay_max", "delay_min", "insertion_min", "insertion_max"):
-            if kind in worst:
-                difference, port, edge = worst[kind]
-                rows.append((corner, kind, counts[kind], difference * 1000, f"{port} {edge}"))
-        rows.append((corner, "not compared", listed, None, "min_pulse_width, minimum_period"))
+    for mode, library in zip(modes, libraries):
+        for corner in corners:
+            path = os.path.join(handoff, f"{library}_{corner}.lib")
+            ports, arcs, listed = liberty_arcs(path, design, library, corner, load, def_pins, clock_ports)
+            names[os.path.basename(path)] = ports
+            timed = read_port_timing(os.path.join(work, f"port_timing_{mode}_{corner}.tsv"), mode, corner)
+            where = f"{mode} {corner}"
+            for key in sorted(set(arcs) - set(timed)):
+                miss(f"timing: {where} view has a {key[0]} {key[2]} arc on {key[1]} that the block does not time")
+            for key in sorted(set(timed) - set(arcs)):
+                miss(f"timing: {where} view lacks the {key[0]} {key[2]} arc on {key[1]} that the block times")
+            worst = {}
+            counts = {}
+            for key in sorted(set(arcs) & set(timed)):
+                related, value = arcs[key]
+                clock, measured = timed[key]
+                if clock != related:
+                    miss(f"timing: {where} {key[0]} {key[2]} on {key[1]} is related to {related}, the block times it on {clock}")
+                difference = value - measured
+                if abs(difference) > TOLERANCE_NS:
+                    miss(f"timing: {where} {key[0]} {key[2]} on {key[1]}: view {value:.4f} ns, block {measured:.4f} ns")
+                kind = key[0]
+                if kind not in worst or abs(difference) > abs(worst[kind][0]):
+                    worst[kind] = (difference, key[1], key[2])
+                counts[kind] = counts.get(kind, 0) + 1
+            for kind in ("setup", "hold", "delay_max", "delay_min", "insertion_min", "insertion_max"):
+                if kind in worst:
+                    difference, port, edge = worst[kind]
+                    rows.append((mode, corner, kind, counts[kind], difference * 1000, f"{port} {edge}"))
+            rows.append((mode, corner, "not compared", listed, None, "min_pulse_width, minimum_period"))
     print(f"timing: view against the block timed again, tolerance {TOLERANCE_NS * 1000:.0f} ps")
-    print(f"  {'corner':<13} {'arc':<14} {'arcs':>5} {'worst ps':>9}  where")
-    for corner, kind, count, difference, where in rows:
+    print(f"  {'mode':<6} {'corner':<13} {'arc':<14} {'arcs':>5} {'worst ps':>9}  where")
+    for mode, corner, kind, count, difference, where in rows:
         worst = f"{difference:9.1f}" if difference is not None else f"{'':9}"
-        print(f"  {corner:<13} {kind:<14} {count:5d} {worst}  {where}")
+        print(f"  {mode:<6} {corner:<13} {kind:<14} {count:5d} {worst}  {where}")
     return names
 
 
@@ -600,27 +602,201 @@ def sdc_port_names(path, ports):
     return named
 
 
-def check_sdc(handoff, constraints, def_pins):
+# what a self-contained SDC must not hold, read outside comments and braces
+SDC_FORBIDDEN = [
+    (re.compile(r"^\s*(source|include|read_sdc)\b"), "reads another file"),
+    (re.compile(r"\$"), "uses a variable"),
+    (re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b"), "asks for the clock arrival"),
+    (re.compile(r"-reference_pin\b"), "counts from a register"),
+    (re.compile(r"\bget_cells\b|-filter\b"), "finds cells by pattern"),
+    (re.compile(r"/opt/|constraints/|::"), "names a path or a variable of the session"),
+]
+
+
+def sdc_code(line):
+    code = line.split(";#")[0]
+    if code.lstrip().startswith("#"):
+        return ""
+    return re.sub(r"\{[^{}]*\}", "{}", code)
+
+
+def check_sdc(handoff, design, modes, corners, def_pins):
     signals = sorted(name for name, pin in def_pins.items() if pin["use"] == "SIGNAL")
     named = {}
-    for source in constraints:
-        copy = os.path.join(handoff, os.path.basename(source))
-        if not filecmp.cmp(need(copy), need(source), shallow=False):
-            miss(f"sdc: {copy} is not the signed-off {source}")
-        named[os.path.basename(copy)] = sdc_port_names(copy, signals)
-    common = [name for name in named if name.endswith("_common.sdc")]
-    modes = [name for name in named if name not in common]
-    if len(common) != 1 or not modes:
-        raise Unparsed(f"sdc: one common file and the modes wanted, got {sorted(named)}")
-    by_mode = {}
     for mode in modes:
-        by_mode[mode] = named[mode] | named[common[0]]
-        unnamed = sorted(set(signals) - by_mode[mode])
-        if unnamed:
-            miss(f"sdc: {mode} with {common[0]} names no constraint on {unnamed[:6]}")
-    print(f"sdc: {', '.join(sorted(named))} as signed off, {len(signals)} signal ports named in "
-          + ", ".join(f"{mode} {len(by_mode[mode])}" for mode in modes))
-    return by_mode
+        for corner in corners:
+            path = os.path.join(handoff, f"{design}_{mode}_{corner}.sdc")
+            with open(need(path)) as stream:
+                for number, line in enumerate(stream, 1):
+                    code = sdc_code(line)
+                    for pattern, why in SDC_FORBIDDEN:
+                        if pattern.search(code):
+                            miss(f"sdc: {os.path.basename(path)}:{number} {why}: '{line.strip()[:70]}'")
+            ports = sdc_port_names(path, signals)
+            unnamed = sorted(set(signals) - ports)
+            if unnamed:
+                miss(f"sdc: {os.path.basename(path)} names no constraint on {unnamed[:6]}")
+            named[os.path.basename(path)] = ports
+    print(f"sdc: {len(named)} files, each names every one of the {len(signals)} signal ports and reads no other file")
+    return named
+
+
+# constraints as the timer holds them (write_sdc), one command a line
+def read_effective(path):
+    commands = []
+    text = ""
+    with open(need(path)) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if not text and (not line.strip() or line.startswith("#")):
+                continue
+            text += line.rstrip("\\") + " " if line.endswith("\\") else line
+            if not line.endswith("\\"):
+                commands.append(" ".join(text.replace("\\", "").split()))
+                text = ""
+    if text or not commands:
+        raise Unparsed(f"{path}: no commands, or a command cut short")
+    others = []
+    delays = set()
+    pattern = re.compile(r"(set_input_delay|set_output_delay) -?[0-9.]+ -clock \[get_clocks \{(\S+)\}\] (.*)\[get_ports \{(\S+)\}\]")
+    for command in commands:
+        if not command.startswith(("set_input_delay", "set_output_delay")):
+            others.append(command)
+            continue
+        match = pattern.fullmatch(command)
+        if not match:
+            raise Unparsed(f"{path}: '{command[:80]}'")
+        kind, clock, flags, port = match.groups()
+        flags = re.sub(r"-reference_pin \[get_pins \{\S+\}\]|-add_delay|-source_latency_included", "", flags).split()
+        if len(flags) != 1 or flags[0] not in ("-min", "-max"):
+            raise Unparsed(f"{path}: flags {flags} in '{command[:80]}'")
+        delays.add((kind, clock, flags[0], port))
+    return sorted(others), delays
+
+
+def check_effective(work, modes, corners):
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            signed, signed_delays = read_effective(os.path.join(work, f"constraints_{mode}_{corner}.sdc"))
+            handed, handed_delays = read_effective(os.path.join(work, f"sdc_check_{mode}_{corner}.sdc"))
+            if signed != handed:
+                changed = sorted(set(signed) ^ set(handed))[:2]
+                miss(f"sdc: {mode} {corner} hand-off constraints differ from the repository's as read, such as {changed}")
+            if signed_delays != handed_delays:
+                changed = sorted(signed_delays ^ handed_delays)[:2]
+                miss(f"sdc: {mode} {corner} hand-off port delays differ in kind, clock, side or port, such as {changed}")
+            rows.append((mode, corner, len(signed), len(signed_delays)))
+    print("sdc: as read by the timer, each hand-off SDC holds the repository's constraints, port delays aside")
+    print(f"  {'mode':<6} {'corner':<13} {'commands':>8} {'delays':>6}")
+    for mode, corner, commands, delays in rows:
+        print(f"  {mode:<6} {corner:<13} {commands:8d} {delays:6d}")
+
+
+def slack_value(text, path, number):
+    if text == "INF":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise Unparsed(f"{path}:{number}: slack '{text}'")
+
+
+def read_port_slack(path, design, mode, corner):
+    slacks = {}
+    with open(need(path)) as stream:
+        first = stream.readline()
+        if not first.startswith(f"# port slack of {design}, {mode} mode at {corner}:"):
+            raise Unparsed(f"{path}: header '{first.strip()}'")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or fields[1] not in ("input", "output"):
+                raise Unparsed(f"{path}:{number}: '{line.strip()}'")
+            slacks[fields[0]] = (fields[1], slack_value(fields[2], path, number), slack_value(fields[3], path, number))
+    if not slacks:
+        raise Unparsed(f"{path}: no ports")
+    return slacks
+
+
+# The sign-off's own report gives the worst path at each endpoint, so the slack of every
+# output port and of the paths that the listed ends take from each input.
+def read_signoff_slack(path, layout):
+    if os.path.getmtime(need(path)) < os.path.getmtime(layout):
+        raise Unparsed(f"{path} is older than {layout}")
+    ends = {}
+    starts = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
+                raise Unparsed(f"{path}:{number}: '{line.strip()[:80]}'")
+            side = "setup" if fields[1] == "max" else "hold"
+            value = slack_value(fields[4], path, number)
+            if value is None:
+                continue
+            table = ends if fields[3] == "1" else starts
+            key = (fields[5] if fields[3] == "1" else fields[6], side)
+            table[key] = min(table.get(key, value), value)
+    if not ends:
+        raise Unparsed(f"{path}: no port slack")
+    return ends, starts
+
+
+def check_port_slack(work, signoff, layout, design, modes, corners):
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            where = f"{mode} {corner}"
+            handed = read_port_slack(os.path.join(work, f"sdc_check_{mode}_{corner}.tsv"), design, mode, corner)
+            session = read_port_slack(os.path.join(work, f"port_slack_{mode}_{corner}.tsv"), design, mode, corner)
+            ends, starts = read_signoff_slack(os.path.join(signoff, mode, corner, "sta.tsv"), layout)
+            if set(handed) != set(session):
+                miss(f"slack: {where} hand-off timing and the session differ in ports, such as {sorted(set(handed) ^ set(session))[:4]}")
+            worst = {}
+            untimed = 0
+            agreed = listed = 0
+            for port in sorted(set(handed) & set(session)):
+                direction = handed[port][0]
+                for index, side in ((1, "setup"), (2, "hold")):
+                    value = handed[port][index]
+                    if direction == "output":
+                        reference = ends.get((port, side))
+                    else:
+                        reference = session[port][index]
+                        path = starts.get((port, side))
+                        if path is not None:
+                            listed += 1
+                            if reference is None or reference > path + TOLERANCE_NS:
+                                miss(f"slack: {where} session reads {side} at {port} as {reference}, sign-off lists a path from it at {path:.4f} ns")
+                            elif abs(reference - path) <= 0.001:
+                                agreed += 1
+                    if value is None and reference is None:
+                        untimed += 1
+                        continue
+                    if value is None or reference is None:
+                        miss(f"slack: {where} {side} at {port} is {value} with the hand-off SDC, {reference} as signed off")
+                        continue
+                    difference = value - reference
+                    if abs(difference) > TOLERANCE_NS:
+                        miss(f"slack: {where} {side} at {port}: hand-off {value:.4f} ns, signed off {reference:.4f} ns")
+                    key = (direction, side)
+                    count, largest, at = worst.get(key, (0, 0.0, ""))
+                    if abs(difference) >= abs(largest):
+                        largest, at = difference, port
+                    worst[key] = (count + 1, largest, at)
+            for (direction, side), (count, largest, at) in sorted(worst.items()):
+                rows.append((mode, corner, f"{direction} {side}", count, largest * 1000, at))
+            rows.append((mode, corner, "untimed", untimed, None, "port and side with no path in either"))
+            rows.append((mode, corner, "session", listed, None,
+                         f"input paths that sign-off lists, none under the session's slack, {agreed} equal to 1 ps"))
+    print(f"slack: ports timed with each hand-off SDC against the sign-off, tolerance {TOLERANCE_NS * 1000:.0f} ps")
+    print("  outputs against the sign-off's report, inputs against a session that reads the repository's constraints")
+    print(f"  {'mode':<6} {'corner':<13} {'slack':<14} {'ports':>5} {'worst ps':>9}  where")
+    for mode, corner, kind, count, difference, where in rows:
+        worst = f"{difference:9.1f}" if difference is not None else f"{'':9}"
+        print(f"  {mode:<6} {corner:<13} {kind:<14} {count:5d} {worst}  {where}")
 
 
 def check_pin_table(path, die, scale, def_pins):
@@ -655,30 +831,43 @@ def check_pin_table(path, die, scale, def_pins):
 def main():
     parser = argparse.ArgumentParser(description="Read each hand-off view back and hold it to the layout")
     parser.add_argument("--handoff", required=True)
+    parser.add_argument("--work", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--libraries", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--constraints", nargs="+", required=True)
-    parser.add_argument("--timing", nargs="+", required=True)
+    parser.add_argument("--signoff-timing", required=True)
     arguments = parser.parse_args()
-    if len(arguments.timing) != len(arguments.corners):
-        sys.exit("check_views: one port timing file a corner")
+    if len(arguments.libraries) != len(arguments.modes):
+        sys.exit("check_views: one library name a mode")
     design = arguments.design
     handoff = arguments.handoff
+    corners = arguments.corners
+    modes = arguments.modes
 
     try:
         scale, die, def_pins = read_def(arguments.def_file)
         if scale != 1000:
             raise Unparsed(f"{arguments.def_file}: {scale} units a micron")
+        expected = {f"{design}{suffix}" for suffix in (".gds", ".lef", ".def", ".v", "_pg.v", "_pins.csv")}
+        for corner in corners:
+            expected.add(f"{design}_{corner}.spef")
+            for mode, library in zip(modes, arguments.libraries):
+                expected.update({f"{library}_{corner}.lib", f"{design}_{mode}_{corner}.sdc"})
+        present = set(os.listdir(handoff)) if os.path.isdir(handoff) else set()
+        for name in sorted(present - expected):
+            miss(f"handoff: {name} is no hand-off view")
         handoff_def = os.path.join(handoff, f"{design}.def")
         if not filecmp.cmp(need(handoff_def), arguments.def_file, shallow=False):
             miss(f"def: {handoff_def} is not the routed DEF")
         gds = os.path.join(handoff, f"{design}.gds")
         if not filecmp.cmp(need(gds), need(arguments.gds), shallow=False):
             miss(f"gds: {gds} is not the merged stream {arguments.gds}")
-        for corner in arguments.corners:
+        for corner in corners:
             with open(need(os.path.join(handoff, f"{design}_{corner}.spef"))) as stream:
                 head = [stream.readline() for _ in range(3)]
             if not head[0].startswith("*SPEF") or head[1].strip() != f'*DESIGN "{design}"':
@@ -690,8 +879,10 @@ def main():
         seen["gds"] = check_gds(gds, design, die, def_pins, open_area)
         seen.update(check_netlists(handoff, design, arguments.netlist, def_pins))
         load = sdc_load(arguments.constraints)
-        seen.update(check_timing(handoff, design, arguments.corners, arguments.timing, load, def_pins, clock_ports))
-        seen.update(check_sdc(handoff, arguments.constraints, def_pins))
+        seen.update(check_timing(handoff, arguments.work, design, modes, arguments.libraries, corners, load, def_pins, clock_ports))
+        seen.update(check_sdc(handoff, design, modes, corners, def_pins))
+        check_effective(arguments.work, modes, corners)
+        check_port_slack(arguments.work, arguments.signoff_timing, arguments.def_file, design, modes, corners)
         seen["pins.csv"] = check_pin_table(os.path.join(handoff, f"{design}_pins.csv"), die, scale, def_pins)
     except (Unparsed, OSError) as error:
         print(f"FAIL {error}")

@@ -42,7 +42,7 @@ foreach port [get_ports *] {
 }
 
 set stream [open $::env(CHECK_OUTPUT).new w]
-puts $stream "# port timing of $design at $corner: kind, port, edge, clock port, ns"
+puts $stream "# port timing of $design, $::env(VIEW_MODE) mode at $corner: kind, port, edge, clock port, ns"
 
 # A timing view gives setup and hold against the clock port's own edge, without clock
 # uncertainty, which the top adds. Each input is therefore launched at that clock's edge
@@ -128,4 +128,4 @@ dict for {clock pins} $sinks {
 }
 close $stream
 file rename -force $::env(CHECK_OUTPUT).new $::env(CHECK_OUTPUT)
-puts "views: port timing at $corner in $::env(CHECK_OUTPUT), [dict size $inputs] timed inputs"
+puts "views: $::env(VIEW_MODE) port timing at $corner in $::env(CHECK_OUTPUT), [dict size $inputs] timed inputs"

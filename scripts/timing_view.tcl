@@ -1,4 +1,4 @@
 source scripts/view_session.tcl
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_OUTPUT)
-puts "views: $corner timing view in $::env(VIEW_OUTPUT)"
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_OUTPUT)]] -cell_name $design $::env(VIEW_OUTPUT)
+puts "views: $::env(VIEW_MODE) timing view at $corner in $::env(VIEW_OUTPUT)"

@@ -8,8 +8,13 @@ foreach view $::env(MACRO_LIBS) {
     read_liberty $view
 }
 read_db $::env(VIEW_INPUT)
+
+# The constraints measure the tree for their port delays, and a load that they set is
+# timed wrongly until the parasitics are read again, so the SPEF is read on both sides
+# of them, as sign-off reads it.
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+uplevel #0 [list source $::env(VIEW_SDC)]
 read_spef $::env(VIEW_SPEF)
 
 # A driver that the report calls unannotated passes where its net has no load (an unused

@@ -7,14 +7,22 @@ PYTHON_EXE ?= python3
 # layout, so that a top reads the block as sign-off timed it. On run 05's layout the
 # router's own extraction put clock-to-output arcs up to 0.13 ns away from them at tt.
 VIEW_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/timing
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+
+# the func models keep the names they were first handed off with
+VIEW_LIBRARY_func := $(DESIGN_TOP)
+VIEW_LIBRARY_shift := $(DESIGN_TOP)_shift
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .def .v _pg.v _pins.csv) \
-    $(addprefix $(HANDOFF)/,$(notdir $(SDC_FILES))) \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_LIBRARY_$(mode))_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 
 .PHONY: views check-views density clean-views
 views: $(HANDOFF_FILES)
+	@for file in $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*)); do \
+	    echo "views: removing $$file, which is no longer a hand-off view"; rm -f $$file; done
 
 clean-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -27,18 +35,13 @@ define require_newer
 	@test -f $(1) && test $(1) -nt $(VIEW_LAYOUT) || { echo "views: $(1) is missing or older than $(VIEW_LAYOUT); $(2)"; exit 1; }
 endef
 
-# layout, netlist and constraints as signed off; the stream is copied again only when it
-# differs
+# layout and netlist as signed off; the stream is copied again only when it differs
 $(HANDOFF)/$(DESIGN_TOP).gds: $(VIEW_LAYOUT) FORCE
 	$(call require_newer,$(GDS_DIR)/$(DESIGN_TOP).gds,run make gds first)
 	@mkdir -p $(@D)
 	@cmp -s $(GDS_DIR)/$(DESIGN_TOP).gds $@ || cp -v $(GDS_DIR)/$(DESIGN_TOP).gds $@
 
 $(HANDOFF)/$(DESIGN_TOP).def $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF)/%: $(BUILD)/final/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -60,39 +63,75 @@ $(HANDOFF)/$(DESIGN_TOP)_pins.csv: $(VIEW_LAYOUT) scripts/abstract.py
 	@mkdir -p $(@D)
 	python3 scripts/abstract.py pins --def $< --out $@
 
-# The timing views are written from the func constraints less set_driving_cell, which
-# write_timing_model would count into every arc. The copy of the func file sources a copy
+# The timing views are written from each mode's constraints less set_driving_cell, which
+# write_timing_model would count into every arc. The copy of a mode's file sources a copy
 # of the common file without those lines; both edits must take, or the build stops.
-$(HANDOFF_WORK)/views_common.sdc: constraints/crx_common.sdc
+$(HANDOFF_WORK)/views_common.sdc: constraints/$(DESIGN_TOP)_common.sdc
 	@mkdir -p $(@D)
 	sed -e '/^set_driving_cell /d' $< > $@.new
 	! grep -n 'set_driving_cell' $@.new
 	mv $@.new $@
 
-$(HANDOFF_WORK)/views_func.sdc: $(FUNC_SDC) $(HANDOFF_WORK)/views_common.sdc
-	sed -e 's|^source constraints/crx_common.sdc$$|source $(HANDOFF_WORK)/views_common.sdc|' $< > $@.new
+$(HANDOFF_WORK)/views_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/views_common.sdc
+	sed -e 's|^source constraints/$(DESIGN_TOP)_common.sdc$$|source $(HANDOFF_WORK)/views_common.sdc|' $< > $@.new
 	grep -q '^source $(HANDOFF_WORK)/views_common.sdc$$' $@.new
 	! grep -n 'set_driving_cell\|^source constraints/' $@.new
 	mv $@.new $@
 
-# one router session a corner
-VIEW_SESSION = VIEW_CORNER=$* VIEW_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb VIEW_SDC=$(HANDOFF_WORK)/views_func.sdc \
-    VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$*.spef
-VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) $(HANDOFF_WORK)/views_func.sdc scripts/view_session.tcl $(MACRO_LIBS)
+# one router session a mode and corner
+view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb \
+    VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef
+VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(MACRO_LIBS)
 
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(VIEW_SESSION_INPUTS) scripts/timing_view.tcl
-	$(VIEW_SESSION) VIEW_OUTPUT=$@ $(call run_check,scripts/timing_view.tcl,$(HANDOFF_WORK)/timing_view_$*.log)
+# The hand-off constraints are the repository's own as sign-off reads them, written again
+# with plain numbers from the routed layout and the corner's sign-off parasitics. The same
+# session gives the slack at each input port that the hand-off constraints are held to.
+HANDOFF_SDC_INPUTS := $(VIEW_SESSION_INPUTS) constraints/$(DESIGN_TOP)_common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl \
+    scripts/handoff_sdc.tcl scripts/port_slack.tcl
 
-# each view read back and held to the layout, and its arcs to the block timed again
-PORT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).tsv)
+# The check reads each hand-off SDC in a folder that holds copies of the hand-off netlist
+# and SPEF only, with the kit's Liberty, as a top would read them.
+KIT_MACRO_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 
-$(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(VIEW_SESSION_INPUTS) scripts/port_timing.tcl
-	$(VIEW_SESSION) CHECK_OUTPUT=$@ $(call run_check,scripts/port_timing.tcl,$(HANDOFF_WORK)/port_timing_$*.log)
+define mode_views
+$(HANDOFF)/$(VIEW_LIBRARY_$(1))_%.lib: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/views_$(1).sdc $(VIEW_SESSION_INPUTS) scripts/timing_view.tcl
+	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc) VIEW_OUTPUT=$$@ \
+	    $$(call run_check,scripts/timing_view.tcl,$(HANDOFF_WORK)/timing_view_$(1)_$$*.log)
 
-check-views: views $(PORT_TIMING)
-	$(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF) --design $(DESIGN_TOP) --corners $(VIEW_CORNERS) \
+$(HANDOFF_WORK)/port_timing_$(1)_%.tsv: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/views_$(1).sdc $(VIEW_SESSION_INPUTS) scripts/port_timing.tcl
+	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc) CHECK_OUTPUT=$$@ \
+	    $$(call run_check,scripts/port_timing.tcl,$(HANDOFF_WORK)/port_timing_$(1)_$$*.log)
+
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc $(HANDOFF_WORK)/constraints_$(1)_%.sdc $(HANDOFF_WORK)/port_slack_$(1)_%.tsv: \
+        $(HANDOFF)/$(DESIGN_TOP)_%.spef constraints/$(DESIGN_TOP)_$(1).sdc $(HANDOFF_SDC_INPUTS)
+	$$(call view_session,$(1),$$*,constraints/$(DESIGN_TOP)_$(1).sdc) VIEW_OUTPUT=$(HANDOFF)/$(DESIGN_TOP)_$(1)_$$*.sdc \
+	    VIEW_EFFECTIVE=$(HANDOFF_WORK)/constraints_$(1)_$$*.sdc SLACK_OUTPUT=$(HANDOFF_WORK)/port_slack_$(1)_$$*.tsv \
+	    $$(call run_check,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_$(1)_$$*.log)
+
+$(HANDOFF_WORK)/sdc_check_$(1)_%.tsv $(HANDOFF_WORK)/sdc_check_$(1)_%.sdc: $(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc \
+        $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_%.spef $(KIT_MACRO_LIBS) scripts/handoff_timing.tcl scripts/port_slack.tcl
+	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
+	mkdir -p $(HANDOFF_WORK)/scratch_$(1)_$$*
+	cp $(HANDOFF)/$(DESIGN_TOP)_$(1)_$$*.sdc $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_$$*.spef $(HANDOFF_WORK)/scratch_$(1)_$$*/
+	VIEW_MODE=$(1) VIEW_CORNER=$$* CHECK_DIR=$(abspath $(HANDOFF_WORK)/scratch_$(1)_$$*) CHECK_SDC=$(DESIGN_TOP)_$(1)_$$*.sdc \
+	    CHECK_SPEF=$(DESIGN_TOP)_$$*.spef VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib CHECK_MACROS="$(KIT_MACRO_LIBS)" \
+	    CHECK_CONSTRAINTS=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.sdc) SLACK_OUTPUT=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.tsv) \
+	    $$(call run_check,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/sdc_check_$(1)_$$*.log)
+	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(mode))))
+
+# each view read back and held to the layout, the models' arcs to the block timed again,
+# and the block timed with each hand-off SDC to the sign-off's port slacks
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+CHECK_VIEW_INPUTS := $(foreach case,$(VIEW_CASES),$(HANDOFF_WORK)/port_timing_$(case).tsv \
+    $(HANDOFF_WORK)/port_slack_$(case).tsv $(HANDOFF_WORK)/sdc_check_$(case).tsv)
+
+check-views: views $(CHECK_VIEW_INPUTS)
+	$(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --design $(DESIGN_TOP) \
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --libraries $(foreach mode,$(VIEW_MODES),$(VIEW_LIBRARY_$(mode))) \
 	    --def $(VIEW_LAYOUT) --netlist $(BUILD)/final/$(DESIGN_TOP).v --gds $(GDS_DIR)/$(DESIGN_TOP).gds \
-	    --constraints $(SDC_FILES) --timing $(PORT_TIMING)
+	    --constraints $(SDC_FILES) --signoff-timing $(SIGNOFF_TIMING_DIR)
 
 # metal density of the merged layout
 density: $(HANDOFF)/$(DESIGN_TOP).gds

@@ -86,8 +86,9 @@ Hand-off views):
 | `crx.lef` | abstract: outline, pins, obstructions on li1 and met1 to met4 |
 | `crx.v`, `crx_pg.v` | stitched netlist, and a copy with supplies |
 | `crx_ss_100C_1v60.lib`, `crx_tt_025C_1v80.lib`, `crx_ff_n40C_1v95.lib` | timing models of func mode |
+| `crx_shift_ss_100C_1v60.lib`, `crx_shift_tt_025C_1v80.lib`, `crx_shift_ff_n40C_1v95.lib` | timing models of shift mode |
 | `crx_*.spef` | parasitics at each corner |
-| `crx_func.sdc`, `crx_shift.sdc`, `crx_common.sdc` | constraints as signed off |
+| `crx_func_<corner>.sdc`, `crx_shift_<corner>.sdc` | constraints as signed off, one self-contained file a mode and corner, port delays counted from the block's mean clock insertion at that corner |
 | `crx.def`, `crx_pins.csv` | routed DEF and pin order |
 
 ## Layout of the repository
