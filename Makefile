@@ -214,12 +214,17 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
-# the clock, path and port reports, views, density and power of the final layout; the
-# views take the corner parasitics of the sign-off run before them
+# the clock, path and port reports, views, density, power and the gate-level runs with
+# delays of the final layout; the views and the gate-level runs take the corner parasitics
+# and clock arrivals of the sign-off run before them, and every part runs before a miss
+# of any stops make
 own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush powerup
-	$(MAKE) clock-checks CLOCK_STAGE=final
-	$(MAKE) path-reports macro-slew named-risks interface-slack
-	$(MAKE) views check-views density power
+	status=0; \
+	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
+	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees || status=1; \
+	    $(MAKE) -k views check-views density power || status=1; \
+	    $(MAKE) gatesim-sdf || status=1; \
+	    exit $$status
 
 # own simulations
 divider-sim:

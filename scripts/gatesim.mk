@@ -7,6 +7,11 @@ GATESIM_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v 
     +incdir+tb tb/crx_tb.sv
 GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 
+# The neighbours' registers are clocked at the block's mean insertion at the corner, taken
+# from the clock arrivals of the sign-off run before it.
+GATESIM_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
+GATESIM_OPTIONS ?=
+
 .PHONY: gatesim-sdf $(foreach corner,ss ff,gatesim-$(corner))
 
 $(GATESIM_DIR)/crx_%.sdf: $(BUILD)/final/$(DESIGN_TOP).def scripts/write_sdf.tcl
@@ -17,8 +22,12 @@ $(GATESIM_DIR)/crx_%.sdf: $(BUILD)/final/$(DESIGN_TOP).def scripts/write_sdf.tcl
 
 define gatesim_corner
 gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1))).sdf
+	$$(call require_newer,$(GATESIM_REPORT),run sign-off on this layout first)
+	insertion=$$$$(python3 scripts/clock_means.py --report $(GATESIM_REPORT) --corner $(word 2,$(subst :, ,$(1)))) || exit 1; \
+	echo "neighbours clocked at $$$$insertion"; \
 	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
 	    $$(call sdf_annotation,$(word 3,$(subst :, ,$(1))),$$<) +test=powerup \
+	    $$$$insertion $$(GATESIM_OPTIONS) \
 	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \
 	    grep -E "BENCH (PASS|FAIL)|timing checks|annotat" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log; \
 	    test $$$$status -eq 0 && grep -qx "BENCH PASS" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log
