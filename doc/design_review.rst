@@ -5,7 +5,8 @@ crx design review
 The plan was reviewed twice before design work, from the requirements and the plan alone,
 for faults in ordinary operation, at limits, on errors and mode changes, and against its
 budgets. The first routed layout was reviewed a third time, from the README, the runs, the
-routed picture, the constraints, the flow and the sign-off configuration (RV rows). Each finding below gives the failing case, its severity, the change made, and the
+routed picture, the constraints, the flow and the sign-off configuration (RV-1 to RV-6),
+and release 1.0 was reviewed as a chip team would take it (RV-7 to RV-11). Each finding below gives the failing case, its severity, the change made, and the
 testbench run (``+test=NAME``) or flow run that covers it. Runs and their results are listed
 in ``runs/``.
 
@@ -170,3 +171,46 @@ in ``runs/``.
      - low
      - The stage passes none unless a trial sets an allowance, and says so in its log.
      - runs 08 and 09
+   * - RV-7
+     - The hand-off SDCs sourced the sign-off helper and the common file by this tree's
+       paths and took the port delays from the propagated tree when read, so a chip team
+       reading them beside the netlist and SPEF in its own folder got an error or other
+       delays.
+     - high
+     - ``make views`` writes one self-contained SDC a mode and corner, with clocks on named
+       pins and every port delay as a number counted from the block's mean insertion at
+       that corner, which each file states.
+     - ``make check-views`` on run 11: every port's slack with the hand-off SDC alone within
+       20 ps of sign-off's, at each corner in both modes; a port delay moved by 50 ps fails it
+   * - RV-8
+     - The SRAM data inputs reached 0.624 ns of slew and the selects 0.462 ns at ss, while
+       the views' tables stop at 0.04 ns and their library default is 0.5 ns.
+     - medium
+     - The flow holds every SRAM input pin of both ports to 0.15 ns, so that repair places
+       a driver beside each.
+     - ``make macro-slew`` on run 11: at most 0.115 ns on every pin class of every macro
+   * - RV-9
+     - The gate-level powerup run with ss delays failed: the bench sampled the east port on
+       the falling pin-clock edge, which the interface does not promise, and drove inputs
+       just after the pin edge, which breaks hold where the registers' clock comes 3.2 ns
+       later.
+     - medium
+     - The bench clocks the neighbours' registers at the block's mean insertion after the
+       pin edge, changes inputs just after that edge and takes outputs at it, per clock; the
+       gate-level runs take the insertions from the sign-off's clock figures of the layout.
+     - ``make gatesim-sdf`` on run 11: powerup passes at ss and ff (run 12); the bench's 16
+       RTL runs, coverage and mutants unchanged
+   * - RV-10
+     - The wide resets were chains: the clk_acq reset reached its 4,902 pins through up to
+       30 buffers, 11.4 ns after its root at ss, and the worst shift path ran from
+       ``reset_n`` through 45 cells.
+     - medium
+     - Reset trees of leaf clusters of 16 and narrowing branches, buffers sized by span, the
+       top buffer beside the root mux, and the trees' nets kept from later buffering.
+     - ``make reset-trees`` on run 11: depth 6 and 5, 3.3 and 3.1 ns from the root at ss
+   * - RV-11
+     - The timing models were of func mode only, so the chip could not time the scan chains
+       from the views.
+     - low
+     - Shift-mode Liberty at ss, tt and ff, written and held like the func models.
+     - ``make check-views`` on run 11: every shift arc within 8 ps of the block timed again

@@ -7,7 +7,7 @@ pins. It needs two clocks, two resets and the channelizer's ``divider_sync`` fro
 and it draws power through met5 straps only. Port functions and budgets are given in the
 interface document (crx interface, Ports and Port timing) and the block's behaviour in the
 specification (crx specification). These notes give what the chip has to provide around
-the block. Figures are from the routed layout of run 09 unless another run is named.
+the block. Figures are from the routed layout of run 11 unless another run is named.
 
 Clocks and phase at the boundary
 ================================
@@ -20,7 +20,7 @@ the hand-off timing models also carry (their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs).
 
 Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
-(``make clock-checks CLOCK_STAGE=final``, run 09):
+(``make clock-checks CLOCK_STAGE=final``, run 11):
 
 .. list-table::
    :header-rows: 1
@@ -33,29 +33,29 @@ Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
      - ff skew (ns)
    * - clk_core, with 20 SRAM clock pins
      - 4,022
-     - 2.645 / 3.046 / 3.107
-     - 0.461
-     - 1.042 / 1.207 / 1.236
-     - 0.194
+     - 2.859 / 3.277 / 3.358
+     - 0.499
+     - 1.118 / 1.318 / 1.358
+     - 0.241
    * - clk_acq
      - 6,284
-     - 3.147 / 3.223 / 3.310
-     - 0.163
-     - 1.206 / 1.257 / 1.297
-     - 0.091
+     - 3.278 / 3.344 / 3.430
+     - 0.151
+     - 1.265 / 1.311 / 1.355
+     - 0.089
    * - clk_bit
      - 537
-     - 3.243 / 3.260 / 3.274
-     - 0.031
-     - 1.192 / 1.225 / 1.230
-     - 0.039
+     - 3.391 / 3.421 / 3.437
+     - 0.047
+     - 1.254 / 1.285 / 1.297
+     - 0.043
 
 These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
 insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
 The timing models give the insertion without derates and at a sharp clock edge: from the
-``clk_core`` pin 2.42 to 3.07 ns at ss, 1.34 to 1.68 ns at tt and 0.90 to 1.13 ns at ff, and
-from the ``hclk`` pin to its 492 flops 0.54 to 0.55, 0.32 and 0.22 to 0.23 ns (their
-clock-tree arcs, ``make views``, run 09).
+``clk_core`` pin 2.65 to 3.16 ns at ss, 1.46 to 1.76 ns at tt and 0.97 to 1.18 ns at ff, and
+from the ``hclk`` pin to its 492 flops 0.61 to 0.62, 0.35 to 0.36 and 0.23 to 0.24 ns (their
+clock-tree arcs, ``make views``, run 11).
 
 The channelizer and the block must agree on the phase of clk_acq. The chip sets the block's
 phase with ``divider_sync``, driven high for at least one clk_core cycle inside every
@@ -73,7 +73,7 @@ Interface budgets
 The constraints time every port against the mean arrival of its clock at the block's
 registers, so a port's budget is its share of the period outside the block, and the chip
 must deliver its clock to the block about one insertion ahead of its neighbours (or give
-the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 09, func
+the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 11, func
 mode):
 
 .. list-table::
@@ -89,44 +89,43 @@ mode):
      - ``sample_*`` (44)
      - clk_acq, 25 ns
      - 11.0 input delay
-     - 9.881
-     - 0.251
+     - 9.902
+     - 0.245
    * - east
      - ``record_ready``
      - clk_core
      - 5.0 input delay
-     - 2.029
-     - 0.189
+     - 2.335
+     - 0.228
    * - east
      - ``record_data``, ``record_last``, ``record_valid``
      - clk_core
      - 6.0 output delay
-     - 2.066
-     - 0.516
+     - 2.233
+     - 0.452
    * - south
      - ``reset_n``, ``divider_sync``
      - clk_core
      - 6.25 input delay
-     - 2.148
-     - 0.199
+     - 2.184
+     - 0.298
    * - north
      - AHB inputs, ``hresetn``
      - hclk, 20 ns
      - 9.0 (``hresetn`` 10.0) input delay
-     - 6.656
-     - 0.200
+     - 6.786
+     - 0.248
    * - north
      - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 8.0 output delay
-     - 9.194
-     - 0.294
+     - 8.836
+     - 0.286
 
 In shift mode every port has half of the 50 ns period outside the block; the worst setup
-slack at the ports is 8.145 ns and the worst hold slack 0.200 ns (scan ports 0.268 ns).
-The copies of the SDC among the hand-off views source the sign-off command's own
-``sdc.tcl`` for ``at_mean_arrival``; a chip flow without it replaces that call by the mean
-insertion above.
+slack at the ports is 16.017 ns and the worst hold slack 0.191 ns (scan ports 0.219 ns).
+The hand-off SDCs give these budgets as plain numbers counted from the mean insertion at
+their corner (Hand-off views, Constraints).
 
 Timed paths between the clocks
 ==============================
@@ -134,7 +133,7 @@ Timed paths between the clocks
 The three clk_core domains are timed as one clock tree with its divided clocks, never
 grouped. The two named risks, the 2:1 write path from the first passes into the store and
 the 4:1 soft-bit bus into the Viterbi decoder, meet with the margins below
-(``make named-risks``, run 09). The last column is how far the clk_core insertion on the
+(``make named-risks``, run 11). The last column is how far the clk_core insertion on the
 side that moves can shift before a check fails, which is the smaller of the two slacks.
 
 .. list-table::
@@ -148,25 +147,25 @@ side that moves can shift before a check fails, which is the smaller of the two 
      - Insertion margin (ns)
    * - clk_acq to clk_core, write path 2:1
      - 816
-     - 2.609
-     - 0.306
-     - -0.481 / +0.096
-     - 0.306, capture side later
+     - 2.087
+     - 0.347
+     - -0.362 / +0.142
+     - 0.347, capture side later
    * - clk_core to clk_bit, soft bits 4:1
      - 37
-     - 7.880
-     - 0.208
-     - -1.052 / +0.131
-     - 0.208, launch side earlier
+     - 7.728
+     - 0.249
+     - -1.176 / +0.091
+     - 0.249, launch side earlier
 
 Both read setup and hold in one session with the two corners loaded; their slacks equal
 those of the one-corner reports of ``make path-reports`` for the same clock pairs. What
-breaks first if the clk_core insertion moved is hold on these buses, at 0.21 to 0.31 ns.
+breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to 0.35 ns.
 
 ``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
 handshake pass through two-flop synchronizers. Those paths keep a 10 ns
-``set_max_delay -ignore_clock_latency`` and no hold check; they use 1.8 to 3.1 ns of it
-(setup slack 7.276 and 6.218 ns at ss). The sign-off's crossing check lists them.
+``set_max_delay -ignore_clock_latency`` and no hold check; they use 1.9 to 3.0 ns of it
+(setup slack 7.224 and 6.366 ns at ss). The sign-off's crossing check lists them.
 
 Resets
 ======
@@ -190,6 +189,14 @@ inside every ``reset_n``, because the divider takes its phase only there. A
 running phase. Each clock gate of the block is open while its domain's reset is asserted,
 so a reset held from power-up clears every register.
 
+Inside the block each domain's reset leaves its synchronizer through a scan-mode mux and
+reaches its registers through a buffer tree (``make reset-trees``, run 11, ss): the
+clk_acq reset reaches 4,902 pins through 6 levels, at most 7.71 ns after the clk_core edge
+that releases it, and the clk_core reset 3,141 pins through 5 levels, at most 7.50 ns
+after. In shift mode ``reset_n`` passes the muxes and reaches every register at most
+35.8 ns after the launching edge, of which 25 ns are the input delay outside the block,
+within the 50 ns period.
+
 Scan
 ====
 
@@ -197,8 +204,8 @@ In shift mode ``scan_mode`` and ``scan_en`` are high, and ``clk_core`` and ``hcl
 50 ns. Chain 7 is clocked by hclk and the other seven by clk_core, so both clocks must pulse
 during shift. ``scan_mode`` is static during a test. While ``scan_mode`` is 0 every
 ``scan_out`` is low. Chain lengths are given in the specification (crx specification,
-Modes). The hand-off timing models are of func mode only, so the chip's shift timing is
-checked flat or with a view of its own.
+Modes). The hand-off views hold shift-mode timing models and constraints beside the func
+ones (Hand-off views).
 
 SRAM assumptions
 ================
@@ -206,9 +213,12 @@ SRAM assumptions
 The SRAMs come with a typical view only (tt, 1.8 V, 25 C), which is read at every corner
 with a 10% derate on its delays, early and late. Every figure that involves an SRAM path is
 therefore an estimate. The views characterise the address and mask inputs to 0.04 ns of
-slew, which no cell reaches. The flow holds those pins to 0.15 ns, and the worst slew
-reached at them is reported by ``make macro-slew``; setup and hold there are read past the
-table, which is flat in the views (0.103 ns setup, -0.056 ns hold for every slew). The
+slew, which no cell reaches, and leave data, select and write enable at a library default
+of 0.5 ns. The flow holds every input pin of both ports to 0.15 ns with a driver beside
+it, and ``make macro-slew`` reports the worst slew reached per pin class and macro: at most
+0.115 ns on run 11 (data 0.115, address 0.115, select 0.100, write enable 0.103 ns). Setup
+and hold at the address pins are read past the table, which is flat in the views
+(0.103 ns setup, -0.056 ns hold for every slew). The
 SRAM LEFs give no antenna values, so the flow reads copies with an ``ANTENNAGATEAREA`` of
 0.06 um2 on every input pin, and the antenna check holds the routed nets to it.
 
@@ -222,7 +232,7 @@ pitch of 27.14 um), and reaches every SRAM through its ring.
 
 Power at tt (25 C, 1.8 V) over a 1 ms window of the sustained four-channel workload,
 simulated on the routed netlist and annotated for 99.7% of the pins (``make power``,
-run 09). Every watt flows through both rails, 40.1 mA at 1.8 V.
+run 11). Every watt flows through both rails, 40.2 mA at 1.8 V.
 
 .. list-table::
    :header-rows: 1
@@ -231,35 +241,38 @@ run 09). Every watt flows through both rails, 40.1 mA at 1.8 V.
      - Cells
      - Power (mW)
    * - first passes (six channels)
-     - 14,211
-     - 2.71
+     - 14,819
+     - 2.70
    * - store logic and bank wrappers
-     - 11,961
-     - 8.46
+     - 12,551
+     - 8.47
    * - ten SRAMs
      - 10
      - 43.01
    * - bank arbiter
-     - 3,107
-     - 0.51
+     - 3,046
+     - 0.50
    * - second pass
-     - 4,639
+     - 4,738
      - 2.60
    * - Viterbi decoder and packet decoder
-     - 3,893
+     - 3,887
      - 0.03
    * - host
-     - 4,627
-     - 3.17
+     - 4,717
+     - 3.20
    * - ingress and clocking
-     - 287
-     - 0.43
+     - 591
+     - 0.41
    * - clock trees
-     - 1,443
-     - 11.22
+     - 1,212
+     - 11.48
+   * - cells not attributed to a unit
+     - 469
+     - 0.00
    * - total
-     - 44,840
-     - 72.13
+     - 46,040
+     - 72.41
 
 The SRAMs' typical views charge every clock edge whether the memory is selected or not,
 which makes their share an upper estimate. The decoders were idle in this window, since
@@ -271,13 +284,13 @@ The static drop with each SRAM at 3 mW and the logic at the power above, with id
 supplies on every met5 pin shape, is 8.36 mV (0.46%) on vccd1 and 8.45 mV (0.47%) on vssd1;
 fed only at the two ends of each strap it is 11.06 and 11.29 mV (0.61% and 0.63%). The limit
 is 3%. The worst point is in bank 8, which is turned, so that only one side of its ring
-meets the met5 straps; standard cells see at most 0.21 mV (3.8 mV fed at the ends). The
-sign-off's own drop figure is in run 09's record.
+meets the met5 straps; standard cells see at most 0.23 mV (3.8 mV fed at the ends). The
+sign-off's own drop figure, with its own power, is 0.037% (run 11's record).
 
 Metal fill and density
 ======================
 
-The block contains no metal fill. Its density on the GDS (``make density``, run 09, windows of
+The block contains no metal fill. Its density on the GDS (``make density``, run 11, windows of
 700 x 700 um stepped by 70 um):
 
 .. list-table::
@@ -289,14 +302,14 @@ The block contains no metal fill. Its density on the GDS (``make density``, run 
      - Highest window (%)
      - Kit's range (%)
    * - li1
-     - 14.1
+     - 14.2
      - 6.7
-     - 22.2
+     - 22.3
      - 35 to 60
    * - met1
      - 21.4
      - 17.2
-     - 29.5
+     - 29.6
      - 35 to 60
    * - met2
      - 10.7
@@ -306,12 +319,12 @@ The block contains no metal fill. Its density on the GDS (``make density``, run 
    * - met3
      - 5.6
      - 1.5
-     - 14.3
+     - 14.6
      - 35 to 60
    * - met4
-     - 9.6
+     - 9.7
      - 4.1
-     - 20.8
+     - 20.9
      - 35 to 60
    * - met5
      - 11.6
@@ -405,7 +418,7 @@ to. As in sign-off, the insertion is read at the register nearest the mean, late
 insertion, and an output delay the budget less it, so every ``-min`` output delay is
 negative. The comment above the port delays of each file lists these insertions and the
 register, and each delay names its budget and the insertion it holds. The references of
-run 09's layout:
+run 11's layout:
 
 .. list-table::
    :header-rows: 1
@@ -417,24 +430,24 @@ run 09's layout:
      - ff mean / late / early (ns)
    * - func
      - clk_core
-     - 3.1265 / 3.2828 / 2.9702
-     - 1.7303 / 1.8168 / 1.6438
-     - 1.1490 / 1.2065 / 1.0916
+     - 3.3775 / 3.5464 / 3.2087
+     - 1.8762 / 1.9700 / 1.7824
+     - 1.2595 / 1.3225 / 1.1965
    * - func
      - clk_acq
-     - 3.2425 / 3.4046 / 3.0804
-     - 1.7847 / 1.8739 / 1.6955
-     - 1.1966 / 1.2564 / 1.1367
+     - 3.3566 / 3.5244 / 3.1888
+     - 1.8551 / 1.9479 / 1.7623
+     - 1.2474 / 1.3097 / 1.1850
    * - func
      - hclk
-     - 0.7527 / 0.7904 / 0.7151
-     - 0.4386 / 0.4604 / 0.4166
-     - 0.3009 / 0.3159 / 0.2858
+     - 0.8776 / 0.9215 / 0.8338
+     - 0.4990 / 0.5239 / 0.4740
+     - 0.3320 / 0.3486 / 0.3154
    * - shift
      - clk_core
-     - 3.1971 / 3.3570 / 3.0373
-     - 1.7622 / 1.8503 / 1.6741
-     - 1.1771 / 1.2359 / 1.1182
+     - 3.3656 / 3.5339 / 3.1973
+     - 1.8618 / 1.9548 / 1.7687
+     - 1.2504 / 1.3130 / 1.1879
    * - shift
      - hclk
      - as in func
@@ -453,7 +466,8 @@ the block there, and holds every port's worst setup and hold slack to the sign-o
 within 20 ps, at each corner in both modes. Outputs are held to the sign-off's own report
 and inputs to a session that reads the repository's constraints as sign-off does. It also
 holds that the timer reads the same constraints from the hand-off SDC as from the
-repository's, port delays aside. On run 09's layout every port agreed within 3.0 ps.
+repository's, port delays aside. On run 11's layout every port agreed within 2.9 ps. On run 09's
+layout a copy with one port delay moved by 50 ps failed the check.
 
 Timing models
 -------------
@@ -463,7 +477,10 @@ Their setup and hold arcs carry the block's 5% derates (10% on SRAM cells), whil
 clock-to-output and insertion arcs carry none, so a chip that derates cell delays counts
 each derate once. The shift models time the scan chains at 50 ns on both clocks, with the
 ``scan_out`` ports, which are held low in func mode, as clocked outputs. The models leave
-out exceptions given with ``-through`` or ``-to``; every port arc of both modes still
-matched the block timed again with those exceptions at its corner, within 8.0 ps
-(``make check-views``, run 09). The die's size is given in the specification (crx
+out exceptions given with ``-through`` or ``-to``. Every hold, clock-to-output and
+insertion arc of both modes matched the block timed again with those exceptions at its
+corner within 6.6 ps (``make check-views``, run 11). The setup arc of ``record_ready`` reads
+above the block, by 21.9 ps at ss, 13.8 ps at tt and 9.8 ps at ff, in both modes; at ss
+that is over the check's 20 ps, so the check stays listed as open. The model is the
+pessimistic side there, and the port keeps 2.3 ns of setup slack at ss. The die's size is given in the specification (crx
 specification, Floorplan).
