@@ -113,3 +113,23 @@ survivors that remain.
      - -
      - -
      - -
+   * - `11 <11_reset_trees_and_sram_slew.rst>`_
+     - frozen, zero-based phase vectors
+     - routed, GDS, whole sign-off (PASS)
+     - +2.025 (sign-off +1.997)
+     - 0
+     - +0.182 (sign-off +0.176)
+     - 0 edges
+     - 0
+     - 33,654 / 46,030
+     - 581,164
+   * - `12 <12_bench_port_timing.rst>`_
+     - frozen, zero-based phase vectors
+     - bench port timing, gate-level runs with delays on run 11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
