@@ -2,6 +2,47 @@
 crx release notes
 =====================
 
+Release 1.1
+===========
+
+Release 1.1 is the frozen RTL of release 1.0 laid out again (run 11) with corrected
+hand-off views and a bench that drives and samples the ports as the chip's neighbours do.
+The RTL and the die are unchanged. The layout signs off in the modes func and shift at ss,
+tt and ff (SIGNOFF PASS, setup +1.997 ns, hold +0.176 ns).
+
+Changes since release 1.0
+-------------------------
+
+- The hand-off SDCs are self-contained, one file a mode and corner, with every port delay
+  as a number counted from the block's mean insertion at that corner, which each file
+  states. The view check times the block with each of them in a folder of hand-off views
+  alone and holds every port's slack to the sign-off's within 20 ps (crx design review,
+  RV-7).
+- Timing models of shift mode are handed off at ss, tt and ff (RV-11).
+- Every SRAM input pin of both ports is held to 0.15 ns of slew; the worst reached is
+  0.115 ns, where data inputs had 0.624 ns (RV-8).
+- The wide resets are buffer trees: the clk_acq reset reaches its 4,902 pins through 6
+  levels in 3.3 ns at ss, where it had 30 levels and 11.4 ns (RV-10).
+- The SRAM clock branch's delay is set in steps of about 0.2 ns; clk_core skew at ss is
+  0.499 ns. The routed repair aims at 0.16 ns of hold, which adds 642 hold buffers.
+- The bench's port drivers and monitors follow the interface, and the gate-level powerup
+  run with SDF delays passes at ss and ff and is part of ``make signoff`` (RV-9).
+- Setup margin at ss rose from 1.753 to 1.997 ns and hold margin at ff from 0.145 to
+  0.176 ns (sign-off); cells after placement rose from 44,830 to 46,030.
+
+Known limits
+------------
+
+- The timing models' setup arc of ``record_ready`` reads 21.9 ps above the block at ss,
+  over the view check's 20 ps, on the pessimistic side.
+- The SRAMs have typical views only; every SRAM timing and power figure is an estimate.
+- The block holds no metal fill, and every layer is under the kit's minimum density, so
+  the chip's fill must cover the block's area.
+- An ``hresetn`` that asserts within the setup window of the hclk edge that pushes a
+  request can leave that FIFO entry partly written (crx design review, SR-2).
+- The CRC and whitening are checked against independently written models only, with no
+  vectors from the Core specification.
+
 Release 1.0
 ===========
 
