@@ -8,7 +8,8 @@ Release 1.1
 Release 1.1 is the frozen RTL of release 1.0 laid out again (run 11) with corrected
 hand-off views and a bench that drives and samples the ports as the chip's neighbours do.
 The RTL and the die are unchanged. The layout signs off in the modes func and shift at ss,
-tt and ff (SIGNOFF PASS, setup +1.997 ns, hold +0.176 ns).
+tt and ff (SIGNOFF PASS, setup +1.997 ns, hold +0.176 ns), and the release run on a clean
+clone's rebuild of it passes too (SIGNOFF PASS, 30 checks, record compared).
 
 Changes since release 1.0
 -------------------------

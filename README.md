@@ -22,7 +22,8 @@ change 5d9a45e), placed and routed by the flow of fbcd09a, with the bench and vi
 `make signoff` from a clean clone of 064cf8d rebuilt the layout (routed DEF and
 netlist byte for byte equal to run 11's) and gave **SIGNOFF PASS** (30 checks, the record
 compared within 2%), and every own check passed but one, listed below. The release run,
-`signoff run signoff/crx.toml --release`, on that clone's layout, had not ended when this was written.
+`signoff run signoff/crx.toml --release`, on that clone's layout also gave
+**SIGNOFF PASS** (30 checks, record 16 of 16, 55 minutes).
 
 One of the project's own checks is open and listed in `signoff/pending`: the timing
 models' setup arc of `record_ready` at ss reads 21.9 ps above the block timed again,
