@@ -268,3 +268,4 @@ include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
+include eco/eco1.mk
