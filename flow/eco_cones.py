@@ -313,6 +313,19 @@ def main():
                     reset_targets.add((cell, pin))
                     patch.changed_pins.add((cell, pin))
 
+    # The subtrees of the old reset tree that move to the new reset are known before any
+    # cone is copied, so that no leaf is found on a net that changes with them.
+    tied = {(cell, pin) for cell, pin in reset_targets if pin not in reference.cells[counterpart(cell)][1]}
+    cover, loose = reset_cover(routed, reset_targets - tied)
+    for buffer, _ in cover:
+        stack = [routed.cells[buffer][1]["X"]]
+        while stack:
+            net = stack.pop()
+            patch.moved_nets.add(net)
+            for cell, pin in routed.sinks.get(net, []):
+                if BUFFER.match(routed.cells[cell][0]) and pin == "A":
+                    stack.append(routed.cells[cell][1]["X"])
+
     # new registers, clocked from the nearest leaf of their clock
     new_cells = []
     for pattern in args.new:
@@ -364,15 +377,6 @@ def main():
         nets = {reference.cells[counterpart(cell)][1][pin] for cell, pin in reset_targets}
         if len(nets) != 1:
             sys.exit(f"eco_cones: the moved reset pins take {len(nets)} reference nets")
-        cover, loose = reset_cover(routed, reset_targets)
-        for buffer, _ in cover:
-            stack = [routed.cells[buffer][1]["X"]]
-            while stack:
-                net = stack.pop()
-                patch.moved_nets.add(net)
-                for cell, pin in routed.sinks.get(net, []):
-                    if BUFFER.match(routed.cells[cell][0]) and pin == "A":
-                        stack.append(routed.cells[cell][1]["X"])
         patch.anchor = centre([cell for cell, _ in reset_targets])
         source = patch.copy_cone(nets.pop())
         moved = 0
