@@ -10,6 +10,7 @@ foreach view $::env(CHECK_MACROS) {
 }
 read_verilog $design.v
 link_design $design
+source $::env(VIEW_TIMING_SETUP)
 read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
 

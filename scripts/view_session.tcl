@@ -8,6 +8,7 @@ foreach view $::env(MACRO_LIBS) {
     read_liberty $view
 }
 read_db $::env(VIEW_INPUT)
+source $::env(VIEW_TIMING_SETUP)
 
 # The constraints measure the tree for their port delays, and a load that they set is
 # timed wrongly until the parasitics are read again, so the SPEF is read on both sides

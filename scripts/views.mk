@@ -78,10 +78,21 @@ $(HANDOFF_WORK)/views_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/vie
 	! grep -n 'set_driving_cell\|^source constraints/' $@.new
 	mv $@.new $@
 
+# The view sessions take the router's own timing settings from the tools folder, so that
+# they time the block as sign-off does. Left to itself, the router takes two inputs of a
+# gate that carry one signal as switching together, which sign-off does not, and its timing
+# model does so over the whole cone of an input: record_ready's setup arc read 22 ps over
+# the block at ss.
+VIEW_TIMING_SETUP ?= tools/view_timing.tcl
+
+$(VIEW_TIMING_SETUP):
+	@echo "views: $@ is missing, which holds the router's settings for the view sessions"; exit 1
+
 # one router session a mode and corner
 view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb \
-    VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef
-VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(MACRO_LIBS)
+    VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
+    VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP)
+VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(VIEW_TIMING_SETUP) $(MACRO_LIBS)
 
 # The hand-off constraints are the repository's own as sign-off reads them, written again
 # with plain numbers from the routed layout and the corner's sign-off parasitics. The same
@@ -109,12 +120,14 @@ $(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc $(HANDOFF_WORK)/constraints_$(1)_%.sdc $(HAN
 	    $$(call run_check,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_$(1)_$$*.log)
 
 $(HANDOFF_WORK)/sdc_check_$(1)_%.tsv $(HANDOFF_WORK)/sdc_check_$(1)_%.sdc: $(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc \
-        $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_%.spef $(KIT_MACRO_LIBS) scripts/handoff_timing.tcl scripts/port_slack.tcl
+        $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_%.spef $(KIT_MACRO_LIBS) $(VIEW_TIMING_SETUP) \
+        scripts/handoff_timing.tcl scripts/port_slack.tcl
 	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
 	mkdir -p $(HANDOFF_WORK)/scratch_$(1)_$$*
 	cp $(HANDOFF)/$(DESIGN_TOP)_$(1)_$$*.sdc $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_$$*.spef $(HANDOFF_WORK)/scratch_$(1)_$$*/
 	VIEW_MODE=$(1) VIEW_CORNER=$$* CHECK_DIR=$(abspath $(HANDOFF_WORK)/scratch_$(1)_$$*) CHECK_SDC=$(DESIGN_TOP)_$(1)_$$*.sdc \
 	    CHECK_SPEF=$(DESIGN_TOP)_$$*.spef VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib CHECK_MACROS="$(KIT_MACRO_LIBS)" \
+	    VIEW_TIMING_SETUP=$(abspath $(VIEW_TIMING_SETUP)) \
 	    CHECK_CONSTRAINTS=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.sdc) SLACK_OUTPUT=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.tsv) \
 	    $$(call run_check,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/sdc_check_$(1)_$$*.log)
 	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
