@@ -14,10 +14,13 @@ EQUIV_COMMA := ,
 EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 EQUIV_CLOSE := )
 
-# a removed port leaves the header and becomes a wire
+# a removed port leaves the header and becomes a wire; the router writes the header's last
+# port on a line of its own, after the comma
 EQUIV_PORT_EDITS = $(foreach port,$(EQUIV_REMOVED_PORTS), \
     -e '1,/;/s/\<$(port), *//' -e '1,/;/s/, *\<$(port)$(EQUIV_CLOSE)/$(EQUIV_CLOSE)/' \
     -e 's/^\( *\)output\(.*\)\<$(port);/\1wire\2$(port);/')
+
+EQUIV_LAST_PORT_EDITS = $(foreach port,$(EQUIV_REMOVED_PORTS),-e 's/,[[:space:]]*\<$(port)$(EQUIV_CLOSE)/$(EQUIV_CLOSE)/')
 
 .PHONY: equiv
 
@@ -30,7 +33,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
-	$(if $(EQUIV_REMOVED_PORTS),sed $(EQUIV_PORT_EDITS) $(EQUIV_NETLIST),cat $(EQUIV_NETLIST)) > $(@D)/in/net.v
+	$(if $(EQUIV_REMOVED_PORTS),sed $(EQUIV_PORT_EDITS) $(EQUIV_NETLIST) | sed -z $(EQUIV_LAST_PORT_EDITS),cat $(EQUIV_NETLIST)) > $(@D)/in/net.v
 	$(if $(wildcard $(EQUIV_STAGES)),cp -r $(EQUIV_STAGES) $(@D)/in/stages)
 	sed -e 's|@TOP@|$(DESIGN_TOP)|' \
 	    -e 's|@LIBS@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(patsubst %,"%",$(realpath $(EQUIV_LIBS))))|' \
