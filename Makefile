@@ -208,11 +208,15 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# the whole sign-off on the final layout, then the project's own checks; both run before
-# the verdict of either stops make
-signoff: gds
+# The whole sign-off of release 1.1's layout, then of ECO 1's with the release bars, each
+# followed by the project's own checks on its layout; release 1.1's own checks run beside
+# the ECO's sign-off, and every part runs before the verdict of any stops make.
+signoff: gds eco1-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) own-checks || status=1; exit $$status
+	    $(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
+	    signoff run $(ECO1_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || status=1; \
+	    wait $$checks || { status=1; echo "own checks of release 1.1 failed, see $(BUILD)/own_checks.log"; }; \
+	    $(MAKE) eco1-own-checks || status=1; exit $$status
 
 # the clock, path and port reports, views, density, power and the gate-level runs with
 # delays of the final layout; the views and the gate-level runs take the corner parasitics
@@ -247,7 +251,8 @@ powerup:
 
 # continuous integration: the function checks with coverage and mutants, the flow through
 # placement and scan stitching, the stitched netlist proved equal to the rtl, constraints
-# and taps on the placed layout, and the floorplan and scan targets
+# and taps on the placed layout, the floorplan and scan targets, and the function checks of
+# ECO 1's patched copy of the rtl
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 
@@ -256,7 +261,7 @@ ci-equiv: stitch
 
 ci-flow: stitch check-floorplan ci-equiv early
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup eco1-bench
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png

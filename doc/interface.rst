@@ -203,11 +203,18 @@ for hclk at 20 ns and clk_core at 12.5 ns, and they rest on a handshake between 
 sides (crx specification, Resets). Both resets must be asserted once at power-up, with both
 clocks running.
 
-A reset of one domain alone leaves the other domain running. ``hresetn`` alone does not
-disturb the receiver. Records continue, the counters go on counting, and a register write
-that was waiting in the request FIFO is applied whole or not at all. ``reset_n`` alone
-clears every packet in flight and every register. A transfer in progress when it asserts
-ends in ERROR, or, if its answer was already on its way, OKAY with the right data.
+A reset of one domain alone leaves the other domain running, and either reset may assert
+at any phase of its clock. ``hresetn`` alone does not disturb the receiver. Records
+continue, the counters go on counting, and a register write that was waiting in the
+request FIFO is applied whole or not at all, never where ``hresetn`` asserts before the
+edge that pushes it. For that the master must hold ``hwdata`` until its first hclk edge
+after ``hresetn`` falls, as a master with registered outputs does, and ``hresetn`` must
+reach the block within 7.5 ns of reaching the master's registers. ``reset_n`` alone clears
+every packet in flight and every register, the register file two or three clk_core edges
+after the rest. A transfer in progress when it asserts ends in ERROR, or OKAY with the
+value from before the reset; a write answered OKAY then is cleared by the reset. A counter
+read within three clk_core edges of ``reset_n`` falling can return a count that never stood
+in the counter. These hold for release 1.2 (crx specification, Resets during a push).
 
 West port: samples
 ==================

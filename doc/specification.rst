@@ -109,7 +109,8 @@ RTL freeze
 
 The RTL is frozen as of run 05. The die is 3432.06 x 2146.08 um, an area of 7,365,480 um2
 (die_area_um2 in the sign-off of run 05). Every later change to the RTL cites the report,
-review finding or failing test that calls for it. Two have followed:
+review finding or failing test that calls for it. Two have followed, and a third is a
+functional ECO on the routed layout of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,11 @@ review finding or failing test that calls for it. Two have followed:
        [6:0] instead of [7:1], with no change of function.
      - The sign-off's register comparison paired their bits off by one (review finding
        RV-2); the equivalence check proves the netlist equal to the RTL.
+   * - ECO 1 (release 1.2, a patch on the frozen RTL): one commit flop takes each FIFO
+       push, the slave's address and direction lose their reset, and the register file and
+       the FIFOs' clk_core sides take the core reset through a synchronizer.
+     - A reset that asserted inside the setup window of a push could leave a FIFO entry
+       partly written (review finding SR-2, widened in ECO-1).
 
 Data flow
 =========
@@ -1133,8 +1139,14 @@ Resets
 
 ``reset_n`` resets the clk_core, clk_acq and clk_bit domains through one ``crx_reset_sync``
 each. The reset is asserted at once and released on the second rising edge of the domain's
-own clock after ``reset_n`` rises. ``hresetn`` resets the hclk domain directly, since the
-chip releases it synchronously to hclk.
+own clock after ``reset_n`` rises. The register file and the clk_core side of both FIFOs
+take the core reset through a second synchronizer of two flops that are never reset
+(``u_core_reset_sync``). They enter reset on the second clk_core edge after the core reset
+asserts, or the third where that synchronizer resolves late, which is 12.5 to 37.5 ns after
+``reset_n`` falls, and are released with the core reset. With ``scan_mode`` high they follow
+``reset_n`` directly. ``hresetn`` resets the hclk domain directly, since the chip releases
+it synchronously to hclk. These are the behaviours of release 1.2 (ECO 1); in release 1.1
+the register file and the FIFOs' clk_core sides took the core reset at once.
 
 .. list-table::
    :header-rows: 1
@@ -1145,8 +1157,9 @@ chip releases it synchronously to hclk.
    * - ``reset_n``
      - 32 clk_core cycles, with ``divider_sync`` high for at least one clk_core cycle and low
        again at least 8 cycles before ``reset_n`` rises
-     - every register of clk_core, clk_acq and clk_bit: contexts, pages, runs, records, the
-       register file, and the clk_core side of both FIFOs
+     - every register of clk_core, clk_acq and clk_bit: contexts, pages, runs, records, and,
+       two or three clk_core edges later, the register file and the clk_core side of both
+       FIFOs
    * - ``hresetn``
      - 8 hclk cycles
      - the AHB slave and the hclk side of both FIFOs
@@ -1159,6 +1172,35 @@ defined only by the handshake below.
 
 While the clk_core side is in reset, the AHB slave answers every transfer with an ERROR
 response and changes nothing, the west port drops samples, and ``record_valid`` is low.
+In the two or three clk_core edges before the register file enters reset it still takes
+requests and answers them. A read then gets OKAY with the value from before the reset, and
+a write applied then is cleared by the reset that follows. A counter read in those edges
+can return a count that never stood in the counter, since its events are cleared at once
+(crx design review, ECO-2). A transfer can still be taken with wait states for up to
+5 hclk edges after ``reset_n`` falls, and then ends in ERROR.
+
+Resets during a push
+--------------------
+
+A reset may assert at any phase of its domain's clock, and neither FIFO then delivers a
+partly written or phantom entry. Each FIFO's write side takes a push on one commit flop
+that is never reset, and its write pointer moves on the edge after. The entry at the write
+pointer, which the read side cannot see yet, takes the write data on every edge while the
+FIFO is not full and no push is being committed. A run flag or an enable that an
+asynchronous reset drops inside the setup window of an edge therefore decides one flop,
+and the push is committed whole or not at all. A push must not follow a push on the next
+edge; the slave pushes at least three hclk edges apart and the register file at least two
+clk_core edges apart.
+
+The transfer's address and direction in the slave are not reset, so that the entry written
+on the edge where ``hresetn`` asserts holds the transfer's own address. ``hwdata`` is taken
+on that edge, so a master must hold it until its first hclk edge after ``hresetn`` falls,
+as a master with registered outputs does, and ``hresetn`` must reach the block within
+7.5 ns of reaching the master's bus registers. A register write that waits in the request
+FIFO is applied whole or not at all, and never where ``hresetn`` asserts before its push
+edge. On the clk_core side the register file is read and cleared only on clk_core edges,
+so a response pushed as ``reset_n`` asserts is whole: the bus sees OKAY with the value from
+before the reset, or ERROR.
 
 FIFO reset handshake
 --------------------
@@ -1178,9 +1220,9 @@ asserted and Y the other side. Edges are counted on each side's own clock.
      - Event
      - Time
    * - 1
-     - X's reset asserts. X's request rises and its run flag falls at once. X's pointer and
-       storage hold.
-     - at once
+     - X's reset asserts. X's request rises and its run flag falls at once. A push in flight
+       is committed whole or not at all, and X's pointer and storage then hold.
+     - at once (the clk_core side: 2 or 3 clk_core edges after the core reset)
    * - 2
      - Y sees the request, stops and clears its own pointer. A push or pop on that edge
        still completes, so a register write is applied whole or not at all.
@@ -1209,8 +1251,11 @@ most 5 edges of the running clock and 4 of the clock in reset. For ``hresetn`` t
 5 x 12.5 + 4 x 20 = 142.5 ns, within the 160 ns of 8 hclk cycles. For ``reset_n`` it is
 5 x 20 + 4 x 12.5 = 150 ns, 12 clk_core cycles. The minimum of 32 cycles covers this and
 the divider's need of one cycle with ``divider_sync`` high followed by 8 low, with margin.
-The reset synchronizers assert at once and need no length of their own. A shorter reset only lengthens the time until
-the slave answers OKAY again. In simulation the time to ready no longer changed from 4 hclk
+The core reset synchronizers assert at once. The host's synchronizer needs ``reset_n`` of at
+least two clk_core cycles: with a shorter one the core reset rises on the edge where the
+synchronizer's output falls, and the register file's reset can pulse for less than a
+flop's minimum pulse width (crx design review, ECO-1). Within the minimum length a shorter
+reset only lengthens the time until the slave answers OKAY again. In simulation the time to ready no longer changed from 4 hclk
 cycles of ``hresetn`` and from 6 clk_core cycles of ``reset_n`` on.
 
 ``divider_sync`` is honoured up to and including the third clk_core edge after ``reset_n``

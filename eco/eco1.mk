@@ -111,3 +111,42 @@ eco1-equiv: $(ECO1)/final/$(DESIGN_TOP).odb
 # the sign-off command's function checks on the patched copy
 eco1-bench: $(ECO1)/rtl/patched
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1-bench -j $(SIGNOFF_JOBS)
+
+# The project's own checks on the ECO's layout, as on release 1.1's: each part runs before a
+# miss of another stops make. The views, reports and gate-level runs read the corner
+# parasitics and clock arrivals of the ECO's sign-off run.
+ECO1_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)_eco1
+ECO1_LAYOUT := REPORT_STAGE=eco1/final CLOCK_STAGE=eco1/final \
+    VIEW_DIR=$(ECO1)/final VIEW_GDS=$(ECO1)/gds/$(DESIGN_TOP).gds HANDOFF=$(ECO1)/handoff HANDOFF_WORK=$(ECO1)/handoff-work \
+    VIEW_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics SIGNOFF_TIMING_DIR=$(ECO1_SIGNOFF_DIR)/timing \
+    GATESIM_DIR=$(ECO1)/gatesim GATESIM_LAYOUT=$(ECO1)/final GATESIM_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics \
+    GATESIM_REPORT=$(ECO1_SIGNOFF_DIR)/report.json
+
+.PHONY: eco1-own-checks eco1-scan-flush eco1-xprop eco1-powerup eco1-views eco1-gatesim-sdf
+
+eco1-scan-flush: $(ECO1)/final/$(DESIGN_TOP).odb
+	$(MAKE) -C tests/scan run SIM="$(abspath tools/simulate)" NETLIST=$(abspath $(ECO1))/final/$(DESIGN_TOP).v \
+	    CHAINS=$(abspath $(STITCH_DIR))/chains.txt WORK=$(abspath $(ECO1))/scan/flush
+
+eco1-xprop: $(ECO1)/rtl/patched
+	$(call run_simulation_make,tests/xprop,run RTL=$(abspath $(ECO1))/rtl)
+	$(call run_simulation_make,tests/xprop,run-without-sync RTL=$(abspath $(ECO1))/rtl)
+
+eco1-powerup: $(ECO1)/rtl/patched
+	$(MAKE) -C tests/powerup run BUILD=$(abspath $(ECO1))/powerup RTL=$(abspath $(ECO1))/rtl
+
+eco1-views: $(ECO1)/gds/$(DESIGN_TOP).gds
+	$(MAKE) -k views check-views density $(ECO1_LAYOUT)
+
+eco1-gatesim-sdf: $(ECO1)/final/$(DESIGN_TOP).odb
+	$(MAKE) -j 2 gatesim-ss gatesim-ff $(ECO1_LAYOUT)
+
+eco1-own-checks: eco1-gds
+	status=0; \
+	    $(MAKE) eco1-equiv || status=1; \
+	    $(MAKE) -k eco1-scan-flush eco1-xprop eco1-powerup || status=1; \
+	    $(MAKE) clock-checks $(ECO1_LAYOUT) || status=1; \
+	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees $(ECO1_LAYOUT) || status=1; \
+	    $(MAKE) eco1-views || status=1; \
+	    $(MAKE) eco1-gatesim-sdf || status=1; \
+	    exit $$status

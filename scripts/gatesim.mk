@@ -1,9 +1,10 @@
 # the bench's powerup run on the routed netlist with its delays: max delays at ss, min
 # delays at ff, from the corner parasitics of the sign-off run before it
-GATESIM_DIR := $(BUILD)/gatesim
+GATESIM_DIR ?= $(BUILD)/gatesim
+GATESIM_LAYOUT ?= $(BUILD)/final
 GATESIM_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 GATESIM_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-    $(foreach sram,$(SRAMS),tb/models/$(sram).v) rtl/crx_pkg.sv $(BUILD)/final/$(DESIGN_TOP).v \
+    $(foreach sram,$(SRAMS),tb/models/$(sram).v) rtl/crx_pkg.sv $(GATESIM_LAYOUT)/$(DESIGN_TOP).v \
     +incdir+tb tb/crx_tb.sv
 GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 
@@ -14,9 +15,9 @@ GATESIM_OPTIONS ?=
 
 .PHONY: gatesim-sdf $(foreach corner,ss ff,gatesim-$(corner))
 
-$(GATESIM_DIR)/crx_%.sdf: $(BUILD)/final/$(DESIGN_TOP).def scripts/write_sdf.tcl
+$(GATESIM_DIR)/crx_%.sdf: $(GATESIM_LAYOUT)/$(DESIGN_TOP).def scripts/write_sdf.tcl
 	@mkdir -p $(@D)
-	SDF_CORNER=$* SDF_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb SDF_OUTPUT=$@ \
+	SDF_CORNER=$* SDF_INPUT=$(GATESIM_LAYOUT)/$(DESIGN_TOP).odb SDF_OUTPUT=$@ \
 	    SDF_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib SDF_SPEF=$(GATESIM_SPEF_DIR)/$*.spef \
 	    $(call run_check,scripts/write_sdf.tcl,$(GATESIM_DIR)/sdf_$*.log)
 

@@ -1,6 +1,6 @@
 # hand-off views of the routed block
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
 PYTHON_EXE ?= python3
 
 # The timing views read the corner parasitics that sign-off extracted from the same
@@ -29,7 +29,9 @@ clean-views:
 
 # The views never run the flow: they take the layout that sign-off judged, and stop where
 # the stream or the parasitics are older than the routed DEF.
-VIEW_LAYOUT := $(BUILD)/final/$(DESIGN_TOP).def
+VIEW_DIR ?= $(BUILD)/final
+VIEW_GDS ?= $(GDS_DIR)/$(DESIGN_TOP).gds
+VIEW_LAYOUT := $(VIEW_DIR)/$(DESIGN_TOP).def
 
 define require_newer
 	@test -f $(1) && test $(1) -nt $(VIEW_LAYOUT) || { echo "views: $(1) is missing or older than $(VIEW_LAYOUT); $(2)"; exit 1; }
@@ -37,11 +39,11 @@ endef
 
 # layout and netlist as signed off; the stream is copied again only when it differs
 $(HANDOFF)/$(DESIGN_TOP).gds: $(VIEW_LAYOUT) FORCE
-	$(call require_newer,$(GDS_DIR)/$(DESIGN_TOP).gds,run make gds first)
+	$(call require_newer,$(VIEW_GDS),run make gds first)
 	@mkdir -p $(@D)
-	@cmp -s $(GDS_DIR)/$(DESIGN_TOP).gds $@ || cp -v $(GDS_DIR)/$(DESIGN_TOP).gds $@
+	@cmp -s $(VIEW_GDS) $@ || cp -v $(VIEW_GDS) $@
 
-$(HANDOFF)/$(DESIGN_TOP).def $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF)/%: $(BUILD)/final/%
+$(HANDOFF)/$(DESIGN_TOP).def $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF)/%: $(VIEW_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -53,7 +55,7 @@ $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(VIEW_LAYOUT) FORCE
 # abstract, netlist with supplies and pin table
 $(HANDOFF_WORK)/$(DESIGN_TOP)_abstract.lef $(HANDOFF)/$(DESIGN_TOP)_pg.v &: $(VIEW_LAYOUT) scripts/abstract_view.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	VIEW_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb VIEW_ABSTRACT=$(HANDOFF_WORK)/$(DESIGN_TOP)_abstract.lef VIEW_POWER_NETLIST=$(HANDOFF)/$(DESIGN_TOP)_pg.v \
+	VIEW_INPUT=$(VIEW_DIR)/$(DESIGN_TOP).odb VIEW_ABSTRACT=$(HANDOFF_WORK)/$(DESIGN_TOP)_abstract.lef VIEW_POWER_NETLIST=$(HANDOFF)/$(DESIGN_TOP)_pg.v \
 	    $(call run_check,scripts/abstract_view.tcl,$(HANDOFF_WORK)/abstract_view.log)
 
 $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/$(DESIGN_TOP)_abstract.lef scripts/abstract.py
@@ -89,7 +91,7 @@ $(VIEW_TIMING_SETUP):
 	@echo "views: $@ is missing, which holds the router's settings for the view sessions"; exit 1
 
 # one router session a mode and corner
-view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_INPUT=$(BUILD)/final/$(DESIGN_TOP).odb \
+view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_INPUT=$(VIEW_DIR)/$(DESIGN_TOP).odb \
     VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
     VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP)
 VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(VIEW_TIMING_SETUP) $(MACRO_LIBS)
@@ -143,7 +145,7 @@ CHECK_VIEW_INPUTS := $(foreach case,$(VIEW_CASES),$(HANDOFF_WORK)/port_timing_$(
 check-views: views $(CHECK_VIEW_INPUTS)
 	$(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --design $(DESIGN_TOP) \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --libraries $(foreach mode,$(VIEW_MODES),$(VIEW_LIBRARY_$(mode))) \
-	    --def $(VIEW_LAYOUT) --netlist $(BUILD)/final/$(DESIGN_TOP).v --gds $(GDS_DIR)/$(DESIGN_TOP).gds \
+	    --def $(VIEW_LAYOUT) --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --gds $(VIEW_GDS) \
 	    --constraints $(SDC_FILES) --signoff-timing $(SIGNOFF_TIMING_DIR)
 
 # metal density of the merged layout
