@@ -201,8 +201,30 @@ proc eco_middle {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# a new register goes beside the buffer that drives its clock leaf, so that the leaf's
+# wire and slew hardly change
+proc eco_clock_driver {inst} {
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        return ""
+    }
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getPlacementStatus] ne "NONE"} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
 foreach round {1 2 3 4} {
     foreach inst $created {
+        set driver [eco_clock_driver $inst]
+        if {$driver ne ""} {
+            lassign [$driver getLocation] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            continue
+        }
         lassign [eco_pins $inst] small large
         if {![llength $small]} {
             foreach points $large {
