@@ -56,3 +56,9 @@ endef
 define sdf_annotation
 -sdf $(1):crx_tb.dut=$(2)
 endef
+
+# the same for a bench of its own: the annotation of the instance at the given path, and a
+# table of every timing-check violation (time in ps, instance, cell, check)
+define sdf_annotation_at
+-sdf $(1):$(2)=$(3) -tchk_report $(4)
+endef
