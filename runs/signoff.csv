@@ -13,3 +13,17 @@ crx,setup_slack_ns,1.99663
 crx,synth_cells,33654
 crx,timed_endpoints,64138
 crx,wire_length_um,3.47384e+06
+crx_eco1,bench_decode_cycles,4239
+crx_eco1,cell_area_um2,581411
+crx_eco1,core_area_um2,7.2478e+06
+crx_eco1,die_area_um2,7.36548e+06
+crx_eco1,excepted_endpoints,380
+crx_eco1,exceptions,8
+crx_eco1,hold_slack_ns,0.165258
+crx_eco1,max_delays_ns,10
+crx_eco1,period_ns,12.5
+crx_eco1,power_mw,102.24
+crx_eco1,setup_slack_ns,1.99594
+crx_eco1,synth_cells,33706
+crx_eco1,timed_endpoints,64124
+crx_eco1,wire_length_um,3.47945e+06
