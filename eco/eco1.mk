@@ -122,7 +122,8 @@ ECO1_LAYOUT := REPORT_STAGE=eco1/final CLOCK_STAGE=eco1/final \
     GATESIM_DIR=$(ECO1)/gatesim GATESIM_LAYOUT=$(ECO1)/final GATESIM_SPEF_DIR=$(ECO1_SIGNOFF_DIR)/parasitics \
     GATESIM_REPORT=$(ECO1_SIGNOFF_DIR)/report.json
 
-.PHONY: eco1-own-checks eco1-scan-flush eco1-xprop eco1-powerup eco1-views eco1-gatesim-sdf
+.PHONY: eco1-own-checks eco1-scan-flush eco1-xprop eco1-powerup eco1-views eco1-gatesim-sdf \
+    eco1-reset-window eco1-reset-window-release-1.1
 
 eco1-scan-flush: $(ECO1)/final/$(DESIGN_TOP).odb
 	$(MAKE) -C tests/scan run SIM="$(abspath tools/simulate)" NETLIST=$(abspath $(ECO1))/final/$(DESIGN_TOP).v \
@@ -141,12 +142,37 @@ eco1-views: $(ECO1)/gds/$(DESIGN_TOP).gds
 eco1-gatesim-sdf: $(ECO1)/final/$(DESIGN_TOP).odb
 	$(MAKE) -j 2 gatesim-ss gatesim-ff $(ECO1_LAYOUT)
 
+# The reset-window runs at ss and ff: they must pass on the ECO's layout, and must fail on
+# release 1.1's for the defect itself, a timing-check violation beyond the synchronizers'
+# first stages, commit flops and first-pass clock gates or a partial outcome, and for
+# nothing else.
+ECO1_SDFS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO1)/gatesim/crx_$(corner).sdf)
+RELEASE_SDFS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
+
+eco1-reset-window: $(ECO1)/final/$(DESIGN_TOP).odb
+	$(MAKE) $(ECO1_SDFS) $(ECO1_LAYOUT)
+	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(ECO1))/final/$(DESIGN_TOP).v \
+	    SDF_SS=$(abspath $(word 1,$(ECO1_SDFS))) SDF_FF=$(abspath $(word 2,$(ECO1_SDFS))) \
+	    REPORT=$(abspath $(ECO1_SIGNOFF_DIR))/report.json BUILD=$(abspath $(ECO1))/reset_window)
+
+eco1-reset-window-release-1.1: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) $(RELEASE_SDFS)
+	if $(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff BUILD=$(abspath $(BUILD))/reset_window); then \
+	    echo "reset window: release 1.1 passed, so the run no longer shows the defect"; exit 1; fi
+	for corner in ss ff; do \
+	    grep -q "unexpected timing-check violations\|left a partial outcome" $(BUILD)/reset_window/$$corner/summary.txt \
+	        || { echo "reset window: release 1.1 failed at $$corner for another cause"; exit 1; }; \
+	    ! grep -q "exited \([02-9]\|1[0-9]\)\|no log\|has no time\|unreadable row\|no timing-check report\|no trial ran" \
+	        $(BUILD)/reset_window/$$corner/summary.txt \
+	        || { echo "reset window: a run on release 1.1 did not complete at $$corner"; exit 1; }; \
+	done
+	@echo "reset window: release 1.1 fails as expected at ss and ff"
+
 eco1-own-checks: eco1-gds
 	status=0; \
 	    $(MAKE) eco1-equiv || status=1; \
 	    $(MAKE) -k eco1-scan-flush eco1-xprop eco1-powerup || status=1; \
 	    $(MAKE) clock-checks $(ECO1_LAYOUT) || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees $(ECO1_LAYOUT) || status=1; \
-	    $(MAKE) eco1-views || status=1; \
-	    $(MAKE) eco1-gatesim-sdf || status=1; \
+	    $(MAKE) -k -j 3 eco1-views eco1-gatesim-sdf eco1-reset-window eco1-reset-window-release-1.1 || status=1; \
 	    exit $$status

@@ -6,7 +6,10 @@ every timing-check violation (a header row, then a row a violation with its time
 the instance's full name). Violations are placed in the trial whose time span holds them
 and counted per class of instance. The run passes when every part's simulator exited 0
 with the PASS line and no FAIL line in its log, no trial left a partial outcome, and no
-instance but a synchronizer first stage violated.
+instance violated but those where an asynchronous change is expected: a synchronizer's
+first stage, a FIFO's commit flop, which takes the one decision of a push that a reset can
+race, and, in a trial where reset_n falls, a first-pass clock gate, whose enable the
+clk_acq reset opens at once while every register behind it is being reset.
 """
 import argparse
 import collections
@@ -15,9 +18,11 @@ import sys
 
 TRIAL = re.compile(r"^trial (\S+) offset (-?\d+) ps: ([a-z ]+?)(?:, (.*))? \((\d+) to (\d+) ps\)$")
 
-# first match names the class; the first stages alone may violate
+# first match names the class
 CLASSES = [
     ("synchronizer first stages", re.compile(r"sync_stage1|reset_stage1")),
+    ("FIFO commit flops", re.compile(r"_fifo/write_commit")),
+    ("first-pass clock gates", re.compile(r"u_first_pass/u_clock_gate")),
     ("request FIFO storage", re.compile(r"u_request_fifo/memory")),
     ("request FIFO pointers and flags", re.compile(r"u_request_fifo/")),
     ("response FIFO storage", re.compile(r"u_response_fifo/memory")),
@@ -27,7 +32,13 @@ CLASSES = [
     ("clock gates", re.compile(r"clock_gate")),
     ("other", re.compile(r"")),
 ]
-ALLOWED = CLASSES[0][0]
+ALWAYS_EXPECTED = {"synchronizer first stages", "FIFO commit flops"}
+
+
+def expected(kind, case):
+    if kind in ALWAYS_EXPECTED:
+        return True
+    return kind == "first-pass clock gates" and case is not None and not case.startswith("hresetn")
 
 # a sweep whose violations come this close to its ends may miss some; the cases of both
 # resets take a few offsets only
@@ -120,14 +131,15 @@ def main():
         cases.setdefault(trial["case"], []).append(trial)
     for case, case_trials in cases.items():
         for trial in case_trials:
-            bad = sum(count for kind, count in trial["violations"].items() if kind != ALLOWED)
-            first = trial["violations"][ALLOWED]
+            bad = sum(count for kind, count in trial["violations"].items() if not expected(kind, case))
+            first = sum(count for kind, count in trial["violations"].items() if expected(kind, case))
             notes = []
             if bad:
                 notes.append(f"{bad} violations " + ", ".join(
-                    f"{kind} {count}" for kind, count in sorted(trial["violations"].items()) if kind != ALLOWED))
+                    f"{kind} {count}" for kind, count in sorted(trial["violations"].items())
+                    if not expected(kind, case)))
             if first:
-                notes.append(f"{first} at first stages")
+                notes.append(f"{first} expected")
             if trial["detail"]:
                 notes.append(trial["detail"])
             print((f"{args.corner} {case} {trial['offset']:7d} ps  {trial['outcome']:<11}"
@@ -148,9 +160,9 @@ def main():
         if turns:
             print(f"    outcome turns {', '.join(turns)} ps")
         hit = [trial["offset"] for trial in case_trials
-               if any(kind != ALLOWED for kind in trial["violations"])]
+               if any(not expected(kind, case) for kind in trial["violations"])]
         if hit:
-            print(f"    violations beyond the first stages from {min(hit)} to {max(hit)} ps")
+            print(f"    unexpected violations from {min(hit)} to {max(hit)} ps")
             if case in SWEEPS and (min(hit) - min(offsets) < EDGE_MARGIN or max(offsets) - max(hit) < EDGE_MARGIN):
                 print(f"    violations within {EDGE_MARGIN} ps of the window's edge: the window may be too narrow")
     if outside:
@@ -161,9 +173,11 @@ def main():
 
     if not trials:
         problems.append("no trial ran")
-    failing = sum(count for kind, count in classes.items() if kind != ALLOWED)
+    failing = sum(count for trial in trials for kind, count in trial["violations"].items()
+                  if not expected(kind, trial["case"]))
+    failing += sum(count for kind, count in outside.items() if not expected(kind, None))
     if failing:
-        problems.append(f"{failing} timing-check violations beyond the synchronizer first stages")
+        problems.append(f"{failing} unexpected timing-check violations")
     partial = sum(1 for trial in trials if trial["outcome"] == "partial")
     if partial:
         problems.append(f"{partial} trials left a partial outcome")
