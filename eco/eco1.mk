@@ -176,3 +176,12 @@ eco1-own-checks: eco1-gds
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees $(ECO1_LAYOUT) || status=1; \
 	    $(MAKE) -k -j 3 eco1-views eco1-gatesim-sdf eco1-reset-window eco1-reset-window-release-1.1 || status=1; \
 	    exit $$status
+
+# the readme's picture of the ECO's routed layout
+$(ECO1)/report/routed.png: $(ECO1)/final/$(DESIGN_TOP).odb flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(ECO1)/final/$(DESIGN_TOP).def STAGE_OUTPUT=$(@D) $(call run_picture,routed_picture,$(@D))
+
+eco1-picture: $(ECO1)/report/routed.png
+	@mkdir -p doc/images
+	cp $< doc/images/crx_layout.png

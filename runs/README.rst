@@ -133,3 +133,13 @@ survivors that remain.
      - -
      - -
      - -
+   * - `13 <13_eco1_reset_window.rst>`_
+     - release 1.1 with ECO 1's patch
+     - functional ECO on run 11's routed layout, whole sign-off (PASS)
+     - +2.025 (sign-off +1.996)
+     - 0
+     - +0.172 (sign-off +0.165)
+     - 0 edges
+     - 0
+     - 33,706 / 46,055
+     - 581,411
