@@ -2,6 +2,49 @@
 crx release notes
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with functional ECO 1, which lets either reset
+assert at any phase of its clock. Release 1.1's RTL, bench and layout are unchanged and
+still rebuilt by ``make``; the RTL change is a patch applied to a copy, and the ECO edits
+the routed database: 58 cells added, 33 removed, none moved, 140 nets rerouted, with
+ports, pins, pin order, outline and placement held to release 1.1's. The ECO's layout
+signs off in func and shift at ss, tt and ff (SIGNOFF PASS on ``crx_eco1``, 30 checks,
+setup +1.996 ns, hold +0.165 ns; run 13).
+
+Changes since release 1.1
+-------------------------
+
+- Each FIFO's write side takes a push on one commit flop, and the pointer moves on the
+  next edge, so a reset that asserts inside the setup window of a push leaves the push
+  whole or absent. A gate-level run with SDF delays that sweeps each reset across the push
+  edges in 25 ps steps fails on release 1.1 (a write landed in CONTROL at ss, five partly
+  written read responses at ff) and passes on release 1.2 (crx design review, SR-2).
+- The slave's transfer address and direction are not reset.
+- The register file and the clk_core side of both FIFOs enter reset two or three clk_core
+  edges after the core reset asserts; they are released with it. In those edges a read is
+  answered OKAY with the value from before the reset, and a write applied then is cleared.
+- A master must hold ``hwdata`` until its first hclk edge after ``hresetn`` falls, and
+  ``hresetn`` must reach the block within 7.5 ns of reaching the master's registers
+  (crx interface, Resets).
+- ``reset_n`` must last at least two clk_core cycles for the host's reset, within the
+  stated minimum of 32 (ECO-1).
+- The timing models' setup arc of ``record_ready`` now agrees with the block within 0.3 ps
+  at ss, where it read 21.9 ps over it (RV-12); the view sessions time two inputs of a gate
+  that carry one signal one by one, as sign-off does. Hold arcs of the AHB inputs read up
+  to 27 ps lower at ss than in release 1.1's models, which is what sign-off times.
+
+Known limits
+------------
+
+- A counter read within three clk_core edges of ``reset_n`` falling can return a count
+  that never stood in the counter (ECO-2).
+- The four flops that ECO 1 adds are outside the scan chains (ECO-4).
+- The SRAMs have typical views only; every SRAM timing and power figure is an estimate.
+- The block holds no metal fill, and the chip's fill must cover the block's area.
+- The CRC and whitening are checked against independently written models only.
+
 Release 1.1
 ===========
 
