@@ -189,11 +189,21 @@ inside every ``reset_n``, because the divider takes its phase only there. A
 running phase. Each clock gate of the block is open while its domain's reset is asserted,
 so a reset held from power-up clears every register.
 
+From release 1.2 on, either reset may assert at any phase of its clock. The AHB master must
+then hold ``hwdata`` until its first hclk edge after ``hresetn`` falls, as a master with
+registered outputs does, and ``hresetn`` must reach the block within 7.5 ns of reaching the
+master's bus registers; a register write in flight is then applied whole or not at all
+(crx interface, Resets). ``reset_n`` must last at least two clk_core cycles for the host's
+part, well inside its minimum of 32.
+
 Inside the block each domain's reset leaves its synchronizer through a scan-mode mux and
 reaches its registers through a buffer tree (``make reset-trees``, run 11, ss): the
 clk_acq reset reaches 4,902 pins through 6 levels, at most 7.71 ns after the clk_core edge
 that releases it, and the clk_core reset 3,141 pins through 5 levels, at most 7.50 ns
-after. In shift mode ``reset_n`` passes the muxes and reaches every register at most
+after. In release 1.2 (run 13) the clk_core reset keeps 2,541 of those pins; the other 600,
+the register file and the FIFOs' clk_core sides, hang on the host's own reset, whose
+synchronizer asserts it two edges late and whose tree reaches them at most 10.31 ns after
+the launching edge. In shift mode ``reset_n`` passes the muxes and reaches every register at most
 35.8 ns after the launching edge, of which 25 ns are the input delay outside the block,
 within the 50 ns period.
 
