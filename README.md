@@ -151,6 +151,14 @@ run on the routed netlist with its delays at ss and ff, and the reset-window run
 must pass on ECO 1 and fail on release 1.1. Each own check runs before a miss of another
 stops make. A whole sign-off takes about 50 minutes on 8 cores.
 
+A clean clone of e2f64e5 ran `make signoff` on 8 threads: it rebuilt release 1.1's DEF and
+netlist byte for byte (sha256 614a67be... and c11ae55a...) and ECO 1's (26a9b85c... and
+765cece3...), and release 1.1's whole sign-off gave **SIGNOFF PASS**, 30 checks, record 16
+of 16. The ECO's run with `--release` and the own checks were still running when this was
+written. A clean clone of 10f08db passed `.ci/run`, all seven parts, in 24.7 minutes on 6
+threads beside that run, the mutants taking 13.7; CI now gives the function checks every
+core, and has not been timed on an idle machine.
+
 The project needs the `signoff` command, which is the sign-off of this design, the tools
 named in `tools/README.rst`, OpenROAD, KLayout, Verilator and the sky130A kit with its
 SRAM macros under `$PDK_ROOT`. Build products go to `build/`.
