@@ -228,8 +228,9 @@ in ``runs/``.
    * - RV-13
      - CI took 25.4 minutes beside a whole sign-off, over its 20-minute aim.
      - low
-     - Measured on an idle machine (runs/13).
-     - ``.ci/run``
+     - The mutant runs take 13.7 of CI's 24.7 minutes beside a sign-off on 6 threads; CI
+       runs alone, so the sign-off command's function checks now get every core.
+     - ``.ci/run``; not yet timed on an idle machine
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two
