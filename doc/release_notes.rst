@@ -11,7 +11,8 @@ still rebuilt by ``make``; the RTL change is a patch applied to a copy, and the 
 the routed database: 58 cells added, 33 removed, none moved, 140 nets rerouted, with
 ports, pins, pin order, outline and placement held to release 1.1's. The ECO's layout
 signs off in func and shift at ss, tt and ff (SIGNOFF PASS on ``crx_eco1``, 30 checks,
-setup +1.996 ns, hold +0.165 ns; run 13).
+setup +1.996 ns, hold +0.165 ns; run 13), and the release run on a clean clone's rebuild
+of it passes too (SIGNOFF PASS, 31 checks, record compared).
 
 Changes since release 1.1
 -------------------------

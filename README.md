@@ -24,7 +24,8 @@ release 1.1's routed database (`eco/eco1.mk`, `flow/eco_cones.py`, `flow/eco1.tc
 the same locked limits and a `[frozen]` table on release 1.1's routed DEF.
 
 `signoff run signoff/crx_eco1.toml --record` on the ECO's layout (flow of e6186fd) gave
-**SIGNOFF PASS**, 30 checks, with ports, pins, pin order, outline and placement frozen:
+**SIGNOFF PASS**, 30 checks, and the release run on a clean clone's rebuild gave **SIGNOFF
+PASS**, 31 checks, with ports, pins, pin order, outline and placement frozen:
 58 cells added, 33 removed, none moved, 140 nets rerouted (runs/13_eco1_reset_window.rst).
 `runs/signoff.csv` holds its figures under `crx_eco1`. The gate-level reset-window test
 (`make eco1-reset-window`) fails on release 1.1's layout at ss and ff and passes on
@@ -151,11 +152,14 @@ run on the routed netlist with its delays at ss and ff, and the reset-window run
 must pass on ECO 1 and fail on release 1.1. Each own check runs before a miss of another
 stops make. A whole sign-off takes about 50 minutes on 8 cores.
 
-A clean clone of e2f64e5 ran `make signoff` on 8 threads: it rebuilt release 1.1's DEF and
-netlist byte for byte (sha256 614a67be... and c11ae55a...) and ECO 1's (26a9b85c... and
-765cece3...), and release 1.1's whole sign-off gave **SIGNOFF PASS**, 30 checks, record 16
-of 16. The ECO's run with `--release` and the own checks were still running when this was
-written. A clean clone of 10f08db passed `.ci/run`, all seven parts, in 24.7 minutes on 6
+A clean clone of e2f64e5 ran `make signoff` on 8 threads in 147 minutes and ended without
+an error. It rebuilt release 1.1's DEF and netlist byte for byte (sha256 614a67be... and
+c11ae55a...) and ECO 1's (26a9b85c... and 765cece3...). Release 1.1's whole sign-off gave
+**SIGNOFF PASS** (30 checks, record 16 of 16), and ECO 1's, `signoff run
+signoff/crx_eco1.toml --release`, gave **SIGNOFF PASS** (31 checks, record 16 of 16). Every
+own check passed on both layouts, the view check included, and the reset-window runs passed
+on ECO 1 and failed on release 1.1 at ss and ff as they must. Later commits change only
+documents and CI's job count. A clean clone of 10f08db passed `.ci/run`, all seven parts, in 24.7 minutes on 6
 threads beside that run, the mutants taking 13.7; CI now gives the function checks every
 core, and has not been timed on an idle machine.
 
