@@ -109,8 +109,9 @@ RTL freeze
 
 The RTL is frozen as of run 05. The die is 3432.06 x 2146.08 um, an area of 7,365,480 um2
 (die_area_um2 in the sign-off of run 05). Every later change to the RTL cites the report,
-review finding or failing test that calls for it. Two have followed, and a third is a
-functional ECO on the routed layout of release 1.1:
+review finding or failing test that calls for it. Two have followed, a third was a
+functional ECO on the routed layout of release 1.1, and release 2.0 took that ECO into the
+RTL with a power change:
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,10 @@ functional ECO on the routed layout of release 1.1:
        the FIFOs' clk_core sides take the core reset through a synchronizer.
      - A reset that asserted inside the setup window of a push could leave a FIFO entry
        partly written (review finding SR-2, widened in ECO-1).
+   * - Release 2.0: ECO 1 is part of the RTL, and each SRAM port's clock is gated by its
+       select.
+     - Power: the SRAMs took 43 of the block's 72 mW on the workload, almost all of it on
+       edges of unselected ports (see Power).
 
 Data flow
 =========
@@ -1103,6 +1108,15 @@ flop lies in a clock path. The gate latches its enable while the clock is low, s
 clk_core edge on which the counter leaves 1 and 3 passes to clk_acq, and the edge on which
 it leaves 3 passes to clk_bit. The divided clocks' high phase is half a clk_core period.
 
+Each SRAM port takes clk_core through a clock gate of its own, the same cell, placed beside
+the macro's clock pin. Its enable is the port's select (the port's enable and not
+``scan_mode``), which clk_core registers launch and the gate latches while the clock is
+low, so the port sees a rising and a falling edge in exactly the cycles that select it,
+and none in the others. The macro takes its inputs at the rising edge and writes or drives
+read data at the falling edge, so a selected cycle behaves as before and an unselected one
+changed nothing in the macro before either. In scan mode the test enable holds every port
+gate open, and the ports stay deselected.
+
 The counter has no reset. While the core reset is asserted, a clk_core edge that samples
 ``divider_sync`` high loads it with 0. After such an edge E, clk_acq rises on the clk_core
 edges E+2, E+4 and so on, and clk_bit on E+4, E+8 and so on, where E+k is the k-th rising
@@ -1337,6 +1351,74 @@ The 10,987 flops of the six-channel layout of run 05 split as above. A flush in 
 longest chain plus 256 cycles with a different pattern on each chain, checks every chain's
 length on the stitched netlist (``make scan-flush``).
 
+Power
+=====
+
+Sign-off computes the block's power on the bench's sustained workload, with the activity of
+the routed netlist and extracted parasitics, at tt. It adds 3 mW to each SRAM for the drop
+analysis (30 mW in all), and that part is held in every figure below. The kit's SRAM views
+charge a fixed energy on every edge of each port's clock, whether the port is selected or
+not, and in release 1.2 both ports of every macro were clocked on every clk_core edge. On
+the workload a bank's write port is selected on 0.26 to 0.28% of the edges, its read port
+on 1.0 to 1.07%, and the context memory's ports on 0.12% and 0.05% (the select pins'
+activity in the power run of release 1.2's layout).
+
+Each SRAM port therefore takes its clock through its own ``crx_clock_gate``, enabled by the
+port's select and held open in scan mode (see Clocks). The saving was estimated from the
+per-instance report before the change: a port's energy per edge times its select rate,
+plus the macro's leakage. No other change was taken. The next parts, the clock tree and
+the registers of the context manager and the host, take 11.2 and about 3 mW each, mostly
+on registers that load on every edge, and the goals below are met without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Change
+     - Estimate
+     - Release 2.0
+   * - Nine bank SRAMs
+     - 39.93 mW
+     - both ports gated by their selects
+     - 0.42 mW
+     - see the run record
+   * - Context memory
+     - 3.08 mW
+     - both ports gated by their selects
+     - 0.01 mW
+     - see the run record
+   * - Port clock gates (20)
+     - none
+     - added
+     - 0.06 mW
+     - see the run record
+   * - Clock tree cells
+     - 11.21 mW
+     - none
+     - 11.2 mW
+     - see the run record
+   * - Registers and logic
+     - 18.02 mW
+     - none
+     - 18.0 mW
+     - see the run record
+   * - Drop allowance of the SRAMs
+     - 30.0 mW
+     - none
+     - 30.0 mW
+     - 30.0 mW
+   * - Sign-off power_mw
+     - 102.24 mW
+     -
+     - 59.7 mW
+     - see the run record
+
+Release 1.2's figures come from a sign-off power run on its layout, rebuilt from its
+commit byte for byte. The goals in the sign-off configuration are ``power_mw`` at most
+65 mW and ``macro_power_mw`` at most 34.3 mW, which is the SRAMs' own 4.3 mW plus the
+allowance.
+
 Floorplan
 =========
 
@@ -1373,6 +1455,13 @@ context memory are turned by 270 degrees and stand side by side at the west end 
 fenced but placed along their connections, so the first-pass units lie between the
 west ports, the host interface and bank 8, and the logic gathers west of the centre.
 
+The pocket between bank 8's top and bank 0, west of the gap between bank 8 and the context
+memory, opens to the band only through the 340 um between those two banks, and the west
+ports' and the AHB ports' wires already pass through it. A soft blockage keeps the placer's
+logic out of it, and strips of 30 um along the north edges of bank 8 and the context
+memory, and the gap beside bank 8's read edge up to 110 um past its top, are kept the same
+way (run 14).
+
 ``clk_core`` enters on the south edge below the gap between banks 5 and 6, and the three
 clock gates stand side by side above that gap at the band's centre. ``divider_sync``,
 ``reset_n`` and the scan ports sit beside ``clk_core`` in the gap. The west ports enter
@@ -1384,6 +1473,20 @@ met5 straps east to west, which also cross every macro and join its ring. The me
 are placed so that they lie on the rings of the two turned macros, whose met4 rings run east
 to west. The block's supply pins are the met5 straps. Signals route on met1 to met4. Static
 drop is at most 3% on each rail, with each SRAM modeled at 3 mW.
+
+Spare cells
+-----------
+
+For a later metal-only change, groups of spare cells stand every 300 um over the band,
+outside the macros and 20 um clear of them. Each group holds two inv_2, two nand2_2, two
+nor2_2, a mux2_2, an a21oi_2 and a dfrtp_1, with every input on the group's own conb_1
+tie-low cell. The mix covers inverting or gating a term, selecting between two values, an
+and-or term and one register stage with reset, which are the usual repairs after a
+functional fault. The groups are placed by script after global placement and legalized
+with the rest. The gates are dont_touch, so that repair leaves them alone. The flop is not,
+because a dont_touch flop stops the clock tree builder, and its clock input is tied low.
+The spare cells are counted apart from the synthesized netlist (see the run record of run
+14 for their number).
 
 Verification
 ============

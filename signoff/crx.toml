@@ -64,3 +64,14 @@ files = ["tb/crx_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=powerup"]
+
+# Release 2.0's power goals, set from the budget in the specification before the layout
+# was run: every SRAM port clocked only when selected. macro_power_mw holds the 30 mW that
+# the limits add to the ten SRAMs, so its bound is their own 4.3 mW plus that.
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 34.3
