@@ -29,16 +29,20 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
-# The tree builder would balance the far sram clock pins together with the registers
-# and pull the whole target up to them, so they leave the tree here and get their own
-# branch from the core gate afterwards.
+# The tree builder would balance the far sram ports together with the registers and
+# pull the whole target up to them, so each port's clock gate, which stands beside the
+# port's clock pin, leaves the tree here and gets a branch of its own from the core gate
+# afterwards.
 set sram_pins {}
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         foreach term {clk0 clk1} {
             set iterm [$inst findITerm $term]
             lappend sram_pins $iterm
-            $iterm disconnect
+            set gate_clock [[[[$iterm getNet] getFirstOutput] getInst] findITerm CLK]
+            lappend sram_gate_pins $gate_clock
+            $gate_clock disconnect
         }
     }
 }
@@ -92,15 +96,16 @@ set sram_net [odb::dbNet_create $block clknet_sram_root]
 $sram_net setSigType CLOCK
 [$root findITerm A] connect $gate_output
 [$root findITerm X] connect $sram_net
-foreach iterm $sram_pins {
+foreach iterm $sram_gate_pins {
     $iterm connect $sram_net
 }
 global_connect
 clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
 
 # The sram branch is shorter than the register tree, so it gets delay cells ahead of its
-# root buffer until its mean arrival is within 0.25 ns of the clk_core registers'. A cell
-# that leaves the branch further off than before comes out again. Each cell drives only the
+# root buffer until the mean arrival at the srams' clock pins is within 0.25 ns of the
+# clk_core registers'. A cell that leaves the branch further off than before comes out
+# again. Each cell drives only the
 # root buffer, a step of about 0.15 ns at ss: one on the root's own net drove the whole
 # branch and moved it by 0.85 ns, from 0.45 ns early to 0.4 ns late (runs 11).
 set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]

@@ -135,7 +135,11 @@ proc driven_net {block driver} {
     if {[lindex $driver 0] eq "port"} {
         return [[$block findBTerm [lindex $driver 1]] getNet]
     }
-    [[$block findInst [lindex $driver 1]] findITerm [lindex $driver 2]] getNet
+    set inst [$block findInst [lindex $driver 1]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    [$inst findITerm [lindex $driver 2]] getNet
 }
 
 # placement buffers these nets along one tree; its buffers go before the new tree is built
@@ -204,6 +208,11 @@ proc reset_net {db_net} {
 # their drivers from sizing from here on.
 proc rebuild_wide_nets {block drivers} {
     foreach driver $drivers {
+        # timing-driven placement can remove a buffer that drove a wide net
+        if {[driven_net $block $driver] eq "NULL"} {
+            puts "fanout tree: [lindex $driver 1] is gone after placement"
+            continue
+        }
         set buffers [placement_buffers [driven_net $block $driver]]
         if {[llength $buffers]} {
             remove_buffers $buffers

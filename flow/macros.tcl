@@ -68,11 +68,29 @@ for {set column 0} {$column < 3} {incr column} {
 }
 
 # and beside bank 8's east edge, which holds its read port, over the gap to the context
-# memory and on up to the bank's top, where the read nets turn towards the centre
+# memory and on 110 um past the bank's top, where the read nets turn towards the centre;
+# strips of 30 um run along the north edges of bank 8, which holds its write port's pins,
+# and of the context memory. Ending at the bank's top left the gcells above its north-east
+# corner one to four tracks over, and the context memory's north-east corner one over.
 set west [[lindex $banks 8] getBBox]
 set east [$context getBBox]
+set corridor_end [expr {[$west yMax] + round(110.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
-    [$east xMin] [$west yMax]]
+    [$east xMin] $corridor_end]
+$blockage setSoft
+foreach box [list $west $east] {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+        [expr {[$box yMax] + round(30.0 * $dbu)}]]
+    $blockage setSoft
+}
+
+# The pocket between bank 8's top and bank 0, west of that corridor, opens to the rest of
+# the band only through the 340 um between the two banks, so logic that the placer puts
+# there sends all its wires through that cut. With the host placed there, gcells along
+# the cut ran over; the pocket is kept for the cells that serve the two banks' ports.
+set north_bank [[lindex $banks 0] getBBox]
+set blockage [odb::dbBlockage_create $block [$north_bank xMin] [expr {[$west yMax] + round(30.0 * $dbu)}] \
+    [$west xMax] [expr {[$north_bank yMin] - round(30.0 * $dbu)}]]
 $blockage setSoft
 
 # halos: no rows within 10 um of a macro

@@ -3,6 +3,58 @@ source flow/setup.tcl
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Fixed cells go into the row nearest the point asked for, on the first free sites
+# outward from it; taps and cells placed before are kept clear of.
+set rows [$block getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc place_fixed {inst x y} {
+    global rows site_width taken
+    set best ""
+    foreach row $rows {
+        set box [$row getBBox]
+        set width [[$inst getMaster] getWidth]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs($row_x - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row $row_x]
+        }
+    }
+    lassign $best distance row row_x
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set width [[$inst getMaster] getWidth]
+    set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    set start [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+    for {set step 0} {$step < 2000} {incr step} {
+        foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+            if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+            set free 1
+            foreach span $spans {
+                if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $candidate $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend taken $row_y [list $candidate [expr {$candidate + $width}]]
+                return
+            }
+        }
+    }
+    error "place: no free site for [$inst getName]"
+}
+
 # The clock gates of clk_core, clk_acq and clk_bit stand side by side at the band's
 # centre, above the gap between banks 5 and 6 that clk_core runs up.
 set west [[$block findInst u_bank5/u_macro] getBBox]
@@ -10,43 +62,24 @@ set east [[$block findInst u_bank6/u_macro] getBBox]
 set north [[$block findInst u_bank1/u_macro] getBBox]
 set centre_x [expr {([$west xMax] + [$east xMin]) / 2}]
 set centre_y [expr {([$west yMax] + [$north yMin]) / 2}]
-set rows [lsort -integer -index 0 [lmap row [$block getRows] {
-    list [expr {abs([[$row getBBox] yMin] - $centre_y)}] $row
-}]]
-set row [lindex $rows 0 1]
-set row_box [$row getBBox]
-set site_width [[$row getSite] getWidth]
-
-# taps already stand in that row
-set taken {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box yMin] == [$row_box yMin] && abs([$box xMin] - $centre_x) < 50 * $dbu} {
-        lappend taken [list [$box xMin] [$box xMax]]
-    }
-}
-
-set x [expr {[$row_box xMin] + (($centre_x - [$row_box xMin]) / $site_width) * $site_width}]
 set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" u_clocking/*]
 foreach name [lsort [lmap gate $gates {get_full_name $gate}]] {
-    set gate [$block findInst $name]
-    set width [[$gate getMaster] getWidth]
-    set free 0
-    while {!$free} {
-        set free 1
-        foreach span $taken {
-            if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-                set free 0
-                incr x $site_width
-                break
-            }
+    place_fixed [$block findInst $name] $centre_x $centre_y
+}
+
+# each sram port's clock gate beside the port's clock pin
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term {clk0 clk1} {
+        set iterm [$inst findITerm $term]
+        set driver [[$iterm getNet] getFirstOutput]
+        set gate [$driver getInst]
+        if {![string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} {
+            error "place: [$inst getName]/$term is not driven by a clock gate"
         }
+        set pin [$iterm getBBox]
+        place_fixed $gate [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
     }
-    $gate setOrient [$row getOrient]
-    $gate setLocation $x [$row_box yMin]
-    $gate setPlacementStatus FIRM
-    lappend taken [list $x [expr {$x + $width}]]
-    incr x [expr {$width + 4 * $site_width}]
 }
 
 # The band between the bank rows offers about 3.4 mm2 for 0.58 mm2 of cells after repair,
@@ -65,6 +98,70 @@ estimate_parasitics -placement
 # its tree needs -case_ports.
 set_max_fanout 16 [current_design]
 repair_design -case_ports
+
+# Spare cells for a later metal-only change: a group every 300 um over the band, each of
+# two inverters, two nand2, two nor2, a mux2, an a21oi and a flop with reset, all inputs
+# on the group's own tie-low cell. The gates are dont_touch so that repair leaves them;
+# the flop stays free, because a dont_touch flop stops the tree builder.
+set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1}
+set spare_pitch 300.0
+set keep_out 20.0
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set north_edge [$core yMax]
+set south_edge [$core yMin]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+        set north_edge [expr {min($north_edge, [$box yMin])}]
+    } elseif {[$box yMax] < $middle} {
+        set south_edge [expr {max($south_edge, [$box yMax])}]
+    }
+}
+set spare_count 0
+set group 0
+for {set y [expr {$south_edge + $spare_pitch / 2 * $dbu}]} {$y < $north_edge} {set y [expr {$y + $spare_pitch * $dbu}]} {
+    for {set x [expr {[$core xMin] + $spare_pitch / 2 * $dbu}]} {$x < [$core xMax]} {set x [expr {$x + $spare_pitch * $dbu}]} {
+        set clear 1
+        foreach inst $macros {
+            set box [$inst getBBox]
+            set margin [expr {$keep_out * $dbu}]
+            if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                set clear 0
+            }
+        }
+        if {!$clear} continue
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] spare_${group}_tie]
+        set low [odb::dbNet_create $block spare_${group}_low]
+        [$tie findITerm LO] connect $low
+        $tie setLocation [expr {int($x)}] [expr {int($y)}]
+        $tie setPlacementStatus PLACED
+        set index 0
+        foreach kind $spare_mix {
+            set spare [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$kind] spare_${group}_$index]
+            foreach iterm [$spare getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+            $spare setLocation [expr {int($x) + ($index + 1) * 4 * $site_width}] [expr {int($y)}]
+            $spare setPlacementStatus PLACED
+            if {$kind ne "dfrtp_1"} {
+                set_dont_touch [get_cells [$spare getName]]
+            }
+            incr index
+            incr spare_count
+        }
+        incr group
+    }
+}
+global_connect
+puts "place: $spare_count spare cells in $group groups"
+
 detailed_placement
 check_placement -verbose
 
