@@ -196,7 +196,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 .PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
-	scan-flush powerup doc-picture
+	scan-flush scan-flush-final final-equiv powerup doc-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -208,26 +208,22 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# The whole sign-off of release 1.1's layout, then of ECO 1's with the release bars, each
-# followed by the project's own checks on its layout; release 1.1's own checks run beside
-# the ECO's sign-off, and every part runs before the verdict of any stops make.
-signoff: gds eco1-gds
+# the whole sign-off, then the project's own checks on the same layout; both run before
+# the verdict of either stops make
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) own-checks > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
-	    signoff run $(ECO1_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) || status=1; \
-	    wait $$checks || { status=1; echo "own checks of release 1.1 failed, see $(BUILD)/own_checks.log"; }; \
-	    $(MAKE) eco1-own-checks || status=1; exit $$status
+	    $(MAKE) own-checks || status=1; exit $$status
 
 # the clock, path and port reports, views, density, power and the gate-level runs with
 # delays of the final layout; the views and the gate-level runs take the corner parasitics
 # and clock arrivals of the sign-off run before them, and every part runs before a miss
 # of any stops make
-own-checks: check-floorplan ci-equiv divider-sim divider-sim-netlist xprop scan-flush powerup
+own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup
 	status=0; \
 	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees || status=1; \
 	    $(MAKE) -k views check-views density power || status=1; \
-	    $(MAKE) gatesim-sdf || status=1; \
+	    $(MAKE) -k -j 2 gatesim-sdf reset-window || status=1; \
 	    exit $$status
 
 # own simulations
@@ -245,14 +241,18 @@ xprop:
 scan-flush: stitch
 	$(call run_simulation_make,tests/scan,run)
 
+# the same chains through the routed netlist, with its hold buffers and spare cells
+scan-flush-final: stitch $(BUILD)/final/$(DESIGN_TOP).odb
+	$(call run_simulation_make,tests/scan,run NETLIST=$(abspath $(BUILD))/final/$(DESIGN_TOP).v \
+	    CHAINS=$(abspath $(STITCH_DIR))/chains.txt WORK=$(abspath $(BUILD))/scan/flush-final)
+
 # the bench's powerup run from ten start states, with the resets low from time zero
 powerup:
 	$(MAKE) -C tests/powerup run BUILD=$(abspath $(BUILD))/powerup
 
 # continuous integration: the function checks with coverage and mutants, the flow through
 # placement and scan stitching, the stitched netlist proved equal to the rtl, constraints
-# and taps on the placed layout, the floorplan and scan targets, and the function checks of
-# ECO 1's patched copy of the rtl
+# and taps on the placed layout, and the floorplan and scan targets
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 
@@ -261,7 +261,11 @@ ci-equiv: stitch
 
 ci-flow: stitch check-floorplan ci-equiv early
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup eco1-bench
+# the routed netlist proved equal to the rtl
+final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
+
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
@@ -273,4 +277,3 @@ include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
-include eco/eco1.mk

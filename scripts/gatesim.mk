@@ -13,7 +13,7 @@ GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 GATESIM_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 GATESIM_OPTIONS ?=
 
-.PHONY: gatesim-sdf $(foreach corner,ss ff,gatesim-$(corner))
+.PHONY: gatesim-sdf reset-window $(foreach corner,ss ff,gatesim-$(corner))
 
 $(GATESIM_DIR)/crx_%.sdf: $(GATESIM_LAYOUT)/$(DESIGN_TOP).def scripts/write_sdf.tcl
 	@mkdir -p $(@D)
@@ -36,3 +36,10 @@ endef
 $(foreach corner,$(GATESIM_CORNERS),$(eval $(call gatesim_corner,$(corner))))
 
 gatesim-sdf: gatesim-ss gatesim-ff
+
+# The reset-window runs at ss and ff on the routed netlist: hresetn and reset_n asserted at
+# 25 ps steps around the pushes of a register access (tests/reset_window).
+reset-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
+	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
+	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(BUILD))/reset_window)
