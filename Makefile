@@ -196,7 +196,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 .PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
-	scan-flush scan-flush-final final-equiv powerup doc-picture
+	scan-flush scan-flush-final final-equiv powerup sram-idle doc-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -218,7 +218,7 @@ signoff: gds
 # delays of the final layout; the views and the gate-level runs take the corner parasitics
 # and clock arrivals of the sign-off run before them, and every part runs before a miss
 # of any stops make
-own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup
+own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup sram-idle
 	status=0; \
 	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees || status=1; \
@@ -246,6 +246,11 @@ scan-flush-final: stitch $(BUILD)/final/$(DESIGN_TOP).odb
 	$(call run_simulation_make,tests/scan,run NETLIST=$(abspath $(BUILD))/final/$(DESIGN_TOP).v \
 	    CHAINS=$(abspath $(STITCH_DIR))/chains.txt WORK=$(abspath $(BUILD))/scan/flush-final)
 
+# the bench's runs with a monitor in each SRAM model: no port is left selected with its
+# clock stopped, and wrappers that stop the clock right after an access are seen to fail
+sram-idle:
+	$(MAKE) -C tests/sram_idle run run-without-edge BUILD=$(abspath $(BUILD))/sram_idle
+
 # the bench's powerup run from ten start states, with the resets low from time zero
 powerup:
 	$(MAKE) -C tests/powerup run BUILD=$(abspath $(BUILD))/powerup
@@ -265,7 +270,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png

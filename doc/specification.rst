@@ -1109,13 +1109,17 @@ clk_core edge on which the counter leaves 1 and 3 passes to clk_acq, and the edg
 it leaves 3 passes to clk_bit. The divided clocks' high phase is half a clk_core period.
 
 Each SRAM port takes clk_core through a clock gate of its own, the same cell, placed beside
-the macro's clock pin. Its enable is the port's select (the port's enable and not
-``scan_mode``), which clk_core registers launch and the gate latches while the clock is
-low, so the port sees a rising and a falling edge in exactly the cycles that select it,
-and none in the others. The macro takes its inputs at the rising edge and writes or drives
-read data at the falling edge, so a selected cycle behaves as before and an unselected one
-changed nothing in the macro before either. In scan mode the test enable holds every port
-gate open, and the ports stay deselected.
+the macro's clock pin. The macro registers its select at the rising edge and keeps the
+port's wordline on while the clock is low and the port is selected, so a clock that
+stopped right after an access would leave the wordline on until the port's next access,
+and a write through the other port into that row would meet it. The gate's enable is
+therefore the port's select (the port's enable and not ``scan_mode``) or that select one
+cycle earlier, from a flop without reset, so the port is clocked in every cycle that
+selects it and in the cycle after, whose rising edge deselects it. The enables are
+launched by clk_core registers and latched while the clock is low. In scan mode the test
+enable holds every port gate open, and the ports stay deselected. The simulation models
+do not show a held wordline, so the run ``make sram-idle`` binds a monitor into each model
+that fails when a port is left selected with its clock stopped (review finding PWR-1).
 
 The counter has no reset. While the core reset is asserted, a clk_core edge that samples
 ``divider_sync`` high loads it with 0. After such an edge E, clk_acq rises on the clk_core
