@@ -4,7 +4,9 @@ source flow/setup.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Fixed cells go into the row nearest the point asked for, on the first free sites
-# outward from it; taps and cells placed before are kept clear of.
+# outward from it; taps are kept clear of, and cells placed here by four sites, which
+# leaves their pins reachable (abutting clock gates at the centre put a gcell edge
+# below them one track over).
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set taken {}
@@ -17,6 +19,7 @@ foreach inst [$block getInsts] {
 
 proc place_fixed {inst x y} {
     global rows site_width taken
+    set gap [expr {4 * $site_width}]
     set best ""
     foreach row $rows {
         set box [$row getBBox]
@@ -47,7 +50,7 @@ proc place_fixed {inst x y} {
                 $inst setOrient [$row getOrient]
                 $inst setLocation $candidate $row_y
                 $inst setPlacementStatus FIRM
-                dict lappend taken $row_y [list $candidate [expr {$candidate + $width}]]
+                dict lappend taken $row_y [list [expr {$candidate - $gap}] [expr {$candidate + $width + $gap}]]
                 return
             }
         }
