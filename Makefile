@@ -102,7 +102,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(MACRO_LEFS)))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan/$(DESIGN_TOP).odb,))
-$(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_order.cfg))
+$(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_positions.tsv))
 $(eval $(call layout_stage,tapcell,$(BUILD)/pins/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/tapcell/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/pdn/$(DESIGN_TOP).odb,))

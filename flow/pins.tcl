@@ -1,90 +1,37 @@
 source flow/setup.tcl
 
-set die [$block getDieArea]
-set die_top [expr {double([$die yMax]) / $dbu}]
-set die_right [expr {double([$die xMax]) / $dbu}]
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-
-proc box_of {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "pins: no instance $name"
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$inst getBBox]
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
-}
-
-# the band lies between the two rows of banks
-set band_top [lindex [box_of u_bank0/u_macro] 1]
-
-# sections of the pin-order file
-set sections {}
-set file [open flow/pin_order.cfg]
+# The pins stay where release 1.2 had them, so that the top takes the block's new views
+# without a change. flow/pin_positions.tsv holds each signal pin's shape from release
+# 1.2's layout, where the pin placer had put them on the sides and in the ranges of
+# flow/pin_order.cfg.
+set tech [ord::get_db_tech]
+set placed {}
+set file [open flow/pin_positions.tsv]
 foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "# *" $line] || $line eq "#"} continue
-    if {[regexp {^#([NSEW])\s+(.*)$} $line -> side anchor]} {
-        lappend sections [list $side $anchor]
-        set patterns([llength $sections]) {}
-        continue
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || $y1 eq ""} {
+        error "pins: unusable line in the pin table: $line"
     }
-    lappend patterns([llength $sections]) $line
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus LOCKED
+    lappend placed $name
 }
 close $file
 
-set all_ports [lmap term [$block getBTerms] {$term getName}]
-set placed {}
-set index 0
-foreach section $sections {
-    incr index
-    lassign $section side anchor
-    set names {}
-    foreach pattern $patterns($index) {
-        set matched [lsearch -all -inline -regexp $all_ports "^${pattern}\$"]
-        if {![llength $matched]} {
-            error "pins: '$pattern' matches no port"
-        }
-        lappend names {*}[lsort -dictionary $matched]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} {
+        error "pins: the pin table leaves out [$bterm getName]"
     }
-    lappend placed {*}$names
-    set words [lassign $anchor kind]
-    switch -- $kind {
-        above {
-            lassign [box_of [lindex $words 0]] left bottom right top
-            set region [format "%s:%.2f-%.2f" [expr {$side eq "W" ? "left" : "right"}] [expr {$top + 20}] [expr {$band_top - 20}]]
-        }
-        middle {
-            set middle [expr {$die_top / 2}]
-            set region [format "%s:%.2f-%.2f" [expr {$side eq "W" ? "left" : "right"}] [expr {$middle - 100}] [expr {$middle + 100}]]
-        }
-        west_of {
-            lassign [box_of [lindex $words 0]] left bottom right top
-            set region [format "%s:%.2f-%.2f" [expr {$side eq "N" ? "top" : "bottom"}] [expr {$core_left + 10}] [expr {$left - 5}]]
-        }
-        gap {
-            set west [box_of [lindex $words 0]]
-            set east [box_of [lindex $words 1]]
-            set centre [expr {([lindex $west 2] + [lindex $east 0]) / 2}]
-            set edge_y [expr {$side eq "N" ? $die_top : 0.0}]
-            place_pin -pin_name [lindex $names 0] -layer met2 -location [list $centre $edge_y] -force_to_die_boundary
-            set names [lrange $names 1 end]
-            set region [format "%s:%.2f-%.2f" [expr {$side eq "N" ? "top" : "bottom"}] [expr {[lindex $west 2] + 5}] [expr {[lindex $east 0] - 5}]]
-        }
-        default {
-            error "pins: unknown place '$kind'"
-        }
-    }
-    set_io_pin_constraint -pin_names $names -region $region -group -order
 }
-
-set missing [lmap name $all_ports { expr {$name in $placed ? [continue] : $name} }]
-if {[llength $missing]} {
-    error "pins: the pin-order file leaves out [join $missing]"
-}
-
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+puts "pins: [llength $placed] pins placed from the table"
 
 write_db $stage_output/$design.odb
 write_def $stage_output/$design.def

@@ -151,3 +151,24 @@ check-views: views $(CHECK_VIEW_INPUTS)
 # metal density of the merged layout
 density: $(HANDOFF)/$(DESIGN_TOP).gds
 	$(PYTHON_EXE) scripts/density.py --gds $< --threads $(NUM_THREADS)
+
+# The block's outline, pins and pin order must stay those of release 1.2, so that the top
+# takes the new views without a change. Release 1.2's abstract is built from its own
+# commit, in a folder of its own.
+RELEASE_1_2_COMMIT := 84e0cae
+RELEASE_1_2 := $(BUILD)/release-1.2
+
+$(RELEASE_1_2)/$(DESIGN_TOP).lef:
+	rm -rf $(RELEASE_1_2)/src && mkdir -p $(RELEASE_1_2)/src
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
+	$(MAKE) -C $(RELEASE_1_2)/src eco1-gds BUILD=$(abspath $(RELEASE_1_2))/build > $(RELEASE_1_2)/build.log 2>&1 \
+	    || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
+	$(MAKE) -C $(RELEASE_1_2)/src $(abspath $(RELEASE_1_2))/build/eco1/handoff/$(DESIGN_TOP).lef \
+	    BUILD=$(abspath $(RELEASE_1_2))/build VIEW_DIR=$(abspath $(RELEASE_1_2))/build/eco1/final \
+	    HANDOFF=$(abspath $(RELEASE_1_2))/build/eco1/handoff HANDOFF_WORK=$(abspath $(RELEASE_1_2))/build/eco1/handoff-work \
+	    >> $(RELEASE_1_2)/build.log 2>&1 || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
+	cp $(RELEASE_1_2)/build/eco1/handoff/$(DESIGN_TOP).lef $@
+
+.PHONY: lef-compare
+lef-compare: $(RELEASE_1_2)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
+	python3 scripts/compare_lef.py $^
