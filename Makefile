@@ -222,7 +222,7 @@ own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist
 	status=0; \
 	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees || status=1; \
-	    $(MAKE) -k views check-views density power || status=1; \
+	    $(MAKE) -k views check-views lef-compare density power || status=1; \
 	    $(MAKE) -k -j 2 gatesim-sdf reset-window || status=1; \
 	    exit $$status
 

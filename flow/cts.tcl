@@ -48,8 +48,13 @@ foreach inst [$block getInsts] {
 }
 
 # Clusters of up to 40 registers within 150 um take a level out of the tree over the
-# spread band: insertion at ss fell from 3.69 to 3.04 ns (runs 08).
-clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 40 -sink_clustering_max_diameter 150
+# spread band: insertion at ss fell from 3.69 to 3.04 ns (runs 08). The root drives the
+# 1 mm from the clk_core pin to the gates at the centre; left to pick it, the builder
+# took a clkbuf_16 and a buf_8 there on release 2.0's layout, and the latest flop and
+# sram pin came 3.60 ns after the pin at ss; an inv_16, with the inverter it then puts at
+# the centre, brings that to 3.28 ns (run 14).
+clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+    -root_buf sky130_fd_sc_hd__inv_16
 
 # The builder delays the core gate's input to line clk_core up with the divided clocks.
 # That delay goes (the core gate moves to the earliest gate input), so the clk_core
