@@ -9,8 +9,11 @@ routed picture, the constraints, the flow and the sign-off configuration (RV-1 t
 release 1.0 was reviewed as a chip team would take it (RV-7 to RV-11), and the fix of
 functional ECO 1 was worked through, reset by reset and phase by phase, from the
 requirements, the specification's Resets and FIFO reset handshake sections and the patch
-alone (ECO-1 to ECO-4). Each finding below gives the failing case, its severity, the change made, and the
-testbench run (``+test=NAME``) or flow run that covers it. Runs and their results are listed
+alone (ECO-1 to ECO-4). The SRAM port clock gating of release 2.0 was worked through case by
+case from the requirements, the specification's clocking, SRAM and store sections, the
+change, the kit's macro netlist and views (PWR-1 to PWR-3). Each finding below gives the
+failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
+run that covers it. Runs and their results are listed
 in ``runs/``.
 
 .. list-table::
@@ -263,6 +266,35 @@ in ``runs/``.
      - The four new flops (both commit flops and the host's reset synchronizer) are plain
        flops outside the scan chains, so stuck-at test does not reach them.
      - low
-     - Left out: stitching them would reorder two chains of the routed layout. The
-       synchronizer is bypassed in scan mode; the scan flush passes on the ECO's netlist.
-     - ``make eco1-scan-flush``
+     - Left out in release 1.2, since stitching them would have reordered two chains of
+       the routed layout. In release 2.0 the layout is built again and all four are scan
+       flops in the chains.
+     - ``make scan-flush`` and ``make scan-flush-final``
+   * - PWR-1
+     - A port is left idle after an access and the other port then writes into the same
+       row of the array. The macro registers its select only at a rising edge and keeps
+       the wordline on while the clock is low and the port is selected, so a clock gated
+       by the select alone stopped with the wordline on. In the workload 963 of 12,899
+       bank writes and 54 of 329 context writes landed in such a row.
+     - high
+     - Each port gate's enable also takes the port's select of the cycle before, from a
+       flop without reset, so a rising edge deselects the port after every access before
+       its clock stops. About twice the edges of the select alone, still about 99% fewer
+       than in release 1.2.
+     - ``make sram-idle``: passes on the RTL and fails on wrappers without the extra edge
+   * - PWR-2
+     - Neither the project's cycle model of the macros nor the kit's Verilog model changes
+       while a clock is stopped, so no bench run could see PWR-1, and the specification
+       described the model rather than the macro.
+     - medium
+     - The locked models stay as they are. The run ``make sram-idle`` binds a monitor of
+       the held select into each model, and the specification's Clocks section states the
+       macro's behaviour.
+     - ``make sram-idle``
+   * - PWR-3
+     - The Modes section said that functional clock gates take their test enable from
+       ``scan_en``; the SRAM port gates take ``scan_mode``.
+     - low
+     - The Modes section names the exception and its reason: the macros stay clocked and
+       deselected in shift and in capture.
+     - document

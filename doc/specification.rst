@@ -1319,7 +1319,9 @@ Modes
 
 In shift mode the divider gates' test enable, on ``scan_mode``, passes every edge, the reset
 synchronizers pass ``reset_n`` directly, and every SRAM is deselected on both ports.
-Functional clock gates have their test enable on ``scan_en``. Scan is full. Every flop is
+Functional clock gates have their test enable on ``scan_en``, except the SRAM port gates,
+whose test enable is ``scan_mode``. They stay open in shift and in capture, so each macro is
+clocked, deselected, on every test clock edge, as in release 1.2. Scan is full. Every flop is
 replaced by its scan twin after the power grid is built, and after a first placement the
 flops are stitched by location into eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
 
@@ -1353,7 +1355,8 @@ low in functional mode.
 
 The 10,987 flops of the six-channel layout of run 05 split as above. A flush in shift mode,
 longest chain plus 256 cycles with a different pattern on each chain, checks every chain's
-length on the stitched netlist (``make scan-flush``).
+length on the stitched netlist (``make scan-flush``) and again through the routed netlist
+with its hold buffers and spare cells (``make scan-flush-final``).
 
 Power
 =====
@@ -1384,29 +1387,29 @@ on registers that load on every edge, and the goals below are met without them.
      - Release 2.0
    * - Nine bank SRAMs
      - 39.93 mW
-     - both ports gated by their selects
+     - both ports gated by their selects and the cycle after
      - 0.42 mW
-     - see the run record
+     - 0.54 mW
    * - Context memory
      - 3.08 mW
-     - both ports gated by their selects
+     - both ports gated by their selects and the cycle after
      - 0.01 mW
-     - see the run record
+     - 0.01 mW
    * - Port clock gates (20)
      - none
      - added
      - 0.06 mW
-     - see the run record
+     - 0.04 mW
    * - Clock tree cells
      - 11.21 mW
      - none
      - 11.2 mW
-     - see the run record
+     - 11.51 mW
    * - Registers and logic
      - 18.02 mW
      - none
      - 18.0 mW
-     - see the run record
+     - 18.13 mW
    * - Drop allowance of the SRAMs
      - 30.0 mW
      - none
@@ -1416,12 +1419,16 @@ on registers that load on every edge, and the goals below are met without them.
      - 102.24 mW
      -
      - 59.7 mW
-     - see the run record
+     - 60.23 mW
 
 Release 1.2's figures come from a sign-off power run on its layout, rebuilt from its
-commit byte for byte. The goals in the sign-off configuration are ``power_mw`` at most
+commit byte for byte, and release 2.0's from the sign-off of run 14, both from sign-off's
+per-instance report. The goals in the sign-off configuration are ``power_mw`` at most
 65 mW and ``macro_power_mw`` at most 34.3 mW, which is the SRAMs' own 4.3 mW plus the
-allowance.
+allowance; run 14 gave 60.23 and 30.55 mW. The estimate took one edge for each selected
+cycle; the gates pass one more edge after each access (see Clocks), which is most of the
+difference at the banks. Registers and logic include the 20 flops that hold each port's
+select for that edge (0.06 mW), and the spare cells draw only leakage.
 
 Floorplan
 =========
@@ -1489,8 +1496,8 @@ and-or term and one register stage with reset, which are the usual repairs after
 functional fault. The groups are placed by script after global placement and legalized
 with the rest. The gates are dont_touch, so that repair leaves them alone. The flop is not,
 because a dont_touch flop stops the clock tree builder, and its clock input is tied low.
-The spare cells are counted apart from the synthesized netlist (see the run record of run
-14 for their number).
+In run 14 the layout holds 37 groups, 333 spare cells and 37 tie cells, counted apart
+from the 33,718 cells of the synthesized netlist.
 
 Verification
 ============

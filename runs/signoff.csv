@@ -1,18 +1,18 @@
 name,figure,value
 crx,bench_decode_cycles,4239
-crx,cell_area_um2,581164
+crx,cell_area_um2,587924
 crx,core_area_um2,7.2478e+06
 crx,die_area_um2,7.36548e+06
 crx,excepted_endpoints,380
 crx,exceptions,8
-crx,hold_slack_ns,0.176134
+crx,hold_slack_ns,0.168527
 crx,max_delays_ns,10
 crx,period_ns,12.5
-crx,power_mw,102.179
-crx,setup_slack_ns,1.99663
-crx,synth_cells,33654
-crx,timed_endpoints,64138
-crx,wire_length_um,3.47384e+06
+crx,power_mw,60.2251
+crx,setup_slack_ns,2.10311
+crx,synth_cells,33718
+crx,timed_endpoints,64254
+crx,wire_length_um,3.54519e+06
 crx_eco1,bench_decode_cycles,4239
 crx_eco1,cell_area_um2,581411
 crx_eco1,core_area_um2,7.2478e+06
