@@ -240,11 +240,15 @@ def main():
         if setting != ROUTING_LAYERS:
             failures.append(f"flow: signal routing layers {setting}, not {ROUTING_LAYERS}")
 
-    # every flop a scan flop
+    # every flop a scan flop, but the spare flops that placement adds for metal-only
+    # changes, whose inputs are tied and which stay outside the chains
     plain = [name for name, component in placed["components"].items()
-             if component["master"] in flops and component["master"] not in scan_flops]
+             if component["master"] in flops and component["master"] not in scan_flops
+             and not re.fullmatch(r"spare_\d+_\d+", name)]
+    spares = [name for name, component in placed["components"].items()
+              if component["master"] in flops and re.fullmatch(r"spare_\d+_\d+", name)]
     scanned = sum(1 for component in placed["components"].values() if component["master"] in scan_flops)
-    print(f"scan flops {scanned}, plain flops {len(plain)}")
+    print(f"scan flops {scanned}, plain flops {len(plain)}, spare flops {len(spares)}")
     if not scanned:
         failures.append("no scan flops in the placed design")
     for name in plain[:10]:
