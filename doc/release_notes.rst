@@ -2,6 +2,42 @@
 crx release notes
 =====================
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the block on release 1.2's outline, pins and pin order, so
+that the chip's top takes its views without a change. ECO 1 is part of the RTL, and each
+SRAM port's clock is gated by its select, which brings the block's power on the workload
+from 102.2 to 60.2 mW in sign-off (the SRAMs' own share from 43.0 to 0.55 mW). The function,
+throughput and latency at the ports are those of release 1.2: the bench of release 1.2
+passes unchanged and decode_cycles stays 4,239. The layout signs off in func and shift at
+ss, tt and ff (SIGNOFF PASS, 29 checks, setup +2.103 ns, hold +0.169 ns; run 14).
+
+Changes since release 1.2
+-------------------------
+
+- Each SRAM port takes its clock through a clock gate of its own, enabled by the port's
+  select or by that select one cycle earlier, so that a rising edge deselects the port
+  after every access before its clock stops (crx design review, PWR-1). In scan mode the
+  gates are open and the ports deselected, as before.
+- The four flops of ECO 1 are scan flops in the chains (ECO-4).
+- The clock trees are built again with a gate in every SRAM branch: clk_core with its
+  SRAMs reaches every pin in 3.277 ns at most at ss, with 0.275 ns of skew (release 1.2:
+  3.358 and 0.499 ns).
+- 333 spare cells in 37 groups (inverters, nand2, nor2, mux2, a21oi and a flop with reset)
+  stand over the band for a later metal-only change, inputs tied low.
+- The abstract keeps release 1.2's SIZE, pin order and every pin shape; the timing models,
+  SPEF and netlists are new.
+
+Known limits
+------------
+
+- A counter read within three clk_core edges of ``reset_n`` falling can return a count
+  that never stood in the counter (ECO-2).
+- The SRAMs have typical views only; every SRAM timing and power figure is an estimate.
+- The block holds no metal fill, and the chip's fill must cover the block's area.
+- The CRC and whitening are checked against independently written models only.
+
 Release 1.2
 ===========
 

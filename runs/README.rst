@@ -143,3 +143,13 @@ survivors that remain.
      - 0
      - 33,706 / 46,055
      - 581,411
+   * - `14 <14_sram_port_gating.rst>`_
+     - ECO 1 folded in, SRAM port clocks gated
+     - routed on release 1.2's pins, whole sign-off (PASS)
+     - +2.163 (sign-off +2.103)
+     - 0
+     - +0.181 (sign-off +0.169)
+     - 0 edges
+     - 0
+     - 33,718 / 46,658
+     - 587,924
