@@ -7,20 +7,25 @@ pins. It needs two clocks, two resets and the channelizer's ``divider_sync`` fro
 and it draws power through met5 straps only. Port functions and budgets are given in the
 interface document (crx interface, Ports and Port timing) and the block's behaviour in the
 specification (crx specification). These notes give what the chip has to provide around
-the block. Figures are from the routed layout of run 11 unless another run is named.
+the block. Figures are from the routed layout of release 2.0 (run 14) unless another run is
+named. Release 2.0 keeps the outline, pins and pin order of release 1.2, so a chip laid out
+around release 1.2 takes the new views without a change. Its clock trees are built again
+with a clock gate in the branch of every SRAM port, and spare cells are added.
 
 Clocks and phase at the boundary
 ================================
 
 ``clk_core`` (80 MHz) enters on the south edge, and the block makes clk_acq and clk_bit from
 it with its own clock gates, so the chip delivers one clock to the block's pin and builds no
-divided clock for it. The block's tree reaches every flop and SRAM clock pin. The chip
-balances the channelizer's and the capture DMA's clocks against the insertion below, which
-the hand-off timing models also carry (their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs).
+divided clock for it. The block's tree reaches every flop, and every SRAM clock pin through
+a clock gate of its own that is placed beside the pin. Each of these 20 port gates passes
+the clock only in the cycles that select its port and in the cycle after, and is held open
+in scan mode (crx specification, Clocks). The chip balances the channelizer's and the
+capture DMA's clocks against the insertion below, which the hand-off timing models also
+carry (their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
 
 Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
-(``make clock-checks CLOCK_STAGE=final``, run 11):
+(``make clock-checks CLOCK_STAGE=final``, run 14):
 
 .. list-table::
    :header-rows: 1
@@ -32,30 +37,33 @@ Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
      - ff earliest / mean / latest (ns)
      - ff skew (ns)
    * - clk_core, with 20 SRAM clock pins
-     - 4,022
-     - 2.859 / 3.277 / 3.358
-     - 0.499
-     - 1.118 / 1.318 / 1.358
-     - 0.241
+     - 4,045
+     - 3.002 / 3.187 / 3.277
+     - 0.275
+     - 1.170 / 1.250 / 1.287
+     - 0.117
    * - clk_acq
      - 6,284
-     - 3.278 / 3.344 / 3.430
-     - 0.151
-     - 1.265 / 1.311 / 1.355
-     - 0.089
+     - 3.084 / 3.177 / 3.313
+     - 0.229
+     - 1.169 / 1.239 / 1.305
+     - 0.136
    * - clk_bit
      - 537
-     - 3.391 / 3.421 / 3.437
-     - 0.047
-     - 1.254 / 1.285 / 1.297
-     - 0.043
+     - 3.130 / 3.207 / 3.227
+     - 0.097
+     - 1.180 / 1.212 / 1.224
+     - 0.044
 
 These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
 insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
-The timing models give the insertion without derates and at a sharp clock edge: from the
-``clk_core`` pin 2.65 to 3.16 ns at ss, 1.46 to 1.76 ns at tt and 0.97 to 1.18 ns at ff, and
-from the ``hclk`` pin to its 492 flops 0.61 to 0.62, 0.35 to 0.36 and 0.23 to 0.24 ns (their
-clock-tree arcs, ``make views``, run 11).
+At ss both ends of clk_core's spread are SRAM clock pins, the context memory's earliest and
+bank 3's latest. In release 1.2 (run 11's clock trees), whose SRAM clock pins hung on one
+branch without gates, clk_core's skew was 0.499 ns at ss and 0.241 ns at ff. The timing
+models give the insertion of the rising edge without derates and at a sharp clock edge:
+from the ``clk_core`` pin 2.74 to 3.02 ns at ss, 1.51 to 1.66 ns at tt and 1.00 to 1.12 ns
+at ff, and from the ``hclk`` pin to its flops 0.48 to 0.49, 0.28 to 0.29 and 0.20 to
+0.21 ns (their clock-tree arcs, ``make views``, run 14).
 
 The channelizer and the block must agree on the phase of clk_acq. The chip sets the block's
 phase with ``divider_sync``, driven high for at least one clk_core cycle inside every
@@ -73,7 +81,7 @@ Interface budgets
 The constraints time every port against the mean arrival of its clock at the block's
 registers, so a port's budget is its share of the period outside the block, and the chip
 must deliver its clock to the block about one insertion ahead of its neighbours (or give
-the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 11, func
+the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 14, func
 mode):
 
 .. list-table::
@@ -89,43 +97,43 @@ mode):
      - ``sample_*`` (44)
      - clk_acq, 25 ns
      - 11.0 input delay
-     - 9.902
-     - 0.245
+     - 8.860
+     - 0.238
    * - east
      - ``record_ready``
      - clk_core
      - 5.0 input delay
-     - 2.335
-     - 0.228
+     - 2.432
+     - 0.379
    * - east
      - ``record_data``, ``record_last``, ``record_valid``
      - clk_core
      - 6.0 output delay
-     - 2.233
-     - 0.452
+     - 2.472
+     - 0.364
    * - south
      - ``reset_n``, ``divider_sync``
      - clk_core
      - 6.25 input delay
-     - 2.184
-     - 0.298
+     - 2.170
+     - 0.276
    * - north
      - AHB inputs, ``hresetn``
      - hclk, 20 ns
      - 9.0 (``hresetn`` 10.0) input delay
-     - 6.786
-     - 0.248
+     - 6.597
+     - 0.238
    * - north
      - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 8.0 output delay
-     - 8.836
-     - 0.286
+     - 8.962
+     - 0.343
 
-In shift mode every port has half of the 50 ns period outside the block; the worst setup
-slack at the ports is 16.017 ns and the worst hold slack 0.191 ns (scan ports 0.219 ns).
-The hand-off SDCs give these budgets as plain numbers counted from the mean insertion at
-their corner (Hand-off views, Constraints).
+In shift mode every port has half of the 50 ns period outside the block. The worst setup
+slack at the ports is then 14.593 ns (``reset_n``) and the worst hold slack 0.238 ns (scan
+ports 0.273 ns). The hand-off SDCs give these budgets as plain numbers counted from the
+mean insertion at their corner (Hand-off views, Constraints).
 
 Timed paths between the clocks
 ==============================
@@ -133,7 +141,7 @@ Timed paths between the clocks
 The three clk_core domains are timed as one clock tree with its divided clocks, never
 grouped. The two named risks, the 2:1 write path from the first passes into the store and
 the 4:1 soft-bit bus into the Viterbi decoder, meet with the margins below
-(``make named-risks``, run 11). The last column is how far the clk_core insertion on the
+(``make named-risks``, run 14). The last column is how far the clk_core insertion on the
 side that moves can shift before a check fails, which is the smaller of the two slacks.
 
 .. list-table::
@@ -147,25 +155,29 @@ side that moves can shift before a check fails, which is the smaller of the two 
      - Insertion margin (ns)
    * - clk_acq to clk_core, write path 2:1
      - 816
-     - 2.087
-     - 0.347
-     - -0.362 / +0.142
-     - 0.347, capture side later
+     - 2.330
+     - 0.329
+     - -0.282 / +0.142
+     - 0.329, capture side later
    * - clk_core to clk_bit, soft bits 4:1
      - 37
-     - 7.728
-     - 0.249
-     - -1.176 / +0.091
-     - 0.249, launch side earlier
+     - 7.464
+     - 0.246
+     - -1.315 / +0.090
+     - 0.246, launch side earlier
 
 Both read setup and hold in one session with the two corners loaded; their slacks equal
 those of the one-corner reports of ``make path-reports`` for the same clock pairs. What
-breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to 0.35 ns.
+breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to 0.33 ns.
+On every path between clk_core and clk_acq or clk_bit the launch and capture clocks arrive
+at most 0.169 ns apart at ss and 0.093 ns at ff, against the limit of 0.5 ns (``make
+clock-checks CLOCK_STAGE=final``, run 14).
 
 ``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
 handshake pass through two-flop synchronizers. Those paths keep a 10 ns
-``set_max_delay -ignore_clock_latency`` and no hold check; they use 1.9 to 3.0 ns of it
-(setup slack 7.224 and 6.366 ns at ss). The sign-off's crossing check lists them.
+``set_max_delay -ignore_clock_latency`` and no hold check. They use 1.7 to 2.6 ns of it, with
+setup slack of 7.405 ns (hclk to clk_core) and 6.727 ns (clk_core to hclk) at ss (``make
+path-reports``, run 14). The sign-off's crossing check lists them.
 
 Resets
 ======
@@ -197,15 +209,38 @@ master's bus registers; a register write in flight is then applied whole or not 
 part, well inside its minimum of 32.
 
 Inside the block each domain's reset leaves its synchronizer through a scan-mode mux and
-reaches its registers through a buffer tree (``make reset-trees``, run 11, ss): the
-clk_acq reset reaches 4,902 pins through 6 levels, at most 7.71 ns after the clk_core edge
-that releases it, and the clk_core reset 3,141 pins through 5 levels, at most 7.50 ns
-after. In release 1.2 (run 13) the clk_core reset keeps 2,541 of those pins; the other 600,
-the register file and the FIFOs' clk_core sides, hang on the host's own reset, whose
-synchronizer asserts it two edges late and whose tree reaches them at most 10.31 ns after
-the launching edge. In shift mode ``reset_n`` passes the muxes and reaches every register at most
-35.8 ns after the launching edge, of which 25 ns are the input delay outside the block,
-within the 50 ns period.
+reaches its registers through a buffer tree. The latest release is counted at ss from the
+clk_core edge that launches it (``make reset-trees``, run 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pins
+     - Levels
+     - Latest release (ns)
+   * - clk_acq
+     - 4,902
+     - 5
+     - 7.43
+   * - clk_core
+     - 2,541
+     - 5
+     - 7.13
+   * - host, clk_core side
+     - 600
+     - 4
+     - 9.15
+   * - clk_bit
+     - 105
+     - 2
+     - 5.90
+
+The host's own reset holds the register file and the FIFOs' clk_core sides. Its
+synchronizer asserts it two edges late, and in release 1.2 (run 13) its tree reached the
+last pin 10.31 ns after the launching edge. In shift mode ``reset_n`` passes the muxes and
+reaches every register at most 37.0 ns after the launching edge, of which 25 ns are the
+input delay outside the block, within the 50 ns period.
 
 Scan
 ====
@@ -226,7 +261,8 @@ therefore an estimate. The views characterise the address and mask inputs to 0.0
 slew, which no cell reaches, and leave data, select and write enable at a library default
 of 0.5 ns. The flow holds every input pin of both ports to 0.15 ns with a driver beside
 it, and ``make macro-slew`` reports the worst slew reached per pin class and macro: at most
-0.115 ns on run 11 (data 0.115, address 0.115, select 0.100, write enable 0.103 ns). Setup
+0.115 ns on run 14 (data 0.114, address 0.115, select 0.109, write enable 0.099 ns). The
+port clock gates beside the macros drive the clock pins with 0.112 to 0.122 ns. Setup
 and hold at the address pins are read past the table, which is flat in the views
 (0.103 ns setup, -0.056 ns hold for every slew). The
 SRAM LEFs give no antenna values, so the flow reads copies with an ``ANTENNAGATEAREA`` of
@@ -241,66 +277,82 @@ a pitch of 27.2 um. The block's own grid has met1 rails and met4 straps (1.6 um 
 pitch of 27.14 um), and reaches every SRAM through its ring.
 
 Power at tt (25 C, 1.8 V) over a 1 ms window of the sustained four-channel workload,
-simulated on the routed netlist and annotated for 99.7% of the pins (``make power``,
-run 11). Every watt flows through both rails, 40.2 mA at 1.8 V.
+simulated on the routed netlist of release 2.0 and annotated for 99.5% of the pins (``make
+power``, run 14). Every watt flows through both rails, 16.8 mA at 1.8 V. Release 1.2 drew
+72.41 mW in the same window (run 11's layout, same RTL function), 43.01 mW of it in the
+SRAMs; in release 2.0 each SRAM port is clocked only in the cycles that select it and the
+cycle after (crx specification, Clocks and Power).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Cells
-     - Power (mW)
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
    * - first passes (six channels)
-     - 14,819
+     - 15,225
      - 2.70
+     - 2.72
    * - store logic and bank wrappers
-     - 12,551
+     - 12,703
      - 8.47
+     - 8.53
    * - ten SRAMs
      - 10
      - 43.01
+     - 0.39
    * - bank arbiter
-     - 3,046
+     - 3,221
      - 0.50
+     - 0.52
    * - second pass
-     - 4,738
+     - 4,798
+     - 2.60
      - 2.60
    * - Viterbi decoder and packet decoder
-     - 3,887
+     - 3,808
+     - 0.03
      - 0.03
    * - host
-     - 4,717
+     - 4,735
      - 3.20
+     - 3.29
    * - ingress and clocking
-     - 591
+     - 321
      - 0.41
+     - 0.37
    * - clock trees
-     - 1,212
+     - 1,073
      - 11.48
+     - 11.78
    * - cells not attributed to a unit
-     - 469
+     - 774
      - 0.00
+     - 0.01
    * - total
-     - 46,040
+     - 46,668
      - 72.41
+     - 30.25
 
-The SRAMs' typical views charge every clock edge whether the memory is selected or not,
-which makes their share an upper estimate. The decoders were idle in this window, since
-packets are decoded only after they are stored; a window at 4 to 5 ms of run 05's layout
-gave 0.9% more in total. Gates from synthesis keep no module name, and each is counted
-with the unit of its nearest register.
+The cell counts are release 2.0's; they include the 20 SRAM port gates with the store and
+the spare cells with the unattributed cells. The SRAMs' typical views charge a fixed energy
+on every edge of a port's clock, so their figure follows the edges that the gates pass and
+is an estimate like the views. The decoders were idle in this window, since packets are
+decoded only after they are stored. Gates from synthesis keep no module name, and each is
+counted with the unit of its nearest register. Sign-off's figure over the whole workload,
+with 3 mW added to each SRAM for the drop, is in the README.
 
 The static drop with each SRAM at 3 mW and the logic at the power above, with ideal
 supplies on every met5 pin shape, is 8.36 mV (0.46%) on vccd1 and 8.45 mV (0.47%) on vssd1;
-fed only at the two ends of each strap it is 11.06 and 11.29 mV (0.61% and 0.63%). The limit
+fed only at the two ends of each strap it is 11.12 and 11.34 mV (0.62% and 0.63%). The limit
 is 3%. The worst point is in bank 8, which is turned, so that only one side of its ring
-meets the met5 straps; standard cells see at most 0.23 mV (3.8 mV fed at the ends). The
-sign-off's own drop figure, with its own power, is 0.037% (run 11's record).
+meets the met5 straps; standard cells see at most 0.24 mV (3.9 mV fed at the ends).
 
 Metal fill and density
 ======================
 
-The block contains no metal fill. Its density on the GDS (``make density``, run 11, windows of
+The block contains no metal fill. Its density on the GDS (``make density``, run 14, windows of
 700 x 700 um stepped by 70 um):
 
 .. list-table::
@@ -313,28 +365,28 @@ The block contains no metal fill. Its density on the GDS (``make density``, run 
      - Kit's range (%)
    * - li1
      - 14.2
-     - 6.7
-     - 22.3
+     - 7.4
+     - 21.6
      - 35 to 60
    * - met1
      - 21.4
-     - 17.2
-     - 29.6
+     - 17.7
+     - 29.9
      - 35 to 60
    * - met2
-     - 10.7
-     - 0.8
-     - 21.0
+     - 10.8
+     - 1.1
+     - 21.2
      - 35 to 60
    * - met3
      - 5.6
-     - 1.5
-     - 14.6
+     - 1.6
+     - 14.8
      - 35 to 60
    * - met4
-     - 9.7
-     - 4.1
-     - 20.9
+     - 9.8
+     - 4.3
+     - 21.7
      - 35 to 60
    * - met5
      - 11.6
@@ -372,7 +424,14 @@ Floorplan edges
 
 Pins on the north and south edges are on met2 and pins on the east and west edges on met3.
 Signals inside the block route on met1 to met4, and met5 holds only the power straps. The
-SRAM rows lie about 70 um inside the north and south edges.
+SRAM rows lie about 70 um inside the north and south edges. The abstract of release 2.0 has
+the size, pin order, pin directions and pin shapes of release 1.2's (``make lef-compare``,
+run 14).
+
+Release 2.0 places 37 groups of spare cells over the band for a later metal-only change,
+333 cells in all, each group with its inputs on a tie-low cell of its own (crx
+specification, Spare cells). The spare flops are outside the scan chains, with their
+clocks tied low.
 
 Hand-off views
 ==============
@@ -428,7 +487,7 @@ to. As in sign-off, the insertion is read at the register nearest the mean, late
 insertion, and an output delay the budget less it, so every ``-min`` output delay is
 negative. The comment above the port delays of each file lists these insertions and the
 register, and each delay names its budget and the insertion it holds. The references of
-run 11's layout:
+run 14's layout:
 
 .. list-table::
    :header-rows: 1
@@ -440,24 +499,24 @@ run 11's layout:
      - ff mean / late / early (ns)
    * - func
      - clk_core
-     - 3.3775 / 3.5464 / 3.2087
-     - 1.8762 / 1.9700 / 1.7824
-     - 1.2595 / 1.3225 / 1.1965
+     - 3.2090 / 3.3694 / 3.0485
+     - 1.7773 / 1.8662 / 1.6884
+     - 1.1863 / 1.2456 / 1.1270
    * - func
      - clk_acq
-     - 3.3566 / 3.5244 / 3.1888
-     - 1.8551 / 1.9479 / 1.7623
-     - 1.2474 / 1.3097 / 1.1850
+     - 3.1746 / 3.3333 / 3.0158
+     - 1.7548 / 1.8426 / 1.6671
+     - 1.1775 / 1.2364 / 1.1186
    * - func
      - hclk
-     - 0.8776 / 0.9215 / 0.8338
-     - 0.4990 / 0.5239 / 0.4740
-     - 0.3320 / 0.3486 / 0.3154
+     - 0.7822 / 0.8213 / 0.7431
+     - 0.4439 / 0.4662 / 0.4218
+     - 0.3037 / 0.3190 / 0.2886
    * - shift
      - clk_core
-     - 3.3656 / 3.5339 / 3.1973
-     - 1.8618 / 1.9548 / 1.7687
-     - 1.2504 / 1.3130 / 1.1879
+     - 3.1853 / 3.3446 / 3.0260
+     - 1.7608 / 1.8489 / 1.6728
+     - 1.1790 / 1.2379 / 1.1200
    * - shift
      - hclk
      - as in func
@@ -476,8 +535,8 @@ the block there, and holds every port's worst setup and hold slack to the sign-o
 within 20 ps, at each corner in both modes. Outputs are held to the sign-off's own report
 and inputs to a session that reads the repository's constraints as sign-off does. It also
 holds that the timer reads the same constraints from the hand-off SDC as from the
-repository's, port delays aside. On run 11's layout every port agreed within 2.9 ps. On run 09's
-layout a copy with one port delay moved by 50 ps failed the check.
+repository's, port delays aside. On run 14's layout every port agreed within 3.4 ps. On
+run 09's layout a copy with one port delay moved by 50 ps failed the check.
 
 Timing models
 -------------
@@ -487,10 +546,9 @@ Their setup and hold arcs carry the block's 5% derates (10% on SRAM cells), whil
 clock-to-output and insertion arcs carry none, so a chip that derates cell delays counts
 each derate once. The shift models time the scan chains at 50 ns on both clocks, with the
 ``scan_out`` ports, which are held low in func mode, as clocked outputs. The models leave
-out exceptions given with ``-through`` or ``-to``. Every hold, clock-to-output and
+out exceptions given with ``-through`` or ``-to``. Every setup, hold, clock-to-output and
 insertion arc of both modes matched the block timed again with those exceptions at its
-corner within 6.6 ps (``make check-views``, run 11). The setup arc of ``record_ready`` reads
-above the block, by 21.9 ps at ss, 13.8 ps at tt and 9.8 ps at ff, in both modes; at ss
-that is over the check's 20 ps, so the check stays listed as open. The model is the
-pessimistic side there, and the port keeps 2.3 ns of setup slack at ss. The die's size is given in the specification (crx
-specification, Floorplan).
+corner within 6.4 ps, and setup and hold arcs within 1.5 ps (``make check-views``, run 14).
+The view sessions time two inputs of a gate that carry one signal one by one, as sign-off
+does. Before that change the setup arc of ``record_ready`` read 21.9 ps above the block at
+ss (run 11). The die's size is given in the specification (crx specification, Floorplan).
