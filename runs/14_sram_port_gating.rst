@@ -129,6 +129,16 @@ PASS**, 29 checks, both power goals met.
      - 93% / 85%
      - 93% / 85%, the same five survivors
 
+``make own-checks`` on the same layout passed every part: the stitched and the routed
+netlist proved equal to the RTL, the divider, four-state, power-up (ten starts) and SRAM
+idle runs, the scan flush through all eight chains of the stitched and the routed netlist
+(11,011 flops), the clock checks, path, port, reset-tree and SRAM slew reports, the views
+with their check and the abstract comparison, density, power, the bench's powerup run with
+SDF delays at ss and ff (80 timing-check violations at ss against 78 in run 11, which
+were all at registers' first clock edge in reset release; this run's log counts them
+without naming them, so they were not classified; none at ff), and the reset-window runs at ss and
+ff (642 offsets each: every write whole or absent, every read whole or ERROR, violations
+only at the synchronizer first stages, the FIFO commit flops and the first-pass gates).
 The clock figures come from ``make clock-checks CLOCK_STAGE=final``. The SRAM branch's
 gates add about 0.35 ns at ss, which the branch's balancing absorbs (no delay cell was
 needed). The latest clk_core pin is now bank 3's read clock, and the earliest the context

@@ -56,7 +56,7 @@ otherwise.
 | Power, four-channel workload (goal) | 65 mW | 60.23 mW (sign-off, with 30 mW for the SRAMs' drop); 30.25 mW at tt (own, 1 ms window) | 14 |
 | SRAMs' own power (goal) | 4.3 mW | 0.55 mW (sign-off's per-instance report); estimate, typical views | 14 |
 | Static IR drop per rail, SRAMs at 3 mW | 3% | 0.015% (sign-off); 0.47% (own, tt); estimates, typical SRAM views | 14 |
-| Reset at any phase of its clock | no partial or phantom FIFO entry | see the own checks below | 14, `make reset-window` |
+| Reset at any phase of its clock | no partial or phantom FIFO entry | reset-window runs pass at ss and ff (642 offsets each, no partial outcome) | 14, `make reset-window` |
 | SRAM port left selected with its clock stopped | never | none in eleven bench runs; fails without the extra edge | 14, `make sram-idle` |
 | Global route | no edge over the reserve | 0 edges | 14 |
 | Routing | met1 to met4, met5 power only | 0 violations, 0 antenna violations | 14, sign-off |
