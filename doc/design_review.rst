@@ -233,7 +233,8 @@ in ``runs/``.
      - low
      - The mutant runs take 13.7 of CI's 24.7 minutes beside a sign-off on 6 threads; CI
        runs alone, so the sign-off command's function checks now get every core.
-     - ``.ci/run``; not yet timed on an idle machine
+     - ``.ci/run`` on a clean clone of 8d4012f on an idle machine of 15 cores: seven parts
+       pass in 15.5 minutes (mutants 6.8)
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two

@@ -154,6 +154,9 @@ and SRAM slew reports, the views and their check, the abstract comparison with r
 with its delays at ss and ff, and the reset-window runs at ss and ff. Each own check runs
 before a miss of another stops make.
 
+A clean clone of 8d4012f passed `.ci/run`, all seven parts, in 15.5 minutes on an idle
+machine of 15 cores (the mutant runs 6.8 minutes of it).
+
 The project needs the `signoff` command, which is the sign-off of this design, the tools
 named in `tools/README.rst`, OpenROAD, KLayout, Verilator and the sky130A kit with its
 SRAM macros under `$PDK_ROOT`. Build products go to `build/`.
