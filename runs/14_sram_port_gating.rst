@@ -151,5 +151,5 @@ Not checked
   the cycle models; no circuit simulation of the disturb was run.
 - The SRAM figures rest on typical views; the power and timing through them are estimates.
 - The spare cells were placed and legalized but no metal-only change was tried on them.
-- The plan's unit order was not tried again: switching power is 9.3 of 60.2 mW and no
-  long nets between units stand out in the per-instance report.
+- The plan's unit order was not tried again: in the per-instance report the switching
+  power of all signal nets is 1.14 of the 60.2 mW (the clock tree's 8.2 mW aside).

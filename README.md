@@ -84,8 +84,9 @@ Figures come from the runs named; `runs/` has the table of runs and a record of 
 - The block holds no metal fill and every layer is under the kit's density minimum; the
   chip's fill must cover the block's area (crx integration notes, Metal fill and density).
 - The placement does not hold the plan's unit order: unit regions overflowed in the channels
-  between banks (run 08). It was not tried again for release 2.0, since switching power is
-  9.3 of the 60.2 mW and no long nets between units stand out in the per-instance report.
+  between banks (run 08). It was not tried again for release 2.0: in sign-off's
+  per-instance report the switching power of all signal nets is 1.14 of the 60.2 mW (the
+  clock tree's 8.2 mW aside), so shorter nets between units would save little.
 - The spare cells were placed and legalized; no metal-only change has been tried on them.
 - Five mutants survive that no port shows (runs/10_powerup_and_mutants.rst).
 - The rtl check of sign-off leaves 69 compare points of the first pass's correlation
