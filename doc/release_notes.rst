@@ -11,7 +11,10 @@ SRAM port's clock is gated by its select, which brings the block's power on the 
 from 102.2 to 60.2 mW in sign-off (the SRAMs' own share from 43.0 to 0.55 mW). The function,
 throughput and latency at the ports are those of release 1.2: the bench of release 1.2
 passes unchanged and decode_cycles stays 4,239. The layout signs off in func and shift at
-ss, tt and ff (SIGNOFF PASS, 29 checks, setup +2.103 ns, hold +0.169 ns; run 14).
+ss, tt and ff (SIGNOFF PASS, 29 checks, setup +2.103 ns, hold +0.169 ns; run 14), and the
+release run on the same layout passes too (SIGNOFF PASS, 30 checks, record compared). A
+clean clone of 63c82f4 rebuilt the layout byte for byte with ``make signoff``, which ended
+without an error.
 
 Changes since release 1.2
 -------------------------

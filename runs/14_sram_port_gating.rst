@@ -75,7 +75,10 @@ Results
 =======
 
 ``signoff run signoff/crx.toml --record`` on the layout of commit 74eabca: **SIGNOFF
-PASS**, 29 checks, both power goals met.
+PASS**, 29 checks, both power goals met. ``--release`` on the same layout: **SIGNOFF
+PASS**, 30 checks, record 16 of 16. A clean clone of 63c82f4 ran ``make signoff`` in 66
+minutes on 8 threads, rebuilt the DEF and netlist byte for byte and ended without an
+error.
 
 .. list-table::
    :header-rows: 1

@@ -19,12 +19,13 @@ pins and pin order, with ECO 1 folded into the RTL and each SRAM port's clock ga
 select, which brings the block's power on the workload from 102.2 to 60.2 mW. `signoff run
 signoff/crx.toml --record` on the layout of commit 74eabca gave **SIGNOFF PASS**, 29
 checks, with both power goals met (runs/14_sram_port_gating.rst); `runs/signoff.csv` holds
-its figures. The abstract's SIZE, pin order and every pin shape equal release 1.2's
-abstract built from its commit (`make lef-compare`).
+its figures. `signoff run signoff/crx.toml --release` on the same layout also gave
+**SIGNOFF PASS** (30 checks, record 16 of 16). The abstract's SIZE, pin order and every
+pin shape equal release 1.2's abstract built from its commit (`make lef-compare`).
 
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
-| 2.0 | this branch, from the commit that records it below | run 14 | SIGNOFF PASS, 29 checks |
+| 2.0 | 63c82f4 (layout of 74eabca, unchanged since) | run 14 | SIGNOFF PASS, release run PASS |
 | 1.2 | 84e0cae | run 11 with functional ECO 1 (run 13) | SIGNOFF PASS on `crx_eco1`, release run PASS |
 | 1.1 | 4665141 | run 11 | SIGNOFF PASS, release run PASS |
 | 1.0 | c67f2e0 | run 09 | SIGNOFF PASS, release run PASS |
@@ -154,6 +155,14 @@ and SRAM slew reports, the views and their check, the abstract comparison with r
 1.2 (built from its commit), density, power, the bench's powerup run on the routed netlist
 with its delays at ss and ff, and the reset-window runs at ss and ff. Each own check runs
 before a miss of another stops make.
+
+A clean clone of 63c82f4 ran `make signoff` on 8 threads in 66 minutes and ended without
+an error. It rebuilt run 14's DEF and netlist byte for byte (sha256 35f2eb9e... and
+21712480...), the whole sign-off gave **SIGNOFF PASS** (30 checks, record 16 of 16), and
+every own check passed: both equivalence proofs, the simulations, the scan flush through
+both netlists, the clock checks at ss and ff, the reports, the views and their check, the
+abstract comparison with release 1.2 built from its commit, density, power, the gate-level
+powerup runs at ss and ff, and the reset-window runs at ss and ff.
 
 A clean clone of 8d4012f passed `.ci/run`, all seven parts, in 15.5 minutes on an idle
 machine of 15 cores (the mutant runs 6.8 minutes of it).
