@@ -62,3 +62,6 @@ endef
 define sdf_annotation_at
 -sdf $(1):$(2)=$(3) -tchk_report $(4)
 endef
+
+# the simulator's summary line of timing-check violations, whose group is the count
+TIMING_CHECK_SUMMARY := \[tchk\] timing checks .*: ([0-9]+) violation
