@@ -168,13 +168,15 @@ $(REPORT_DIR)/routed.png: $(REPORT_DIR)/routed.sha
 
 picture: $(REPORT_DIR)/routed.png
 
-# clock insertion, skew and crossing arrivals, one corner a session, on the database
-# of CLOCK_STAGE (cts_repair by default, final once routed)
+# clock insertion, skew, crossing arrivals and pulse widths, one corner a session, on the
+# database of CLOCK_STAGE (cts_repair by default, final once routed); pulse widths of the
+# final layout are timed with the corner parasitics of the sign-off run before them
 CLOCK_STAGE ?= cts_repair
-CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival,$(foreach corner,ss ff,$(check)-$(corner)))
+CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival pulse_width,$(foreach corner,ss ff,$(check)-$(corner)))
+CLOCK_SPEF_DIR ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/signoff/$(DESIGN_TOP)/parasitics)
 
 $(CLOCK_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
-	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) \
+	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    $(call run_check,scripts/$(firstword $(subst -, ,$@)).tcl,$(BUILD)/$(CLOCK_STAGE)/$@.txt)
 
 .PHONY: $(CLOCK_CHECKS)

@@ -19,6 +19,7 @@ $(GATESIM_DIR)/crx_%.sdf: $(GATESIM_LAYOUT)/$(DESIGN_TOP).def scripts/write_sdf.
 	@mkdir -p $(@D)
 	SDF_CORNER=$* SDF_INPUT=$(GATESIM_LAYOUT)/$(DESIGN_TOP).odb SDF_OUTPUT=$@ \
 	    SDF_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib SDF_SPEF=$(GATESIM_SPEF_DIR)/$*.spef \
+	    SDF_DRIVERS=$(GATESIM_DIR)/sdf_$*_unannotated.tsv \
 	    $(call run_check,scripts/write_sdf.tcl,$(GATESIM_DIR)/sdf_$*.log)
 
 define gatesim_corner
@@ -27,11 +28,16 @@ gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1
 	insertion=$$$$(python3 scripts/clock_means.py --report $(GATESIM_REPORT) --corner $(word 2,$(subst :, ,$(1)))) || exit 1; \
 	echo "neighbours clocked at $$$$insertion"; \
 	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
-	    $$(call sdf_annotation,$(word 3,$(subst :, ,$(1))),$$<) +test=powerup \
-	    $$$$insertion $$(GATESIM_OPTIONS) \
+	    $$(call sdf_annotation_at,$(word 3,$(subst :, ,$(1))),crx_tb.dut,$$<,$(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.tsv) \
+	    +test=powerup $$$$insertion $$(GATESIM_OPTIONS) \
 	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \
 	    grep -E "BENCH (PASS|FAIL)|timing checks|annotat" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log; \
-	    test $$$$status -eq 0 && grep -qx "BENCH PASS" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log
+	    python3 scripts/timing_checks.py --corner $(word 1,$(subst :, ,$(1))) --summary '$(TIMING_CHECK_SUMMARY)' \
+	        --table $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.tsv \
+	        --log $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log \
+	        > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.txt; checks=$$$$?; \
+	    cat $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.txt; \
+	    test $$$$status -eq 0 && grep -qx "BENCH PASS" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log && test $$$$checks -eq 0
 endef
 $(foreach corner,$(GATESIM_CORNERS),$(eval $(call gatesim_corner,$(corner))))
 
