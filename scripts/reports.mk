@@ -42,3 +42,14 @@ $(RESET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
 	    $(call run_check,scripts/reset_trees.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 reset-trees: $(RESET_REPORTS)
+
+# reset-to-output paths with the preset and clear arcs on, setup at ss and hold at ff,
+# in func mode
+RESET_ARC_REPORTS := $(foreach corner,ss ff,reset_arcs-$(corner))
+.PHONY: reset-arcs $(RESET_ARC_REPORTS)
+
+$(RESET_ARC_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=func \
+	    $(call run_check,scripts/reset_arcs.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+reset-arcs: $(RESET_ARC_REPORTS)
