@@ -210,11 +210,14 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# the whole sign-off, then the project's own checks on the same layout; both run before
-# the verdict of either stops make
+# Release 2.0's whole sign-off, then ECO 2's on its layout, then the project's own checks
+# on each; every part runs before the verdict of any stops make.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) own-checks || status=1; exit $$status
+	    $(MAKE) eco2-signoff || status=1; \
+	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) eco2-own-checks || status=1; \
+	    exit $$status
 
 # the clock, path and port reports, views, density, power and the gate-level runs with
 # delays of the final layout; the views and the gate-level runs take the corner parasitics
@@ -223,7 +226,7 @@ signoff: gds
 own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup sram-idle
 	status=0; \
 	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
-	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees || status=1; \
+	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs || status=1; \
 	    $(MAKE) -k views check-views lef-compare density power || status=1; \
 	    $(MAKE) -k -j 2 gatesim-sdf reset-window || status=1; \
 	    exit $$status
@@ -272,7 +275,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle eco2-bench
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
@@ -284,3 +287,4 @@ include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
+include eco/eco2.mk

@@ -45,7 +45,9 @@ gatesim-sdf: gatesim-ss gatesim-ff
 
 # The reset-window runs at ss and ff on the routed netlist: hresetn and reset_n asserted at
 # 25 ps steps around the pushes of a register access (tests/reset_window).
+RESET_WINDOW_DIR ?= $(BUILD)/reset_window
+
 reset-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
 	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
 	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
-	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(BUILD))/reset_window)
+	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(RESET_WINDOW_DIR)))
