@@ -85,10 +85,11 @@ ECO2_LAYOUT := REPORT_STAGE=eco2/final CLOCK_STAGE=eco2/final CLOCK_SPEF_DIR=$(E
     VIEW_DIR=$(ECO2)/final VIEW_GDS=$(ECO2)/gds/$(DESIGN_TOP).gds HANDOFF=$(ECO2)/handoff HANDOFF_WORK=$(ECO2)/handoff-work \
     VIEW_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics SIGNOFF_TIMING_DIR=$(ECO2_SIGNOFF_DIR)/timing \
     GATESIM_DIR=$(ECO2)/gatesim GATESIM_LAYOUT=$(ECO2)/final GATESIM_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics \
-    GATESIM_REPORT=$(ECO2_SIGNOFF_DIR)/report.json RESET_WINDOW_DIR=$(ECO2)/reset_window
+    GATESIM_REPORT=$(ECO2_SIGNOFF_DIR)/report.json RESET_WINDOW_DIR=$(ECO2)/reset_window \
+    ECO2_WINDOW_DIR=$(ECO2)/eco2_window
 
 .PHONY: eco2-own-checks eco2-scan-flush eco2-xprop eco2-powerup eco2-sram-idle eco2-views eco2-gatesim-sdf \
-    eco2-reset-window eco2-picture
+    eco2-reset-window eco2-window-eco eco2-window-release-2.0 eco2-picture
 
 # the same chains through the ECO's netlist: the spare flops are outside them
 eco2-scan-flush: stitch $(ECO2)/final/$(DESIGN_TOP).odb
@@ -114,6 +115,25 @@ eco2-gatesim-sdf: eco2-final
 eco2-reset-window: eco2-final
 	$(MAKE) reset-window $(ECO2_LAYOUT)
 
+# The counter-window runs must pass on the ECO's layout, and must fail on release 2.0's for
+# the defect itself, a count outside the old one and one more or a timing-check violation
+# on a counter flop, and for nothing else.
+eco2-window-eco: eco2-final
+	$(MAKE) eco2-window $(ECO2_LAYOUT)
+
+eco2-window-release-2.0: $(BUILD)/final/$(DESIGN_TOP).odb
+	if $(MAKE) eco2-window; then \
+	    echo "counter window: release 2.0 passed, so the run no longer shows the defect"; exit 1; fi
+	for corner in ss ff; do \
+	    grep -q "trials left a counter or a read outside\|unexpected timing-check violations" \
+	        $(BUILD)/eco2_window/$$corner/summary.txt \
+	        || { echo "counter window: release 2.0 failed at $$corner for another cause"; exit 1; }; \
+	    ! grep -q "exited \([02-9]\|1[0-9]\)\|no log\|unparsed\|unreadable\|no timing-check report\|no sweep line\|distinct offsets\|no trial ran\|calibration differs\|no list of flops\|may miss races" \
+	        $(BUILD)/eco2_window/$$corner/summary.txt \
+	        || { echo "counter window: a run on release 2.0 did not complete at $$corner"; exit 1; }; \
+	done
+	@echo "counter window: release 2.0 fails as expected at ss and ff"
+
 eco2-own-checks: eco2-gds
 	status=0; \
 	    $(MAKE) eco2-equiv || status=1; \
@@ -121,7 +141,8 @@ eco2-own-checks: eco2-gds
 	    $(MAKE) clock-checks $(ECO2_LAYOUT) || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs $(ECO2_LAYOUT) || status=1; \
 	    $(MAKE) -k eco2-views || status=1; \
-	    $(MAKE) -k -j 2 eco2-gatesim-sdf eco2-reset-window || status=1; \
+	    $(MAKE) -k -j 2 gatesim-sdf reset-window $(ECO2_LAYOUT) || status=1; \
+	    $(MAKE) -k eco2-window-eco eco2-window-release-2.0 || status=1; \
 	    exit $$status
 
 # the readme's picture of the ECO's routed layout

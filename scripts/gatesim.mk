@@ -13,7 +13,7 @@ GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 GATESIM_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 GATESIM_OPTIONS ?=
 
-.PHONY: gatesim-sdf reset-window $(foreach corner,ss ff,gatesim-$(corner))
+.PHONY: gatesim-sdf reset-window eco2-window $(foreach corner,ss ff,gatesim-$(corner))
 
 $(GATESIM_DIR)/crx_%.sdf: $(GATESIM_LAYOUT)/$(DESIGN_TOP).def scripts/write_sdf.tcl
 	@mkdir -p $(@D)
@@ -51,3 +51,13 @@ reset-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(co
 	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
 	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
 	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(RESET_WINDOW_DIR)))
+
+# The counter-window runs at ss and ff on the routed netlist: reset_n falls at 25 ps steps over
+# one clk_core period around the edge where a counter's cleared event races
+# (tests/eco2_window). Each corner takes four simulator processes of two threads.
+ECO2_WINDOW_DIR ?= $(BUILD)/eco2_window
+
+eco2-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
+	$(call run_simulation_make,tests/eco2_window,-k run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
+	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(ECO2_WINDOW_DIR)))
