@@ -66,9 +66,12 @@ $(ECO2)/gds/$(DESIGN_TOP).gds: $(ECO2)/gds/inputs.sha
 
 eco2-gds: $(ECO2)/gds/$(DESIGN_TOP).gds
 
-# the sign-off command on the ECO's layout, and its function checks on the patched copy
+# The sign-off command on the ECO's layout, with the release bars by default, since its
+# layout is the one handed off; and its function checks on the patched copy.
+ECO2_SIGNOFF_OPTIONS ?= --release
+
 eco2-signoff: eco2-rtl eco2-synth eco2-gds
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS)
 
 eco2-bench: eco2-rtl
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2-bench -j $(SIGNOFF_JOBS)

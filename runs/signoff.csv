@@ -27,3 +27,17 @@ crx_eco1,setup_slack_ns,1.99594
 crx_eco1,synth_cells,33706
 crx_eco1,timed_endpoints,64124
 crx_eco1,wire_length_um,3.47945e+06
+crx_eco2,bench_decode_cycles,4239
+crx_eco2,cell_area_um2,587924
+crx_eco2,core_area_um2,7.2478e+06
+crx_eco2,die_area_um2,7.36548e+06
+crx_eco2,excepted_endpoints,380
+crx_eco2,exceptions,8
+crx_eco2,hold_slack_ns,0.109015
+crx_eco2,max_delays_ns,10
+crx_eco2,period_ns,12.5
+crx_eco2,power_mw,60.2556
+crx_eco2,setup_slack_ns,2.10267
+crx_eco2,synth_cells,33684
+crx_eco2,timed_endpoints,64274
+crx_eco2,wire_length_um,3.5484e+06
