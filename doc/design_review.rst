@@ -235,6 +235,35 @@ in ``runs/``.
        runs alone, so the sign-off command's function checks now get every core.
      - ``.ci/run`` on a clean clone of 8d4012f on an idle machine of 15 cores: seven parts
        pass in 15.5 minutes (mutants 6.8)
+   * - RV-14
+     - The gate-level powerup run at ss counted 80 timing-check violations and named none.
+     - low
+     - The run writes a table of every violation (instance, check, time) and a script
+       classifies each; one that is not at a register's first clock edge after power-up
+       fails the run. With the SDF's reset arcs filled in (RV-15) the count at ss is 196,
+       all setup at the first clk_core edge, where flops without reset still settle from
+       the reset values; none at ff.
+     - ``make gatesim-sdf`` (run 15); a hand-added row at 212 ns fails it
+   * - RV-15
+     - The SDF writer reported 810 drivers without parasitics, and the SDF held 0 on the
+       8,232 set and reset arcs, which timing leaves out by default, so the reset-window
+       runs cleared every flop with no delay.
+     - medium
+     - The 810 are 333 spare cells, 102 unused tie outputs, 289 unused SRAM outputs, 82
+       unloaded adder outputs and one tree dummy load, and 4 unread input ports; none has a
+       sink. The SDF step counts them by kind and fails on a driver with a sink, and it
+       times the set and reset arcs, so that every reset-to-output row carries its delay.
+     - ``make gatesim-sdf`` and ``make reset-window`` on the new SDFs (run 15); a SPEF
+       without one functional net fails it
+   * - RV-16
+     - Sign-off does not judge pulse width, while the clock passes an inverter at its root
+       and a clock gate at every SRAM port and an SRAM read gets half a cycle.
+     - low
+     - The own clock checks time the minimum pulse width and period of every flop, clock
+       gate and SRAM clock pin against its Liberty view at ss and ff, and tabulate the high
+       and low widths at each SRAM clock pin. A pin whose view gives no limit fails.
+     - ``make clock-checks`` (run 15): SRAM clock pins at ss 46.2 to 48.8% high, worst
+       slack 4.51 ns
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two
@@ -260,9 +289,11 @@ in ``runs/``.
        before the next, through reset-to-output arcs that timing analysis leaves out by
        default.
      - low
-     - None needed at 12.5 and 20 ns; the gate-level reset-window runs with SDF delays
-       exercise those arcs at ss and ff.
-     - ``make reset-window``
+     - Closed by report: with preset and clear arcs timed, the host reset launched by its
+       synchronizer reaches every register that samples a flop it clears with 0.784 ns of
+       setup to spare at ss (clk_acq ends; 1.668 ns at clk_core ends) and 1.047 ns of hold
+       at ff on release 2.0, and 0.741, 1.667 and 1.072 ns on release 2.1.
+     - ``make reset-arcs`` on both layouts (run 15), and ``make reset-window``
    * - ECO-4
      - The four new flops (both commit flops and the host's reset synchronizer) are plain
        flops outside the scan chains, so stuck-at test does not reach them.

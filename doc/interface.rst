@@ -212,9 +212,12 @@ after ``hresetn`` falls, as a master with registered outputs does, and ``hresetn
 reach the block within 7.5 ns of reaching the master's registers. ``reset_n`` alone clears
 every packet in flight and every register, the register file two or three clk_core edges
 after the rest. A transfer in progress when it asserts ends in ERROR, or OKAY with the
-value from before the reset; a write answered OKAY then is cleared by the reset. A counter
-read within three clk_core edges of ``reset_n`` falling can return a count that never stood
-in the counter. These hold for release 1.2 (crx specification, Resets during a push).
+value from before the reset; a write answered OKAY then is cleared by the reset. These
+hold from release 1.2 on (crx specification, Resets during a push). In each clk_core cycle
+until the register file's reset, a counter holds its value of the cycle before or that
+value plus one, and a read returns one of those. This holds from release 2.1 on (crx
+specification, Resets). In releases 1.2 and 2.0 a counter read within three clk_core edges
+of ``reset_n`` falling could return a count that never stood in the counter.
 
 West port: samples
 ==================
@@ -426,8 +429,10 @@ Byte addresses, 32-bit registers. Reserved bits read 0 and ignore writes.
      - 64 for c < 3, else 255
      - [7:0] longest payload in octets
 
-Counters saturate at 0xFFFFFFFF, and a write clears them whatever its value. Unmapped addresses are
-0x024 to 0x0FC and 0x100 + 0x10 ``CHANNELS`` and up.
+Counters saturate at 0xFFFFFFFF, and a write clears them whatever its value. A counter takes
+an event one clk_core cycle after the unit that raises it, since the register file
+registers every event first (release 2.1; releases up to 2.0 took it in the same cycle).
+Unmapped addresses are 0x024 to 0x0FC and 0x100 + 0x10 ``CHANNELS`` and up.
 
 Where requests meet
 ===================
@@ -459,8 +464,12 @@ Where requests meet
    * - A read and a write of one bank word in one cycle
      - Never happens. A record word is read one cycle after it is written at the earliest,
        and packet words are read only after they are stored.
-   * - A write that clears a counter, and an event of that counter, in one clk_core cycle
-     - The counter ends at 1.
+   * - A write that clears a counter, and events of that counter around it
+     - The clear takes effect at the clk_core edge that ends the write's cycle. From release
+       2.1 an event in the cycle before the write, or later, is counted after the clear, and
+       earlier events before it. One event in either of those two cycles leaves the counter
+       at 1, and one in each leaves it at 2. Up to release 2.0 only an event in the write's
+       own cycle was counted after the clear.
    * - A write of 1 to STATUS bit 0, and a divider_sync error, in one clk_core cycle
      - The bit ends at 1.
    * - A write to a channel's ACCESS_ADDRESS, CRC_INIT, CHANNEL_INDEX or MAX_PAYLOAD in the

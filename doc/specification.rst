@@ -1007,7 +1007,8 @@ chain, and releases the pages once the last of them is read into the queue. An e
 runs at one word per cycle when the banks are free and ``record_ready`` is high. A new full
 run may take the record page while the export of the previous record is still going,
 because the export's data are copied from the slot when the page is freed. RECORDS counts a
-record, and CRC_FAILS a record with crc_ok = 0, in the cycle after its last word leaves.
+record, and CRC_FAILS a record with crc_ok = 0, on the second clk_core edge after its last
+word leaves (release 2.1; on the first edge up to release 2.0).
 
 Decode latency
 --------------
@@ -1192,10 +1193,16 @@ While the clk_core side is in reset, the AHB slave answers every transfer with a
 response and changes nothing, the west port drops samples, and ``record_valid`` is low.
 In the two or three clk_core edges before the register file enters reset it still takes
 requests and answers them. A read then gets OKAY with the value from before the reset, and
-a write applied then is cleared by the reset that follows. A counter read in those edges
-can return a count that never stood in the counter, since its events are cleared at once
-(crx design review, ECO-2). A transfer can still be taken with wait states for up to
-5 hclk edges after ``reset_n`` falls, and then ends in ERROR.
+a write applied then is cleared by the reset that follows. In every clk_core cycle of
+those edges each counter holds its value of the cycle before or that value plus one, and a
+read returns one of those. The event flops in the store and the output queue are cleared
+at once, so the register file registers each event in a flop of its own, cleared by its
+own reset, and a counter's enable changes only at a clk_core edge. A counter therefore
+counts an event one clk_core cycle after the unit raises it. A transfer can still be taken
+with wait states for up to 5 hclk edges after ``reset_n`` falls, and then ends in ERROR.
+These are the behaviours of release 2.1 (ECO 2). In earlier releases the counters took
+their events directly, and a counter read in those edges could return a count that never
+stood in the counter.
 
 Resets during a push
 --------------------
@@ -1324,6 +1331,8 @@ whose test enable is ``scan_mode``. They stay open in shift and in capture, so e
 clocked, deselected, on every test clock edge, as in release 1.2. Scan is full. Every flop is
 replaced by its scan twin after the power grid is built, and after a first placement the
 flops are stitched by location into eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The one exception is the five event flops of the register file that release 2.1 (ECO 2)
+builds from spare flops, which have no scan twin and stay outside the chains.
 
 Each chain holds the flops of one clock domain. Chain 7 holds the hclk flops. Each of the
 other three domains gets one chain, and each further chain goes to the domain whose chains
@@ -1498,6 +1507,12 @@ with the rest. The gates are dont_touch, so that repair leaves them alone. The f
 because a dont_touch flop stops the clock tree builder, and its clock input is tied low.
 In run 14 the layout holds 37 groups, 333 spare cells and 37 tie cells, counted apart
 from the 33,718 cells of the synthesized netlist.
+
+Release 2.1 (ECO 2) takes the flops of groups 18, 19, 20, 30 and 31 and both inverters of
+group 30 for the register file's event flops. Each flop's clock goes on the nearest leaf
+of the ungated clk_core tree and its reset on the nearest leaf of the register file's
+reset. The five flops are not scan flops and stay outside the chains, so scan can neither
+load nor observe them directly. The other 326 spare cells stay tied.
 
 Verification
 ============
