@@ -280,10 +280,12 @@ in ``runs/``.
        counts, so its 32 flops see their enable change inside the setup window and can take
        a count that never stood in the counter, which the bus then reads with OKAY.
      - low
-     - None in this ECO: the counters are cleared two edges later, and the specification
-       states the reading as undefined within three clk_core edges of ``reset_n``
-       falling. Registering the events in the register file would close it.
-     - reasoning
+     - Closed by ECO 2 (release 2.1): each event is registered in the register file by a
+       flop that its own reset clears, built from spare flops by a metal-only change, so a
+       counter's enable changes only at a clk_core edge. The specification states the
+       outcome (crx specification, Resets).
+     - ``make eco2-window-release-2.0`` fails on release 2.0 (107 and 35 wrong trials of
+       500 at ss and ff) and ``make eco2-window-eco`` passes on release 2.1 (run 15)
    * - ECO-3
      - The fix relies on the host's reset asserting just after a clock edge and settling
        before the next, through reset-to-output arcs that timing analysis leaves out by
@@ -302,6 +304,43 @@ in ``runs/``.
        the routed layout. In release 2.0 the layout is built again and all four are scan
        flops in the chains.
      - ``make scan-flush`` and ``make scan-flush-final``
+   * - ECO2-1
+     - The five flops of ECO 2 are spare flops without scan, so they stay outside the
+       chains, while the Test section said that scan is full. In capture every counter
+       takes its next state from one of them, which no scan load sets.
+     - low
+     - Stated as the one exception in the specification's Test section and in the README.
+       Moving each event flop's chain successor onto the new flop's output would put it in
+       the chain by metal alone; not done, so that the chains stay those of release 2.0.
+     - ``make eco2-scan-flush``: all eight chains flush through the ECO's netlist (run 15)
+   * - ECO2-2
+     - The specification said that RECORDS and CRC_FAILS count a record in the cycle after
+       its last word leaves; with the registered events that is the second edge.
+     - low
+     - The sentence gives the second clk_core edge for release 2.1.
+     - reasoning from the patched RTL
+   * - ECO2-3
+     - The design review, release notes, README and integration notes still named ECO-2 as
+       open and the spare flops as unused.
+     - low
+     - Each document records release 2.1.
+     - document
+   * - ECO2-4
+     - The interface's Resets paragraph gave the counter outcome for release 2.1 and then
+       said that the paragraph held from release 1.2 on, citing another section.
+     - low
+     - The counter outcome stands in a sentence of its own with its release and its
+       section.
+     - document
+   * - ECO2-5
+     - The interface's row for a clearing write and an event in one cycle could be read as
+       one event counted after the clear. With the registered events, an event in the
+       write's cycle and one in the cycle before are both counted after it, and the counter
+       ends at 2 where release 2.0 ended at 1.
+     - low
+     - The row gives the outcome of each case from the clearing edge.
+     - a simulation of the register file before and after the patch, run for the review
+       and not kept
    * - PWR-1
      - A port is left idle after an access and the other port then writes into the same
        row of the array. The macro registers its select only at a rising edge and keeps

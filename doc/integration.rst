@@ -10,7 +10,10 @@ specification (crx specification). These notes give what the chip has to provide
 the block. Figures are from the routed layout of release 2.0 (run 14) unless another run is
 named. Release 2.0 keeps the outline, pins and pin order of release 1.2, so a chip laid out
 around release 1.2 takes the new views without a change. Its clock trees are built again
-with a clock gate in the branch of every SRAM port, and spare cells are added.
+with a clock gate in the branch of every SRAM port, and spare cells are added. Release 2.1
+(ECO 2, run 15) changes only the signal layers li1 to met4 and their vias of release 2.0:
+its cells, fill, pins, met5 and via4 are the same, and its clock insertion, skew and port
+timing differ from release 2.0's by a few picoseconds. Its views replace release 2.0's.
 
 Clocks and phase at the boundary
 ================================
@@ -430,8 +433,9 @@ run 14).
 
 Release 2.0 places 37 groups of spare cells over the band for a later metal-only change,
 333 cells in all, each group with its inputs on a tie-low cell of its own (crx
-specification, Spare cells). The spare flops are outside the scan chains, with their
-clocks tied low.
+specification, Spare cells). Release 2.1 uses five spare flops and two spare inverters for
+the register file's event flops; the other 326 spare cells stay tied, and the other 32
+spare flops keep their clocks tied low. Every spare flop is outside the scan chains.
 
 Hand-off views
 ==============

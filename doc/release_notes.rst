@@ -2,6 +2,39 @@
 crx release notes
 =====================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's routed layout with one metal-only change, ECO 2: each counter
+of the register file takes its event through a flop of its own, cleared by the register
+file's reset, so that a reset never leaves a counter with a count that it did not hold.
+Five spare flops and two spare inverters are wired in on li1 to met4 and their vias; no
+cell is added, removed, moved or resized, and met5 and via4 are unchanged, so only the
+masks of the signal layers change. The outline, pins, pin order and abstract are those of
+releases 1.2 and 2.0. ``signoff run signoff/crx_eco2.toml`` signs off the ECO's layout
+(SIGNOFF PASS, 30 checks, setup +2.103 ns, hold +0.109 ns, power 60.26 mW; run 15).
+
+Changes since release 2.0
+-------------------------
+
+- In every clk_core cycle between ``reset_n`` falling and the register file's reset, a
+  counter holds its value of the cycle before or that value plus one, and a read returns
+  one of those (ECO-2). Gate-level runs with delays at ss and ff sweep the reset over a
+  whole clock period at 25 ps steps: they fail on release 2.0 and pass on 2.1.
+- Each counter counts an event one clk_core cycle later than before. RECORDS and
+  CRC_FAILS count a record on the second clk_core edge after its last word leaves, and an
+  event in the cycle before a clearing write is counted after the clear (crx interface,
+  Where requests meet).
+- The five new flops are not scan flops and stay outside the chains (ECO2-1).
+- The gate-level SDFs carry the delays of the set and reset arcs, which they held at 0.
+
+Known limits
+------------
+
+- The SRAMs have typical views only; every SRAM timing and power figure is an estimate.
+- The block holds no metal fill, and the chip's fill must cover the block's area.
+- The CRC and whitening are checked against independently written models only.
+
 Release 2.0
 ===========
 

@@ -153,3 +153,13 @@ survivors that remain.
      - 0
      - 33,718 / 46,658
      - 587,924
+   * - `15 <15_eco2_counter_window.rst>`_
+     - release 2.0 with ECO 2's patch (a copy)
+     - metal-only ECO on run 14's routed layout, whole sign-off of ``crx_eco2`` (PASS)
+     - +2.163 (sign-off +2.103)
+     - 0
+     - +0.116 (sign-off +0.109)
+     - 0 edges
+     - 0
+     - 33,684 (reference) / 46,658
+     - 587,924
