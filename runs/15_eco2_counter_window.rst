@@ -206,3 +206,13 @@ went unexercised, and one hclk phase was run. The five new flops are outside the
 chains (ECO2-1). The window test holds a flop that samples the cleared event to either
 value, as the simulator does without turning a violation into an unknown; the flops'
 metastability was not characterized, and at least 6.9 ns remain for it to resolve at ss.
+
+Clean clone
+===========
+
+A clean clone of d450579 ran ``make signoff`` in 131 minutes and ended without an error.
+It rebuilt both layouts byte for byte, release 2.0's sign-off passed (30 checks), ECO 2's
+release run passed (31 checks, record 16 of 16), and every own check passed on both
+layouts, among them ``eco2-equiv``, ``eco2-scan-flush``, the clock checks with pulse
+widths, the reset-arc reports, the views with ``check-views`` and ``lef-compare``, the
+gate-level powerup and reset-window runs at ss and ff, and the counter-window runs.
