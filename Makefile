@@ -4,6 +4,9 @@ BUILD ?= build
 export DESIGN_TOP := crx
 export NUM_THREADS
 
+# the floorplan's numbers, which the layout stages read: crx's, or a derivative's
+export FLOW_SETTINGS ?= flow/settings/$(DESIGN_TOP).tcl
+
 # sources and constraints
 export RTL_FILES ?= rtl/crx_pkg.sv $(filter-out rtl/crx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -88,7 +91,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # layout stages, each reading the database of the one before
-LAYOUT_COMMON := flow/setup.tcl $(SDC_FILES) $(MACRO_LIBS)
+LAYOUT_COMMON := flow/setup.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(MACRO_LIBS)
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(3) $(LAYOUT_COMMON) FORCE
@@ -102,7 +105,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(MACRO_LEFS)))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan/$(DESIGN_TOP).odb,))
-$(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_positions.tsv))
+$(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN_TOP).odb,flow/pin_positions.tsv flow/pin_generator.tcl flow/pin_order.cfg))
 $(eval $(call layout_stage,tapcell,$(BUILD)/pins/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/tapcell/$(DESIGN_TOP).odb,))
 $(eval $(call layout_stage,scan_replace,$(BUILD)/pdn/$(DESIGN_TOP).odb,))
@@ -185,7 +188,8 @@ clock-checks: $(CLOCK_CHECKS)
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN_TOP).odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN_TOP).def \
-	    --placed $(BUILD)/place/$(DESIGN_TOP).def --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB)
+	    --placed $(BUILD)/place/$(DESIGN_TOP).def --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIB) \
+	    --settings $(FLOW_SETTINGS)
 
 clean-flow: clean-route
 	rm -rf $(SYNTH_DIR) $(VIEWS) $(addprefix $(BUILD)/,floorplan macros pins tapcell pdn scan_replace place report)
@@ -275,7 +279,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle eco2-bench
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle eco2-bench compact-ci-flow
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
@@ -288,3 +292,4 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
 include eco/eco2.mk
+include flow/compact.mk

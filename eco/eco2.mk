@@ -3,7 +3,7 @@
 # the reference, and the ECO stages wire spare cells into release 2.0's routed database.
 ECO2 := $(BUILD)/eco2
 ECO2_PATCHES := eco/eco2_rtl.patch
-ECO2_BASE_RTL := $(RTL_FILES)
+ECO2_BASE_RTL := rtl/crx_pkg.sv $(filter-out rtl/crx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2)/rtl/%,$(ECO2_BASE_RTL))
 ECO2_SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_eco2.toml
 ECO2_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)_eco2

@@ -12,14 +12,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The outline was sized at RTL freeze from that netlist, for 44% utilization at 1.6:1 (crx
-# specification, Floorplan), and later netlists keep it.
+# The outline comes from the settings: crx's was sized at RTL freeze for 44% utilization
+# at 1.6:1, crx_compact's from its macros and channels (specification, Floorplan).
 set site_width 0.46
 set row_height 2.72
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set core_width [expr {7417 * $site_width}]
-set core_height [expr {781 * $row_height}]
+set margin_x [expr {$margin_sites * $site_width}]
+set margin_y [expr {$margin_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4f:1), utilization %.2f%%" \

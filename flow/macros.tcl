@@ -27,30 +27,70 @@ proc on_sites {x} {
 }
 
 # The read edge of each row faces the band. It lies 0.8 um off a 6.9 um line
-# (outside the macro), where the router finds the pins; other offsets overflowed.
-set edge_distance 70.0
-set bank_gap 60.0
+# (outside the macro), where the router finds the pins; other offsets overflowed. The
+# rows' place, gaps, edge distance and orientations come from the settings.
 set gcell 6.9
 set pin_offset 0.8
-set row_length [expr {4 * $bank_width + 3 * $bank_gap}]
-set row_left [on_sites [expr {$core_left + ($core_right - $core_left - $row_length) / 2}]]
+lassign $bank_gaps gap_1 gap_2 gap_3
+set row_length [expr {4 * $bank_width + $gap_1 + $gap_2 + $gap_3}]
+if {$row_place eq "centre"} {
+    set row_left [on_sites [expr {$core_left + ($core_right - $core_left - $row_length) / 2}]]
+} else {
+    set row_left [on_sites [expr {$core_left + $row_west_channel}]]
+}
 set north_bottom [expr {floor(($core_top - $edge_distance - $bank_height + $pin_offset) / $gcell) * $gcell - $pin_offset}]
 set south_top [expr {round(($core_bottom + $edge_distance + $bank_height - $pin_offset) / $gcell) * $gcell + $pin_offset}]
 set south_bottom [expr {$south_top - $bank_height}]
 
 # banks 0 to 3 along the north edge, 4 to 7 along the south edge
+set x $row_left
 for {set column 0} {$column < 4} {incr column} {
-    set x [format %.3f [expr {$row_left + $column * ($bank_width + $bank_gap)}]]
-    place_macro -macro_name [[lindex $banks $column] getName] -location [list $x [format %.3f $north_bottom]] -orientation MX -exact
-    place_macro -macro_name [[lindex $banks [expr {$column + 4}]] getName] -location [list $x [format %.3f $south_bottom]] -orientation R0 -exact
+    set place_x [format %.3f $x]
+    place_macro -macro_name [[lindex $banks $column] getName] -location [list $place_x [format %.3f $north_bottom]] \
+        -orientation [lindex $north_orients $column] -exact
+    place_macro -macro_name [[lindex $banks [expr {$column + 4}]] getName] -location [list $place_x [format %.3f $south_bottom]] \
+        -orientation [lindex $south_orients $column] -exact
+    if {$column < 3} {
+        set x [expr {$x + $bank_width + [lindex $bank_gaps $column]}]
+    }
 }
 
-# bank 8 and the context memory side by side in the south-west of the band
-set band_gap 120.0
-set turned_bottom [format %.3f [expr {round(($south_top + $band_gap) / 0.005) * 0.005}]]
-place_macro -macro_name [[lindex $banks 8] getName] -location [list [format %.3f $row_left] $turned_bottom] -orientation R270 -exact
-set context_left [on_sites [expr {$row_left + $bank_height + $bank_gap}]]
-place_macro -macro_name [$context getName] -location [list [format %.3f $context_left] $turned_bottom] -orientation R270 -exact
+if {$band_arrangement eq "turned"} {
+    # bank 8 and the context memory side by side in the south-west of the band
+    set turned_bottom [format %.3f [expr {round(($south_top + $band_gap) / 0.005) * 0.005}]]
+    place_macro -macro_name [[lindex $banks 8] getName] -location [list [format %.3f $row_left] $turned_bottom] -orientation R270 -exact
+    set context_left [on_sites [expr {$row_left + $bank_height + $band_macro_gap}]]
+    place_macro -macro_name [$context getName] -location [list [format %.3f $context_left] $turned_bottom] -orientation R270 -exact
+} else {
+    # bank 8 and the context memory upright at the band's west end, half-way between the
+    # rows or, with a band gap, that far above the south row, each top edge 0.8 um off a
+    # 6.9 um line as the rows' read edges
+    if {$band_gap > 0} {
+        set middle [expr {$south_top + $band_gap + $bank_height / 2}]
+    } else {
+        set middle [expr {($south_top + $north_bottom) / 2}]
+    }
+    set bank8_top [expr {round(($middle + $bank_height / 2 - $pin_offset) / $gcell) * $gcell + $pin_offset}]
+    lassign $band_lefts bank8_left context_left
+    if {$bank8_left eq "row"} {
+        set bank8_left $row_left
+    } else {
+        set bank8_left [on_sites [expr {$core_left + $bank8_left}]]
+    }
+    place_macro -macro_name [[lindex $banks 8] getName] \
+        -location [list [format %.3f $bank8_left] [format %.3f [expr {$bank8_top - $bank_height}]]] \
+        -orientation [lindex $band_orients 0] -exact
+    set context_height [expr {double([$context_master getHeight]) / $dbu}]
+    set context_top [expr {round(($middle + $context_height / 2 - $pin_offset) / $gcell) * $gcell + $pin_offset}]
+    if {$context_left eq "next"} {
+        set context_left [on_sites [expr {$bank8_left + $bank_width + $band_macro_gap}]]
+    } else {
+        set context_left [on_sites [expr {$core_left + $context_left}]]
+    }
+    place_macro -macro_name [$context getName] \
+        -location [list [format %.3f $context_left] [format %.3f [expr {$context_top - $context_height}]]] \
+        -orientation [lindex $band_orients 1] -exact
+}
 
 foreach inst [concat $banks [list $context]] {
     $inst setPlacementStatus FIRM
@@ -67,39 +107,69 @@ for {set column 0} {$column < 3} {incr column} {
     }
 }
 
-# and beside bank 8's east edge, which holds its read port, over the gap to the context
-# memory and on 110 um past the bank's top, where the read nets turn towards the centre;
-# strips of 30 um run along the north edges of bank 8, which holds its write port's pins,
-# and of the context memory. Ending at the bank's top left the gcells above its north-east
-# corner one to four tracks over, and the context memory's north-east corner one over.
-set west [[lindex $banks 8] getBBox]
-set east [$context getBBox]
-set corridor_end [expr {[$west yMax] + round(110.0 * $dbu)}]
-set blockage [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
-    [$east xMin] $corridor_end]
-$blockage setSoft
-foreach box [list $west $east] {
-    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
-        [expr {[$box yMax] + round(30.0 * $dbu)}]]
+if {$band_arrangement eq "turned"} {
+    # and beside bank 8's east edge, which holds its read port, over the gap to the
+    # context memory and on 110 um past the bank's top, where the read nets turn towards
+    # the centre; strips of 30 um run along the north edges of bank 8, which holds its
+    # write port's pins, and of the context memory. Ending at the bank's top left the
+    # gcells above its north-east corner one to four tracks over, and the context
+    # memory's north-east corner one over.
+    set west [[lindex $banks 8] getBBox]
+    set east [$context getBBox]
+    set corridor_end [expr {[$west yMax] + round(110.0 * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+        [$east xMin] $corridor_end]
     $blockage setSoft
+    foreach box [list $west $east] {
+        set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
+            [expr {[$box yMax] + round(30.0 * $dbu)}]]
+        $blockage setSoft
+    }
+
+    # The pocket between bank 8's top and bank 0, west of that corridor, opens to the rest
+    # of the band only through the 340 um between the two banks, so logic that the placer
+    # puts there sends all its wires through that cut. With the host placed there, gcells
+    # along the cut ran over; the pocket is kept for the cells that serve the two banks'
+    # ports.
+    set north_bank [[lindex $banks 0] getBBox]
+    set blockage [odb::dbBlockage_create $block [$north_bank xMin] [expr {[$west yMax] + round(30.0 * $dbu)}] \
+        [$west xMax] [expr {[$north_bank yMin] - round(30.0 * $dbu)}]]
+    $blockage setSoft
+} else {
+    # The strips north and south of the two upright macros carry the first pass's and
+    # the write path's wires to the centre, and they turn round the context memory's
+    # east corners. Logic packed against that edge left gcells beside the corners one to
+    # four tracks over; a soft blockage of band_corridor um east of the edge, reaching as
+    # far past its corners, keeps them free for the wires.
+    set box [$context getBBox]
+    set corridor [expr {round($band_corridor * $dbu)}]
+    if {$corridor > 0} {
+        set blockage [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - $corridor}] \
+            [expr {[$box xMax] + $corridor}] [expr {[$box yMax] + $corridor}]]
+        $blockage setSoft
+    }
+    # and strips of band_strip um along the north and south edges of both, where their
+    # ports' pins stand and the wires of the strips turn
+    set strip [expr {round($band_strip * $dbu)}]
+    if {$strip > 0} {
+        foreach inst [list [lindex $banks 8] $context] {
+            set box [$inst getBBox]
+            foreach {bottom top} [list [expr {[$box yMax]}] [expr {[$box yMax] + $strip}] \
+                    [expr {[$box yMin] - $strip}] [expr {[$box yMin]}]] {
+                set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+                $blockage setSoft
+            }
+        }
+    }
 }
 
-# The pocket between bank 8's top and bank 0, west of that corridor, opens to the rest of
-# the band only through the 340 um between the two banks, so logic that the placer puts
-# there sends all its wires through that cut. With the host placed there, gcells along
-# the cut ran over; the pocket is kept for the cells that serve the two banks' ports.
-set north_bank [[lindex $banks 0] getBBox]
-set blockage [odb::dbBlockage_create $block [$north_bank xMin] [expr {[$west yMax] + round(30.0 * $dbu)}] \
-    [$west xMax] [expr {[$north_bank yMin] - round(30.0 * $dbu)}]]
-$blockage setSoft
-
-# halos: no rows within 10 um of a macro
-set halo 10.0
-set margin [expr {round($halo * $dbu)}]
+# halos: no rows within halo_x east and west and halo_y north and south of a macro
+set margin_x [expr {round($halo_x * $dbu)}]
+set margin_y [expr {round($halo_y * $dbu)}]
 foreach inst [concat $banks [list $context]] {
-    odb::dbBox_create $inst $margin $margin $margin $margin
+    odb::dbBox_create $inst $margin_x $margin_y $margin_x $margin_y
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 write_db $stage_output/$design.odb
 write_def $stage_output/$design.def

@@ -85,14 +85,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The band between the bank rows offers about 3.4 mm2 for 0.58 mm2 of cells after repair,
-# 17% on average. A target density of 0.35 spreads the logic over about half of it, so
-# that the west half keeps no dense heap and the east half carries the decoders' and
-# output's wires. Unit regions at that density were tried and dropped: they pulled every
-# bank's write port to the same inner channels, which overflowed (runs 08).
+# The band between crx's bank rows offers about 3.4 mm2 for 0.58 mm2 of cells after
+# repair, 17% on average. A target density of 0.35 spreads the logic over about half of
+# it, so that the west half keeps no dense heap and the east half carries the decoders'
+# and output's wires. Unit regions at that density were tried and dropped: they pulled
+# every bank's write port to the same inner channels, which overflowed (runs 08). The
+# density is a setting: crx_compact's band is smaller.
 source flow/fanout_trees.tcl
 set wide_nets [wide_net_drivers $block]
-global_placement -timing_driven -density 0.35
+if {$place_padding > 0} {
+    set_placement_padding -global -left $place_padding -right $place_padding
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4} \
+        -left 0 -right 0
+}
+if {[info exists unit_regions] && [llength $unit_regions]} {
+    source flow/unit_regions.tcl
+}
+global_placement -timing_driven -density $place_density
 rebuild_wide_nets $block $wide_nets
 estimate_parasitics -placement
 
@@ -103,10 +113,10 @@ set_max_fanout 16 [current_design]
 repair_design -case_ports
 
 # Spare cells for a later metal-only change: a group every 300 um over the band, each of
-# two inverters, two nand2, two nor2, a mux2, an a21oi and a flop with reset, all inputs
-# on the group's own tie-low cell. The gates are dont_touch so that repair leaves them;
-# the flop stays free, because a dont_touch flop stops the tree builder.
-set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1}
+# two inverters, two nand2, two nor2, a mux2, an a21oi and a flop with reset (and in
+# crx_compact a scan flop with reset too), all inputs on the group's own tie-low cell;
+# the mix is a setting. The gates are dont_touch so that repair leaves them; the flops
+# stay free, because a dont_touch flop stops the tree builder.
 set spare_pitch 300.0
 set keep_out 20.0
 set core [$block getCoreArea]
@@ -153,7 +163,7 @@ for {set y [expr {$south_edge + $spare_pitch / 2 * $dbu}]} {$y < $north_edge} {s
             }
             $spare setLocation [expr {int($x) + ($index + 1) * 4 * $site_width}] [expr {int($y)}]
             $spare setPlacementStatus PLACED
-            if {$kind ne "dfrtp_1"} {
+            if {![regexp {^s?dfrtp_} $kind]} {
                 set_dont_touch [get_cells [$spare getName]]
             }
             incr index

@@ -73,6 +73,8 @@ set location {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    # spare scan flops stay tied and outside the chains until a metal-only change
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set inverted 0
     if {$clock_pin eq "NULL"} {

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 10 -halo_width_y 10
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo_x -halo_width_y $halo_y
 
 write_db $stage_output/$design.odb
 write_def $stage_output/$design.def

@@ -4,19 +4,30 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION_PCT = 44.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
-ORIENTATIONS = {
-    **{f"u_bank{n}/u_macro": "FS" for n in range(4)},
-    **{f"u_bank{n}/u_macro": "N" for n in range(4, 8)},
-    "u_bank8/u_macro": "E",
-    "u_store/u_context_manager/u_context/u_macro": "E",
-}
 ROUTING_LAYERS = "met1-met4"
 ROW_HEIGHT = 2.72
 PIN_LAYERS = {"met1", "met2", "met3", "met4"}
+
+
+def read_settings(path):
+    """The floorplan settings: plain 'set name value' lines, a value a word or a {list}."""
+    settings = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"set (\w+) (?:\{([^{}]*)\}|(\S+))", line)
+        if not match:
+            raise ValueError(f"{path}:{number}: not a plain setting: {line}")
+        name, listed, word = match.groups()
+        settings[name] = listed.split() if listed is not None else word
+    for name in ("utilization_pct", "def_orients"):
+        if name not in settings:
+            raise ValueError(f"{path}: no setting {name}")
+    return settings
 
 
 def read_lef_sizes(paths):
@@ -131,7 +142,16 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty")
     parser.add_argument("--pin-order", default="flow/pin_order.cfg")
     parser.add_argument("--flow", default="flow", help="folder of the flow's Tcl stages")
+    parser.add_argument("--settings", required=True, help="the design's floorplan settings (flow/settings)")
     options = parser.parse_args()
+
+    settings = read_settings(options.settings)
+    utilization_pct = float(settings["utilization_pct"])
+    pairs = settings["def_orients"]
+    if len(pairs) % 2:
+        raise ValueError(f"{options.settings}: def_orients is not a list of instance and orientation pairs")
+    orientations = dict(zip(pairs[0::2], pairs[1::2]))
+    die_area_max = float(settings["die_area_max_um2"]) if "die_area_max_um2" in settings else None
 
     failures = []
     sizes = read_lef_sizes(options.lef)
@@ -158,9 +178,9 @@ def main():
             width, height = sizes[component["master"]]
             used += width * height
         utilization = 100.0 * used / core_area
-        print(f"floorplan utilization {utilization:.2f}% (target {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE})")
-        if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-            failures.append(f"floorplan utilization {utilization:.2f}% is off {UTILIZATION_PCT}%")
+        print(f"floorplan utilization {utilization:.2f}% (target {utilization_pct} +- {UTILIZATION_TOLERANCE})")
+        if abs(utilization - utilization_pct) > UTILIZATION_TOLERANCE:
+            failures.append(f"floorplan utilization {utilization:.2f}% is off {utilization_pct}%")
 
     placed = read_def(options.placed)
     dbu = placed["dbu"]
@@ -169,9 +189,13 @@ def main():
     print(f"outline {(die_right - die_left) / dbu:.2f} x {(die_top - die_bottom) / dbu:.2f} um, {aspect:.4f}:1")
     if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
         failures.append(f"outline {aspect:.4f}:1 is not {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}")
+    die_area = (die_right - die_left) * (die_top - die_bottom) / dbu**2
+    print(f"die area {die_area:.0f} um2" + (f" (at most {die_area_max:.0f})" if die_area_max else ""))
+    if die_area_max and die_area > die_area_max:
+        failures.append(f"die area {die_area:.0f} um2 is over {die_area_max:.0f}")
 
     # macros: orientation, halo, and no rows under them or their halos
-    for name, orient in ORIENTATIONS.items():
+    for name, orient in orientations.items():
         component = placed["components"].get(name)
         if component is None:
             failures.append(f"macro {name} missing")
