@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+SUPPLY_USES = ('POWER', 'GROUND')
+
 
 def read_abstract(path):
     size = None
@@ -56,10 +58,90 @@ def read_abstract(path):
     return size, pins, shapes, kinds
 
 
+def pin_edge(size, shapes):
+    width, height = size
+    edges = set()
+    places = []
+    for _, left, bottom, right, top in shapes:
+        touched = [edge for edge, gap in (('W', left), ('E', width - right), ('S', bottom), ('N', height - top))
+                   if abs(gap) < 0.0005]
+        edges.update(touched)
+        if len(touched) == 1:
+            places.append((left + right) / 2 if touched[0] in 'NS' else (bottom + top) / 2)
+    if len(edges) != 1:
+        return sorted(edges), None
+    return edges.pop(), min(places)
+
+
+def compare_edges(reference, candidate):
+    differences = []
+    if set(reference[1]) != set(candidate[1]):
+        missing = [pin for pin in reference[1] if pin not in candidate[2]]
+        extra = [pin for pin in candidate[1] if pin not in reference[2]]
+        differences.append(f'pins missing {missing[:5]}, added {extra[:5]}')
+
+    # signal pins by edge, ordered along it
+    orders = []
+    for name, (size, pins, shapes, kinds) in (('reference', reference), ('candidate', candidate)):
+        order = {edge: [] for edge in 'WESN'}
+        for pin in pins:
+            if kinds[pin].get('USE') in SUPPLY_USES:
+                continue
+            edge, place = pin_edge(size, shapes[pin])
+            if place is None:
+                touched = f'edges {", ".join(edge)}' if edge else 'no edge'
+                differences.append(f'{name} pin {pin}: shapes touch {touched}')
+                continue
+            order[edge].append((place, pin))
+        orders.append({edge: [pin for _, pin in sorted(places)] for edge, places in order.items()})
+    edge_of = [{pin: edge for edge, pins in order.items() for pin in pins} for order in orders]
+
+    for pin in reference[1]:
+        if pin not in candidate[2]:
+            continue
+        if reference[3][pin] != candidate[3][pin]:
+            differences.append(f'pin {pin}: {reference[3][pin]} against {candidate[3][pin]}')
+        if pin in edge_of[0] and pin in edge_of[1] and edge_of[0][pin] != edge_of[1][pin]:
+            differences.append(f'pin {pin}: edge {edge_of[0][pin]} against {edge_of[1][pin]}')
+        if reference[3][pin].get('USE') not in SUPPLY_USES:
+            layers = [sorted({shape[0] for shape in abstract[2][pin]}) for abstract in (reference, candidate)]
+            if layers[0] != layers[1]:
+                differences.append(f'pin {pin}: layer {layers[0]} against {layers[1]}')
+
+    for edge in 'WESN':
+        sequences = [order[edge] for order in orders]
+        if sequences[0] == sequences[1]:
+            continue
+        index = next((place for place, (first, second) in enumerate(zip(*sequences)) if first != second),
+                     min(len(sequence) for sequence in sequences))
+        differing = [sequence[index] if index < len(sequence) else 'none' for sequence in sequences]
+        differences.append(f'edge {edge}: pin order differs at place {index + 1} of {len(sequences[0])}, '
+                           f'{differing[0]} against {differing[1]}')
+    return differences, orders[0]
+
+
+def report_edges(args, reference, candidate):
+    differences, order = compare_edges(reference, candidate)
+    for name, path, (size, pins, _, _) in (('reference', args.reference, reference),
+                                           ('candidate', args.candidate, candidate)):
+        print(f'{name} {path}: SIZE {size[0]} BY {size[1]}, {len(pins)} pins')
+    print('reference signal pins by edge: ' + ', '.join(f'{edge} {len(order[edge])}' for edge in 'WESN'))
+    for difference in differences[:20]:
+        print(f'  {difference}')
+    if differences:
+        print(f'FAIL lef comparison by edges: {len(differences)} difference(s)')
+        return 1
+    print('PASS lef comparison by edges: same pins, direction and use, each signal pin on the same edge '
+          'and layer, same order along every edge')
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('reference')
     parser.add_argument('candidate')
+    parser.add_argument('--edges', action='store_true',
+                        help='compare pin edges, layers and order along each edge instead of SIZE and shapes')
     args = parser.parse_args()
     try:
         reference = read_abstract(args.reference)
@@ -67,6 +149,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f'FAIL lef comparison: {error}')
         return 1
+
+    if args.edges:
+        return report_edges(args, reference, candidate)
 
     differences = []
     if reference[0] != candidate[0]:
