@@ -18,6 +18,10 @@ WORK ?= $(ROOT)/build/scan/flush
 NETLIST_COPY = $(WORK)/netlist.v
 CHAINS_COPY = $(WORK)/chains.txt
 
+# every scan flop of the netlist but the spares, whose scan data input stays on their
+# group's tie net until a metal-only change puts one into a chain
+SCAN_FLOPS = $$(grep '\.SCD(' $(NETLIST_COPY) | grep -vc '\.SCD(spare_[0-9]*_low)')
+
 # the sram models and the netlist carry no timescale and take the one of the cell models
 SOURCES = \
   $(CELLS)/primitives.v \
@@ -55,8 +59,8 @@ ifeq ($(SIM),)
 	$(VERILATOR) $(VERILATOR_FLAGS) $(DEFINES) $(SOURCES) --top-module tb_scan_flush \
 	  --Mdir $(WORK) -o tb_scan_flush > $(WORK)/build.log 2>&1 || { tail -20 $(WORK)/build.log; exit 1; }
 	$(WORK)/tb_scan_flush +verilator+seed+$(SEED) +verilator+rand+reset+2 \
-	  +chains=$(CHAINS_COPY) +flops=$$(grep -c '\.SCD(' $(NETLIST_COPY)) $(PLUSARGS)
+	  +chains=$(CHAINS_COPY) +flops=$(SCAN_FLOPS) $(PLUSARGS)
 else
 	$(SIM) tb_scan_flush $(SEED) $(DEFINES) $(SOURCES) \
-	  +chains=$(CHAINS_COPY) +flops=$$(grep -c '\.SCD(' $(NETLIST_COPY)) $(PLUSARGS)
+	  +chains=$(CHAINS_COPY) +flops=$(SCAN_FLOPS) $(PLUSARGS)
 endif
