@@ -214,13 +214,15 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# Release 2.0's whole sign-off, then ECO 2's on its layout, then the project's own checks
-# on each; every part runs before the verdict of any stops make.
+# Release 2.0's whole sign-off, then ECO 2's on its layout and crx_compact's, then the
+# project's own checks on each; every part runs before the verdict of any stops make.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) eco2-signoff || status=1; \
+	    $(MAKE) compact-signoff || status=1; \
 	    $(MAKE) own-checks || status=1; \
 	    $(MAKE) eco2-own-checks || status=1; \
+	    $(MAKE) compact-own-checks || status=1; \
 	    exit $$status
 
 # the clock, path and port reports, views, density, power and the gate-level runs with

@@ -62,6 +62,13 @@ compact-own-checks: eco2-rtl compact-gds
 	    $(MAKE) -k check-floorplan ci-equiv final-equiv $(COMPACT_VARS) || status=1; \
 	    $(MAKE) -k compact-scan-flush compact-scan-flush-final compact-divider-sim-netlist divider-sim \
 	        compact-xprop compact-powerup compact-sram-idle || status=1; \
+	    $(MAKE) compact-layout-checks || status=1; \
+	    exit $$status
+
+# the parts that read the sign-off run's parasitics and clock arrivals
+.PHONY: compact-layout-checks
+compact-layout-checks: eco2-rtl compact-gds
+	status=0; \
 	    $(MAKE) clock-checks $(COMPACT_LAYOUT) || status=1; \
 	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs $(COMPACT_LAYOUT) || status=1; \
 	    $(MAKE) -k views check-views lef-compare density power $(COMPACT_LAYOUT) || status=1; \
@@ -72,3 +79,15 @@ compact-own-checks: eco2-rtl compact-gds
 # its early sign-off and the stitched netlist proved equal to its RTL
 compact-ci-flow: eco2-rtl
 	$(MAKE) ci-flow $(COMPACT_VARS)
+
+# the readme's picture of the derivative
+.PHONY: compact-doc-picture
+compact-doc-picture: compact-picture
+	@mkdir -p doc/images
+	cp $(COMPACT)/report/routed.png doc/images/crx_compact_layout.png
+
+# the derivative's pin shapes for the integration notes, from its routed DEF
+.PHONY: compact-pin-table
+compact-pin-table: compact-final
+	python3 scripts/pin_table.py $(COMPACT)/final/$(DESIGN_TOP).def \
+	    --source "crx_compact's routed DEF (make compact-pin-table)" --out doc/crx_compact_pins.tsv
