@@ -1,4 +1,6 @@
 set design $::env(DESIGN_TOP)
+# the floorplan's numbers: flow/settings/<design>.tcl
+source $::env(FLOW_SETTINGS)
 set stage_input $::env(STAGE_INPUT)
 set stage_output $::env(STAGE_OUTPUT)
 

@@ -32,7 +32,9 @@ detailed_placement
 # The tree builder would balance the far sram ports together with the registers and
 # pull the whole target up to them, so each port's clock gate, which stands beside the
 # port's clock pin, leaves the tree here and gets a branch of its own from the core gate
-# afterwards.
+# afterwards. On crx_compact's outline that branch came 0.36 ns after the registers and
+# ran 0.29 ns over the insertion limit at ss (run 16), so there the gates stay in the
+# register tree (sram_gates_in_tree).
 set sram_pins {}
 set sram_gate_pins {}
 foreach inst [$block getInsts] {
@@ -42,7 +44,9 @@ foreach inst [$block getInsts] {
             lappend sram_pins $iterm
             set gate_clock [[[[$iterm getNet] getFirstOutput] getInst] findITerm CLK]
             lappend sram_gate_pins $gate_clock
-            $gate_clock disconnect
+            if {!$sram_gates_in_tree} {
+                $gate_clock disconnect
+            }
         }
     }
 }
@@ -89,56 +93,58 @@ while {[llength [$padded getITerms]] == 1} {
     set padded $input_net
 }
 
-# sram branch: one root buffer beside the core gate, then a tree of its own
-set gate [$block findInst u_clocking/u_core_gate/u_cell]
-set gate_output [[$gate findITerm GCLK] getNet]
-set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set root [odb::dbInst_create $block $root_master clkbuf_sram_root]
-set gate_box [$gate getBBox]
-$root setLocation [$gate_box xMax] [$gate_box yMin]
-$root setPlacementStatus PLACED
-set sram_net [odb::dbNet_create $block clknet_sram_root]
-$sram_net setSigType CLOCK
-[$root findITerm A] connect $gate_output
-[$root findITerm X] connect $sram_net
-foreach iterm $sram_gate_pins {
-    $iterm connect $sram_net
-}
-global_connect
-clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
+if {!$sram_gates_in_tree} {
+    # sram branch: one root buffer beside the core gate, then a tree of its own
+    set gate [$block findInst u_clocking/u_core_gate/u_cell]
+    set gate_output [[$gate findITerm GCLK] getNet]
+    set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set root [odb::dbInst_create $block $root_master clkbuf_sram_root]
+    set gate_box [$gate getBBox]
+    $root setLocation [$gate_box xMax] [$gate_box yMin]
+    $root setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block clknet_sram_root]
+    $sram_net setSigType CLOCK
+    [$root findITerm A] connect $gate_output
+    [$root findITerm X] connect $sram_net
+    foreach iterm $sram_gate_pins {
+        $iterm connect $sram_net
+    }
+    global_connect
+    clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
 
-# The sram branch is shorter than the register tree, so it gets delay cells ahead of its
-# root buffer until the mean arrival at the srams' clock pins is within 0.25 ns of the
-# clk_core registers'. A cell that leaves the branch further off than before comes out
-# again. Each cell drives only the
-# root buffer, a step of about 0.15 ns at ss: one on the root's own net drove the whole
-# branch and moved it by 0.85 ns, from 0.45 ns early to 0.4 ns late (runs 11).
-set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]
-set register_pins [all_registers -clock clk_core -clock_pins]
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    # The sram branch is shorter than the register tree, so it gets delay cells ahead of its
+    # root buffer until the mean arrival at the srams' clock pins is within 0.25 ns of the
+    # clk_core registers'. A cell that leaves the branch further off than before comes out
+    # again. Each cell drives only the
+    # root buffer, a step of about 0.15 ns at ss: one on the root's own net drove the whole
+    # branch and moved it by 0.85 ns, from 0.45 ns early to 0.4 ns late (runs 11).
+    set sram_sta_pins [lmap iterm $sram_pins {sta::db_to_sta_pin $iterm}]
+    set register_pins [all_registers -clock clk_core -clock_pins]
+    proc mean_arrival {pins} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        expr {$total / [llength $pins]}
     }
-    expr {$total / [llength $pins]}
-}
-estimate_parasitics -placement
-set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
-for {set count 0} {$count < 12 && $gap >= 0.25} {incr count} {
-    set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins clkbuf_sram_root/A] \
-        -location [list [expr {double([[$root getBBox] xMin]) / $dbu}] [expr {double([[$root getBBox] yMin]) / $dbu}]] \
-        -buffer_name clkdly_sram -net_name clknet_sram_delay]
     estimate_parasitics -placement
-    set next_gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
-    if {abs($next_gap) > abs($gap)} {
-        remove_buffers [get_cells [get_full_name $delay_cell]]
+    set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+    for {set count 0} {$count < 12 && $gap >= 0.25} {incr count} {
+        set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins clkbuf_sram_root/A] \
+            -location [list [expr {double([[$root getBBox] xMin]) / $dbu}] [expr {double([[$root getBBox] yMin]) / $dbu}]] \
+            -buffer_name clkdly_sram -net_name clknet_sram_delay]
         estimate_parasitics -placement
-        break
+        set next_gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+        if {abs($next_gap) > abs($gap)} {
+            remove_buffers [get_cells [get_full_name $delay_cell]]
+            estimate_parasitics -placement
+            break
+        }
+        set gap $next_gap
     }
-    set gap $next_gap
+    set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
+    puts [format "sram branch: %d delay cells, %.3f ns before the registers" $count $gap]
 }
-set gap [expr {[mean_arrival $register_pins] - [mean_arrival $sram_sta_pins]}]
-puts [format "sram branch: %d delay cells, %.3f ns before the registers" $count $gap]
 
 detailed_placement
 check_placement -verbose

@@ -37,3 +37,6 @@ set pin_table flow/pin_positions.tsv
 set place_density 0.35
 set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1}
 set place_padding 0
+
+# clock tree: the srams' port gates get a branch of their own from the core gate
+set sram_gates_in_tree 0

@@ -52,3 +52,7 @@ set pin_table generate
 set place_density 0.40
 set place_padding 1
 set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
+
+# clock tree: the srams' port gates are sinks of the register tree, since a branch of
+# their own came 0.36 ns late and missed the insertion limit at ss (run 16)
+set sram_gates_in_tree 1
