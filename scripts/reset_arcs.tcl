@@ -261,6 +261,31 @@ foreach name [lsort [dict keys $roots]] {
             if {!$port_end} {
                 set kind [end_kind $end_pin [get_name $capture] $cleared_clocks]
             }
+
+            # A register that the same assertion clears ahead of its capture edge holds its
+            # clear over that edge, so the late data is never sampled. Each of its reset
+            # pins must assert, at the latest arrival from the same launch, before the data's
+            # required time.
+            set end_inst [get_full_name [$end_pin instance]]
+            if {$delay eq "max" && $kind in {same related} && [dict exists $root_cleared $name $end_inst]} {
+                set points [get_property $end points]
+                set required [expr {[get_property [lindex $points end] arrival] + $slack}]
+                set held 1
+                foreach reset_pin [dict get $reset_pins_of $end_inst] {
+                    set assertion_path [find_timing_paths -from $from -to $reset_pin -path_delay max]
+                    if {![llength $assertion_path]} {
+                        set held 0
+                        continue
+                    }
+                    set arrival [get_property [lindex [get_property $assertion_path points] end] arrival]
+                    if {![string is double -strict $arrival] || $arrival >= $required} {
+                        set held 0
+                    }
+                }
+                if {$held} {
+                    set kind held
+                }
+            }
             incr timed
             set key [list $name [get_full_name $from] $assertion $kind]
             dict lappend groups $key [list $slack $end_name]
@@ -319,7 +344,8 @@ if {$skipped_ends} {
 # clock edge fails on a miss at a register or sram of its own clock family.
 puts ""
 puts "kinds: same, related (same clock family), synchronizer (first flop on an asynchronous"
-puts "clock), async (other asynchronous end), sram, scan (scan pins, not sampled in func mode), port"
+puts "clock), async (other asynchronous end), sram, scan (scan pins, not sampled in func mode), port,"
+puts "held (cleared by the same assertion before its capture edge, so not sampled)"
 puts [format "%-24s %-8s %-12s %6s %9s  %s" root launch kind ends worst "worst end"]
 set clocked_same 0
 foreach key [lsort [dict keys $groups]] {
@@ -328,7 +354,7 @@ foreach key [lsort [dict keys $groups]] {
     lassign [lindex $ranked 0] worst end_name
     set label [expr {$assertion eq "clock" ? "clock" : $from}]
     set verdict ""
-    if {$assertion eq "clock" && $kind eq "same"} {
+    if {$assertion eq "clock" && $kind in {same held}} {
         incr clocked_same [llength $ranked]
     }
     if {$assertion eq "clock" && $kind in {same related sram} && $worst < 0} {
