@@ -7,6 +7,35 @@ estimate_parasitics -placement
 # so that the logic spread over the band keeps the margin of the packed placement before
 # it, for 1.4% more cell area (runs 08).
 repair_design -case_ports -slew_margin 10
+
+# Leaves whose registers see more than clock_leaf_slew at ss take the next larger cell.
+# Sign-off holds register clock pins to 150 ps at tt, and with the sram port gates in
+# crx_compact's register tree a few buf_8 leaves reached 159 ps there (run 16).
+if {$clock_leaf_slew > 0} {
+    set larger {buf_1 buf_4 buf_2 buf_4 buf_4 buf_8 buf_6 buf_12 buf_8 buf_12 buf_12 buf_16
+        inv_1 inv_4 inv_2 inv_4 inv_4 inv_8 inv_6 inv_12 inv_8 inv_12 inv_12 inv_16
+        clkbuf_1 clkbuf_4 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
+        clkinv_1 clkinv_4 clkinv_2 clkinv_4 clkinv_4 clkinv_8 clkinv_8 clkinv_16}
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] > $clock_leaf_slew} {
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    set resized 0
+    foreach name [dict keys $slow_leaves] {
+        set size [string map {sky130_fd_sc_hd__ ""} [get_property [get_lib_cells -of_objects [get_cells $name]] name]]
+        if {[dict exists $larger $size]} {
+            replace_cell [get_cells $name] sky130_fd_sc_hd__[dict get $larger $size]
+            incr resized
+        }
+    }
+    puts "clock leaves: $resized of [dict size $slow_leaves] over $clock_leaf_slew ns at ss take a larger cell"
+    estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin 1.4
 repair_timing -hold -hold_margin 0.15
 repair_design -case_ports -slew_margin 10

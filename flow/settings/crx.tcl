@@ -40,3 +40,6 @@ set place_padding 0
 
 # clock tree: the srams' port gates get a branch of their own from the core gate
 set sram_gates_in_tree 0
+
+# clock tree repair: no leaf is resized for its slew
+set clock_leaf_slew 0

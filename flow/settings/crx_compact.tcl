@@ -56,3 +56,6 @@ set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 
 # clock tree: the srams' port gates are sinks of the register tree, since a branch of
 # their own came 0.36 ns late and missed the insertion limit at ss (run 16)
 set sram_gates_in_tree 1
+
+# clock tree repair: leaves over this slew at ss (ns) take the next larger cell
+set clock_leaf_slew 0.2
