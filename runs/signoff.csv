@@ -14,19 +14,19 @@ crx,synth_cells,33718
 crx,timed_endpoints,64254
 crx,wire_length_um,3.54519e+06
 crx_compact,bench_decode_cycles,4239
-crx_compact,cell_area_um2,586919
+crx_compact,cell_area_um2,585967
 crx_compact,core_area_um2,5.19714e+06
 crx_compact,die_area_um2,5.29687e+06
 crx_compact,excepted_endpoints,380
 crx_compact,exceptions,8
-crx_compact,hold_slack_ns,0.173719
+crx_compact,hold_slack_ns,0.164
 crx_compact,max_delays_ns,10
 crx_compact,period_ns,12.5
-crx_compact,power_mw,60.7981
-crx_compact,setup_slack_ns,1.18368
+crx_compact,power_mw,60.0485
+crx_compact,setup_slack_ns,1.24098
 crx_compact,synth_cells,33684
 crx_compact,timed_endpoints,64284
-crx_compact,wire_length_um,3.49717e+06
+crx_compact,wire_length_um,3.47896e+06
 crx_eco1,bench_decode_cycles,4239
 crx_eco1,cell_area_um2,581411
 crx_eco1,core_area_um2,7.2478e+06
