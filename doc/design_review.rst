@@ -11,7 +11,10 @@ functional ECO 1 was worked through, reset by reset and phase by phase, from the
 requirements, the specification's Resets and FIFO reset handshake sections and the patch
 alone (ECO-1 to ECO-4). The SRAM port clock gating of release 2.0 was worked through case by
 case from the requirements, the specification's clocking, SRAM and store sections, the
-change, the kit's macro netlist and views (PWR-1 to PWR-3). Each finding below gives the
+change, the kit's macro netlist and views (PWR-1 to PWR-3). The floorplan of crx_compact
+(release 3.0) was worked through case by case from the requirements, the specification's
+floorplan and clocking sections, the derivative's settings and flow, and its layout of run 16
+(CMP-1 and CMP-2), and its own checks added CMP-3. Each finding below gives the
 failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
 run that covers it. Runs and their results are listed
 in ``runs/``.
@@ -369,3 +372,49 @@ in ``runs/``.
      - The Modes section names the exception and its reason: the macros stay clocked and
        deselected in shift and in capture.
      - document
+   * - CMP-1
+     - crx_compact's clock plan bounds the insertion delay by distances from the root, but
+       the SRAM ports take clk_core through a branch of their own, which the tree builder
+       made nine levels deep over the whole die (16,977 um of wire for 20 gates), so bank 8's
+       clk0 is reached through about 5.4 mm of tree against 2,037 um by distance. At ss,
+       clk_core arrived last at ``u_bank8/u_macro/clk0`` after 3.789 ns, with a skew of
+       0.662 ns, over the limits of 3.5 and 0.6 ns, and 13 of the 20 SRAM clock pins were past
+       3.5 ns (crx 3.277 and 0.275 ns). The clock tree stage left the branch 0.355 ns after the
+       registers (crx 0.030 ns) and delays only a branch that comes early. Sign-off does not
+       measure insertion and passed.
+     - high
+     - On crx_compact the 20 port gates stay sinks of the register tree
+       (``sram_gates_in_tree``), since no setting of the separate branch (larger cells,
+       shorter spacing, sharper slews, wider wires) brought its latest pin under 3.5 ns in
+       the trials of run 16. crx keeps its branch. Leaves whose registers see more than
+       0.2 ns of slew at ss then take a larger cell, since sign-off's slew limit of 150 ps
+       at tt failed on 46 register clock pins (159 ps). At ss clk_core's latest arrival is
+       now 3.421 ns and its skew 0.411 ns, at ff 1.348 and 0.158 ns.
+     - ``make clock-checks`` with the derivative's layout settings, as ``make
+       compact-own-checks`` runs it (run 16): fails at ss on the first routed layout, passes
+       on the final one at ss and ff.
+   * - CMP-2
+     - ECO2-1 (the five event flops outside the scan chains) does not apply to crx_compact.
+       There the five event registers, ``u_host/u_registers/counted_event[0]`` to ``[4]``,
+       are ordinary flops of the patched RTL, and scan replacement makes them sdfrtp_1 scan
+       flops. All five stand in chain 0 (clk_core, 2,015 flops), at places 313 to 315, 317 and
+       397 from ``scan_in[0]``, in the stitched and in the final netlist.
+     - none
+     - Open. The exception stays with crx release 2.1, and the derivative's documents should
+       not repeat it.
+     - ``make compact-scan-flush`` and ``make compact-scan-flush-final`` (every chain as
+       stitched, these five flops included)
+   * - CMP-3
+     - On crx_compact the register file's reset, launched by its synchronizer at a clk_core
+       edge, clears ``u_host/u_registers/counter[144]``, whose clear arc and the counter's
+       increment logic reach ``counter[142]``'s D pin 0.382 ns after the next edge's setup
+       time at ss (``make reset-arcs``, run 16; in crx release 2.1 such paths met setup by
+       1.667 ns, ECO-3), and the report failed on it. The same assertion clears
+       ``counter[142]`` about 8 ns before that edge, so the late data is never sampled.
+     - none
+     - The reset-arc report puts an end that every reset pin of the same assertion clears
+       before the data's required time, on its latest path from the same launch, in a kind
+       of its own (held), which it lists and does not judge. 600 of the 844 clocked
+       same-clock ends of that root are held; the other 244 meet setup by 3.145 ns.
+     - ``make reset-arcs`` on each layout, and ``make eco2-window`` on the derivative, whose
+       counters keep their value or one more at every offset at ss and ff (run 16)

@@ -556,3 +556,97 @@ corner within 6.4 ps, and setup and hold arcs within 1.5 ps (``make check-views`
 The view sessions time two inputs of a gate that carry one signal one by one, as sign-off
 does. Before that change the setup arc of ``record_ready`` read 21.9 ps above the block at
 ss (run 11). The die's size is given in the specification (crx specification, Floorplan).
+
+crx_compact
+===========
+
+``crx_compact`` (release 3.0) has the ports, clocks, modes, constraints and pin order of
+release 2.1 on a smaller outline, so a chip takes it with a new floorplan slot and new pin
+positions but no change to its wiring or constraints. Figures are from run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crx (release 2.1)
+     - crx_compact (release 3.0)
+   * - Die
+     - 3432.06 x 2146.08 um
+     - 2910.88 x 1819.68 um
+   * - Core
+     - 3411.82 x 2124.32 um
+     - 2890.64 x 1797.92 um
+   * - Supply pins
+     - met5 straps, vccd1 and vssd1
+     - met5 straps, vccd1 and vssd1, 66 shapes each
+
+Each pin keeps its edge and its place in the pin order, and the pin generator places them
+for the new edges one met2 (north and south) or met3 (east and west) track apart.
+``doc/crx_compact_pins.tsv`` gives every pin's layer and shape, written by ``make
+compact-pin-table`` from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Centres of the first and last pin (um)
+   * - North
+     - AHB-Lite, ``hclk`` first
+     - 88
+     - x = 20.93 to 60.95
+   * - South
+     - ``reset_n`` to ``clk_core``
+     - 21
+     - x = 1460.73 to 1477.29, ``clk_core`` at 1477.29
+   * - West
+     - ``sample_*``
+     - 44
+     - y = 1021.70 to 1050.94
+   * - East
+     - ``record_*``, ``record_ready`` first
+     - 35
+     - y = 976.14 to 999.26
+
+The chip balances its neighbours against the mean clock arrival at the block's registers,
+which the derivative's hand-off timing models and SDCs carry (``build/compact/handoff``,
+written by ``make compact-own-checks``). Late arrivals from the clock pins, with the constraints' derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ss mean
+     - tt mean
+     - ff mean
+   * - func
+     - clk_core
+     - 3.350
+     - 1.869
+     - 1.246
+   * - func
+     - clk_acq
+     - 3.298
+     - 1.833
+     - 1.231
+   * - func
+     - clk_bit
+     - 3.301
+     - 1.808
+     - 1.202
+   * - func
+     - hclk
+     - 0.875
+     - 0.502
+     - 0.343
+   * - shift
+     - clk_core
+     - 3.317
+     - 1.845
+     - 1.235
+
+Unlike crx, the SRAM port gates of crx_compact are sinks of the register tree. At ss
+clk_core's arrivals at its registers and SRAM clock pins spread from 3.010 to 3.421 ns, and
+at ff from 1.190 to 1.348 ns (crx design review, CMP-1).

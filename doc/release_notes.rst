@@ -2,6 +2,56 @@
 crx release notes
 =====================
 
+Release 3.0
+===========
+
+Release 3.0 is ``crx_compact``, the block on a smaller outline for a cost-reduced chip. It
+is release 2.1's RTL (``rtl/`` with ``eco/eco2_rtl.patch``) synthesized afresh and laid out
+by the stages of crx with the numbers of ``flow/settings/crx_compact.tcl`` (``make
+compact-gds``). Its function, ports, clocks, modes, constraints and pin order are those of
+release 2.1. The die is 2,910.88 x 1,819.68 um, 5,296,870 um2 at 1.5997:1, 28% smaller than
+crx's (crx specification, Floorplan of crx_compact). ``signoff run signoff/crx_compact.toml
+--record`` gives SIGNOFF PASS with 29 checks: setup +1.241 ns, hold +0.164 ns, power
+60.05 mW, macro power 30.55 mW, DRC and LVS clean (run 16). The layout is that of commit
+0beb14c.
+
+Changes since release 2.1
+-------------------------
+
+- The outline, the macro places and the pin positions are new. Each pin keeps its edge and
+  its place in the pin order, and the pin generator places the pins for the new edges
+  (``doc/crx_compact_pins.tsv``). ``make lef-compare`` holds the abstract to release 1.2's
+  by pin names, directions, edges, layers and order along each edge.
+- Bank 8 stands upright at the band's west end and the context memory, mirrored, at its
+  east end. Banks 0 to 3 and 4 to 7 keep their rows and orientations.
+- The SRAM port gates are sinks of the register tree, where crx gives them a branch of their
+  own, and leaves over 0.2 ns of clock slew at ss take a larger cell (CMP-1).
+- ECO 2's five event flops are ordinary flops of the RTL, so they are scan flops in chain
+  0 and scan is full again. ECO2-1 does not apply (CMP-2).
+- Each spare-cell group also holds a scan flop with reset (sdfrtp_1), tied and outside the
+  chains, so that a later metal-only change can put a new flop into a chain. The layout
+  holds 22 groups.
+- The reset-arc report lists a register that the same assertion clears before its capture
+  edge as held and does not judge it (CMP-3).
+
+Build and sign-off
+------------------
+
+``make compact-gds`` builds the layout in ``build/compact`` on the patched copy of the RTL
+that ECO 2 uses, ``make compact-signoff`` signs it off with the release bars, and ``make
+compact-own-checks`` runs the own checks on it. ``make signoff`` now rebuilds and signs off
+releases 2.0, 2.1 and 3.0 and runs the own checks of each. Releases 2.0 and 2.1 are rebuilt
+byte for byte by the shared stages. CI adds the derivative's flow to the stitched placement
+with its floorplan check, equivalence proof and early sign-off (``compact-ci-flow``).
+
+Known limits
+------------
+
+- The unit order of the plan is not held by fences. Placed by density, the units come out
+  in the order of the data (run 16).
+- The limits of release 2.1 stand: typical-only SRAM views, no metal fill, the CRC and
+  whitening checked against the project's own models only.
+
 Release 2.1
 ===========
 
@@ -13,6 +63,8 @@ cell is added, removed, moved or resized, and met5 and via4 are unchanged, so on
 masks of the signal layers change. The outline, pins, pin order and abstract are those of
 releases 1.2 and 2.0. ``signoff run signoff/crx_eco2.toml`` signs off the ECO's layout
 (SIGNOFF PASS, 30 checks, setup +2.103 ns, hold +0.109 ns, power 60.26 mW; run 15).
+The release's commit is d450579, and the ECO's layout is that of commit 63e0dbe, unchanged
+since.
 
 Changes since release 2.0
 -------------------------
@@ -28,12 +80,166 @@ Changes since release 2.0
 - The five new flops are not scan flops and stay outside the chains (ECO2-1).
 - The gate-level SDFs carry the delays of the set and reset arcs, which they held at 0.
 
+Build and sign-off
+------------------
+
+Release 2.0 (commit 63c82f4) is the base. ``rtl/`` and ``tb/`` hold its RTL and bench,
+which the sign-off's lock check holds unchanged, and make rebuilds its layout. At the
+commits of releases 1.0 to 1.2 that check alone fails. The change is
+``eco/eco2_rtl.patch``, which make applies to a copy under ``build/eco2``, and the scripted
+stages ``flow/eco2.tcl`` and ``flow/eco2_route.tcl`` on release 2.0's routed database.
+``make gds`` builds release 2.0's layout from the RTL through routing and the stream in
+about three minutes on 8 threads, and ``make eco2-gds`` applies ECO 2 to it in about a
+minute more.
+
+``signoff run signoff/crx_eco2.toml --record`` on the ECO's layout of commit 63e0dbe gave
+SIGNOFF PASS with 30 checks. The check ``frozen`` found no cell added, removed, moved or
+resized and 27 nets rerouted, the design's count. Setup was +2.103 ns, hold +0.109 ns, and
+release 2.0's power goals were met (60.26 mW). ``runs/signoff.csv`` holds these figures
+beside release 2.0's. Release 2.0's own sign-off, ``signoff run signoff/crx.toml``, still
+passes on the layout that make rebuilds from ``rtl/``.
+
+``make signoff`` rebuilds both layouts from a clean checkout and runs release 2.0's whole
+sign-off and ECO 2's with the release bars (``--release``). It then runs the project's own
+checks on each layout, and each of them runs before a miss of another stops make:
+
+- equivalence of the stitched and the routed netlist with the RTL (the patched copy for
+  the ECO)
+- the divider, four-state, power-up and SRAM idle simulations
+- the scan flush through the stitched and the routed netlist
+- the clock checks with pulse widths
+- the path, port, reset-tree, reset-arc and SRAM slew reports
+- the views and their check, and the abstract comparison with release 1.2, built from its
+  commit
+- density, and power of release 2.0
+- the bench's powerup run on the routed netlist with its delays at ss and ff
+- the reset-window runs at ss and ff
+- the counter-window runs, which must pass on the ECO's layout and fail on release 2.0's
+
+A clean clone of d450579 ran ``make signoff`` on 8 threads (the sign-off on 12) in 131
+minutes and ended without an error. It rebuilt run 14's DEF and netlist byte for byte
+(sha256 35f2eb9e... and 21712480...) and ECO 2's DEF and netlist byte for byte
+(6db1dfb9... and 43ff34a6...). Release 2.0's sign-off gave SIGNOFF PASS (30 checks) and
+ECO 2's release run SIGNOFF PASS (31 checks, record 16 of 16). Every own check on both
+layouts passed. The counter-window runs passed on the ECO's layout and failed on release
+2.0's at ss and ff, for the defect alone.
+
+``make ci``, the test command, has eight parts in this release: ci-function, ci-flow,
+divider-sim, xprop, scan-flush, powerup, sram-idle and eco2-bench. ``.ci/run`` installs what
+the checks use and runs the parts one by one, counting them. They are the sign-off
+command's function checks (lock, design, bench, coverage, mutants), the flow through
+placement and scan stitching, the floorplan and scan check, the equivalence of the
+stitched netlist with the RTL, the early sign-off of the constraints and taps on the
+stitched layout, the divider and reset simulations, the scan flush, the power-up starts,
+the SRAM idle runs, and the sign-off command's function checks (lock, design, bench) on
+ECO 2's patched copy of the RTL. CI with its eighth part was not timed on an idle machine
+in this release. The added part runs the bench of 16 runs once.
+
+``make eco2-views`` writes release 2.1's views from the ECO's signed-off layout into
+``build/eco2/handoff/``, reads each back against the layout (``check-views``) and holds
+the abstract to release 1.2's (``lef-compare``). The files are those of release 2.0 (crx
+integration notes, Hand-off views).
+
+Figures
+-------
+
+The figures come from run 15 unless stated otherwise. A metal-only change keeps run 14's
+cells, outline and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Cells
+     - 33,684 from synthesis of the patched RTL (release 2.0: 33,718), 46,658 placed,
+       among them 333 spare cells, seven of them wired in, and 37 tie cells
+   * - Metal-only change
+     - no cell added, removed, moved or resized, met5 and via4 unchanged, 27 nets
+       rerouted (sign-off ``frozen``)
+   * - Outline and pins
+     - SIZE, pin order and pin shapes equal to release 1.2's (``make lef-compare``)
+   * - Outline
+     - 3432.06 x 2146.08 um, 7,365,475 um2, 1.6:1 with the long side east-west
+   * - Utilization at the floorplan
+     - 43.99% (run 14, floorplan stage)
+   * - Setup
+     - +2.103 ns worst (func, ss), shift +6.755 ns
+   * - Hold
+     - +0.109 ns worst (ff, both modes), release 2.0 +0.169 ns
+   * - Insertion delay, clk_core pin to every flop and SRAM clock pin
+     - 3.313 ns at ss (clk_acq), 1.305 ns at ff (``make clock-checks``)
+   * - Skew within each domain
+     - 0.275 ns at ss (clk_core with its SRAMs)
+   * - Crossing arrival difference, clk_acq and clk_bit to and from clk_core
+     - 0.169 ns at ss, 0.096 ns at ff
+   * - Pulse width and period at every flop, clock gate and SRAM clock pin
+     - met against their Liberty views, worst slack 4.51 ns at ss (SRAM clock high phase,
+       46.2% duty)
+   * - Power, four-channel workload
+     - 60.26 mW in sign-off, with 30 mW for the SRAMs' drop, and 30.25 mW at tt in the
+       project's own estimate (run 14)
+   * - SRAMs' own power
+     - 0.55 mW in sign-off's per-instance report, an estimate from typical views
+   * - Static IR drop per rail, SRAMs at 3 mW
+     - 0.015% in sign-off, 0.47% in the project's own estimate at tt (run 14), both
+       estimates from typical SRAM views
+   * - Counter between ``reset_n`` falling and the register file's reset
+     - old value or one more in 500 of 500 trials at ss and at ff, every read too
+       (``make eco2-window-eco``), where release 2.0 fails 107 and 35
+       (``make eco2-window-release-2.0``)
+   * - Reset at any phase of its clock
+     - reset-window runs pass at ss and ff on the ECO's layout, 642 offsets each, with
+       no partial or phantom FIFO entry (``make reset-window``)
+   * - SRAM port left selected with its clock stopped
+     - none in eleven bench runs, and the run fails without the extra edge
+       (``make eco2-sram-idle``)
+   * - Global route
+     - 0 edges over the reserve
+   * - Routing, met1 to met4 with met5 for power only
+     - 0 violations, 0 antenna violations
+   * - DRC and LVS
+     - pass, SRAMs as black boxes
+   * - decode_cycles, longest S=8 packet
+     - 4,239 (bench run ``workload``)
+   * - Bench runs, RTL and netlists
+     - all pass, the gate-level runs from random starts too
+   * - Line and branch coverage
+     - 96.98% of lines, 95.74% of branches
+   * - Mutants caught
+     - 93% (28 of 30), 85% (17 of 20 in control)
+
 Known limits
 ------------
 
-- The SRAMs have typical views only; every SRAM timing and power figure is an estimate.
-- The block holds no metal fill, and the chip's fill must cover the block's area.
-- The CRC and whitening are checked against independently written models only.
+- The five event flops of ECO 2 are spare flops without scan and stay outside the scan
+  chains, the one exception to full scan (crx design review, ECO2-1). The scan flush
+  through all eight chains passes on the ECO's netlist.
+- The counter-window runs sweep one increment (0x7F to 0x80) and one hclk phase. Every read
+  in the window was answered OKAY, so the ERROR answer went unexercised. The new flops'
+  metastability was not characterized.
+- ECO 2 lowers the worst hold slack from +0.169 to +0.109 ns, on the path from
+  ``ev_refused`` to its new flop, and doubles the slew of one reset leaf to 0.72 ns at ss.
+- The held wordline of PWR-1 was found in the kit's macro netlist and shown with a monitor
+  in the cycle models (``make sram-idle``). No circuit simulation of the disturb was run.
+- The gate-level runs keep one clock phase between hclk and clk_core, so the hclk
+  synchronizers' windows are only partly exercised there.
+- The SRAMs have typical views only, so every SRAM timing, power and drop figure is an
+  estimate.
+- The block holds no metal fill and every layer is under the kit's density minimum. The
+  chip's fill must cover the block's area (crx integration notes, Metal fill and density).
+- The placement does not hold the plan's unit order, because unit regions overflowed in
+  the channels between banks (run 08). It was not tried again for release 2.0. In
+  sign-off's per-instance report the switching power of all signal nets is 1.14 of the
+  60.2 mW, the clock tree's 8.2 mW aside, so shorter nets between units would save little.
+- 326 spare cells remain after ECO 2 used seven.
+- Five mutants survive that no port shows (run 10).
+- The rtl check of sign-off leaves 69 compare points of the first pass's correlation
+  registers to random cycles. The project's equivalence check proves the whole netlist.
+- The CRC and whitening are checked against independently written models only, with no
+  vectors from the Core specification.
+- The named-risk report reads setup and hold in one session with both corners loaded. Its
+  slacks equal those of the one-corner path reports.
 
 Release 2.0
 ===========
@@ -45,9 +251,12 @@ from 102.2 to 60.2 mW in sign-off (the SRAMs' own share from 43.0 to 0.55 mW). T
 throughput and latency at the ports are those of release 1.2: the bench of release 1.2
 passes unchanged and decode_cycles stays 4,239. The layout signs off in func and shift at
 ss, tt and ff (SIGNOFF PASS, 29 checks, setup +2.103 ns, hold +0.169 ns; run 14), and the
-release run on the same layout passes too (SIGNOFF PASS, 30 checks, record compared). A
-clean clone of 63c82f4 rebuilt the layout byte for byte with ``make signoff``, which ended
-without an error.
+release run on the same layout passes too (SIGNOFF PASS, 30 checks, record compared). The
+release's commit is 63c82f4, and its layout is that of commit 74eabca, unchanged since.
+
+The RTL was frozen at run 05, and the floorplan keeps the die of RTL freeze. ECO 1 and the
+power change of this release are among the changes since, each with its reason in the
+specification (crx specification, RTL freeze).
 
 Changes since release 1.2
 -------------------------
@@ -64,6 +273,21 @@ Changes since release 1.2
   stand over the band for a later metal-only change, inputs tied low.
 - The abstract keeps release 1.2's SIZE, pin order and every pin shape; the timing models,
   SPEF and netlists are new.
+
+Build and sign-off
+------------------
+
+A clean clone of 63c82f4 ran ``make signoff`` on 8 threads in 66 minutes and ended without
+an error. It rebuilt run 14's DEF and netlist byte for byte (sha256 35f2eb9e... and
+21712480...), and the whole sign-off gave SIGNOFF PASS (30 checks, record 16 of 16). Every
+own check passed: both equivalence proofs, the simulations, the scan flush through both
+netlists, the clock checks at ss and ff, the reports, the views and their check, the
+abstract comparison with release 1.2 built from its commit, density, power, the gate-level
+powerup runs at ss and ff, and the reset-window runs at ss and ff. ``make views`` writes
+the views of this layout into ``build/handoff/`` (crx integration notes, Hand-off views).
+
+A clean clone of 8d4012f passed ``.ci/run``, all seven parts, in 15.5 minutes on an idle
+machine of 15 cores, the mutant runs taking 6.8 minutes of it.
 
 Known limits
 ------------
@@ -84,7 +308,8 @@ the routed database: 58 cells added, 33 removed, none moved, 140 nets rerouted, 
 ports, pins, pin order, outline and placement held to release 1.1's. The ECO's layout
 signs off in func and shift at ss, tt and ff (SIGNOFF PASS on ``crx_eco1``, 30 checks,
 setup +1.996 ns, hold +0.165 ns; run 13), and the release run on a clean clone's rebuild
-of it passes too (SIGNOFF PASS, 31 checks, record compared).
+of it passes too (SIGNOFF PASS, 31 checks, record compared). The release's commit is
+84e0cae.
 
 Changes since release 1.1
 -------------------------
@@ -125,7 +350,8 @@ Release 1.1 is the frozen RTL of release 1.0 laid out again (run 11) with correc
 hand-off views and a bench that drives and samples the ports as the chip's neighbours do.
 The RTL and the die are unchanged. The layout signs off in the modes func and shift at ss,
 tt and ff (SIGNOFF PASS, setup +1.997 ns, hold +0.176 ns), and the release run on a clean
-clone's rebuild of it passes too (SIGNOFF PASS, 30 checks, record compared).
+clone's rebuild of it passes too (SIGNOFF PASS, 30 checks, record compared). The release's
+commit is 4665141.
 
 Changes since release 1.0
 -------------------------
@@ -166,8 +392,9 @@ Release 1.0
 Release 1.0 is the first hand-off of ``crx`` to chip integration: the six-channel receiver
 at full size (33,654 cells from synthesis, 44,830 after placement, clock trees and repair,
 and ten SRAMs), routed on the floorplan of RTL freeze and signed off in the modes func and
-shift at ss, tt and ff, also with the release bars (run 09). The views are built by ``make views`` from committed files
-and described in the integration notes (crx integration notes, Hand-off views).
+shift at ss, tt and ff, also with the release bars (run 09). The views are built by
+``make views`` from committed files and described in the integration notes (crx
+integration notes, Hand-off views). The release's commit is c67f2e0.
 
 Changes since the first routed layout
 -------------------------------------
@@ -178,7 +405,8 @@ Changes since the first routed layout
 - Placement spreads the logic over the band at a density of 0.35, and the wide resets get
   buffer trees split by location. Global route ends with no edge over its reserve.
 - The SRAM address and mask pins are held to 0.15 ns of slew by the flow.
-- The outline of RTL freeze, 3432.06 x 2146.08 um, is kept by the floorplan.
+- The outline of RTL freeze, 3432.06 x 2146.08 um (7,365,475 um2), is kept by the
+  floorplan.
 - Setup margin at ss rose from 1.279 to 1.753 ns and hold margin at ff from 0.118 to
   0.145 ns (sign-off); the latest clock arrival at ss is 3.31 ns, against 3.28 ns before.
 - The bench gained the runs ``margins`` and ``powerup``; mutants caught rose to 28 of 30 and

@@ -1514,6 +1514,202 @@ of the ungated clk_core tree and its reset on the nearest leaf of the register f
 reset. The five flops are not scan flops and stay outside the chains, so scan can neither
 load nor observe them directly. The other 326 spare cells stay tied.
 
+Floorplan of crx_compact
+========================
+
+``crx_compact`` (release 3.0) is release 2.1's RTL synthesized afresh and laid out by the
+stages of crx on a die of at most 5,300,000 um2, 1.6:1 with the long side east to west. The
+bank rows and their channels set the width, and the ratio sets the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Bank row
+     - 2822.4 um
+     - four banks of 683.1 um with gaps of 20, 50 and 20 um
+   * - Core width
+     - 2890.64 um, 6,284 sites
+     - west channel of 56.12 um, bank row and east end of 12.12 um
+   * - Core height
+     - 1797.92 um, 661 rows
+     - die width / 1.6 less the margins, in whole rows
+   * - Die
+     - 2910.88 x 1819.68 um, 5,296,870 um2, 1.5997:1
+     - core with the margins of crx
+   * - Standard-cell area
+     - 0.4370 mm2
+     - synthesis of run 16
+   * - Utilization
+     - 61.35%
+     - (cells + 2.7516 mm2 of macros) / 5.197 mm2 of core
+
+Banks 0 to 3 stand along the north edge (MX) and banks 4 to 7 along the south edge (R0). With
+an edge distance of 35 um and the read edges snapped as in crx, the rows span y = 46.56 to
+463.10 um and 1351.60 to 1768.14 um, and the band between them is 888.5 um tall. Every macro
+has a halo of 15 um on each side, and soft blockages cover the gaps between banks. With a
+halo of 10 um north and south, global route left one gcell edge over the reserve at bank 8's
+north-east corner, where its read select and read clock pins stand (run 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Rows
+     - Carries
+   * - West of banks 0 and 4
+     - 56.12 um
+     - 41.12 um
+     - AHB ports, write controls of banks 0 and 4
+   * - Banks 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - 20 um
+     - none
+     - read controls of the bank to the west, write controls of the bank to the east
+   * - Banks 1 and 2, 5 and 6
+     - 50 um
+     - 20 um
+     - the same, and in the south row the south ports and clk_core
+   * - East of banks 3 and 7
+     - 12.12 um
+     - none
+     - read controls of banks 3 and 7
+   * - South and north edges
+     - 35.68 and 40.66 um
+     - 7 and 9 rows
+     - registered write bus
+
+The 88 AHB ports take 40.5 um at one met2 track, and the pin generator keeps them 10 um from
+the core corner and 5 um from bank 0. The middle gap is wider because the south ports enter
+there and clk_core runs up it, and its rows hold an SRAM port's clock gate and the port
+buffers. The write bus holds 32 data, 4 mask and 2 address bits for the pins on each bank's
+die-edge side.
+
+Bank 8 and the context memory stand upright, centred on the line 120 um plus half a bank
+above the south row, with their top edges snapped like the read edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - Bank 8
+     - R0
+     - 66.24 to 749.34
+     - 584.76 to 1001.30
+   * - Context memory
+     - MY
+     - 2288.04 to 2767.82
+     - 590.00 to 987.50
+
+Bank 8 is in line with the rows' west ends. The context memory stands at the band's east end,
+133 um from the core's east edge, which leaves room for the east ports and the output. It is
+mirrored so that its read address, select and clock face west towards the context manager.
+The logic can then follow the data, with the first pass west of x = 1,500 um, the write
+path, bank arbiter and context manager at the centre, and the decoders and output in the
+east. In the trials of run 16 with both macros at the west end, the first pass straddled the
+context memory's east edge with its ingress at the memory's north-east corner, and global
+route left gcell edges over the reserve at its corners.
+
+The pin generator places the pins for this outline, one met2 (north and south) or met3
+(east and west) track apart or more, where crx keeps release 1.2's pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Range
+   * - North
+     - AHB-Lite
+     - 88
+     - x = 20.12 to 61.24 um
+   * - South
+     - clk_core, reset_n, divider_sync, scan
+     - 21
+     - x = 1457.44 to 1497.44 um, clk_core at the gap's centre
+   * - West
+     - ``sample_*``
+     - 44
+     - y = 1021.30 to 1331.60 um
+   * - East
+     - ``record_*``
+     - 35
+     - y = 809.84 to 1009.84 um
+
+The power grid is that of crx. Every macro is upright, so each met5 strap that crosses one
+joins both sides of its ring. The drop estimate assumes that the top feeds each met5 strap
+at the block's east and west edges only. It takes the power goal of 65 mW at 1.60 V as 3 mW
+in each SRAM and 35 mW of logic spread evenly over the band, and the worst strap crosses the
+band, bank 8 and the context memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+     - Derivation
+   * - Logic current per strap
+     - 0.67 mA
+     - 35 mW / 1.60 V over 888.5 / 27.2 = 32.7 strap pitches
+   * - SRAM current per strap
+     - 0.25 mA
+     - 3 mW / 1.60 V over the 15.3 pitches of bank 8 and the 14.6 of the context memory
+   * - Strap resistance
+     - 51.5 ohm
+     - 2890.64 by 1.6 um of met5 at 0.0285 ohm per square (the kit's nominal technology LEF)
+   * - Drop at the strap's middle
+     - 5.9 mV, 0.37%
+     - 0.92 mA x 51.5 ohm / 8, an even load fed at both ends
+
+The limit is 3% on each rail, and even the whole current at the strap's middle gives 0.74%.
+
+The clock root is the ``clk_core`` pin at the centre of the middle gap. The three clock gates
+stand side by side at the band's centre above the middle gap, 907 um from the root (1,073 um
+in crx). Unlike crx, the 20 SRAM port gates are sinks of the register tree and get no branch
+of their own. On this outline the separate branch reached them 0.355 ns after the registers
+over a tree that ran out to the die's edges and back, and clk_core's latest arrival at ss
+was 3.789 ns (run 16, crx design review CMP-1). As sinks of the register tree they are
+balanced with the registers. After the tree, every leaf whose registers see more than
+0.2 ns of clock slew at ss takes the next larger cell (``clock_leaf_slew``), which keeps
+the register clock slew at tt under sign-off's 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late arrival from the clk_core pin (run 16)
+     - ss
+     - ff
+   * - clk_core, earliest to latest, SRAM clock pins included
+     - 3.010 to 3.421 ns
+     - 1.190 to 1.348 ns
+   * - clk_core skew
+     - 0.411 ns
+     - 0.158 ns
+   * - clk_acq and clk_bit, latest
+     - 3.389 and 3.357 ns
+     - 1.341 and 1.279 ns
+
+The limits are 3.5 ns of insertion and 0.6 ns of skew (see Insertion delay and skew).
+
+The units are not fenced but placed by their connections, at a target density of 0.40
+(0.35 in crx) because the band is smaller, with one site of padding on either side of each
+cell, which cleared the last single-track overflows between the first pass and the centre
+(run 16). The unit order of the plan was tried again with inclusive regions sized from
+each unit's placed area in run 14 at a density of 0.385. It does not hold on this outline:
+the host and first pass, fenced in the strip above bank 8, sent every bus to the centre
+through that strip, and global route left 1,116 gcell edges over the reserve there (run 16).
+Placed by density alone, the units come out in the order of the data all the same, as the
+table of run 16 shows. Spare cells are placed as in crx (see Spare
+cells), and the band leaves room for 22 groups. Each group also holds a scan flop with
+reset (sdfrtp_1), tied like the rest and left outside the chains, so that a later
+metal-only change can connect a new register into a chain.
+
 Verification
 ============
 

@@ -163,3 +163,14 @@ survivors that remain.
      - 0
      - 33,684 (reference) / 46,658
      - 587,924
+   * - `16 <16_compact_floorplan.rst>`_
+     - release 2.1's RTL (the patched copy), crx_compact
+     - floorplan trials to global route, the final layout routed, whole sign-off of
+       ``crx_compact`` (PASS)
+     - +1.384 (sign-off +1.241)
+     - 0
+     - +0.177 (sign-off +0.164)
+     - 0 edges (48 on the first floorplan)
+     - 0
+     - 33,694 / 45,846
+     - 585,967
