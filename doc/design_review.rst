@@ -414,7 +414,8 @@ in ``runs/``.
      - none
      - The reset-arc report puts an end that every reset pin of the same assertion clears
        before the data's required time, on its latest path from the same launch, in a kind
-       of its own (held), which it lists and does not judge. 600 of the 844 clocked
-       same-clock ends of that root are held; the other 244 meet setup by 3.145 ns.
+       of its own (held), which it lists and does not judge. On the final layout 600 of the
+       844 clocked same-clock ends of that root are held (worst -0.227 ns); the other 244
+       meet setup by 2.980 ns.
      - ``make reset-arcs`` on each layout, and ``make eco2-window`` on the derivative, whose
        counters keep their value or one more at every offset at ss and ff (run 16)

@@ -345,15 +345,54 @@ the own clock checks:
    * - Hold
      - +0.109 ns
      - +0.164 ns
-   * - Crossing arrival difference at ss
-     - 0.169 ns
-     - see own checks below
+   * - Crossing arrival difference, ss and ff
+     - 0.169 ns, 0.096 ns
+     - 0.190 ns, 0.120 ns
    * - Power, of it SRAMs and clock
      - 60.26 mW, 30.55 mW, 11.57 mW
      - 60.05 mW, 30.55 mW, 10.80 mW
    * - Static IR drop (below met5)
      - 0.274 mV, 0.015%
      - 0.299 mV, 0.017%
+
+Own checks
+==========
+
+``make compact-own-checks`` on the final layout, with the sign-off run's parasitics and
+clock arrivals, passed every part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan check
+     - PASS: utilization 61.35%, 1.5997:1, 5,296,870 um2, every flop a scan flop but the
+       44 spares
+   * - equivalence, stitched and routed netlist against the patched RTL
+     - proved
+   * - scan flush, stitched and routed netlist
+     - PASS, 8 chains, 11,016 flops (the 22 spare scan flops outside)
+   * - divider, four-state, power-up (10 starts) and SRAM idle runs
+     - PASS; the SRAM wrappers without their deselecting edge fail as they must
+   * - clock checks at ss and ff
+     - latest 3.421 and 1.348 ns, skew 0.411 and 0.158 ns, crossings 0.190 and 0.120 ns,
+       pulse widths met
+   * - path, port, reset-tree, reset-arc and SRAM slew reports
+     - PASS; worst setup +1.415 ns (func, ss, own extraction), hold +0.177 ns
+   * - views and check-views
+     - PASS, every port within the tolerance
+   * - lef-compare by edges with release 1.2's abstract
+     - PASS: W 44, E 35, S 21, N 88 pins on their edges in their order
+   * - own power at tt
+     - 30.07 mW in cells and SRAM views, 59.7 mW with each SRAM at 3 mW; grid drop
+       1.5 mV (0.08%)
+   * - gate-level power-up runs with delays
+     - PASS at ss (53 violations, all at a register's first clock edge) and ff (none)
+   * - reset-window runs
+     - PASS at ss and ff
+   * - counter-window runs
+     - PASS at ss and ff, 500 of 500 trials kept, every read okay
 
 Not checked
 ===========

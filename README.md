@@ -33,12 +33,12 @@ the commit whose clean clone ran it. `runs/signoff.csv` holds the sign-off figur
 | Hold, both modes, ss, tt and ff | met | +0.109 ns (run 15, 63e0dbe) | +0.164 ns (run 16, 0beb14c) |
 | Insertion delay | 3.5 ns | 3.313 ns (run 15, d450579) | 3.421 ns (run 16, 0beb14c) |
 | Skew within a domain | 0.6 ns | 0.275 ns (run 15, d450579) | 0.411 ns (run 16, 0beb14c) |
-| Crossing arrival difference | 0.5 ns | 0.169 ns (run 15, d450579) | TBD (run 16, 0beb14c) |
+| Crossing arrival difference | 0.5 ns | 0.169 ns (run 15, d450579) | 0.190 ns (run 16, 0beb14c) |
 | Pulse width at clock pins | Liberty views | met (run 15, d450579) | met (run 16, 0beb14c) |
 | Power, four-channel workload | 65 mW | 60.26 mW (run 15, 63e0dbe) | 60.05 mW (run 16, 0beb14c) |
 | SRAMs' own power | 4.3 mW | 0.55 mW, estimate (run 15, 63e0dbe) | 0.55 mW, estimate (run 16, 0beb14c) |
 | Static IR drop per rail | 3% | 0.015%, estimate (run 15, 63e0dbe) | 0.017%, estimate (run 16, 0beb14c) |
-| Counter after `reset_n` falls | old value or one more | met (run 15, d450579) | TBD (run 16, 0beb14c) |
+| Counter after `reset_n` falls | old value or one more | met (run 15, d450579) | met, 500 of 500 trials at ss and ff (run 16, 0beb14c) |
 | Reset at any phase | no partial FIFO entry | pass at ss and ff (run 15, d450579) | pass at ss and ff (run 16, 0beb14c) |
 | SRAM port selected, clock stopped | never | none (run 15, d450579) | none (run 16, 0beb14c) |
 | Global-route overflow | 0 edges over the reserve | 0 edges (run 15, 63e0dbe) | 0 edges (run 16, 0beb14c) |
