@@ -330,6 +330,12 @@ the own clock checks:
    * - Standard-cell area
      - 587,924 um2
      - 585,967 um2
+   * - Buffers, inverters, hold buffers
+     - 5,982, 8,894, 1,282
+     - 6,185, 8,088, 1,380
+   * - Clock-tree cells
+     - 1,032
+     - 990
    * - Clock tree
      - SRAM gates on a branch of their own
      - SRAM gates in the register tree, 260 leaves enlarged
@@ -383,7 +389,8 @@ clock arrivals, passed every part:
    * - views and check-views
      - PASS, every port within the tolerance
    * - lef-compare by edges with release 1.2's abstract
-     - PASS: W 44, E 35, S 21, N 88 pins on their edges in their order
+     - PASS: W 44, E 35, S 21, N 88 pins on their edges in their order; with ``haddr[0]``
+       mirrored along the north edge (``make lef-compare-moved-pin``) it fails, as it must
    * - own power at tt
      - 30.07 mW in cells and SRAM views, 59.7 mW with each SRAM at 3 mW; grid drop
        1.5 mV (0.08%)
