@@ -1546,6 +1546,11 @@ bank rows and their channels set the width, and the ratio sets the height.
      - 61.35%
      - (cells + 2.7516 mm2 of macros) / 5.197 mm2 of core
 
+The outline stops at the bound of 5.3 mm2. The band cannot lose height, since edge channels
+of 25 um instead of 35 um and a gap of 60 or 100 um instead of 120 um under the band macros
+each left over 100 gcell edges over the reserve in run 16, and the width is set by the four
+banks of a row.
+
 Banks 0 to 3 stand along the north edge (MX) and banks 4 to 7 along the south edge (R0). With
 an edge distance of 35 um and the read edges snapped as in crx, the rows span y = 46.56 to
 463.10 um and 1351.60 to 1768.14 um, and the band between them is 888.5 um tall. Every macro
