@@ -44,6 +44,16 @@ releases 2.0, 2.1 and 3.0 and runs the own checks of each. Releases 2.0 and 2.1 
 byte for byte by the shared stages. CI adds the derivative's flow to the stitched placement
 with its floorplan check, equivalence proof and early sign-off (``compact-ci-flow``).
 
+A clean clone of commit 0beb14c ran ``make signoff`` with 8 threads and 12 sign-off jobs
+in 197 minutes and ended without an error. It rebuilt
+release 2.0's layout (DEF sha256 35f2eb9e), ECO 2's (6db1dfb9) and crx_compact's (85431dcd)
+byte for byte as the working build, and gave SIGNOFF PASS on crx (30 checks), on
+``crx_eco2`` with ``--release`` (31 checks, record 16 of 16) and on ``crx_compact`` with
+``--release`` (30 checks, record 16 of 16). The own checks of all three layouts ran in it
+and passed. CI with its ninth part was not timed on an idle
+machine, since the clean clone took the machine until the session's end; the
+derivative's part alone took 240 s from an empty build beside that run.
+
 Known limits
 ------------
 

@@ -401,6 +401,19 @@ clock arrivals, passed every part:
    * - counter-window runs
      - PASS at ss and ff, 500 of 500 trials kept, every read okay
 
+Clean clone
+===========
+
+A clean clone of commit 0beb14c, with an empty build folder, ran ``make signoff`` in
+197 minutes (8 threads, 12 sign-off jobs), exit 0::
+
+    SIGNOFF PASS crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS crx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS crx_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its routed DEFs and netlists equal the working build's: release 2.0 35f2eb9e and 21712480,
+ECO 2 6db1dfb9 and 43ff34a6, crx_compact 85431dcd and d2e0f61e (sha256, first eight digits).
+
 Not checked
 ===========
 
