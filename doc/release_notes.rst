@@ -50,9 +50,9 @@ release 2.0's layout (DEF sha256 35f2eb9e), ECO 2's (6db1dfb9) and crx_compact's
 byte for byte as the working build, and gave SIGNOFF PASS on crx (30 checks), on
 ``crx_eco2`` with ``--release`` (31 checks, record 16 of 16) and on ``crx_compact`` with
 ``--release`` (30 checks, record 16 of 16). The own checks of all three layouts ran in it
-and passed. CI with its ninth part was not timed on an idle
-machine, since the clean clone took the machine until the session's end; the
-derivative's part alone took 240 s from an empty build beside that run.
+and passed. After it, ``.ci/run`` from a clean clone of commit 761440a, on the
+otherwise idle machine (load 0.05 at its start), passed its nine parts in 1,207 s
+(20.1 minutes); the derivative's part took 240 s from an empty build in an earlier trial.
 
 Known limits
 ------------

@@ -414,6 +414,11 @@ A clean clone of commit 0beb14c, with an empty build folder, ran ``make signoff`
 Its routed DEFs and netlists equal the working build's: release 2.0 35f2eb9e and 21712480,
 ECO 2 6db1dfb9 and 43ff34a6, crx_compact 85431dcd and d2e0f61e (sha256, first eight digits).
 
+``.ci/run`` from a clean clone of commit 761440a, on the otherwise idle machine (load 0.05
+at its start), then passed its nine parts in 1,207 s::
+
+    9 passed, 0 failed
+
 Not checked
 ===========
 
