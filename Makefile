@@ -14,6 +14,9 @@ export FUNC_SDC := constraints/crx_func.sdc
 export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
+# speed grade of the constraints: the layout is made for 100 MHz and signed off at both
+export CRX_GRADE ?= 100
+
 # kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

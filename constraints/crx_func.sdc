@@ -1,5 +1,7 @@
+source constraints/crx_grades.sdc
+
 # clk_core and the divided clocks
-create_clock -name clk_core -period 12.5 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # The divider gates pass every second and every fourth clk_core pulse. clk_acq and
 # clk_bit are timed with clk_core, never grouped.
@@ -14,13 +16,13 @@ create_generated_clock -name clk_bit -master_clock clk_core -source [get_pins $b
     -edges {1 2 9} [get_pins $bit_gate/GCLK]
 
 # ahb
-create_clock -name hclk -period 20.0 [get_ports hclk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 
 # uncertainty: 3% of each period for setup, 0.05 ns for hold
-set_clock_uncertainty -setup 0.375 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.75 [get_clocks clk_acq]
-set_clock_uncertainty -setup 1.5 [get_clocks clk_bit]
-set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $acq_setup_uncertainty [get_clocks clk_acq]
+set_clock_uncertainty -setup $bit_setup_uncertainty [get_clocks clk_bit]
+set_clock_uncertainty -setup $hclk_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
@@ -33,26 +35,26 @@ source /opt/signoff/sdc.tcl
 # west: channelizer samples on clk_acq
 set acq_outside [at_mean_arrival clk_acq]
 set west [get_ports {sample_phase[*] sample_channel[*] sample_valid sample_timebase[*]}]
-set_input_delay {*}$acq_outside -max 11.0 $west
+set_input_delay {*}$acq_outside -max $sample_input_max $west
 set_input_delay {*}$acq_outside -min 0.0 $west
 
 # east: capture dma on clk_core
 set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 5.0 [get_ports record_ready]
+set_input_delay {*}$core_outside -max $record_ready_max [get_ports record_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports record_ready]
 set east [get_ports {record_data[*] record_last record_valid}]
-set_output_delay {*}$core_outside -max 6.0 $east
+set_output_delay {*}$core_outside -max $record_output_max $east
 set_output_delay {*}$core_outside -min 0.0 $east
 
 # south: reset, divider phase and scan at half the clk_core period
 # chain 7 holds the hclk flops, so its scan ports are timed on hclk with the ahb ports
 set south [get_ports {reset_n divider_sync scan_en scan_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 6.25 $south
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $south
 set_input_delay {*}$core_outside -min 0.0 $south
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -max 6.25 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
 # north: ahb-lite slave on hclk

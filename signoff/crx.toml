@@ -4,10 +4,12 @@ design = "design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/crx_func.sdc"]
+vars = { CRX_GRADE = "80" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/crx_shift.sdc"]
+vars = { CRX_GRADE = "80" }
 
 [files]
 synth = "build/synth/crx.v"
