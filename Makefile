@@ -200,8 +200,17 @@ clean-flow: clean-route
 clean-route:
 	rm -rf $(addprefix $(BUILD)/,stitch cts cts_repair global_route antenna detailed_route fill final gds)
 
-# the sign-off command, in parts while working
+# the sign-off command, in parts while working; crx times the 80 MHz grade and crx_fast
+# the 100 MHz grade, whose design description has clk_core at 10 ns
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+FAST_SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_fast.toml
+FAST_DESIGN := $(BUILD)/grades/design_100.json
+
+$(FAST_DESIGN): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    [c.update(period_ns=10.0, target_ns=10.0) for c in d["clocks"] if c["port"] == "clk_core"]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 .PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
