@@ -53,3 +53,23 @@ $(RESET_ARC_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
 	    $(call run_check,scripts/reset_arcs.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 reset-arcs: $(RESET_ARC_REPORTS)
+
+# The reset-arc report on a case of its own, which must miss: the case's capture flop is
+# cleared by the same clocked assertion as the toggle flop that feeds it, but after its
+# capture edge, so it is judged as a same-clock end and not held. The toggle flop's own end
+# is cleared in time and must be held.
+HELD_CASE := tests/cases/reset_arc_held
+HELD_OUTPUT := $(BUILD)/reset_arc_held
+.PHONY: reset-arcs-held-bad
+
+$(HELD_OUTPUT)/reset_arc_held.odb: $(HELD_CASE)/reset_arc_held.v $(HELD_CASE)/build.tcl
+	@mkdir -p $(@D)
+	STAGE_OUTPUT=$(@D) $(call run_check,$(HELD_CASE)/build.tcl,$(@D)/build.log)
+
+reset-arcs-held-bad: $(HELD_OUTPUT)/reset_arc_held.odb $(HELD_CASE)/reset_arc_held.sdc
+	( CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=func FUNC_SDC=$(HELD_CASE)/reset_arc_held.sdc MACRO_LIBS= \
+	    $(call run_check,scripts/reset_arcs.tcl,$(HELD_OUTPUT)/reset_arcs-ss.txt) ); test $$? -eq 1
+	grep -Eq '^reset_gate/X +2 +clk:2 +clock +2 +reset_sync/CLK$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
+	grep -Eq '^reset_gate/X +clock +held +1 +-?[0-9.]+ +counter/D$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
+	grep -Eq '^reset_gate/X +clock +same +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
+	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
