@@ -418,4 +418,11 @@ in ``runs/``.
        844 clocked same-clock ends of that root are held (worst -0.227 ns); the other 244
        meet setup by 2.980 ns.
      - ``make reset-arcs`` on each layout, and ``make eco2-window`` on the derivative, whose
-       counters keep their value or one more at every offset at ss and ff (run 16)
+       counters keep their value or one more at every offset at ss and ff (run 16). The held
+       kind is seen to refuse an end by ``make reset-arcs-held-bad``, part of ``make signoff``,
+       on the case in ``tests/cases/reset_arc_held``. There one root, asserted at a clk edge,
+       clears a toggle flop directly and the flop that samples its output through four delay
+       gates, so the second clear arrives more than 1 ns after the capture edge at ss. The
+       report holds the toggle flop's end, fails the capture flop's end as a same-clock end
+       (``reset_gate/X clock same 1 -1.090 capture/D FAIL``, one miss) and exits 1. The
+       target accepts no other outcome.
