@@ -1,5 +1,5 @@
 # timing reports on the database of REPORT_STAGE: the worst paths of each mode and corner,
-# the slew at the srams' pins and the two named crossing risks
+# the slew at the srams' pins, the two named crossing risks and the srams' timing budget
 REPORT_STAGE ?= final
 REPORT_INPUT := $(BUILD)/$(REPORT_STAGE)/$(DESIGN_TOP).odb
 REPORT_OUTPUT := $(BUILD)/$(REPORT_STAGE)
@@ -73,3 +73,16 @@ reset-arcs-held-bad: $(HELD_OUTPUT)/reset_arc_held.odb $(HELD_CASE)/reset_arc_he
 	grep -Eq '^reset_gate/X +clock +held +1 +-?[0-9.]+ +counter/D$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
 	grep -Eq '^reset_gate/X +clock +same +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
 	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
+
+# read delay, setup and hold that the worst path at each sram pin class tolerates, in each
+# grade at ss and ff, on the sign-off parasitics of the final layout
+SRAM_BUDGET_REPORTS := $(foreach grade,80 100,$(foreach corner,ss ff,sram_budget-$(grade)-$(corner)))
+SRAM_BUDGET_SPEF_DIR ?= $(if $(filter final,$(REPORT_STAGE)),$(BUILD)/signoff/$(DESIGN_TOP)/parasitics)
+.PHONY: sram-budget $(SRAM_BUDGET_REPORTS)
+
+$(SRAM_BUDGET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+	CHECK_INPUT=$< CRX_GRADE=$(word 2,$(subst -, ,$@)) CHECK_CORNER=$(word 3,$(subst -, ,$@)) \
+	    CHECK_SPEF_DIR=$(SRAM_BUDGET_SPEF_DIR) \
+	    $(call run_check,scripts/sram_budget.tcl,$(REPORT_OUTPUT)/$@.txt)
+
+sram-budget: $(SRAM_BUDGET_REPORTS)
