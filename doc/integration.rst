@@ -255,21 +255,335 @@ during shift. ``scan_mode`` is static during a test. While ``scan_mode`` is 0 ev
 Modes). The hand-off views hold shift-mode timing models and constraints beside the func
 ones (Hand-off views).
 
-SRAM assumptions
-================
+SRAM timing budget
+==================
 
-The SRAMs come with a typical view only (tt, 1.8 V, 25 C), which is read at every corner
-with a 10% derate on its delays, early and late. Every figure that involves an SRAM path is
-therefore an estimate. The views characterise the address and mask inputs to 0.04 ns of
-slew, which no cell reaches, and leave data, select and write enable at a library default
-of 0.5 ns. The flow holds every input pin of both ports to 0.15 ns with a driver beside
-it, and ``make macro-slew`` reports the worst slew reached per pin class and macro: at most
-0.115 ns on run 14 (data 0.114, address 0.115, select 0.109, write enable 0.099 ns). The
-port clock gates beside the macros drive the clock pins with 0.112 to 0.122 ns. Setup
-and hold at the address pins are read past the table, which is flat in the views
-(0.103 ns setup, -0.056 ns hold for every slew). The
-SRAM LEFs give no antenna values, so the flow reads copies with an ``ANTENNAGATEAREA`` of
-0.06 um2 on every input pin, and the antenna check holds the routed nets to it.
+The SRAMs come with a typical view only (tt, 1.8 V, 25 C), which the timer reads at every
+corner with a derate on the macros' delays, so every figure that involves an SRAM path is an
+estimate. The views time a read from the falling edge of the port clock to ``dout``, so a
+read has half a clk_core period, and time setup and hold at the inputs against the rising
+edge. Each bank writes on port 0 and reads on port 1, with ``dout0`` unconnected and
+``web0`` tied low. The context memory reads on both ports and writes on port 0. ``wmask0``
+is tied high in every SRAM, so these classes have no timed path.
+
+Corner views
+------------
+
+The kit holds corner views of one sibling macro from the same memory compiler
+(``sram_1rw1r_32_256_8_sky130``). Their ratios to its typical view, at the middle point of
+each table (clock slew 0.005 ns, load 0.00689 pF), are given below
+(``scripts/sram_corners.py``). Each view is the typical one with every entry times a single
+factor, the same for the read delay, the output slew, the minimum pulse width and the
+minimum period, so the views come from the compiler's scaling model and not from a
+simulation at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read delay
+     - Setup and hold, every input
+   * - ss, 1.8 V, 25 C
+     - 1.100
+     - 1.000
+   * - ff, 1.8 V, 25 C
+     - 0.900
+     - 1.000
+   * - tt, 1.7 V, 25 C
+     - 1.059
+     - 1.000
+   * - tt, 1.9 V, 25 C
+     - 0.948
+     - 1.000
+   * - tt, 1.8 V, 0 C
+     - 0.766
+     - 1.000
+   * - tt, 1.8 V, 100 C
+     - 13.18
+     - 1.000
+
+The slow corner (ss, 1.60 V, 100 C) takes the ss factor times the supply factor at 1.60 V,
+which is extrapolated linearly through 1.8 and 1.7 V (1 + 2 x 0.059 = 1.117): 1.100 x 1.117
+= 1.23. The fast corner (ff, 1.95 V, -40 C) takes the ff factor times the supply factor at
+1.95 V, extrapolated through 1.8 and 1.9 V (1 - 1.5 x 0.052 = 0.922): 0.900 x 0.922 = 0.83.
+A quadratic through the three supplies gives 1.124 and 0.924 instead, which changes neither
+product by more than 0.01. The views therefore support a late derate of 1.25 and an early
+derate of 0.80 on the SRAM cells' delays, rounded outwards to 0.05, against the 10% that
+sign-off requires at least. A derate given with ``-cell_delay`` acts on the read arc only.
+The timer takes setup and hold at the view's values unless a ``-cell_check`` derate is given
+as well.
+
+Temperature is in neither figure. The 100 C view is not used, because its factor of 13.2
+cannot be a temperature effect. The 0 C view is 0.77, so the views would have the read slow
+down by 31% from 0 to 25 C and by a factor of 13 from 25 to 100 C. The 100 C view also
+divides the internal energy of an access by 13, while switching energy does not fall with
+temperature. The kit's standard cells change by 0.92 to 1.09 (5th to 95th percentile of
+their delays) from 25 to 100 C at tt and 1.8 V, so even the 0 C view is about ten times as
+sensitive as the logic, and the compiler's temperature model is used at neither corner.
+
+Budget of the routed layout
+---------------------------
+
+``make sram-budget`` times each SRAM pin class at ss and ff in both grades, on the sign-off
+parasitics of the final layout. For every class it gives the arc as timed, the worst slack
+of the paths through it, and their sum, the arc that the worst path still meets. The sum
+does not depend on the derate. The report fails when a class that is neither tied nor
+unconnected has no timed path, or when an arc cannot be read. In the tables below, read is
+the largest delay from the falling clock edge to ``dout`` that the worst read path meets,
+and setup and hold are the largest setup and hold times that the worst input path meets.
+The typical view's read delay is given at the load of each worst path, and the sibling
+views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 0.103 and
+-0.056 ns in every view, flat over the table. Figures are from the routed layout of release
+2.1 (run 15), timed with the 10% derate.
+
+80 MHz (crx), ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin class
+     - Typical view (ns)
+     - Sibling views at ss (ns)
+     - Banks meet (ns)
+     - Context memory meets (ns)
+   * - read, ``dout0``
+     - 0.388
+     - 0.48
+     - unconnected
+     - 3.183
+   * - read, ``dout1``
+     - 0.431 (banks), 0.361
+     - 0.53 (banks), 0.44
+     - 2.664
+     - 3.597
+   * - ``addr0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 5.674 / 1.502
+     - 5.090 / 1.493
+   * - ``din0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 5.129 / 1.454
+     - 3.516 / 1.780
+   * - ``csb0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 8.454 / 2.007
+     - 5.534 / 2.424
+   * - ``web0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - tied low
+     - 5.885 / 3.502
+   * - ``addr1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 3.107 / 1.928
+     - 5.521 / 2.359
+   * - ``csb1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 3.240 / 2.571
+     - 6.414 / 3.106
+
+80 MHz (crx), ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin class
+     - Typical view (ns)
+     - Sibling views at ff (ns)
+     - Banks meet (ns)
+     - Context memory meets (ns)
+   * - read, ``dout0``
+     - 0.386
+     - 0.32
+     - unconnected
+     - 5.014
+   * - read, ``dout1``
+     - 0.429 (banks), 0.384
+     - 0.36 (banks), 0.32
+     - 4.786
+     - 5.224
+   * - ``addr0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 9.913 / 0.481
+     - 9.996 / 0.462
+   * - ``din0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 9.756 / 0.444
+     - 9.372 / 0.545
+   * - ``csb0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 10.909 / 0.615
+     - 10.120 / 0.746
+   * - ``web0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - tied low
+     - 10.232 / 1.119
+   * - ``addr1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 9.241 / 0.564
+     - 10.020 / 0.715
+   * - ``csb1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 9.267 / 0.820
+     - 10.307 / 0.941
+
+100 MHz (crx_fast), ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin class
+     - Typical view (ns)
+     - Sibling views at ss (ns)
+     - Banks meet (ns)
+     - Context memory meets (ns)
+   * - read, ``dout0``
+     - 0.388
+     - 0.48
+     - unconnected
+     - 2.008
+   * - read, ``dout1``
+     - 0.431 (banks), 0.361
+     - 0.53 (banks), 0.44
+     - 1.489
+     - 2.422
+   * - ``addr0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 3.249 / 1.502
+     - 2.665 / 1.493
+   * - ``din0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 2.704 / 1.454
+     - 1.091 / 1.780
+   * - ``csb0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 6.029 / 2.007
+     - 3.109 / 2.424
+   * - ``web0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - tied low
+     - 3.460 / 3.502
+   * - ``addr1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 0.682 / 1.928
+     - 3.096 / 2.359
+   * - ``csb1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 0.815 / 2.571
+     - 3.989 / 3.106
+
+100 MHz (crx_fast), ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin class
+     - Typical view (ns)
+     - Sibling views at ff (ns)
+     - Banks meet (ns)
+     - Context memory meets (ns)
+   * - read, ``dout0``
+     - 0.386
+     - 0.32
+     - unconnected
+     - 3.839
+   * - read, ``dout1``
+     - 0.429 (banks), 0.384
+     - 0.36 (banks), 0.32
+     - 3.611
+     - 4.049
+   * - ``addr0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 7.488 / 0.481
+     - 7.571 / 0.462
+   * - ``din0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 7.331 / 0.444
+     - 6.947 / 0.545
+   * - ``csb0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 8.484 / 0.615
+     - 7.695 / 0.746
+   * - ``web0``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - tied low
+     - 7.807 / 1.119
+   * - ``addr1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 6.816 / 0.564
+     - 7.595 / 0.715
+   * - ``csb1``, setup / hold
+     - 0.103 / -0.056
+     - 0.103 / -0.056
+     - 6.842 / 0.820
+     - 7.882 / 0.941
+
+No read is too short for its path. Every read path has more than 4.8 ns of hold slack at
+both corners, because ``dout`` is launched on the falling edge.
+
+What holds and what is assumed
+------------------------------
+
+The following holds on release 2.1's layout, whatever the SRAMs' corners are.
+
+* The tightest read is a bank's at 100 MHz and ss. It meets 1.489 ns, 3.5 times the typical
+  view's delay on that path and 2.8 times the sibling views' figure at ss. At 80 MHz it
+  meets 2.664 ns.
+* The tightest setup is at the banks' ``addr1`` at 100 MHz and ss, from the second pass. It
+  meets 0.682 ns, 6.6 times the view's setup. At 80 MHz it meets 3.107 ns.
+* The tightest hold is at the banks' ``din0`` at ff. It meets 0.444 ns against the view's
+  -0.056 ns.
+
+The following rests on assumptions.
+
+* The compiler's scaling model holds for the banks and the context memory, which are larger
+  than the sibling, and process and supply combine as a product. The supply factors at
+  1.60 and 1.95 V lie outside the views and are extrapolated.
+* Temperature is not covered. The 100 C view is not believable (Corner views), and no other
+  view gives the SRAMs' temperature behaviour. Were it as small as the standard cells'
+  (up to 1.09 from 25 to 100 C), the slow corner would be 1.34.
+* Setup and hold are not varied by the compiler in any view, which says nothing of how they
+  change at the corners. Only the margins above bound them.
+* The compiler's corners are mild next to the kit's standard cells, whose delays are 2.14
+  times typical at ss, 1.60 V, 100 C (median) and 0.67 times at ff, 1.95 V, -40 C. A read
+  as slow as that (about 0.92 ns on the tightest path) is still met at both grades.
+  At the 100 C view's factor of 13.2 (about 5.7 ns) it would fail at both grades.
+
+Pin slew and antennas
+---------------------
+
+The views characterise the address and mask inputs to 0.04 ns of slew, which no cell
+reaches, and leave data, select and write enable at a library default of 0.5 ns. The flow
+holds every input pin of both ports to 0.15 ns with a driver beside it, and ``make
+macro-slew`` reports the worst slew reached per pin class and macro: at most 0.115 ns on
+run 14 (data 0.114, address 0.115, select 0.109, write enable 0.099 ns). The port clock
+gates beside the macros drive the clock pins with 0.112 to 0.122 ns. Setup and hold at the
+address pins are read past the table, which is flat in the views (0.103 ns setup, -0.056 ns
+hold for every slew). The SRAM LEFs give no antenna values, so the flow reads copies with an
+``ANTENNAGATEAREA`` of 0.06 um2 on every input pin, and the antenna check holds the routed
+nets to it.
 
 Power
 =====
