@@ -202,6 +202,56 @@ proc end_kind {end_pin end_clock cleared_clock} {
     return async
 }
 
+# Latest assertion at a reset pin from one launch, counted from the launch edge. RESET_B
+# and SET_B are both active low, so a reset asserts on the falling edge. No check ends on
+# that edge (recovery times the rising one), so it is read on the paths that go on through
+# the clear or preset arc, constrained or not.
+set assertion_arrivals {}
+proc assertion_arrival {from reset_pin} {
+    global assertion_arrivals
+    set pin_name [get_full_name $reset_pin]
+    set key [list [get_full_name $from] $pin_name]
+    if {[dict exists $assertion_arrivals $key]} {
+        return [dict get $assertion_arrivals $key]
+    }
+    set latest ""
+    foreach path [find_timing_paths -from $from -fall_through $reset_pin -path_delay max -unconstrained] {
+        foreach point [get_property $path points] {
+            if {[get_full_name [get_property $point pin]] ne $pin_name} {
+                continue
+            }
+            set arrival [get_property $point arrival]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                puts "FAIL unparsed assertion from [get_full_name $from] at $pin_name"
+                exit 1
+            }
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    dict set assertion_arrivals $key $latest
+    return $latest
+}
+
+# Capture edge of a setup path at its register's clock pin, counted from the launch edge:
+# the data's required time with the setup time added back, so it keeps the clock latency,
+# the uncertainty and the reconvergence credit. Path ends give no setup time, so it is read
+# from the path's report, whose times have four significant digits.
+proc capture_edge {from last end slack} {
+    set end_pin [get_property $end endpoint]
+    with_output_to_variable text [list report_checks -from $from -through $last -to $end_pin \
+        -path_delay max -format json]
+    if {[regexp -all {"margin":} $text] != 1 || ![regexp {"margin": ([-+.0-9e]+),} $text -> margin]
+            || ![regexp {"slack": ([-+.0-9e]+)} $text -> reported]
+            || abs($reported * 1e9 - $slack) > 1e-3 * max(1.0, abs($slack))} {
+        puts "FAIL unparsed setup time at [get_full_name $end_pin]"
+        exit 1
+    }
+    set points [get_property $end points]
+    expr {[get_property [lindex $points end] arrival] + $slack + $margin * 1e9}
+}
+
 # paths of every root and launch
 # The endpoint of a path is attributed to the last reset pin on it, so a path that is
 # cleared twice (through a reset synchronizer and then a tree) counts under the tree.
@@ -264,21 +314,16 @@ foreach name [lsort [dict keys $roots]] {
 
             # A register that the same assertion clears ahead of its capture edge holds its
             # clear over that edge, so the late data is never sampled. Each of its reset
-            # pins must assert, at the latest arrival from the same launch, before the data's
-            # required time.
+            # pins must assert, at the latest arrival from the same launch, before the edge
+            # reaches its clock pin. A hold miss is never held, because its capture edge is
+            # the launch edge itself, which the assertion follows.
             set end_inst [get_full_name [$end_pin instance]]
             if {$delay eq "max" && $kind in {same related} && [dict exists $root_cleared $name $end_inst]} {
-                set points [get_property $end points]
-                set required [expr {[get_property [lindex $points end] arrival] + $slack}]
+                set edge [capture_edge $from $last $end $slack]
                 set held 1
                 foreach reset_pin [dict get $reset_pins_of $end_inst] {
-                    set assertion_path [find_timing_paths -from $from -to $reset_pin -path_delay max]
-                    if {![llength $assertion_path]} {
-                        set held 0
-                        continue
-                    }
-                    set arrival [get_property [lindex [get_property $assertion_path points] end] arrival]
-                    if {![string is double -strict $arrival] || $arrival >= $required} {
+                    set arrival [assertion_arrival $from $reset_pin]
+                    if {$arrival eq "" || $arrival >= $edge} {
                         set held 0
                     }
                 }
