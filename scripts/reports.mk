@@ -62,9 +62,9 @@ HELD_CASE := tests/cases/reset_arc_held
 HELD_OUTPUT := $(BUILD)/reset_arc_held
 .PHONY: reset-arcs-held-bad
 
-$(HELD_OUTPUT)/reset_arc_held.odb: $(HELD_CASE)/reset_arc_held.v $(HELD_CASE)/build.tcl
+$(HELD_OUTPUT)/%.odb: $(HELD_CASE)/%.v $(HELD_CASE)/build.tcl
 	@mkdir -p $(@D)
-	STAGE_OUTPUT=$(@D) $(call run_check,$(HELD_CASE)/build.tcl,$(@D)/build.log)
+	HELD_CASE_NAME=$* STAGE_OUTPUT=$(@D) $(call run_check,$(HELD_CASE)/build.tcl,$(@D)/$*.log)
 
 reset-arcs-held-bad: $(HELD_OUTPUT)/reset_arc_held.odb $(HELD_CASE)/reset_arc_held.sdc
 	( CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=func FUNC_SDC=$(HELD_CASE)/reset_arc_held.sdc MACRO_LIBS= \

@@ -1,8 +1,9 @@
 read_liberty $::env(SLOW_LIB)
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_verilog tests/cases/reset_arc_held/reset_arc_held.v
-link_design reset_arc_held
+set case $::env(HELD_CASE_NAME)
+read_verilog tests/cases/reset_arc_held/$case.v
+link_design $case
 
 initialize_floorplan -site unithd -die_area {0 0 40 40} -core_area {5 5 35 35}
 source $::env(TRACKS_TCL)
@@ -17,4 +18,4 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
-write_db $::env(STAGE_OUTPUT)/reset_arc_held.odb
+write_db $::env(STAGE_OUTPUT)/$case.odb
