@@ -60,7 +60,7 @@ reset-arcs: $(RESET_ARC_REPORTS)
 # is cleared in time and must be held.
 HELD_CASE := tests/cases/reset_arc_held
 HELD_OUTPUT := $(BUILD)/reset_arc_held
-.PHONY: reset-arcs-held-bad
+.PHONY: reset-arcs-held-bad reset-arcs-held-late
 
 $(HELD_OUTPUT)/%.odb: $(HELD_CASE)/%.v $(HELD_CASE)/build.tcl
 	@mkdir -p $(@D)
@@ -73,6 +73,18 @@ reset-arcs-held-bad: $(HELD_OUTPUT)/reset_arc_held.odb $(HELD_CASE)/reset_arc_he
 	grep -Eq '^reset_gate/X +clock +held +1 +-?[0-9.]+ +counter/D$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
 	grep -Eq '^reset_gate/X +clock +same +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
 	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs-ss.txt
+
+# The same on a second case, whose capture flop's clear is released in time for the recovery
+# check and for the data's required time but asserted after the capture edge. The report
+# must time the assertion and fail the end as a same-clock end.
+reset-arcs-held-late: $(HELD_OUTPUT)/reset_arc_held_late.odb $(HELD_CASE)/reset_arc_held_late.sdc
+	( CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=func FUNC_SDC=$(HELD_CASE)/reset_arc_held_late.sdc MACRO_LIBS= \
+	    $(call run_check,scripts/reset_arcs.tcl,$(HELD_OUTPUT)/reset_arcs_late-ss.txt) ); test $$? -eq 1
+	grep -Eq '^reset_gate/X +2 +clk:2 +clock +2 +reset_sync/CLK$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
+	grep -Eq '^reset_gate/X +clock +held +1 +-?[0-9.]+ +counter/D$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
+	grep -Eq '^reset_gate/X +clock +same +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
+	grep -Eq '^reset_gate/X +2 +[0-9.]+ +capture/RESET_B$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
+	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
 
 # read delay, setup and hold that the worst path at each sram pin class tolerates, in each
 # grade at ss and ff, on the sign-off parasitics of the final layout
