@@ -425,4 +425,9 @@ in ``runs/``.
        gates, so the second clear arrives more than 1 ns after the capture edge at ss. The
        report holds the toggle flop's end, fails the capture flop's end as a same-clock end
        (``reset_gate/X clock same 1 -1.090 capture/D FAIL``, one miss) and exits 1. The
-       target accepts no other outcome.
+       target accepts no other outcome. The held kind times the falling, asserting edge of
+       each reset pin at its latest arrival against the capture edge at the register's clock
+       pin, and holds no end at ff. The report fails the second case in that folder
+       (``reset_arc_held_late``, ``make reset-arcs-held-late``), whose capture flop is
+       released in time for recovery and for the data's required time but asserted 0.080 ns
+       after the capture edge (``reset_gate/X clock same 1 -0.905 capture/D FAIL``, one miss).
