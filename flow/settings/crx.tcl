@@ -1,4 +1,4 @@
-# Floorplan settings of crx (releases 2.0 and 2.1), read by the layout stages and by
+# Floorplan settings of crx (release 4.0, both grades), read by the layout stages and by
 # scripts/check_floorplan.py. Plain 'set name value' lines only, so that both can read them.
 
 # outline: core in sites of 0.46 um and rows of 2.72 um, with the margins around it
@@ -35,11 +35,12 @@ set pin_table flow/pin_positions.tsv
 
 # placement density and the spare cells' mix
 set place_density 0.35
-set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1}
+set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
 set place_padding 0
 
-# clock tree: the srams' port gates get a branch of their own from the core gate
-set sram_gates_in_tree 0
+# clock tree: the srams' port gates are sinks of the register tree, since a branch of
+# their own came out nine levels deep and 0.5 ns late at ss (design review, SPD-1)
+set sram_gates_in_tree 1
 
-# clock tree repair: no leaf is resized for its slew
-set clock_leaf_slew 0
+# clock tree repair: leaves over 0.2 ns of slew at ss take a larger cell
+set clock_leaf_slew 0.2
