@@ -1153,6 +1153,123 @@ pin in 3.5 ns at most, the skew within each domain is 0.6 ns at most, and on eve
 to clk_core and clk_bit to clk_core path, in both directions, launch and capture arrivals
 differ by 0.5 ns at most at ss and ff.
 
+Speed grades
+------------
+
+One layout is sold in two speed grades, which differ only in the clk_core period and in
+what follows from it. The constraints take the grade from ``CRX_GRADE`` (80 or 100), and
+each sign-off configuration names its own (``crx`` and ``crx_fast``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - crx (80 MHz)
+     - crx_fast (100 MHz)
+   * - clk_core, clk_acq, clk_bit period
+     - 12.5, 25, 50 ns
+     - 10, 20, 40 ns
+   * - hclk period
+     - 20 ns
+     - 20 ns
+   * - setup uncertainty, clk_core, clk_acq, clk_bit, hclk
+     - 0.375, 0.75, 1.5, 0.6 ns
+     - 0.30, 0.60, 1.20, 0.6 ns
+   * - hold uncertainty, every clock
+     - 0.05 ns
+     - 0.05 ns
+   * - ``sample_*`` input delay (clk_acq)
+     - 11.0 ns
+     - 8.8 ns
+   * - ``record_ready`` input delay (clk_core)
+     - 5.0 ns
+     - 4.0 ns
+   * - ``record_data``, ``record_last``, ``record_valid`` output delay (clk_core)
+     - 6.0 ns
+     - 4.8 ns
+   * - AHB inputs, outputs (hclk)
+     - 9.0, 8.0 ns
+     - 9.0, 8.0 ns
+   * - other ports, func mode
+     - half the period of their clock
+     - half the period of their clock
+   * - scan shift, every clock
+     - 50 ns
+     - 50 ns
+   * - hclk crossings, longest delay without clock latency
+     - 10 ns
+     - 10 ns
+   * - SRAM read window (falling clock edge to the capturing edge)
+     - 6.25 ns
+     - 5.0 ns
+   * - power goal (``power_mw``, ``macro_power_mw``)
+     - 65, 34.3 mW
+     - 81, 34.3 mW
+
+Every clock of crx_fast is 0.8 of crx's, so the divided clocks keep their ratios, the
+soft-bit bus and the 2:1 write path stay single-cycle paths between clk_core and divided
+edges (now 10 ns), and every stream still delivers 2 Msps. Decode latency is counted in
+clk_core cycles and does not change with the grade.
+
+RTL for the grades
+~~~~~~~~~~~~~~~~~~
+
+The RTL after release 2.1 takes one change, ECO 2's counter fix (see Resets), so that
+its five event flops are ordinary scan flops. No change was made for 100 MHz, because no
+path report called for one. Release 2.1's layout, timed at 10 ns with its own
+parasitics, missed by up to 0.24 ns on two clock pairs (run 17). The new layout was
+synthesized and repaired against 10 ns from the start, and every path meets 10 ns at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock pair
+     - Release 2.1 at 10 ns
+     - Worst path there
+   * - clk_core to clk_core
+     - -0.240 ns
+     - write path ``active`` to ``bank_write_data``, through a 1.2 ns hold buffer
+   * - clk_core to clk_core
+     - -0.114 ns
+     - carrier loop, ``decision2`` to ``frequency``, 38 cells
+   * - clk_acq to clk_core
+     - -0.095 ns
+     - first pass ``word_first`` to ``bank_write_data``
+   * - clk_bit to clk_core
+     - +0.249 ns
+     - packet decoder ``rec_toggle`` to ``bank_write_data``
+
+Carrier loop at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop keeps its stages (see Carrier loop): no stage was moved, lengthened or split, so
+theta as bit n reads it is still last written by the update of bit n - 3, and the estimate
+for coded bit n includes every bit up to n - 3 and none after. Each stage ends in a
+register and meets the 10 ns cycle alone. The worst slack into each stage's registers at
+ss, on the new layout with the router's extraction (run 17), is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Worst setup slack at 10 ns
+   * - rotate
+     - ``sine``, ``cosine``, ``rotated``
+     - 1.58 ns
+   * - correlate
+     - ``error_zero``, ``error_one``, ``metric_*``
+     - 1.51 ns
+   * - update
+     - ``theta``, ``frequency``
+     - 1.46 ns
+   * - soft
+     - ``soft_raw``, ``timing``
+     - 1.59 ns
+
+
 Resets
 ======
 
@@ -1200,9 +1317,9 @@ at once, so the register file registers each event in a flop of its own, cleared
 own reset, and a counter's enable changes only at a clk_core edge. A counter therefore
 counts an event one clk_core cycle after the unit raises it. A transfer can still be taken
 with wait states for up to 5 hclk edges after ``reset_n`` falls, and then ends in ERROR.
-These are the behaviours of release 2.1 (ECO 2). In earlier releases the counters took
-their events directly, and a counter read in those edges could return a count that never
-stood in the counter.
+These are the behaviours since release 2.1 (ECO 2), whose fix release 4.0 takes into the
+RTL. In earlier releases the counters took their events directly, and a counter read in
+those edges could return a count that never stood in the counter.
 
 Resets during a push
 --------------------
@@ -1331,8 +1448,8 @@ whose test enable is ``scan_mode``. They stay open in shift and in capture, so e
 clocked, deselected, on every test clock edge, as in release 1.2. Scan is full. Every flop is
 replaced by its scan twin after the power grid is built, and after a first placement the
 flops are stitched by location into eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
-The one exception is the five event flops of the register file that release 2.1 (ECO 2)
-builds from spare flops, which have no scan twin and stay outside the chains.
+Since release 4.0 this includes the five event flops of the register file, which release
+2.1 (ECO 2) built from spare flops outside the chains.
 
 Each chain holds the flops of one clock domain. Chain 7 holds the hclk flops. Each of the
 other three domains gets one chain, and each further chain goes to the domain whose chains
@@ -1508,11 +1625,9 @@ because a dont_touch flop stops the clock tree builder, and its clock input is t
 In run 14 the layout holds 37 groups, 333 spare cells and 37 tie cells, counted apart
 from the 33,718 cells of the synthesized netlist.
 
-Release 2.1 (ECO 2) takes the flops of groups 18, 19, 20, 30 and 31 and both inverters of
-group 30 for the register file's event flops. Each flop's clock goes on the nearest leaf
-of the ungated clk_core tree and its reset on the nearest leaf of the register file's
-reset. The five flops are not scan flops and stay outside the chains, so scan can neither
-load nor observe them directly. The other 326 spare cells stay tied.
+In release 2.1 (ECO 2) the flops of groups 18, 19, 20, 30 and 31 and both inverters of
+group 30 became the register file's event flops, outside the scan chains. Release 4.0 has
+those flops in its RTL as scan flops, and every spare cell of its layout is tied.
 
 Floorplan of crx_compact
 ========================
