@@ -55,6 +55,15 @@ proc driver_of {pin} {
     return ""
 }
 
+# driver of a pin behind any buffers and inverters
+proc source_of {pin} {
+    set driver [driver_of $pin]
+    while {[lindex $driver 0] eq "pin" && [repeater [[lindex $driver 1] instance]]} {
+        set driver [driver_of [lindex [get_pins -of_objects [[lindex $driver 1] instance] -filter "direction == input"] 0]]
+    }
+    return $driver
+}
+
 proc clock_names {pin} {
     lsort [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
@@ -68,10 +77,7 @@ set root_cleared {}
 set reset_root {}
 foreach register [dict keys $reset_pins_of] {
     foreach pin [dict get $reset_pins_of $register] {
-        set driver [driver_of $pin]
-        while {[lindex $driver 0] eq "pin" && [repeater [[lindex $driver 1] instance]]} {
-            set driver [driver_of [lindex [get_pins -of_objects [[lindex $driver 1] instance] -filter "direction == input"] 0]]
-        }
+        set driver [source_of $pin]
         if {$driver eq ""} {
             puts "FAIL no driver behind [get_full_name $pin]"
             exit 1
@@ -89,14 +95,17 @@ foreach register [dict keys $reset_pins_of] {
 # goes on behind the reset pin. A register without one launches the assertion on a clock
 # edge, which makes a synchronous path of it.
 proc launches_of {driver} {
-    global clock_pin_of reset_pins_of
     lassign $driver kind driver
     if {$kind eq "port"} {
         return [list [list port $driver]]
     }
+    launches_behind [get_pins -of_objects [$driver instance] -filter "direction == input"]
+}
+
+proc launches_behind {queue} {
+    global clock_pin_of reset_pins_of
     set found {}
     set seen {}
-    set queue [get_pins -of_objects [$driver instance] -filter "direction == input"]
     while {[llength $queue]} {
         set queue [lassign $queue pin]
         lassign [driver_of $pin] kind source
@@ -252,6 +261,189 @@ proc capture_edge {from last end slack} {
     expr {[get_property [lindex $points end] arrival] + $slack + $margin * 1e9}
 }
 
+# Held early. A clocked launch may come from the last of a chain of flops without reset on
+# one clock, each sampling the one before at its D pin, whose first flop samples a single
+# reset port. The first flop cannot take the port's fall on an edge that reaches its clock
+# pin more than its hold time before the fall, and each further flop adds one setup interval
+# of the clock, so the launch edge follows the port's fall by at least their sum. The delay
+# from the port to the first D pin is left out of it. A register that the same port clears
+# by itself before that edge is cleared before the launched data can move, and stays
+# cleared while the port is low.
+
+# Required time of the one check that a query finds, with its check time (setup, or hold
+# negated) and its reconvergence credit as added to the required time. These two come from
+# the path's report, whose times have four significant digits.
+proc check_times {what args} {
+    set paths [find_timing_paths {*}$args]
+    with_output_to_variable text [list report_checks {*}$args -format json]
+    if {[llength $paths] != 1 || [regexp -all {"margin":} $text] != 1
+            || ![regexp {"margin": ([-+.0-9e]+),} $text -> margin]
+            || ![regexp {"crpr": ([-+.0-9e]+),} $text -> crpr]
+            || ![regexp {"slack": ([-+.0-9e]+)} $text -> reported]} {
+        puts "FAIL no single $what"
+        exit 1
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack] || abs($reported * 1e9 - $slack) > 1e-3 * max(1.0, abs($slack))} {
+        puts "FAIL unparsed $what"
+        exit 1
+    }
+    list [get_property $path required] [expr {$margin * 1e9}] [expr {$crpr * 1e9}]
+}
+
+proc data_pin {inst} {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Ports that can switch a pin: the launches behind it, if all are ports, less those that
+# case analysis holds. A register's clock edge among them leaves none.
+proc switching_ports {launches args} {
+    set ports {}
+    foreach launch $launches {
+        lassign $launch kind source
+        if {$kind ne "port"} {
+            return {}
+        }
+        if {[llength [find_timing_paths -from $source {*}$args -path_delay max -unconstrained]]} {
+            lappend ports $source
+        }
+    }
+    return $ports
+}
+
+# earliest launch edge after the port falls, by launch: port, flops in the chain, bound
+set early_bounds {}
+proc early_bound {clock_pin} {
+    global early_bounds clock_pin_of reset_pins_of
+    set key [get_full_name $clock_pin]
+    if {[dict exists $early_bounds $key]} {
+        return [dict get $early_bounds $key]
+    }
+    dict set early_bounds $key ""
+
+    # chain back from the launching flop
+    set clocks [clock_names $clock_pin]
+    set chain [list [$clock_pin instance]]
+    while {1} {
+        set data [data_pin [lindex $chain 0]]
+        if {$data eq ""} {
+            return ""
+        }
+        lassign [source_of $data] kind driver
+        if {$kind ne "pin"} {
+            break
+        }
+        set previous [$driver instance]
+        set name [get_full_name $previous]
+        if {![dict exists $clock_pin_of $name] || [dict exists $reset_pins_of $name] || $previous in $chain
+                || [clock_names [dict get $clock_pin_of $name]] ne $clocks} {
+            break
+        }
+        set chain [linsert $chain 0 $previous]
+    }
+    set first [data_pin [lindex $chain 0]]
+    set ports [switching_ports [launches_behind [list $first]] -to $first]
+    if {[llength $ports] != 1} {
+        return ""
+    }
+    set port [lindex $ports 0]
+
+    # first flop: hold time and uncertainty of a falling D
+    set first_clock [dict get $clock_pin_of [get_full_name [lindex $chain 0]]]
+    lassign [check_times "hold check at [get_full_name $first]" -fall_to $first -path_delay min] \
+        required margin crpr
+    set bound [expr {[clock_arrival $first_clock max] - $required + $crpr}]
+
+    # each further flop: its capture edge after the one before, less uncertainty
+    foreach earlier [lrange $chain 0 end-1] later [lrange $chain 1 end] {
+        set from [dict get $clock_pin_of [get_full_name $earlier]]
+        set to [data_pin $later]
+        lassign [check_times "setup check from [get_full_name $from] to [get_full_name $to]" \
+            -from $from -to $to -path_delay max] required margin crpr
+        set bound [expr {$bound + $required + $margin - [clock_arrival $from max]}]
+    }
+    dict set early_bounds $key [list $port [llength $chain] $bound]
+    return [dict get $early_bounds $key]
+}
+
+# the one port that switches a root, or none
+set root_ports {}
+proc root_port {name pin} {
+    global root_ports roots
+    if {![dict exists $root_ports $name]} {
+        set ports [switching_ports [launches_of [dict get $roots $name]] -through $pin]
+        dict set root_ports $name [expr {[llength $ports] == 1 ? [lindex $ports 0] : ""}]
+    }
+    return [dict get $root_ports $name]
+}
+
+# latest fall at a reset pin after the port's own fall
+set port_assertions {}
+proc port_assertion {port reset_pin} {
+    global port_assertions
+    set pin_name [get_full_name $reset_pin]
+    set key [list [get_full_name $port] $pin_name]
+    if {[dict exists $port_assertions $key]} {
+        return [dict get $port_assertions $key]
+    }
+    set latest ""
+    foreach path [find_timing_paths -fall_from $port -fall_through $reset_pin -path_delay max -unconstrained] {
+        set points [get_property $path points]
+        set start [get_property [lindex $points 0] arrival]
+        foreach point $points {
+            if {[get_full_name [get_property $point pin]] ne $pin_name} {
+                continue
+            }
+            set arrival [expr {[get_property $point arrival] - $start}]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                puts "FAIL unparsed assertion from [get_full_name $port] at $pin_name"
+                exit 1
+            }
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    dict set port_assertions $key $latest
+    return $latest
+}
+
+# Margin of an end held early, the best over the register's reset pins that the chain's
+# port clears by itself, or none. A register whose clear asserts holds its value whatever
+# its other pins do.
+set early_notes {}
+proc early_margin {clock_pin end_name end_inst} {
+    global reset_pins_of reset_root roots early_notes
+    set bound [early_bound $clock_pin]
+    if {$bound eq "" || ![dict exists $reset_pins_of $end_inst]} {
+        return ""
+    }
+    lassign $bound port stages limit
+    set best ""
+    foreach reset_pin [dict get $reset_pins_of $end_inst] {
+        set root [dict get $reset_root [get_full_name $reset_pin]]
+        if {![dict exists $roots $root]} {
+            continue
+        }
+        set cleared_by [root_port $root $reset_pin]
+        if {$cleared_by eq "" || [get_full_name $cleared_by] ne [get_full_name $port]} {
+            continue
+        }
+        set arrival [port_assertion $port $reset_pin]
+        if {$arrival ne "" && ($best eq "" || $limit - $arrival > $best)} {
+            set best [expr {$limit - $arrival}]
+            dict set early_notes $end_name [list [get_full_name $port] [get_full_name $reset_pin] $arrival $limit]
+        }
+    }
+    return $best
+}
+
 # paths of every root and launch
 # The endpoint of a path is attributed to the last reset pin on it, so a path that is
 # cleared twice (through a reset synchronizer and then a tree) counts under the tree.
@@ -259,6 +451,7 @@ set groups {}
 set results {}
 set skipped_ends 0
 set failures 0
+set clocked_same 0
 set root_launches {}
 set root_timed {}
 foreach name [lsort [dict keys $roots]] {
@@ -331,10 +524,26 @@ foreach name [lsort [dict keys $roots]] {
                     set kind held
                 }
             }
+            if {$assertion eq "clock" && $kind in {same held}} {
+                incr clocked_same
+            }
+
+            # A register that misses setup may be held early instead, and is then judged on
+            # the margin of that bound. An end that meets setup keeps its kind. Only func mode
+            # holds scan enable low, so that the chain's flops take their D pins.
+            set figure $slack
+            if {$mode eq "func" && $delay eq "max" && $assertion eq "clock" && $kind in {same related}
+                    && $slack < 0} {
+                set margin [early_margin $from $end_name $end_inst]
+                if {$margin ne ""} {
+                    set kind "held early"
+                    set figure $margin
+                }
+            }
             incr timed
             set key [list $name [get_full_name $from] $assertion $kind]
-            dict lappend groups $key [list $slack $end_name]
-            lappend results [list $slack $name $assertion $kind $from $last $end_pin]
+            dict lappend groups $key [list $figure $end_name]
+            lappend results [list $figure $name $assertion $kind $from $last $end_pin $slack]
         }
     }
     dict set root_timed $name $timed
@@ -390,23 +599,35 @@ if {$skipped_ends} {
 puts ""
 puts "kinds: same, related (same clock family), synchronizer (first flop on an asynchronous"
 puts "clock), async (other asynchronous end), sram, scan (scan pins, not sampled in func mode), port,"
-puts "held (cleared by the same assertion before its capture edge, so not sampled)"
+puts "held (cleared by the same assertion before its capture edge, so not sampled),"
+puts "held early (misses setup, but cleared from the reset port that the launch's synchronizer"
+puts "samples before the launch edge; worst is the margin to that edge)"
 puts [format "%-24s %-8s %-12s %6s %9s  %s" root launch kind ends worst "worst end"]
-set clocked_same 0
 foreach key [lsort [dict keys $groups]] {
     lassign $key name from assertion kind
     set ranked [lsort -real -index 0 [dict get $groups $key]]
     lassign [lindex $ranked 0] worst end_name
     set label [expr {$assertion eq "clock" ? "clock" : $from}]
     set verdict ""
-    if {$assertion eq "clock" && $kind in {same held}} {
-        incr clocked_same [llength $ranked]
-    }
-    if {$assertion eq "clock" && $kind in {same related sram} && $worst < 0} {
+    if {$assertion eq "clock" && $kind in {same related sram {held early}} && $worst < 0} {
         set verdict "  FAIL"
         incr failures
     }
     puts [format "%-24s %-8s %-12s %6d %9.3f  %s%s" $name $label $kind [llength $ranked] $worst $end_name $verdict]
+}
+
+# launches of the held early ends
+set early_launches [lsort -unique [lmap key [dict keys $groups] {
+    expr {[lindex $key 3] eq "held early" ? [lindex $key 1] : [continue]}
+}]]
+if {[llength $early_launches]} {
+    puts ""
+    puts "held early bounds: earliest launch edge after the port falls"
+    puts [format "%-24s %6s %9s  %s" port flops bound launch]
+    foreach launch $early_launches {
+        lassign [dict get $early_bounds $launch] port stages limit
+        puts [format "%-24s %6d %9.3f  %s" [get_full_name $port] $stages $limit $launch]
+    }
 }
 
 # In func mode the host's reset is asserted on a clk_core edge by its own synchronizer, so
@@ -434,8 +655,8 @@ foreach name [lsort [dict keys $roots]] {
 
 # worst full paths: one of each kind of end for the clocked assertions, one of each port launch
 proc report_path {rank result} {
-    global delay
-    lassign $result slack name assertion kind from last end_pin
+    global delay early_notes
+    lassign $result figure name assertion kind from last end_pin slack
     set end_name [get_full_name $end_pin]
     set last_name [get_full_name $last]
     set end [lindex [find_timing_paths -from $from -through $last -to $end_pin \
@@ -467,6 +688,11 @@ proc report_path {rank result} {
         puts [format "   %9.3f %9.3f  %s" $increment $arrival [get_full_name $pin]]
     }
     puts [format "   required %.3f" [get_property $end required]]
+    if {$kind eq "held early"} {
+        lassign [dict get $early_notes $end_name] port reset_pin arrival limit
+        puts [format "   %s asserts %s %.3f after its fall, the launch edge %.3f after it at the earliest, margin %.3f" \
+            $port $reset_pin $arrival $limit $figure]
+    }
 }
 
 puts ""
