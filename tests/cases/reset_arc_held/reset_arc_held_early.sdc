@@ -1,0 +1,6 @@
+create_clock -name clk -period 4.0 [get_ports clk]
+set_clock_uncertainty -setup 0.12 [get_clocks clk]
+set_input_delay -clock clk -max 2.0 [get_ports {reset_n scan_mode}]
+set_input_delay -clock clk -min 0.0 [get_ports {reset_n scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
+set_output_delay -clock clk 1.0 [get_ports {setting captured}]
