@@ -244,7 +244,7 @@ signoff: gds
 own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup sram-idle
 	status=0; \
 	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
-	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs reset-arcs-held-bad reset-arcs-held-late || status=1; \
+	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs reset-arcs-held-bad reset-arcs-held-late reset-arcs-held-early-bad || status=1; \
 	    $(MAKE) -k views check-views lef-compare density power || status=1; \
 	    $(MAKE) -k -j 2 gatesim-sdf reset-window || status=1; \
 	    exit $$status

@@ -60,7 +60,7 @@ reset-arcs: $(RESET_ARC_REPORTS)
 # is cleared in time and must be held.
 HELD_CASE := tests/cases/reset_arc_held
 HELD_OUTPUT := $(BUILD)/reset_arc_held
-.PHONY: reset-arcs-held-bad reset-arcs-held-late
+.PHONY: reset-arcs-held-bad reset-arcs-held-late reset-arcs-held-early-bad
 
 $(HELD_OUTPUT)/%.odb: $(HELD_CASE)/%.v $(HELD_CASE)/build.tcl
 	@mkdir -p $(@D)
@@ -85,6 +85,19 @@ reset-arcs-held-late: $(HELD_OUTPUT)/reset_arc_held_late.odb $(HELD_CASE)/reset_
 	grep -Eq '^reset_gate/X +clock +same +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
 	grep -Eq '^reset_gate/X +2 +[0-9.]+ +capture/RESET_B$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
 	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs_late-ss.txt
+
+# A third case for the held early kind: the capture flop misses setup from the host-like
+# reset, which its two-flop synchronizer launches, and is cleared from reset_n through five
+# delay gates, later than that launch can come. The report must fail the end as held early.
+reset-arcs-held-early-bad: $(HELD_OUTPUT)/reset_arc_held_early.odb $(HELD_CASE)/reset_arc_held_early.sdc
+	( CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=func FUNC_SDC=$(HELD_CASE)/reset_arc_held_early.sdc MACRO_LIBS= \
+	    $(call run_check,scripts/reset_arcs.tcl,$(HELD_OUTPUT)/reset_arcs_early-ss.txt) ); test $$? -eq 1
+	grep -Eq '^host_gate/X +1 +clk:1 +clock +3 +sync_stage2/CLK$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
+	grep -Eq '^host_gate/X +clock +held +1 +[0-9.]+ +setting_flop/D$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
+	grep -Eq '^host_gate/X +clock +held early +1 +-[0-9.]+ +capture/D +FAIL$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
+	grep -Eq '^reset_n +2 +[0-9.]+ +sync_stage2/CLK$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
+	grep -Eq '^   reset_n asserts capture/RESET_B [0-9.]+ after its fall, .* margin -[0-9.]+$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
+	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
 
 # read delay, setup and hold that the worst path at each sram pin class tolerates, in each
 # grade at ss and ff, on the sign-off parasitics of the final layout
