@@ -411,12 +411,27 @@ in ``runs/``.
        time at ss (``make reset-arcs``, run 16; in crx release 2.1 such paths met setup by
        1.667 ns, ECO-3), and the report failed on it. The same assertion clears
        ``counter[142]`` about 8 ns before that edge, so the late data is never sampled.
+       At 100 MHz (crx_fast) the assertion also reaches 113 ``group_count`` flops of the
+       first pass (clk_acq) up to 0.706 ns late at ss. Their own clear comes from the clk_acq
+       reset, which ``reset_n`` asserts directly, while the register file's reset waits for
+       its two-flop synchronizer.
      - none
      - The reset-arc report puts an end that every reset pin of the same assertion clears
        before the data's required time, on its latest path from the same launch, in a kind
        of its own (held), which it lists and does not judge. On the final layout 600 of the
        844 clocked same-clock ends of that root are held (worst -0.227 ns); the other 244
-       meet setup by 2.980 ns.
+       meet setup by 2.980 ns. An end that misses setup is held early when its launch is the
+       last flop of a chain without reset whose first flop samples one reset port, and that
+       port alone switches a reset pin of the end's register. The first flop cannot take the
+       port's fall on an edge that reaches it more than its hold time before the fall, and each
+       further flop adds a setup interval of the clock (period less uncertainty, with the skew
+       between the two flops), so the launch follows the fall by at least their sum. The
+       port's delay to the first flop is left out. A register cleared before then cannot
+       take the launched data, and stays cleared while the port is low. The report judges such an end on the
+       margin between that bound and the port's latest fall at the reset pin at ss. On the
+       final layout at 100 MHz the bound is 9.924 ns and the 113 clears assert at most
+       7.764 ns after ``reset_n`` falls (margin 2.160 ns). At 80 MHz every such end meets
+       setup, so none is held early.
      - ``make reset-arcs`` on each layout, and ``make eco2-window`` on the derivative, whose
        counters keep their value or one more at every offset at ss and ff (run 16). The held
        kind is seen to refuse an end by ``make reset-arcs-held-bad``, part of ``make signoff``,
@@ -431,3 +446,9 @@ in ``runs/``.
        (``reset_arc_held_late``, ``make reset-arcs-held-late``), whose capture flop is
        released in time for recovery and for the data's required time but asserted 0.080 ns
        after the capture edge (``reset_gate/X clock same 1 -0.905 capture/D FAIL``, one miss).
+       ``make reset-arcs-held-early-bad`` runs the report on ``reset_arc_held_early``, whose
+       capture flop is cleared from ``reset_n`` through five delay gates and takes its data
+       from a reset that a two-flop synchronizer launches. The clear asserts 6.936 ns after
+       the fall at ss, later than the 4.035 ns bound, and the report fails the end as held
+       early (``host_gate/X clock held early 1 -2.901 capture/D FAIL``, one miss). With one
+       delay gate the report passes at 1.684 ns, which the target refuses.
