@@ -11,9 +11,10 @@ followed on the same stream by its stored samples, so that the host can decode i
 offline. The host configures the block and reads its counters over an AHB-Lite port on the
 north edge.
 
-The block is one flat level in sky130hd, timed at 80 MHz at the slow corner
-(ss, 1.60 V, 100 C). It holds nine 512x32 sample banks and one 256x32 context memory, all of
-them the kit's ``sky130_sram_*_1rw1r`` macros.
+The block is one flat level in sky130hd, timed at the slow corner (ss, 1.60 V, 100 C) with
+clk_core at 80 MHz for the speed grade ``crx`` and at 100 MHz for ``crx_fast`` (see Speed
+grades). It holds nine 512x32 sample banks and one 256x32 context memory, all of them the
+kit's ``sky130_sram_*_1rw1r`` macros.
 
 The ports, the register map and the record formats are defined in the interface document
 (crx interface, all sections). This document defines the behaviour behind them.
@@ -146,10 +147,11 @@ four symbols, so eight 4-bit samples, packed into one 32-bit word, hold exactly 
 coded bit. At S=2 one coded bit is one symbol, so one word holds four S=2 coded bits. One
 channel fills 250,000 words/s, and the store's 4,608 words hold 18.43 ms of one channel.
 
-clk_core runs at 80 MHz, which is 40 clk_core cycles per sample period of a channel.
-clk_acq (40 MHz) is the channelizer's rate. The west port can deliver one sample of any
-channel in every clk_acq cycle, and at the air rate each channel delivers one sample every
-20 clk_acq cycles.
+clk_core runs at 80 MHz in crx and at 100 MHz in crx_fast, which is 40 or 50 clk_core
+cycles per sample period of a channel. clk_acq, at half that rate (40 or 50 MHz), is the
+channelizer's rate. The west port can deliver one sample of any channel in every clk_acq
+cycle, and at the air rate each channel delivers one sample every 20 clk_acq cycles in crx
+and every 25 in crx_fast.
 
 Records depend on the order of each channel's samples and on ``sample_timebase`` only, not
 on the spacing of valid cycles, so a packet can be delivered faster than the air rate.
@@ -522,8 +524,8 @@ The rotate stage of bit n runs in the same cycle as the update of bit n - 2 and 
 stage of bit n - 1. Theta as bit n reads it was last written by the update of bit n - 3, so
 the estimate for coded bit n includes every bit up to n - 3 and none after. The advance term
 extrapolates it across the two bits still in flight. Each stage ends in a register, so each
-path of the loop meets the 12.5 ns cycle alone, and bubbles only skip terms without
-stalling the pipeline.
+path of the loop meets one clk_core cycle alone (12.5 ns in crx, 10 ns in crx_fast), and
+bubbles only skip terms without stalling the pipeline.
 
 At S=2 the phase moves by plus or minus a quarter turn per coded bit. Written as minus a
 quarter turn plus half a turn for a coded 1, the fixed part goes into the advance and the
@@ -822,8 +824,8 @@ chains each packet's pages, and the free pages form a list through the same tabl
      - 8 words
      - read issued only while queue, reads in flight and the pending request are under 8
    * - Decode latency margin
-     - 60 cycles
-     - 4,299 - 4,239 (Decode latency)
+     - 60 cycles in crx, 58 in crx_fast
+     - 4,299 - 4,239 and 4,299 - 4,241, the workload run at each grade (Decode latency)
 
 Context memory
 ~~~~~~~~~~~~~~
@@ -1016,12 +1018,13 @@ Decode latency
 ``decode_cycles`` counts clk_core cycles from the acceptance of the last sample of a
 maximum-length S=8 packet at the west port to the acceptance of the last word of its record
 at the east port, with ``record_ready`` high and nothing else pending. It must be under
-4,300, and the testbench's workload run measures 4,239. The full run reads 4,176 words in
-4,176 cycles, so the rest of the path takes 63 cycles.
+4,300, and the testbench's workload run measures 4,239 with clk_core at 12.5 ns and 4,241
+at 10 ns. The full run reads 4,176 words in 4,176 cycles, so the rest of the path takes 63
+cycles at 12.5 ns.
 
-The table gives the path of that run. The total is measured by the testbench. Each interval
-is the unit latency given above, and every one was seen on the block's internal signals in
-the same run.
+The table gives the path of that run at 12.5 ns. The total is measured by the testbench.
+Each interval is the unit latency given above, and every one was seen on the block's
+internal signals in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -1065,9 +1068,12 @@ the same run.
      - 4,239
      - measured
 
-The same path with word 0 on time takes 4,231 cycles, and the clk_bit phase can add up to 3.
-At the air rate a late word 0 costs one sample period of 40 cycles instead of 8, which gives
-at most 4,274.
+At 10 ns the full run meets clk_bit in another phase and leaves ALIGN two cycles later, so
+``run_start`` to the first read takes 4 cycles and the total is 4,241. The same path with
+word 0 on time takes 4,231 cycles, and the clk_bit phase can add up to 3, so at the west
+port's full rate the path takes at most 4,242 cycles at either grade. At the air rate a late
+word 0 costs one sample period instead of 8 cycles, which is 40 cycles in crx and 50 in
+crx_fast, and the path takes at most 4,274 cycles in crx and 4,284 in crx_fast.
 
 Clocks
 ======
@@ -1082,24 +1088,24 @@ Clocks
      - Domain
    * - clk_core
      - port ``clk_core`` through the always-enabled gate
-     - 12.5 ns
-     - 0.375 / 0.05 ns
+     - 12.5 ns (crx), 10 ns (crx_fast)
+     - 0.375 / 0.05 ns (crx), 0.30 / 0.05 ns (crx_fast)
      - banks, context memory, write path, context manager, arbiter, second pass, output,
        register file
    * - clk_acq
      - divider gate, every second clk_core edge
-     - 25 ns
-     - 0.75 / 0.05 ns
+     - 25 ns (crx), 20 ns (crx_fast)
+     - 0.75 / 0.05 ns (crx), 0.60 / 0.05 ns (crx_fast)
      - ingress, first pass
    * - clk_bit
      - divider gate, every fourth clk_core edge
-     - 50 ns
-     - 1.5 / 0.05 ns
+     - 50 ns (crx), 40 ns (crx_fast)
+     - 1.5 / 0.05 ns (crx), 1.20 / 0.05 ns (crx_fast)
      - Viterbi decoder, packet decoder
    * - hclk
      - port ``hclk``
-     - 20 ns
-     - 0.6 / 0.05 ns
+     - 20 ns (both grades)
+     - 0.6 / 0.05 ns (both grades)
      - AHB slave, FIFO sides
 
 A 2-bit counter on clk_core enables two sdlclkp clock gates, which make clk_acq and clk_bit.
@@ -1138,8 +1144,8 @@ clk_acq, and header results and record words from clk_bit, as a value and a togg
 clk_core side takes the value once, when the toggle differs from its own copy, so a value
 that a gated unit holds for many cycles is taken once. The 4:1 soft-bit register is written
 only on clk_core edges that coincide with clk_bit edges and holds for four cycles. These are
-single-cycle paths of 12.5 ns between clk_core edges and the divided clocks' edges, and none
-needs a multicycle exception.
+single-cycle paths of one clk_core period (12.5 ns in crx, 10 ns in crx_fast) between
+clk_core edges and the divided clocks' edges, and none needs a multicycle exception.
 
 hclk is asynchronous to all others. Its crossings are the two FIFOs' Gray pointers and data
 and the synchronizers that carry each side's reset state, bounded in the constraints by a
@@ -1207,10 +1213,12 @@ each sign-off configuration names its own (``crx`` and ``crx_fast``).
      - 65, 34.3 mW
      - 81, 34.3 mW
 
-Every clock of crx_fast is 0.8 of crx's, so the divided clocks keep their ratios, the
-soft-bit bus and the 2:1 write path stay single-cycle paths between clk_core and divided
-edges (now 10 ns), and every stream still delivers 2 Msps. Decode latency is counted in
-clk_core cycles and does not change with the grade.
+clk_core and the divided clocks of crx_fast are 0.8 of crx's, so the divided clocks keep
+their ratios, the soft-bit bus and the 2:1 write path stay single-cycle paths between
+clk_core and divided edges (10 ns in crx_fast), and every stream still delivers 2 Msps.
+Decode latency is counted in clk_core cycles and reaches the same bound at the west port's
+full rate at both grades. At the air rate a sample period is 50 clk_core cycles instead of
+40, and the bound rises by 10 cycles (see Decode latency).
 
 RTL for the grades
 ~~~~~~~~~~~~~~~~~~
@@ -1256,8 +1264,11 @@ ss, on the new layout with the router's extraction (run 17), is given below.
    * - Stage
      - Registers
      - Worst setup slack at 10 ns
+   * - window
+     - ``rotated``, ``ramp``
+     -
    * - rotate
-     - ``sine``, ``cosine``, ``rotated``
+     - ``sine``, ``cosine``
      - 1.58 ns
    * - correlate
      - ``error_zero``, ``error_one``, ``metric_*``
@@ -1269,7 +1280,6 @@ ss, on the new layout with the router's extraction (run 17), is given below.
      - ``soft_raw``, ``timing``
      - 1.59 ns
 
-
 Resets
 ======
 
@@ -1279,10 +1289,11 @@ own clock after ``reset_n`` rises. The register file and the clk_core side of bo
 take the core reset through a second synchronizer of two flops that are never reset
 (``u_core_reset_sync``). They enter reset on the second clk_core edge after the core reset
 asserts, or the third where that synchronizer resolves late, which is 12.5 to 37.5 ns after
-``reset_n`` falls, and are released with the core reset. With ``scan_mode`` high they follow
-``reset_n`` directly. ``hresetn`` resets the hclk domain directly, since the chip releases
-it synchronously to hclk. These are the behaviours of release 1.2 (ECO 1); in release 1.1
-the register file and the FIFOs' clk_core sides took the core reset at once.
+``reset_n`` falls in crx and 10 to 30 ns in crx_fast, and are released with the core reset.
+With ``scan_mode`` high they follow ``reset_n`` directly. ``hresetn`` resets the hclk domain
+directly, since the chip releases it synchronously to hclk. These are the behaviours of
+release 1.2 (ECO 1); in release 1.1 the register file and the FIFOs' clk_core sides took the
+core reset at once.
 
 .. list-table::
    :header-rows: 1
@@ -1389,16 +1400,34 @@ asserted and Y the other side. Edges are counted on each side's own clock.
 When both resets are asserted together, each side clears on the other's request and
 acknowledges it, and each drops its request after its own release. A reset of any length
 completes the handshake, because the request holds until it is served. Steps 2 to 4 take at
-most 5 edges of the running clock and 4 of the clock in reset. For ``hresetn`` that is
-5 x 12.5 + 4 x 20 = 142.5 ns, within the 160 ns of 8 hclk cycles. For ``reset_n`` it is
-5 x 20 + 4 x 12.5 = 150 ns, 12 clk_core cycles. The minimum of 32 cycles covers this and
-the divider's need of one cycle with ``divider_sync`` high followed by 8 low, with margin.
+most 5 edges of the running clock and 4 of the clock in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Steps 2 to 4, crx
+     - Steps 2 to 4, crx_fast
+     - Minimum length
+   * - ``hresetn``
+     - 5 x 12.5 + 4 x 20 = 142.5 ns
+     - 5 x 10 + 4 x 20 = 130 ns
+     - 8 hclk cycles, 160 ns
+   * - ``reset_n``
+     - 5 x 20 + 4 x 12.5 = 150 ns, 12 clk_core cycles
+     - 5 x 20 + 4 x 10 = 140 ns, 14 clk_core cycles
+     - 32 clk_core cycles
+
+Both minimum lengths cover the handshake at both grades. For ``reset_n`` the 32 cycles also
+cover the two or three clk_core edges before the register file enters reset and the
+divider's need of one cycle with ``divider_sync`` high followed by 8 low, with margin.
 The core reset synchronizers assert at once. The host's synchronizer needs ``reset_n`` of at
 least two clk_core cycles: with a shorter one the core reset rises on the edge where the
 synchronizer's output falls, and the register file's reset can pulse for less than a
 flop's minimum pulse width (crx design review, ECO-1). Within the minimum length a shorter
-reset only lengthens the time until the slave answers OKAY again. In simulation the time to ready no longer changed from 4 hclk
-cycles of ``hresetn`` and from 6 clk_core cycles of ``reset_n`` on.
+reset only lengthens the time until the slave answers OKAY again. In simulation with clk_core
+at 12.5 ns the time to ready no longer changed from 4 hclk cycles of ``hresetn`` and from 6
+clk_core cycles of ``reset_n`` on.
 
 ``divider_sync`` is honoured up to and including the third clk_core edge after ``reset_n``
 rises, because the divider's reset flag clears on the first edge after the core reset's
@@ -1411,8 +1440,9 @@ release. Holding it low for 8 cycles before ``reset_n`` rises keeps clear of tha
      - Time until the slave runs again
      - Measured
    * - ``reset_n``
-     - 137.5 ns at most (core reset released on clk_core edge 2, request falls on edge 3,
-       then up to 3 hclk edges to see it and 2 to run)
+     - 3 x 12.5 + 5 x 20 = 137.5 ns in crx and 3 x 10 + 5 x 20 = 130 ns in crx_fast at most
+       (core reset released on clk_core edge 2, request falls on edge 3, then up to 3 hclk
+       edges to see it and 2 to run)
      - 5 to 7 hclk edges
    * - ``hresetn``
      - 8 hclk edges at most
@@ -1421,9 +1451,11 @@ release. Holding it low for 8 cycles before ``reset_n`` rises keeps clear of tha
      -
      - 6 hclk edges
 
-These times hold for hclk at 20 ns and clk_core at 12.5 ns, and a synchronizer flop that
-resolves a changed bit one edge late adds one edge. The interface document gives the first
-transfer answered OKAY (crx interface, Resets).
+These times hold for hclk at 20 ns, and a synchronizer flop that resolves a changed bit one
+edge late adds one edge. The clk_core part of each release, three clk_core edges, ends within
+two hclk periods at both grades, so the counts of hclk edges hold for crx and crx_fast alike.
+The measured times are from simulation with clk_core at 12.5 ns. The interface document
+gives the first transfer answered OKAY (crx interface, Resets).
 
 Modes
 =====
@@ -1549,12 +1581,13 @@ on registers that load on every edge, and the goals below are met without them.
 
 Release 1.2's figures come from a sign-off power run on its layout, rebuilt from its
 commit byte for byte, and release 2.0's from the sign-off of run 14, both from sign-off's
-per-instance report. The goals in the sign-off configuration are ``power_mw`` at most
-65 mW and ``macro_power_mw`` at most 34.3 mW, which is the SRAMs' own 4.3 mW plus the
-allowance; run 14 gave 60.23 and 30.55 mW. The estimate took one edge for each selected
-cycle; the gates pass one more edge after each access (see Clocks), which is most of the
-difference at the banks. Registers and logic include the 20 flops that hold each port's
-select for that edge (0.06 mW), and the spare cells draw only leakage.
+per-instance report, both with clk_core at 12.5 ns. The goals in crx's sign-off
+configuration are ``power_mw`` at most 65 mW and ``macro_power_mw`` at most 34.3 mW, which
+is the SRAMs' own 4.3 mW plus the allowance; run 14 gave 60.23 and 30.55 mW. crx_fast's
+goals are given in Speed grades. The estimate took one edge for each selected cycle; the
+gates pass one more edge after each access (see Clocks), which is most of the difference at
+the banks. Registers and logic include the 20 flops that hold each port's select for that
+edge (0.06 mW), and the spare cells draw only leakage.
 
 Floorplan
 =========
