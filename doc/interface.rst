@@ -4,9 +4,12 @@ crx interface
 
 ``crx`` has four groups of ports: the channelizer's sample stream on the west edge, the
 record stream to the capture DMA on the east edge, an AHB-Lite slave on the north edge, and
-clock, reset and scan on the south edge. This document gives what is seen at these ports and
-in the registers, fully enough to verify the block from outside. The behaviour behind them
-is in the specification (crx specification).
+clock, reset and scan on the south edge. One layout is sold in two speed grades, ``crx`` with
+clk_core at 80 MHz and ``crx_fast`` with clk_core at 100 MHz, which have the same ports,
+registers and behaviour. This document gives what is seen at these ports and in the
+registers, fully enough to verify the block from outside, with each grade's figure where the
+clk_core period changes it. The behaviour behind them is in the specification (crx
+specification).
 
 Ports
 =====
@@ -24,7 +27,7 @@ Ports
      - in
      - south
      -
-     - 80 MHz master clock
+     - master clock, 80 MHz (crx) or 100 MHz (crx_fast)
    * - ``reset_n``
      - in
      - south
@@ -116,6 +119,28 @@ Ports
      - hclk
      - AHB-Lite response
 
+Clocks
+------
+
+clk_acq is made inside the block from every second clk_core edge and times the west port.
+hclk is asynchronous to clk_core and has the same period in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - crx
+     - crx_fast
+   * - clk_core
+     - 12.5 ns (80 MHz)
+     - 10 ns (100 MHz)
+   * - clk_acq
+     - 25 ns (40 MHz)
+     - 20 ns (50 MHz)
+   * - hclk
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+
 Port timing
 -----------
 
@@ -124,42 +149,54 @@ Port timing
 
    * - Ports
      - Clock
-     - Budget (func mode)
+     - Budget, crx
+     - Budget, crx_fast
    * - west inputs
      - clk_acq
-     - input delay 11 ns
+     - input delay 11.0 ns
+     - input delay 8.8 ns
    * - ``record_data``, ``record_last``, ``record_valid``
      - clk_core
      - output delay 6.0 ns
+     - output delay 4.8 ns
    * - ``record_ready``
      - clk_core
      - input delay 5.0 ns
+     - input delay 4.0 ns
    * - ``reset_n``, ``divider_sync``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``
      - clk_core
      - input delay 6.25 ns
+     - input delay 5.0 ns
    * - ``scan_out[6:0]``
      - clk_core
      - output delay 6.25 ns
+     - output delay 5.0 ns
    * - AHB inputs
      - hclk
+     - input delay 9 ns
      - input delay 9 ns
    * - AHB outputs
      - hclk
      - output delay 8 ns
+     - output delay 8 ns
    * - ``hresetn``, ``scan_in[7]``
      - hclk
+     - input delay 10 ns
      - input delay 10 ns
    * - ``scan_out[7]``
      - hclk
      - output delay 10 ns
+     - output delay 10 ns
 
-Budgets count from the mean clock arrival at the port registers, and every minimum delay is
-0. Every port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF. In shift mode
-every port has half of the 50 ns period, chain 7 on hclk and the rest on clk_core. The west
-ports are timed on clk_acq, whose phase at the boundary is set by ``divider_sync``. The
-hand-off Liberty model states them against clk_core with that phase: a west sample is
-launched by the channelizer on a clk_core edge on which clk_acq rises, and taken by the
-block on the next clk_acq edge.
+The budgets are those of func mode. In crx_fast the budgets on clk_core and clk_acq are 0.8
+of crx's, as are the periods, and those on hclk are the same in both grades. Budgets count
+from the mean clock arrival at the port registers, and every minimum delay is 0. Every port
+is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF. In shift mode every port has
+half of the 50 ns period, chain 7 on hclk and the rest on clk_core. The west ports are timed
+on clk_acq, whose phase at the boundary is set by ``divider_sync``. The hand-off Liberty
+model states them against clk_core with that phase: a west sample is launched by the
+channelizer on a clk_core edge on which clk_acq rises, and taken by the block on the next
+clk_acq edge.
 
 Clock phase
 ===========
@@ -198,10 +235,35 @@ Resets
      - as above
      - address phase on the 8th hclk edge after the later release, or later
 
-An earlier transfer gets the two-cycle ERROR response and changes nothing. The figures hold
-for hclk at 20 ns and clk_core at 12.5 ns, and they rest on a handshake between the two FIFO
-sides (crx specification, Resets). Both resets must be asserted once at power-up, with both
-clocks running.
+An earlier transfer gets the two-cycle ERROR response and changes nothing. The figures rest
+on a handshake between the two FIFO sides (crx specification, Resets) and hold for hclk at
+20 ns in both grades. The clk_core part of each release takes three clk_core edges, which
+end within two hclk periods at 12.5 ns and at 10 ns alike, so the hclk edges are the same for
+crx and crx_fast. They leave at least one edge for a synchronizer that resolves a changed
+bit late. When the core reset synchronizer and a FIFO synchronizer both resolve late after
+``reset_n`` rises, the first transfer answered OKAY can move to the 9th hclk edge in crx. In
+crx_fast the four clk_core edges of that case still end within two hclk periods, and the 8th
+edge holds. Both resets must be asserted once at power-up, with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - crx
+     - crx_fast
+   * - ``reset_n`` minimum length, 32 clk_core cycles
+     - 400 ns
+     - 320 ns
+   * - register file enters reset after ``reset_n`` falls (two or three clk_core edges)
+     - 12.5 to 37.5 ns
+     - 10 to 30 ns
+   * - slave runs again after ``reset_n`` rises, at most, with no synchronizer late
+     - 137.5 ns
+     - 130 ns
+   * - ``hresetn`` minimum length, 8 hclk cycles
+     - 160 ns
+     - 160 ns
 
 A reset of one domain alone leaves the other domain running, and either reset may assert
 at any phase of its clock. ``hresetn`` alone does not disturb the receiver. Records
@@ -333,8 +395,8 @@ next address phase is taken in the last cycle of the data phase, as AHB-Lite def
    * - Transfer
      - Data phase
    * - Read or write of a mapped address
-     - 5 to 6 wait states, then OKAY (6 to 7 hclk cycles), 8 wait states at most when a
-       synchronizer resolves late
+     - 7 or 8 wait states in crx and 7 in crx_fast, then OKAY (8 or 9 hclk cycles), 9 wait
+       states at most when synchronizers resolve late
    * - Read or write of an unmapped address
      - the same wait states, then the two-cycle ERROR response
    * - ``hsize`` other than 2, or ``haddr[1:0]`` not 0
@@ -342,10 +404,20 @@ next address phase is taken in the last cycle of the data phase, as AHB-Lite def
    * - Any transfer while the clk_core side is in reset or not yet ready again
      - the two-cycle ERROR response at once
 
-The wait states hold for hclk at 20 ns and clk_core at 12.5 ns. The ERROR response is one
-cycle with ``hreadyout`` low and ``hresp`` high, then one with both high. A transfer that
-gets ERROR changes nothing. A write to ID is answered OKAY. ``hrdata`` is loaded
-by a read answered OKAY and holds its value until the next such read (0 after ``hresetn``).
+The wait states hold for hclk at 20 ns. The request takes two hclk edges to be pushed and
+to move its FIFO pointer, five clk_core edges through the request synchronizer, the register
+file and the response push to move the response pointer, and three hclk edges through the
+response synchronizer to ``hreadyout``. In crx_fast the response pointer always moves between
+the fourth and fifth hclk edges of the data phase, which gives 7 wait states. In crx it moves
+after the fifth edge in some phases of the two clocks, which gives 8. Each synchronizer that
+resolves a changed pointer bit one edge late adds at most one wait state, so a transfer has
+9 at most in either grade. The counts without a late synchronizer were measured in the
+testbench's ``host`` run at both periods, and the bound of 9 is derived.
+
+The ERROR response is one cycle with ``hreadyout`` low and ``hresp`` high, then one with both
+high. A transfer that gets ERROR changes nothing. A write to ID is answered OKAY. ``hrdata``
+is loaded by a read answered OKAY and holds its value until the next such read (0 after
+``hresetn``).
 
 Registers
 =========
