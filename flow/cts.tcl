@@ -94,9 +94,8 @@ while {[llength [$padded getITerms]] == 1} {
 }
 
 if {!$sram_gates_in_tree} {
-    # sram branch: one root buffer beside the core gate, then a tree of its own
+    # sram branch: one root buffer beside the core gate on the gate's input, then a tree of its own
     set gate [$block findInst u_clocking/u_core_gate/u_cell]
-    set gate_output [[$gate findITerm GCLK] getNet]
     set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set root [odb::dbInst_create $block $root_master clkbuf_sram_root]
     set gate_box [$gate getBBox]
@@ -104,7 +103,7 @@ if {!$sram_gates_in_tree} {
     $root setPlacementStatus PLACED
     set sram_net [odb::dbNet_create $block clknet_sram_root]
     $sram_net setSigType CLOCK
-    [$root findITerm A] connect $gate_output
+    [$root findITerm A] connect [[$gate findITerm CLK] getNet]
     [$root findITerm X] connect $sram_net
     foreach iterm $sram_gate_pins {
         $iterm connect $sram_net

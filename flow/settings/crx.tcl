@@ -38,9 +38,8 @@ set place_density 0.35
 set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
 set place_padding 0
 
-# clock tree: the srams' port gates are sinks of the register tree, since a branch of
-# their own came out nine levels deep and 0.5 ns late at ss (design review, SPD-1)
-set sram_gates_in_tree 1
+# clock tree: the srams' port gates get a branch of their own from the core gate's input
+set sram_gates_in_tree 0
 
 # clock tree repair: leaves over 0.2 ns of slew at ss take a larger cell
 set clock_leaf_slew 0.2
