@@ -1116,7 +1116,10 @@ clk_core edge on which the counter leaves 1 and 3 passes to clk_acq, and the edg
 it leaves 3 passes to clk_bit. The divided clocks' high phase is half a clk_core period.
 
 Each SRAM port takes clk_core through a clock gate of its own, the same cell, placed beside
-the macro's clock pin. The macro registers its select at the rising edge and keeps the
+the macro's clock pin. Since release 4.0 these gates take clk_core from the pin side of the
+always-enabled core gate, so that a port's clock passes one clock gate, as a register's
+does. With the port gates behind the core gate, the last SRAM clock pin came 3.557 ns after
+the ``clk_core`` pin at ss on the new layout, over the 3.5 ns limit (run 17). The macro registers its select at the rising edge and keeps the
 port's wordline on while the clock is low and the port is selected, so a clock that
 stopped right after an access would leave the wordline on until the port's next access,
 and a write through the other port into that row would meet it. The gate's enable is
