@@ -12,13 +12,12 @@ set_timing_derate -late 1.05 -net_delay
 # The srams have a typical view only (tt, 1.8 V, 25 C). Their compiler's corner views of a
 # sibling macro put the read delay at 1.10 of typical for ss and 1.06 for 1.7 V, which gives
 # 1.23 at ss and 1.60 V, and 0.83 at ff and 1.95 V, so the delays take 1.25 and 0.80. Those
-# views keep setup and hold as in typical, so the checks take the 10% that sign-off asks of
-# a typical-only instance (every hold value is negative, so 0.90 is the pessimistic side).
+# views keep setup and hold as in typical, so setup takes 10% more. Hold keeps the view's
+# value: it is negative, and sign-off reads an early factor under 1 on a check as relief.
 # The views' 100 C figure is not used: integration notes, SRAM timing budget.
 set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early 0.80 -cell_delay $sram_cells
 set_timing_derate -late 1.25 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # board side of every port
