@@ -14,7 +14,11 @@ case from the requirements, the specification's clocking, SRAM and store section
 change, the kit's macro netlist and views (PWR-1 to PWR-3). The floorplan of crx_compact
 (release 3.0) was worked through case by case from the requirements, the specification's
 floorplan and clocking sections, the derivative's settings and flow, and its layout of run 16
-(CMP-1 and CMP-2), and its own checks added CMP-3. Each finding below gives the
+(CMP-1 and CMP-2), and its own checks added CMP-3. The 100 MHz grade crx_fast was worked
+through case by case from the requirements, the specification's clocking, carrier loop,
+decode latency, resets, power and modes sections, the interface and integration documents,
+the change, and the first layout of run 17 timed at both grades (SPD-1 to SPD-8). Each
+finding below gives the
 failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
 run that covers it. Runs and their results are listed
 in ``runs/``.
@@ -452,3 +456,81 @@ in ``runs/``.
        the fall at ss, later than the 4.035 ns bound, and the report fails the end as held
        early (``host_gate/X clock held early 1 -2.901 capture/D FAIL``, one miss). With one
        delay gate the report passes at 1.684 ns, which the target refuses.
+   * - SPD-1
+     - On the first layout of run 17 clk_core reaches ``u_bank5/u_macro/clk1`` 4.031 ns
+       after the pin at ss, with a skew of 0.827 ns, over the limits of 3.5 and 0.6 ns
+       (release 2.1: 3.277 and 0.275 ns). The SRAM branch ends about 0.5 ns after the
+       registers, and the clock tree stage delays only a branch that comes early. Sign-off
+       does not measure insertion and passed.
+     - high
+     - An SRAM pin's clock passed two clock gates, the core gate and its port gate, and a
+       register's one. The port gates now take clk_core from the pin side of the
+       always-enabled core gate (RTL, ``port_clk`` of the SRAM wrappers), and the SRAM branch
+       starts on the core gate's input. The gates as sinks of the register tree, as on
+       crx_compact, gave 3.547 ns. On the final layout of run 17 clk_core's latest pin is
+       3.307 ns at ss with a skew of 0.426 ns, clk_acq's 3.317 ns, and the crossings differ
+       by 0.156 ns at most.
+     - ``make clock-checks CLOCK_STAGE=final`` at ss and ff, ``make sram-budget`` at both
+       grades (run 17)
+   * - SPD-2
+     - At 100 MHz the register file's reset, asserted at a clk_core edge, clears
+       configuration flops whose change reaches first-pass ``group_count`` flops up to
+       0.706 ns after their setup time at ss, and ``make reset-arcs`` fails (the same paths
+       meet at 80 MHz). Those flops are cleared by the clk_acq reset, which ``reset_n``
+       asserts two or three clk_core edges earlier, so the value is never sampled.
+     - medium
+     - The reset-arc report holds such an end early, against a bound that it proves from the
+       synchronizer (row CMP-3), and a case whose clear is slower than the bound must fail.
+     - ``make reset-arcs`` at both grades, ``make reset-arcs-held-early-bad``
+   * - SPD-3
+     - The timed gate-level runs (power-up on the routed netlist, the reset window, the
+       counter window) ran clk_core at 12.5 ns only, so the races they sweep were never timed
+       at 10 ns.
+     - medium
+     - The window benches take the clk_core period from make, and the gate-level runs of the
+       own checks run at 10 ns (the bench with ``+period_ns=10``). The divider runs have no
+       delays and do not depend on the period.
+     - ``make gatesim-sdf reset-window counter-window`` (run 17)
+   * - SPD-4
+     - The hand-off SDCs were written for the grade in the environment under names without a
+       grade, so a chip built for 80 MHz would get clk_core at 10 ns and the 100 MHz
+       budgets. The integration notes gave a 10% SRAM derate.
+     - medium
+     - The views carry one self-contained SDC per mode, corner and grade, named by grade,
+       and the notes give the derates of the constraints.
+     - ``make views check-views`` (run 17)
+   * - SPD-5
+     - The interface document gave clk_core at 80 MHz and its port budgets, wait states and
+       reset times at 12.5 ns only. Its wait states were also wrong: the ``host`` run answers
+       every transfer after 7 wait states at 10 ns and after 7 or 8 at 12.5 ns, against 5 to
+       6 stated (the commit flops of ECO 1 each add an edge).
+     - medium
+     - The interface document gives both grades: 7 wait states at 100 MHz and 7 or 8 at
+       80 MHz, one more for each synchronizer that resolves late (9 at most), and the budgets
+       and reset times of each. The locked testbench cannot check the range, so the figures
+       rest on the review's probe of the ``host`` run (seed 1) and on the RTL.
+     - review of the interface document
+   * - SPD-6
+     - crx_fast's west and east budgets are 0.8 of crx's, so a channelizer or DMA that keeps
+       its 80 MHz output timing misses them, although the block meets the 80 MHz budgets at
+       10 ns with 5.185 (west), 0.820 (``record_ready``) and 0.598 ns (record outputs) to
+       spare at ss.
+     - low
+     - None in the block: the budgets are the specification's limits of crx_fast. The
+       integration notes give both grades' budgets and the block's slack against each.
+     - ``make interface-slack`` at both grades (run 17)
+   * - SPD-7
+     - crx_fast's power goal of 81 mW scales the SRAMs' fixed 30 mW allowance by 1.25 as
+       well as the logic. Scaling only the rest gives 72.7 mW.
+     - low
+     - The goal stays the specification's 81 mW. Run 17's figure also meets 72.7 mW.
+     - sign-off of crx_fast (run 17)
+   * - SPD-8
+     - The speed-grade text of the specification left its margins table empty, said that
+       decode latency does not change with the grade although a late word 0 costs 50 cycles
+       at the air rate at 100 MHz (4,284 at most), listed ``rotated`` under the rotate
+       stage, counted three missed clock pairs where release 2.1 missed two, and gave reset
+       times at 12.5 ns only.
+     - low
+     - The specification gives both grades and the corrected figures.
+     - review of the specification

@@ -1259,7 +1259,7 @@ The loop keeps its stages (see Carrier loop): no stage was moved, lengthened or 
 theta as bit n reads it is still last written by the update of bit n - 3, and the estimate
 for coded bit n includes every bit up to n - 3 and none after. Each stage ends in a
 register and meets the 10 ns cycle alone. The worst slack into each stage's registers at
-ss, on the new layout with the router's extraction (run 17), is given below.
+ss, on the final layout of run 17 with the router's extraction, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1269,19 +1269,76 @@ ss, on the new layout with the router's extraction (run 17), is given below.
      - Worst setup slack at 10 ns
    * - window
      - ``rotated``, ``ramp``
-     -
+     - 1.80 ns
    * - rotate
      - ``sine``, ``cosine``
-     - 1.58 ns
+     - 1.61 ns
    * - correlate
      - ``error_zero``, ``error_one``, ``metric_*``
-     - 1.51 ns
+     - 1.63 ns
    * - update
      - ``theta``, ``frequency``
-     - 1.46 ns
+     - 1.62 ns
    * - soft
      - ``soft_raw``, ``timing``
-     - 1.59 ns
+     - 1.81 ns
+
+Margins of the grades
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst slack of each clock pair on the final layout of run 17, with the router's
+extraction, is given below in func mode. Setup is at ss, hold at ff, where it does not
+depend on the grade. The hclk crossings are held to 10 ns without clock latency in both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture
+     - Setup, 80 MHz
+     - Setup, 100 MHz
+     - Hold
+   * - clk_core to clk_core
+     - 2.433 ns
+     - 0.809 ns
+     - 0.194 ns
+   * - clk_acq to clk_core
+     - 3.315 ns
+     - 0.890 ns
+     - 0.356 ns
+   * - clk_core to clk_acq
+     - 2.008 ns
+     - 0.908 ns
+     - 0.352 ns
+   * - clk_bit to clk_core
+     - 3.625 ns
+     - 1.200 ns
+     - 0.377 ns
+   * - clk_core to clk_bit
+     - 2.354 ns
+     - 1.404 ns
+     - 0.249 ns
+   * - clk_acq to clk_acq
+     - 9.919 ns
+     - 6.897 ns
+     - 0.183 ns
+   * - clk_bit to clk_bit
+     - 27.212 ns
+     - 17.512 ns
+     - 0.219 ns
+   * - hclk to hclk
+     - 6.774 ns
+     - 6.774 ns
+     - 0.188 ns
+   * - hclk to clk_core, clk_core to hclk (bound of 10 ns)
+     - 6.580, 6.142 ns
+     - 6.580, 6.142 ns
+     -
+
+The worst path at 100 MHz runs from the context manager's ``run_stored_words`` to the write
+path's ``bank_write_data`` (clk_core), and the write path's word from the first pass comes
+next (clk_acq to clk_core). Decode latency is measured in clk_core cycles, 4,239 at 12.5 ns
+and 4,241 at 10 ns (see Decode latency).
 
 Resets
 ======
