@@ -1,18 +1,18 @@
 name,figure,value
 crx,bench_decode_cycles,4239
-crx,cell_area_um2,587924
+crx,cell_area_um2,600672
 crx,core_area_um2,7.2478e+06
 crx,die_area_um2,7.36548e+06
 crx,excepted_endpoints,380
 crx,exceptions,8
-crx,hold_slack_ns,0.168527
+crx,hold_slack_ns,0.166137
 crx,max_delays_ns,10
 crx,period_ns,12.5
-crx,power_mw,60.2251
-crx,setup_slack_ns,2.10311
-crx,synth_cells,33718
-crx,timed_endpoints,64254
-crx,wire_length_um,3.54519e+06
+crx,power_mw,60.5819
+crx,setup_slack_ns,1.82052
+crx,synth_cells,34651
+crx,timed_endpoints,64284
+crx,wire_length_um,3.59852e+06
 crx_compact,bench_decode_cycles,4239
 crx_compact,cell_area_um2,585967
 crx_compact,core_area_um2,5.19714e+06
@@ -55,3 +55,17 @@ crx_eco2,setup_slack_ns,2.10267
 crx_eco2,synth_cells,33684
 crx_eco2,timed_endpoints,64274
 crx_eco2,wire_length_um,3.5484e+06
+crx_fast,bench_decode_cycles,4241
+crx_fast,cell_area_um2,600672
+crx_fast,core_area_um2,7.2478e+06
+crx_fast,die_area_um2,7.36548e+06
+crx_fast,excepted_endpoints,380
+crx_fast,exceptions,8
+crx_fast,hold_slack_ns,0.166137
+crx_fast,max_delays_ns,10
+crx_fast,period_ns,10
+crx_fast,power_mw,67.9921
+crx_fast,setup_slack_ns,0.720517
+crx_fast,synth_cells,34651
+crx_fast,timed_endpoints,64284
+crx_fast,wire_length_um,3.59852e+06
