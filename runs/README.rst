@@ -174,3 +174,15 @@ survivors that remain.
      - 0
      - 33,694 / 45,846
      - 585,967
+   * - `17 <17_speed_grades.rst>`_
+     - release 2.1's RTL with ECO 2 folded in, SRAM port gates on the pin side of the core
+       gate
+     - trials A to D routed at 100 MHz, the final layout signed off as ``crx`` (80 MHz) and
+       ``crx_fast`` (100 MHz)
+     - +0.809 at 10 ns (sign-off: crx_fast +0.721, crx +1.821)
+     - 0
+     - +0.183 (sign-off +0.166)
+     - 0 edges
+     - 0
+     - 34,651 / 48,947
+     - 600,672
