@@ -7,28 +7,33 @@ pins. It needs two clocks, two resets and the channelizer's ``divider_sync`` fro
 and it draws power through met5 straps only. Port functions and budgets are given in the
 interface document (crx interface, Ports and Port timing) and the block's behaviour in the
 specification (crx specification). These notes give what the chip has to provide around
-the block. Figures are from the routed layout of release 2.0 (run 14) unless another run is
-named. Release 2.0 keeps the outline, pins and pin order of release 1.2, so a chip laid out
-around release 1.2 takes the new views without a change. Its clock trees are built again
-with a clock gate in the branch of every SRAM port, and spare cells are added. Release 2.1
-(ECO 2, run 15) changes only the signal layers li1 to met4 and their vias of release 2.0:
-its cells, fill, pins, met5 and via4 are the same, and its clock insertion, skew and port
-timing differ from release 2.0's by a few picoseconds. Its views replace release 2.0's.
+the block.
+
+Release 4.0 is one layout sold in two speed grades, ``crx`` with clk_core at 80 MHz and
+``crx_fast`` at 100 MHz (crx specification, Speed grades). The grades differ only in the
+clk_core period and in what follows from it, such as the port budgets and the hand-off
+constraints. The layout keeps the outline, pins and pin order of release 1.2, and its
+cells and clock trees are new. Its SRAM port gates take clk_core from the pin side of the
+core gate (Clocks and phase at the boundary). Figures are from the routed layout of release
+4.0 (run 17) unless another run is named. Its views replace release 2.1's.
 
 Clocks and phase at the boundary
 ================================
 
-``clk_core`` (80 MHz) enters on the south edge, and the block makes clk_acq and clk_bit from
-it with its own clock gates, so the chip delivers one clock to the block's pin and builds no
-divided clock for it. The block's tree reaches every flop, and every SRAM clock pin through
-a clock gate of its own that is placed beside the pin. Each of these 20 port gates passes
-the clock only in the cycles that select its port and in the cycle after, and is held open
-in scan mode (crx specification, Clocks). The chip balances the channelizer's and the
-capture DMA's clocks against the insertion below, which the hand-off timing models also
-carry (their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
+``clk_core`` (80 MHz in crx, 100 MHz in crx_fast) enters on the south edge, and the block
+makes clk_acq and clk_bit from it with its own clock gates, so the chip delivers one clock
+to the block's pin and builds no divided clock for it. The block's tree reaches every flop,
+and every SRAM clock pin through a clock gate of its own that is placed beside the pin.
+These 20 port gates take clk_core from the pin side of the always-enabled core gate, so
+that an SRAM pin's clock passes one clock gate, as a register's does. Each passes the clock
+only in the cycles that select its port and in the cycle after, and is held open in scan
+mode (crx specification, Clocks). The chip balances the channelizer's and the capture DMA's
+clocks against the insertion below, which the hand-off timing models also carry (their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
 
 Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
-(``make clock-checks CLOCK_STAGE=final``, run 14):
+(``make clock-checks CLOCK_STAGE=final``, run 17). The insertion does not depend on the
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -40,33 +45,32 @@ Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
      - ff earliest / mean / latest (ns)
      - ff skew (ns)
    * - clk_core, with 20 SRAM clock pins
-     - 4,045
-     - 3.002 / 3.187 / 3.277
-     - 0.275
-     - 1.170 / 1.250 / 1.287
-     - 0.117
+     - 4,050
+     - 2.881 / 3.218 / 3.307
+     - 0.426
+     - 1.146 / 1.288 / 1.331
+     - 0.185
    * - clk_acq
      - 6,284
-     - 3.084 / 3.177 / 3.313
-     - 0.229
-     - 1.169 / 1.239 / 1.305
-     - 0.136
+     - 3.066 / 3.269 / 3.317
+     - 0.250
+     - 1.164 / 1.281 / 1.312
+     - 0.148
    * - clk_bit
      - 537
-     - 3.130 / 3.207 / 3.227
-     - 0.097
-     - 1.180 / 1.212 / 1.224
-     - 0.044
+     - 3.208 / 3.256 / 3.274
+     - 0.066
+     - 1.209 / 1.237 / 1.249
+     - 0.040
 
 These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
 insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
-At ss both ends of clk_core's spread are SRAM clock pins, the context memory's earliest and
-bank 3's latest. In release 1.2 (run 11's clock trees), whose SRAM clock pins hung on one
-branch without gates, clk_core's skew was 0.499 ns at ss and 0.241 ns at ff. The timing
-models give the insertion of the rising edge without derates and at a sharp clock edge:
-from the ``clk_core`` pin 2.74 to 3.02 ns at ss, 1.51 to 1.66 ns at tt and 1.00 to 1.12 ns
-at ff, and from the ``hclk`` pin to its flops 0.48 to 0.49, 0.28 to 0.29 and 0.20 to
-0.21 ns (their clock-tree arcs, ``make views``, run 14).
+The SRAM branch starts on the core gate's input and ends before the registers, so at both
+corners the earliest clk_core pin is an SRAM write clock (bank 8's at ss, bank 4's at ff)
+and the latest a register of the write path. In release 2.1 (run 15), whose port gates
+hung behind the core gate on a branch of their own, clk_core's latest pin was bank 3's read
+clock at 3.277 ns with a skew of 0.275 ns at ss. The timing models give the insertion of
+the rising edge without derates and at a sharp clock edge (their clock-tree arcs).
 
 The channelizer and the block must agree on the phase of clk_acq. The chip sets the block's
 phase with ``divider_sync``, driven high for at least one clk_core cycle inside every
@@ -74,9 +78,10 @@ phase with ``divider_sync``, driven high for at least one clk_core cycle inside 
 clk_core edges on which clk_acq then rises. The east port and ``record_ready`` are plain
 clk_core ports.
 
-``hclk`` (50 MHz) is asynchronous to ``clk_core`` and enters on the north edge with the AHB
-ports. No timing relation between the two clocks is assumed, and none is needed in the
-chip's constraints.
+``hclk`` (50 MHz) enters on the north edge with the AHB ports and is asynchronous to
+``clk_core`` in both grades. No timing relation between the two clocks is assumed, and none
+is needed in the chip's constraints. The crossings also hold when the chip derives both
+clocks from one source, as it may at 100 MHz, where hclk is half of clk_core.
 
 Interface budgets
 =================
@@ -84,8 +89,10 @@ Interface budgets
 The constraints time every port against the mean arrival of its clock at the block's
 registers, so a port's budget is its share of the period outside the block, and the chip
 must deliver its clock to the block about one insertion ahead of its neighbours (or give
-the inputs that much hold). Worst slack at the ports (``make interface-slack``, run 14, func
-mode):
+the inputs that much hold). The west and east budgets of crx_fast are 0.8 of crx's, and
+the AHB budgets are the same in both grades. The slacks below are the worst of the paths
+that sign-off lists from or to the ports of each edge (sign-off of crx and crx_fast,
+run 17, func mode). Hold at ff does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -93,94 +100,101 @@ mode):
    * - Edge
      - Ports
      - Clock
-     - Outside the block (ns)
-     - Setup slack at ss (ns)
+     - Outside the block, crx / crx_fast (ns)
+     - Setup slack at ss, crx / crx_fast (ns)
      - Hold slack at ff (ns)
    * - west
      - ``sample_*`` (44)
-     - clk_acq, 25 ns
-     - 11.0 input delay
-     - 8.860
-     - 0.238
+     - clk_acq, 25 / 20 ns
+     - 11.0 / 8.8 input delay
+     - 10.134 / 7.484
+     - 0.200
    * - east
      - ``record_ready``
      - clk_core
-     - 5.0 input delay
-     - 2.432
-     - 0.379
+     - 5.0 / 4.0 input delay
+     - 3.309 / 1.922
+     - 0.304
    * - east
      - ``record_data``, ``record_last``, ``record_valid``
      - clk_core
-     - 6.0 output delay
-     - 2.472
-     - 0.364
+     - 6.0 / 4.8 output delay
+     - 3.137 / 1.912
+     - 0.492
    * - south
      - ``reset_n``, ``divider_sync``
      - clk_core
-     - 6.25 input delay
-     - 2.170
-     - 0.276
+     - 6.25 / 5.0 input delay
+     - 1.821 / 0.721
+     - 0.242
    * - north
      - AHB inputs, ``hresetn``
      - hclk, 20 ns
      - 9.0 (``hresetn`` 10.0) input delay
-     - 6.597
-     - 0.238
+     - 6.757 / 6.757
+     - 0.179
    * - north
      - ``hrdata``, ``hreadyout``, ``hresp``
      - hclk
      - 8.0 output delay
-     - 8.962
-     - 0.343
+     - 8.943 / 8.943
+     - 0.417
 
-In shift mode every port has half of the 50 ns period outside the block. The worst setup
-slack at the ports is then 14.593 ns (``reset_n``) and the worst hold slack 0.238 ns (scan
-ports 0.273 ns). The hand-off SDCs give these budgets as plain numbers counted from the
-mean insertion at their corner (Hand-off views, Constraints).
+The worst south path is the recovery of ``reset_n`` into the clk_acq reset synchronizer,
+behind a hold buffer of 1.16 ns on the port. A neighbour that keeps its 80 MHz output
+timing misses crx_fast's west and east budgets, although the block itself would also meet
+the 80 MHz budgets at 10 ns. By subtraction from the crx_fast column, with 11.0, 5.0 and
+6.0 ns outside the block at 10 ns the west inputs keep 5.284 ns, ``record_ready`` 0.922 ns
+and the record outputs 0.712 ns. These three figures are derived, not timed.
+
+In shift mode every port has half of the 50 ns period outside the block in both grades. The
+worst setup slack at the ports is then 12.408 ns (``reset_n``) and the worst hold slack
+0.166 ns (``sample_timebase[0]``), and 0.325 ns at the scan ports, from the shift-mode
+timing of both sign-off runs, which agree. The hand-off SDCs give these budgets as plain
+numbers counted from the mean insertion at their corner (Hand-off views, Constraints).
 
 Timed paths between the clocks
 ==============================
 
 The three clk_core domains are timed as one clock tree with its divided clocks, never
 grouped. The two named risks, the 2:1 write path from the first passes into the store and
-the 4:1 soft-bit bus into the Viterbi decoder, meet with the margins below
-(``make named-risks``, run 14). The last column is how far the clk_core insertion on the
-side that moves can shift before a check fails, which is the smaller of the two slacks.
+the 4:1 soft-bit bus into the Viterbi decoder, meet with the margins below. The worst path
+of each of these clock pairs is on the risk itself (``make path-reports``, run 17, router's
+extraction, registers at both ends). The last column is how far the clk_core insertion on
+the side that moves can shift before a check fails, which is the smaller of the two slacks
+at 100 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Ends
-     - Setup at ss (ns)
+     - Setup at ss, crx / crx_fast (ns)
      - Hold at ff (ns)
-     - Clock arrival difference, setup / hold (ns)
      - Insertion margin (ns)
    * - clk_acq to clk_core, write path 2:1
      - 816
-     - 2.330
-     - 0.329
-     - -0.282 / +0.142
-     - 0.329, capture side later
+     - 3.315 / 0.890
+     - 0.356
+     - 0.356, capture side later
    * - clk_core to clk_bit, soft bits 4:1
      - 37
-     - 7.464
-     - 0.246
-     - -1.315 / +0.090
-     - 0.246, launch side earlier
+     - 7.375 / 5.175
+     - 0.249
+     - 0.249, launch side earlier
 
-Both read setup and hold in one session with the two corners loaded; their slacks equal
-those of the one-corner reports of ``make path-reports`` for the same clock pairs. What
-breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to 0.33 ns.
-On every path between clk_core and clk_acq or clk_bit the launch and capture clocks arrive
-at most 0.169 ns apart at ss and 0.093 ns at ff, against the limit of 0.5 ns (``make
-clock-checks CLOCK_STAGE=final``, run 14).
+What breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to
+0.36 ns, in both grades. On every path between clk_core and clk_acq or clk_bit the launch
+and capture clocks arrive at most 0.156 ns apart at ss and 0.110 ns at ff, against the
+limit of 0.5 ns (``make clock-checks CLOCK_STAGE=final``, run 17).
 
 ``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
 handshake pass through two-flop synchronizers. Those paths keep a 10 ns
-``set_max_delay -ignore_clock_latency`` and no hold check. They use 1.7 to 2.6 ns of it, with
-setup slack of 7.405 ns (hclk to clk_core) and 6.727 ns (clk_core to hclk) at ss (``make
-path-reports``, run 14). The sign-off's crossing check lists them.
+``set_max_delay -ignore_clock_latency`` and no hold check in both grades. They use up to
+2.4 ns (hclk to clk_core) and 3.2 ns (clk_core to hclk) of it, with setup slack of 6.580 and
+6.142 ns at ss (``make path-reports``, run 17). The bound does not depend on the clk_core
+period. A Gray pointer moves at most once in two source edges, which is 20 ns on the
+clk_core side at 100 MHz. The sign-off's crossing check lists these paths.
 
 Resets
 ======
@@ -193,7 +207,7 @@ The sequence is as follows.
 2. Hold ``hresetn`` low for at least 8 hclk cycles and release it synchronously to hclk.
 3. Within ``reset_n``, drive ``divider_sync`` high for at least one clk_core cycle, then low
    for at least 8 cycles before ``reset_n`` rises. Keep ``reset_n`` low for at least 32
-   clk_core cycles.
+   clk_core cycles (400 ns in crx, 320 ns in crx_fast).
 4. After the later release, wait until the AHB slave answers OKAY (crx interface, Resets),
    then write the configuration registers, CONTROL last.
 
@@ -212,8 +226,10 @@ master's bus registers; a register write in flight is then applied whole or not 
 part, well inside its minimum of 32.
 
 Inside the block each domain's reset leaves its synchronizer through a scan-mode mux and
-reaches its registers through a buffer tree. The latest release is counted at ss from the
-clk_core edge that launches it (``make reset-trees``, run 14):
+reaches its registers through a buffer tree. The latest release on release 2.0's layout,
+counted at ss from the clk_core edge that launches it, is given below (``make
+reset-trees``, run 14). Release 4.0's trees were built again with its layout, and sign-off
+times every release as a recovery check at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +275,12 @@ SRAM timing budget
 ==================
 
 The SRAMs come with a typical view only (tt, 1.8 V, 25 C), which the timer reads at every
-corner with a derate on the macros' delays, so every figure that involves an SRAM path is an
-estimate. The views time a read from the falling edge of the port clock to ``dout``, so a
-read has half a clk_core period, and time setup and hold at the inputs against the rising
-edge. Each bank writes on port 0 and reads on port 1, with ``dout0`` unconnected and
-``web0`` tied low. The context memory reads on both ports and writes on port 0. ``wmask0``
-is tied high in every SRAM, so these classes have no timed path.
+corner with derates on the macros' delays and setup checks, so every figure that involves
+an SRAM path is an estimate. The views time a read from the falling edge of the port clock
+to ``dout``, so a read has half a clk_core period, and time setup and hold at the inputs
+against the rising edge. Each bank writes on port 0 and reads on port 1, with ``dout0``
+unconnected and ``web0`` tied low. The context memory reads on both ports and writes on
+port 0. ``wmask0`` is tied high in every SRAM, so these classes have no timed path.
 
 Corner views
 ------------
@@ -313,6 +329,14 @@ sign-off requires at least. A derate given with ``-cell_delay`` acts on the read
 The timer takes setup and hold at the view's values unless a ``-cell_check`` derate is given
 as well.
 
+The constraints of both grades take 1.25 late and 0.80 early on the SRAM cells' delays.
+Since the views do not vary setup and hold, setup checks take 10% more, and the views'
+setup time of 0.103 ns is timed as 0.113 ns. Hold checks take no derate and are timed at the
+view's -0.056 ns. An early factor of 0.90 would make that negative value about 6 ps
+stricter, but sign-off reads any early factor under 1 on a check as relief and refuses it.
+The tightest SRAM hold meets 0.485 ns (Budget of the routed layout), so the 6 ps do not
+matter.
+
 Temperature is in neither figure. The 100 C view is not used, because its factor of 13.2
 cannot be a temperature effect. The 0 C view is 0.77, so the views would have the read slow
 down by 31% from 0 to 25 C and by a factor of 13 from 25 to 100 C. The 100 C view also
@@ -334,7 +358,8 @@ and setup and hold are the largest setup and hold times that the worst input pat
 The typical view's read delay is given at the load of each worst path, and the sibling
 views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 0.103 and
 -0.056 ns in every view, flat over the table. Figures are from the routed layout of release
-2.1 (run 15), timed with the 10% derate.
+4.0 (run 17), timed with the derates of the constraints, and all four reports pass. Hold
+does not depend on the grade.
 
 80 MHz (crx), ss:
 
@@ -347,45 +372,45 @@ views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 
      - Banks meet (ns)
      - Context memory meets (ns)
    * - read, ``dout0``
-     - 0.388
-     - 0.48
+     - 0.349
+     - 0.43
      - unconnected
-     - 3.183
+     - 3.718
    * - read, ``dout1``
-     - 0.431 (banks), 0.361
-     - 0.53 (banks), 0.44
-     - 2.664
-     - 3.597
+     - 0.447 (banks), 0.363
+     - 0.55 (banks), 0.45
+     - 3.490
+     - 3.391
    * - ``addr0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 5.674 / 1.502
-     - 5.090 / 1.493
+     - 5.855 / 1.667
+     - 4.853 / 2.192
    * - ``din0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 5.129 / 1.454
-     - 3.516 / 1.780
+     - 4.596 / 1.535
+     - 4.367 / 1.904
    * - ``csb0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 8.454 / 2.007
-     - 5.534 / 2.424
+     - 7.541 / 1.938
+     - 5.394 / 3.543
    * - ``web0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
      - tied low
-     - 5.885 / 3.502
+     - 6.084 / 3.651
    * - ``addr1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 3.107 / 1.928
-     - 5.521 / 2.359
+     - 4.204 / 2.213
+     - 6.511 / 2.311
    * - ``csb1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 3.240 / 2.571
-     - 6.414 / 3.106
+     - 4.282 / 2.415
+     - 7.291 / 2.993
 
 80 MHz (crx), ff:
 
@@ -398,45 +423,45 @@ views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 
      - Banks meet (ns)
      - Context memory meets (ns)
    * - read, ``dout0``
-     - 0.386
-     - 0.32
+     - 0.377
+     - 0.31
      - unconnected
-     - 5.014
+     - 5.184
    * - read, ``dout1``
-     - 0.429 (banks), 0.384
-     - 0.36 (banks), 0.32
-     - 4.786
-     - 5.224
+     - 0.436 (banks), 0.398
+     - 0.36 (banks), 0.33
+     - 5.109
+     - 5.141
    * - ``addr0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 9.913 / 0.481
-     - 9.996 / 0.462
+     - 10.067 / 0.525
+     - 9.863 / 0.665
    * - ``din0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 9.756 / 0.444
-     - 9.372 / 0.545
+     - 9.620 / 0.485
+     - 9.605 / 0.610
    * - ``csb0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 10.909 / 0.615
-     - 10.120 / 0.746
+     - 10.600 / 0.559
+     - 9.981 / 1.128
    * - ``web0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
      - tied low
-     - 10.232 / 1.119
+     - 10.195 / 1.164
    * - ``addr1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 9.241 / 0.564
-     - 10.020 / 0.715
+     - 9.637 / 0.649
+     - 10.250 / 0.730
    * - ``csb1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 9.267 / 0.820
-     - 10.307 / 0.941
+     - 9.640 / 0.788
+     - 10.514 / 0.959
 
 100 MHz (crx_fast), ss:
 
@@ -449,45 +474,45 @@ views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 
      - Banks meet (ns)
      - Context memory meets (ns)
    * - read, ``dout0``
-     - 0.388
-     - 0.48
+     - 0.349
+     - 0.43
      - unconnected
-     - 2.008
+     - 2.543
    * - read, ``dout1``
-     - 0.431 (banks), 0.361
-     - 0.53 (banks), 0.44
-     - 1.489
-     - 2.422
+     - 0.447 (banks), 0.363
+     - 0.55 (banks), 0.45
+     - 2.315
+     - 2.216
    * - ``addr0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 3.249 / 1.502
-     - 2.665 / 1.493
+     - 3.430 / 1.667
+     - 2.428 / 2.192
    * - ``din0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 2.704 / 1.454
-     - 1.091 / 1.780
+     - 2.171 / 1.535
+     - 1.942 / 1.904
    * - ``csb0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 6.029 / 2.007
-     - 3.109 / 2.424
+     - 5.116 / 1.938
+     - 2.969 / 3.543
    * - ``web0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
      - tied low
-     - 3.460 / 3.502
+     - 3.659 / 3.651
    * - ``addr1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 0.682 / 1.928
-     - 3.096 / 2.359
+     - 1.779 / 2.213
+     - 4.086 / 2.311
    * - ``csb1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 0.815 / 2.571
-     - 3.989 / 3.106
+     - 1.857 / 2.415
+     - 4.866 / 2.993
 
 100 MHz (crx_fast), ff:
 
@@ -500,61 +525,68 @@ views' figure is that delay times 1.23 at ss and 0.83 at ff. Setup and hold are 
      - Banks meet (ns)
      - Context memory meets (ns)
    * - read, ``dout0``
-     - 0.386
-     - 0.32
+     - 0.377
+     - 0.31
      - unconnected
-     - 3.839
+     - 4.009
    * - read, ``dout1``
-     - 0.429 (banks), 0.384
-     - 0.36 (banks), 0.32
-     - 3.611
-     - 4.049
+     - 0.436 (banks), 0.398
+     - 0.36 (banks), 0.33
+     - 3.934
+     - 3.966
    * - ``addr0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 7.488 / 0.481
-     - 7.571 / 0.462
+     - 7.642 / 0.525
+     - 7.438 / 0.665
    * - ``din0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 7.331 / 0.444
-     - 6.947 / 0.545
+     - 7.195 / 0.485
+     - 7.180 / 0.610
    * - ``csb0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 8.484 / 0.615
-     - 7.695 / 0.746
+     - 8.175 / 0.559
+     - 7.556 / 1.128
    * - ``web0``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
      - tied low
-     - 7.807 / 1.119
+     - 7.770 / 1.164
    * - ``addr1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 6.816 / 0.564
-     - 7.595 / 0.715
+     - 7.212 / 0.649
+     - 7.825 / 0.730
    * - ``csb1``, setup / hold
      - 0.103 / -0.056
      - 0.103 / -0.056
-     - 6.842 / 0.820
-     - 7.882 / 0.941
+     - 7.215 / 0.788
+     - 8.089 / 0.959
 
-No read is too short for its path. Every read path has more than 4.8 ns of hold slack at
-both corners, because ``dout`` is launched on the falling edge.
+No read is too short for its path. Every read path has more than 4.9 ns of hold slack at
+both corners and grades, because ``dout`` is launched on the falling edge.
 
 What holds and what is assumed
 ------------------------------
 
-The following holds on release 2.1's layout, whatever the SRAMs' corners are.
+The following holds on release 4.0's layout for any SRAM corner whose arcs stay within the
+figures above.
 
-* The tightest read is a bank's at 100 MHz and ss. It meets 1.489 ns, 3.5 times the typical
-  view's delay on that path and 2.8 times the sibling views' figure at ss. At 80 MHz it
-  meets 2.664 ns.
+* Relative to its view, the tightest read is a bank's at 100 MHz and ss, from bank 8's
+  ``dout1`` into the arbiter's capture register. It meets 2.315 ns, 5.2 times the typical
+  view's delay on that path and 4.2 times the sibling views' figure at ss. At 80 MHz it
+  meets 3.490 ns. The context memory's reads meet 2.216 ns (``dout1``) and 2.543 ns
+  (``dout0``) at 100 MHz, 6.1 and 7.3 times its view.
 * The tightest setup is at the banks' ``addr1`` at 100 MHz and ss, from the second pass. It
-  meets 0.682 ns, 6.6 times the view's setup. At 80 MHz it meets 3.107 ns.
-* The tightest hold is at the banks' ``din0`` at ff. It meets 0.444 ns against the view's
-  -0.056 ns.
+  meets 1.779 ns, 17 times the view's setup. At 80 MHz it meets 4.204 ns.
+* The tightest hold is at the banks' ``din0`` at ff. It meets 0.485 ns against the view's
+  -0.056 ns in both grades.
+
+The SRAM branch of the clock tree ends before the registers, which gives the half-cycle
+read more time and the input setup checks less than in release 2.1. There the tightest read
+met 1.489 ns and the banks' ``addr1`` 0.682 ns at 100 MHz and ss (run 15's layout).
 
 The following rests on assumptions.
 
@@ -567,23 +599,23 @@ The following rests on assumptions.
 * Setup and hold are not varied by the compiler in any view, which says nothing of how they
   change at the corners. Only the margins above bound them.
 * The compiler's corners are mild next to the kit's standard cells, whose delays are 2.14
-  times typical at ss, 1.60 V, 100 C (median) and 0.67 times at ff, 1.95 V, -40 C. A read
-  as slow as that (about 0.92 ns on the tightest path) is still met at both grades.
-  At the 100 C view's factor of 13.2 (about 5.7 ns) it would fail at both grades.
+  times typical at ss, 1.60 V, 100 C (median) and 0.67 times at ff, 1.95 V, -40 C. A bank
+  read as slow as that (about 0.96 ns on the tightest path) is still met at both grades.
+  At the 100 C view's factor of 13.2 (about 5.9 ns on that path) it would fail at both
+  grades.
 
 Pin slew and antennas
 ---------------------
 
 The views characterise the address and mask inputs to 0.04 ns of slew, which no cell
 reaches, and leave data, select and write enable at a library default of 0.5 ns. The flow
-holds every input pin of both ports to 0.15 ns with a driver beside it, and ``make
-macro-slew`` reports the worst slew reached per pin class and macro: at most 0.115 ns on
-run 14 (data 0.114, address 0.115, select 0.109, write enable 0.099 ns). The port clock
-gates beside the macros drive the clock pins with 0.112 to 0.122 ns. Setup and hold at the
-address pins are read past the table, which is flat in the views (0.103 ns setup, -0.056 ns
-hold for every slew). The SRAM LEFs give no antenna values, so the flow reads copies with an
-``ANTENNAGATEAREA`` of 0.06 um2 on every input pin, and the antenna check holds the routed
-nets to it.
+holds every input pin of both ports to 0.15 ns with a driver beside it. On release 2.0's
+layout ``make macro-slew`` reported at most 0.115 ns (run 14: data 0.114, address 0.115,
+select 0.109, write enable 0.099 ns), and the port clock gates beside the macros drove the
+clock pins with 0.112 to 0.122 ns. Setup and hold at the address pins are read past the
+table, which is flat in the views (0.103 ns setup, -0.056 ns hold for every slew). The SRAM
+LEFs give no antenna values, so the flow reads copies with an ``ANTENNAGATEAREA`` of
+0.06 um2 on every input pin, and the antenna check holds the routed nets to it.
 
 Power
 =====
@@ -593,12 +625,55 @@ the met5 straps, 1.6 um wide, running east to west in vssd1 and vccd1 pairs 1.8 
 a pitch of 27.2 um. The block's own grid has met1 rails and met4 straps (1.6 um wide at a
 pitch of 27.14 um), and reaches every SRAM through its ring.
 
-Power at tt (25 C, 1.8 V) over a 1 ms window of the sustained four-channel workload,
-simulated on the routed netlist of release 2.0 and annotated for 99.5% of the pins (``make
-power``, run 14). Every watt flows through both rails, 16.8 mA at 1.8 V. Release 1.2 drew
-72.41 mW in the same window (run 11's layout, same RTL function), 43.01 mW of it in the
-SRAMs; in release 2.0 each SRAM port is clocked only in the cycles that select it and the
-cycle after (crx specification, Clocks and Power).
+Sign-off gives the power over the whole bench workload at tt, with the activity of the
+workload run on the routed netlist without cell delays and 3 mW added to each SRAM for the
+drop (sign-off of crx and crx_fast, run 17). The goals are the specification's (crx
+specification, Speed grades).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crx (80 MHz)
+     - crx_fast (100 MHz)
+   * - Power on the workload
+     - 60.58 mW
+     - 67.99 mW
+   * - SRAMs, with 3 mW each for the drop
+     - 30.55 mW
+     - 30.64 mW
+   * - clock network
+     - 11.80 mW
+     - 14.70 mW
+   * - registers
+     - 16.79 mW
+     - 20.87 mW
+   * - logic
+     - 1.44 mW
+     - 1.78 mW
+   * - Goal (``power_mw``, ``macro_power_mw``)
+     - 65, 34.3 mW
+     - 81, 34.3 mW
+   * - Workload length
+     - 6.60 ms
+     - 5.28 ms
+   * - Static drop below met5, vccd1 and vssd1
+     - 0.266 and 0.292 mV (0.016%)
+     - 0.267 and 0.365 mV (0.020%)
+
+The drop is static, with ideal supplies on the 78 met5 pin shapes of each net, against a
+limit of 3%. Without the 30 mW allowance the SRAMs draw 0.55 mW at 80 MHz and 0.64 mW
+at 100 MHz. The SRAMs' typical views charge a fixed energy on every edge of a port's clock,
+so the SRAMs' figures and the drop are estimates like the views.
+
+The split by unit below was measured on release 2.0 (run 14) at 80 MHz and has not been
+repeated for release 4.0. It gives the power at tt (25 C, 1.8 V) over a 1 ms window of the
+sustained four-channel workload, simulated on the routed netlist of release 2.0 and
+annotated for 99.5% of the pins (``make power``, run 14). Every watt flows through both
+rails, 16.8 mA at 1.8 V. Release 1.2 drew 72.41 mW in the same window (run 11's layout,
+same RTL function), 43.01 mW of it in the SRAMs. In release 2.0 each SRAM port is clocked
+only in the cycles that select it and the cycle after (crx specification, Clocks and
+Power).
 
 .. list-table::
    :header-rows: 1
@@ -652,25 +727,26 @@ cycle after (crx specification, Clocks and Power).
      - 72.41
      - 30.25
 
-The cell counts are release 2.0's; they include the 20 SRAM port gates with the store and
-the spare cells with the unattributed cells. The SRAMs' typical views charge a fixed energy
-on every edge of a port's clock, so their figure follows the edges that the gates pass and
-is an estimate like the views. The decoders were idle in this window, since packets are
-decoded only after they are stored. Gates from synthesis keep no module name, and each is
-counted with the unit of its nearest register. Sign-off's figure over the whole workload,
-with 3 mW added to each SRAM for the drop, is in the README.
+The cell counts are release 2.0's. They include the 20 SRAM port gates with the store and
+the spare cells with the unattributed cells. The SRAMs' figure follows the edges that the
+port gates pass. The decoders were idle in this window, since packets are decoded only
+after they are stored. Gates from synthesis keep no module name, and each is counted with
+the unit of its nearest register.
 
-The static drop with each SRAM at 3 mW and the logic at the power above, with ideal
-supplies on every met5 pin shape, is 8.36 mV (0.46%) on vccd1 and 8.45 mV (0.47%) on vssd1;
-fed only at the two ends of each strap it is 11.12 and 11.34 mV (0.62% and 0.63%). The limit
-is 3%. The worst point is in bank 8, which is turned, so that only one side of its ring
-meets the met5 straps; standard cells see at most 0.24 mV (3.9 mV fed at the ends).
+On release 2.0's layout (run 14) the own grid analysis, with each SRAM at 3 mW, the logic
+at the power above and ideal supplies on every met5 pin shape, gave a static drop of
+8.36 mV (0.46%) on vccd1 and 8.45 mV (0.47%) on vssd1. Fed only at the two ends of each
+strap it gave 11.12 and 11.34 mV (0.62% and 0.63%). The limit is 3%. The worst point is
+in bank 8, which is turned, so that only one side of its ring meets the met5 straps.
+Standard cells see at most 0.24 mV (3.9 mV fed at the ends).
 
 Metal fill and density
 ======================
 
-The block contains no metal fill. Its density on the GDS (``make density``, run 14, windows of
-700 x 700 um stepped by 70 um):
+The block contains no metal fill. Its density on release 2.0's GDS (``make density``, run
+14, windows of 700 x 700 um stepped by 70 um) is given below. Release 4.0 has the same
+outline, macros and power grid and no fill either. Its density was not measured for these
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -741,21 +817,26 @@ Floorplan edges
 
 Pins on the north and south edges are on met2 and pins on the east and west edges on met3.
 Signals inside the block route on met1 to met4, and met5 holds only the power straps. The
-SRAM rows lie about 70 um inside the north and south edges. The abstract of release 2.0 has
-the size, pin order, pin directions and pin shapes of release 1.2's (``make lef-compare``,
-run 14).
+SRAM rows lie about 70 um inside the north and south edges. Release 4.0 is laid out on
+release 1.2's outline and pins. The abstract of release 2.0 has the size, pin order, pin
+directions and pin shapes of release 1.2's (``make lef-compare``, run 14).
 
-Release 2.0 places 37 groups of spare cells over the band for a later metal-only change,
-333 cells in all, each group with its inputs on a tie-low cell of its own (crx
-specification, Spare cells). Release 2.1 uses five spare flops and two spare inverters for
-the register file's event flops; the other 326 spare cells stay tied, and the other 32
-spare flops keep their clocks tied low. Every spare flop is outside the scan chains.
+Release 4.0 places 37 groups of spare cells over the band for a later metal-only change,
+370 cells in all, each group with its inputs on a tie-low cell of its own (crx
+specification, Spare cells). Each group holds a scan flop with reset (sdfrtp_1) beside its
+dfrtp_1, so that a later change can put a new flop into a chain. Every spare cell is tied.
+Every spare flop keeps its clock tied low and stays outside the scan chains. ECO 2's event
+flops, which release 2.1 built from spare cells, are scan flops of the RTL in release 4.0.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/handoff/`` from the signed-off layout, and
-``make check-views`` reads each back and holds it to the layout.
+``make check-views`` reads each back and holds it to the layout. One set of timing models
+serves both grades, because no arc of a model depends on the clk_core period. Their setup,
+hold and clock-to-output arcs count from the clock pins, and the port budgets do not enter
+them. They are written with the constraints of crx_fast, the grade the layout is built for.
+The constraints differ between the grades and are handed off once for each.
 
 .. list-table::
    :header-rows: 1
@@ -779,33 +860,35 @@ Hand-off views
        ``crx_shift_<corner>``, cell ``crx``)
    * - ``crx_*.spef``
      - the sign-off parasitics at each corner
-   * - ``crx_func_ss_100C_1v60.sdc``, ``crx_func_tt_025C_1v80.sdc``,
-       ``crx_func_ff_n40C_1v95.sdc``, ``crx_shift_ss_100C_1v60.sdc``,
-       ``crx_shift_tt_025C_1v80.sdc``, ``crx_shift_ff_n40C_1v95.sdc``
-     - the signed-off constraints of each mode, one file a corner, with every port delay
-       as a plain number
+   * - ``crx_<mode>_<grade>_<corner>.sdc``, for example ``crx_func_80_ss_100C_1v60.sdc``
+       and ``crx_func_100_ss_100C_1v60.sdc``
+     - the signed-off constraints of each mode (func, shift) and grade (80, 100), one file
+       a corner, 12 files in all, with every port delay as a plain number
    * - ``crx.def``, ``crx_pins.csv``
      - the routed DEF and the pin order (name, edge, layer, position, direction)
 
 Constraints
 -----------
 
-Each SDC holds what sign-off read for its mode: the clocks, and the generated clocks on
-the named pins of the divider gates, the uncertainty, the derates, the case analysis, the
-hclk crossing bounds and false paths with their reasons, the board's driving cell and
-load, and the transition limit. It reads no other file, so it is read beside the netlist
-and the SPEF of the same corner alone, with the kit's Liberty. It is written from the
-routed layout and that corner's sign-off parasitics in a session of its own.
+Each SDC holds what sign-off read for its mode and grade: the clocks, and the generated
+clocks on the named pins of the divider gates, the uncertainty, the derates, the case
+analysis, the hclk crossing bounds and false paths with their reasons, the board's driving
+cell and load, and the transition limit. It reads no other file, so it is read beside the
+netlist and the SPEF of the same corner alone, with the kit's Liberty. It is written from
+the routed layout and that corner's sign-off parasitics in a session of its own.
 
-The repository's constraints count each port budget from the mean clock arrival at the
+A chip built around crx reads the files of grade 80 and one built around crx_fast those of
+grade 100. The shift-mode files of the two grades time the same 50 ns clocks. The
+repository's constraints count each port budget from the mean clock arrival at the
 block's registers (Interface budgets). In the hand-off SDC that reference is the block's
 mean clock insertion at the file's corner, which the chip balances the neighbours' clocks
 to. As in sign-off, the insertion is read at the register nearest the mean, late with the
 5% derate for ``-max`` and early for ``-min``. An input delay is the budget plus that
 insertion, and an output delay the budget less it, so every ``-min`` output delay is
 negative. The comment above the port delays of each file lists these insertions and the
-register, and each delay names its budget and the insertion it holds. The references of
-run 14's layout:
+register, and each delay names its budget and the insertion it holds. The insertion does
+not depend on the grade. The references of release 4.0's layout, as both sign-off runs read
+them (run 17), with late and early as the mean times 1.05 and 0.95:
 
 .. list-table::
    :header-rows: 1
@@ -817,24 +900,24 @@ run 14's layout:
      - ff mean / late / early (ns)
    * - func
      - clk_core
-     - 3.2090 / 3.3694 / 3.0485
-     - 1.7773 / 1.8662 / 1.6884
-     - 1.1863 / 1.2456 / 1.1270
+     - 3.2918 / 3.4564 / 3.1273
+     - 1.8364 / 1.9282 / 1.7446
+     - 1.2349 / 1.2966 / 1.1731
    * - func
      - clk_acq
-     - 3.1746 / 3.3333 / 3.0158
-     - 1.7548 / 1.8426 / 1.6671
-     - 1.1775 / 1.2364 / 1.1186
+     - 3.2682 / 3.4316 / 3.1048
+     - 1.8097 / 1.9002 / 1.7192
+     - 1.2191 / 1.2801 / 1.1582
    * - func
      - hclk
-     - 0.7822 / 0.8213 / 0.7431
-     - 0.4439 / 0.4662 / 0.4218
-     - 0.3037 / 0.3190 / 0.2886
+     - 0.8082 / 0.8486 / 0.7678
+     - 0.4600 / 0.4831 / 0.4370
+     - 0.3157 / 0.3315 / 0.3000
    * - shift
      - clk_core
-     - 3.1853 / 3.3446 / 3.0260
-     - 1.7608 / 1.8489 / 1.6728
-     - 1.1790 / 1.2379 / 1.1200
+     - 3.2741 / 3.4378 / 3.1104
+     - 1.8171 / 1.9080 / 1.7263
+     - 1.2230 / 1.2841 / 1.1618
    * - shift
      - hclk
      - as in func
@@ -849,34 +932,38 @@ although they start from no clock path, reads them optimistic by the spread of t
 insertion (about 0.1 ns at ss).
 
 ``make check-views`` copies the netlist, the SPEF and one SDC into an empty folder, times
-the block there, and holds every port's worst setup and hold slack to the sign-off's
-within 20 ps, at each corner in both modes. Outputs are held to the sign-off's own report
-and inputs to a session that reads the repository's constraints as sign-off does. It also
-holds that the timer reads the same constraints from the hand-off SDC as from the
-repository's, port delays aside. On run 14's layout every port agreed within 3.4 ps. On
-run 09's layout a copy with one port delay moved by 50 ps failed the check.
+the block there, and holds every port's worst setup and hold slack to the sign-off's within
+20 ps, at each corner in both modes, each grade's SDCs against that grade's sign-off run.
+Outputs are held to the sign-off's own report and inputs to a session that reads the
+repository's constraints as sign-off does. It also holds that the timer reads the same
+constraints from the hand-off SDC as from the repository's at the same grade, port delays
+aside. On run 14's layout every port agreed within 3.4 ps. On run 09's layout a copy with
+one port delay moved by 50 ps failed the check.
 
 Timing models
 -------------
 
 The timing models are written from each mode's constraints without ``set_driving_cell``.
-Their setup and hold arcs carry the block's 5% derates (10% on SRAM cells), while the
-clock-to-output and insertion arcs carry none, so a chip that derates cell delays counts
-each derate once. The shift models time the scan chains at 50 ns on both clocks, with the
-``scan_out`` ports, which are held low in func mode, as clocked outputs. The models leave
-out exceptions given with ``-through`` or ``-to``. Every setup, hold, clock-to-output and
-insertion arc of both modes matched the block timed again with those exceptions at its
-corner within 6.4 ps, and setup and hold arcs within 1.5 ps (``make check-views``, run 14).
-The view sessions time two inputs of a gate that carry one signal one by one, as sign-off
-does. Before that change the setup arc of ``record_ready`` read 21.9 ps above the block at
-ss (run 11). The die's size is given in the specification (crx specification, Floorplan).
+Their setup and hold arcs carry the block's 5% derates and the SRAM derates of the
+constraints (SRAM timing budget, Corner views), while the clock-to-output and insertion
+arcs carry none, so a chip that derates cell delays counts each derate once. The shift
+models time the scan chains at 50 ns on both clocks, with the ``scan_out`` ports, which are
+held low in func mode, as clocked outputs. The models leave out exceptions given with
+``-through`` or ``-to``. Every setup, hold, clock-to-output and insertion arc of both modes
+matched the block timed again with those exceptions at its corner within 6.4 ps, and setup
+and hold arcs within 1.5 ps (``make check-views``, run 14). The view sessions time two
+inputs of a gate that carry one signal one by one, as sign-off does. Before that change the
+setup arc of ``record_ready`` read 21.9 ps above the block at ss (run 11). The die's size
+is given in the specification (crx specification, Floorplan).
 
 crx_compact
 ===========
 
-``crx_compact`` (release 3.0) has the ports, clocks, modes, constraints and pin order of
-release 2.1 on a smaller outline, so a chip takes it with a new floorplan slot and new pin
-positions but no change to its wiring or constraints. Figures are from run 16.
+This section describes release 3.0, ``crx_compact``, which is rebuilt from its own commit
+(0beb14c) and not from release 4.0's sources. It has the ports, clocks, modes, constraints
+and pin order of release 2.1 on a smaller outline, with clk_core at 80 MHz only, so a chip
+takes it with a new floorplan slot and new pin positions but no change to its wiring or
+constraints. Figures are from run 16.
 
 .. list-table::
    :header-rows: 1
@@ -896,8 +983,8 @@ positions but no change to its wiring or constraints. Figures are from run 16.
 
 Each pin keeps its edge and its place in the pin order, and the pin generator places them
 for the new edges one met2 (north and south) or met3 (east and west) track apart.
-``doc/crx_compact_pins.tsv`` gives every pin's layer and shape, written by ``make
-compact-pin-table`` from the routed DEF.
+``doc/crx_compact_pins.tsv`` gives every pin's layer and shape, written from release 3.0's
+routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -924,8 +1011,9 @@ compact-pin-table`` from the routed DEF.
      - y = 976.14 to 999.26
 
 The chip balances its neighbours against the mean clock arrival at the block's registers,
-which the derivative's hand-off timing models and SDCs carry (``build/compact/handoff``,
-written by ``make compact-own-checks``). Late arrivals from the clock pins, with the constraints' derates:
+which the derivative's hand-off timing models and SDCs carry (written by ``make
+compact-own-checks`` of commit 0beb14c). Late arrivals from the clock pins, with the
+constraints' derates:
 
 .. list-table::
    :header-rows: 1
@@ -961,6 +1049,8 @@ written by ``make compact-own-checks``). Late arrivals from the clock pins, with
      - 1.845
      - 1.235
 
-Unlike crx, the SRAM port gates of crx_compact are sinks of the register tree. At ss
+The SRAM port gates of crx_compact are sinks of the register tree, where release 2.1 hangs
+them on a branch of their own behind the core gate and release 4.0 on a branch from the
+core gate's input. At ss
 clk_core's arrivals at its registers and SRAM clock pins spread from 3.010 to 3.421 ns, and
 at ff from 1.190 to 1.348 ns (crx design review, CMP-1).
