@@ -4,7 +4,7 @@ BUILD ?= build
 export DESIGN_TOP := crx
 export NUM_THREADS
 
-# the floorplan's numbers, which the layout stages read: crx's, or a derivative's
+# the floorplan's numbers, which the layout stages read
 export FLOW_SETTINGS ?= flow/settings/$(DESIGN_TOP).tcl
 
 # sources and constraints
@@ -226,15 +226,11 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# Release 2.0's whole sign-off, then ECO 2's on its layout and crx_compact's, then the
-# project's own checks on each; every part runs before the verdict of any stops make.
+# the whole sign-off, then the project's own checks on the same layout; both run before
+# the verdict of either stops make
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) eco2-signoff || status=1; \
-	    $(MAKE) compact-signoff || status=1; \
 	    $(MAKE) own-checks || status=1; \
-	    $(MAKE) eco2-own-checks || status=1; \
-	    $(MAKE) compact-own-checks || status=1; \
 	    exit $$status
 
 # the clock, path and port reports, views, density, power and the gate-level runs with
@@ -293,7 +289,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle eco2-bench compact-ci-flow
+ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
@@ -305,5 +301,3 @@ include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
-include eco/eco2.mk
-include flow/compact.mk

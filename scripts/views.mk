@@ -154,11 +154,9 @@ density: $(HANDOFF)/$(DESIGN_TOP).gds
 
 # The block's outline, pins and pin order must stay those of release 1.2, so that the top
 # takes the new views without a change. Release 1.2's abstract is built from its own
-# commit, in a folder of its own. A derivative on another outline is compared with
-# --edges, which holds each signal pin to its edge and layer and to its order along the edge.
+# commit, in a folder of its own.
 RELEASE_1_2_COMMIT := 84e0cae
 RELEASE_1_2 ?= $(BUILD)/release-1.2
-LEF_COMPARE_OPTIONS ?=
 
 $(RELEASE_1_2)/$(DESIGN_TOP).lef:
 	rm -rf $(RELEASE_1_2)/src && mkdir -p $(RELEASE_1_2)/src
@@ -171,29 +169,6 @@ $(RELEASE_1_2)/$(DESIGN_TOP).lef:
 	    >> $(RELEASE_1_2)/build.log 2>&1 || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
 	cp $(RELEASE_1_2)/build/eco1/handoff/$(DESIGN_TOP).lef $@
 
-.PHONY: lef-compare lef-compare-moved-pin
+.PHONY: lef-compare
 lef-compare: $(RELEASE_1_2)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef
-	python3 scripts/compare_lef.py $(strip $(LEF_COMPARE_OPTIONS) $^)
-
-# The edge comparison must fail on a copy of the abstract with one pin mirrored left to
-# right, which takes a top or bottom pin past its neighbours and a side pin to the other
-# side. The target builds nothing, so that it never starts the views or the flow, and the
-# two abstracts must exist already.
-LEF_MOVED_PIN ?= haddr[0]
-LEF_MOVED_PIN_DIR ?= $(HANDOFF_WORK)/moved-pin
-
-lef-compare-moved-pin:
-	@for file in $(RELEASE_1_2)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).lef; do \
-	    test -f $$file || { echo "lef-compare-moved-pin: $$file is missing, run make lef-compare first"; exit 1; }; done
-	@mkdir -p $(LEF_MOVED_PIN_DIR)
-	awk -v pin='$(LEF_MOVED_PIN)' '$$1 == "SIZE" { width = $$2 } $$1 == "PIN" && $$2 == pin { inside = 1 } \
-	    inside && $$1 == "RECT" { left = $$2; $$2 = sprintf("%.3f", width - $$4); $$4 = sprintf("%.3f", width - left); moved++ } \
-	    $$1 == "END" && $$2 == pin { inside = 0 } { print } \
-	    END { if (moved != 1) { print "lef-compare-moved-pin: " moved + 0 " shapes of " pin " moved, not one" > "/dev/stderr"; exit 1 } }' \
-	    $(HANDOFF)/$(DESIGN_TOP).lef > $(LEF_MOVED_PIN_DIR)/$(DESIGN_TOP).lef
-	! cmp -s $(HANDOFF)/$(DESIGN_TOP).lef $(LEF_MOVED_PIN_DIR)/$(DESIGN_TOP).lef
-	python3 scripts/compare_lef.py --edges $(RELEASE_1_2)/$(DESIGN_TOP).lef $(LEF_MOVED_PIN_DIR)/$(DESIGN_TOP).lef \
-	    > $(LEF_MOVED_PIN_DIR)/compare.txt; status=$$?; cat $(LEF_MOVED_PIN_DIR)/compare.txt; \
-	    test $$status -ne 0 && grep -qF '$(LEF_MOVED_PIN)' $(LEF_MOVED_PIN_DIR)/compare.txt \
-	    || { echo "lef-compare-moved-pin: the comparison passed, or failed on other grounds than $(LEF_MOVED_PIN)"; exit 1; }
-	@echo "lef-compare-moved-pin: the edge comparison fails with $(LEF_MOVED_PIN) moved, as it must"
+	python3 scripts/compare_lef.py $^
