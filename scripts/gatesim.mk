@@ -11,9 +11,10 @@ GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 # The neighbours' registers are clocked at the block's mean insertion at the corner, taken
 # from the clock arrivals of the sign-off run before it.
 GATESIM_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
+GATESIM_PERIOD_NS ?= 10
 GATESIM_OPTIONS ?=
 
-.PHONY: gatesim-sdf reset-window eco2-window $(foreach corner,ss ff,gatesim-$(corner))
+.PHONY: gatesim-sdf reset-window counter-window $(foreach corner,ss ff,gatesim-$(corner))
 
 $(GATESIM_DIR)/crx_%.sdf: $(GATESIM_LAYOUT)/$(DESIGN_TOP).def scripts/write_sdf.tcl
 	@mkdir -p $(@D)
@@ -29,7 +30,7 @@ gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1
 	echo "neighbours clocked at $$$$insertion"; \
 	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
 	    $$(call sdf_annotation_at,$(word 3,$(subst :, ,$(1))),crx_tb.dut,$$<,$(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.tsv) \
-	    +test=powerup $$$$insertion $$(GATESIM_OPTIONS) \
+	    +test=powerup +period_ns=$(GATESIM_PERIOD_NS) $$$$insertion $$(GATESIM_OPTIONS) \
 	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \
 	    grep -E "BENCH (PASS|FAIL)|timing checks|annotat" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log; \
 	    python3 scripts/timing_checks.py --corner $(word 1,$(subst :, ,$(1))) --summary '$(TIMING_CHECK_SUMMARY)' \
@@ -49,15 +50,15 @@ RESET_WINDOW_DIR ?= $(BUILD)/reset_window
 
 reset-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
 	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
-	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GATESIM_PERIOD_NS) \
 	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(RESET_WINDOW_DIR)))
 
 # The counter-window runs at ss and ff on the routed netlist: reset_n falls at 25 ps steps over
 # one clk_core period around the edge where a counter's cleared event races
-# (tests/eco2_window). Each corner takes four simulator processes of two threads.
-ECO2_WINDOW_DIR ?= $(BUILD)/eco2_window
+# (tests/counter_window). Each corner takes four simulator processes of two threads.
+COUNTER_WINDOW_DIR ?= $(BUILD)/counter_window
 
-eco2-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
-	$(call run_simulation_make,tests/eco2_window,-k run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
-	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) \
-	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(ECO2_WINDOW_DIR)))
+counter-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
+	$(call run_simulation_make,tests/counter_window,-k run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GATESIM_PERIOD_NS) \
+	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(COUNTER_WINDOW_DIR)))

@@ -9,12 +9,15 @@ MODELS := $(ROOT)/tb/models
 # routed netlist, its SDFs (max delays at ss, min at ff) and the sign-off report whose clock
 # arrivals give the neighbours' insertion at each corner
 NETLIST ?= $(ROOT)/build/final/crx.v
-SDF_SS ?= $(ROOT)/build/gatesim/crx_ss_100C_1v60.sdf
-SDF_FF ?= $(ROOT)/build/gatesim/crx_ff_n40C_1v95.sdf
-REPORT ?= $(ROOT)/build/signoff/crx/report.json
+SDF_SS ?= $(ROOT)/build/final/grade_100/gatesim/crx_ss_100C_1v60.sdf
+SDF_FF ?= $(ROOT)/build/final/grade_100/gatesim/crx_ff_n40C_1v95.sdf
+REPORT ?= $(ROOT)/build/signoff/crx_fast/report.json
 INSERTION_SS ?=
 INSERTION_FF ?=
-BUILD ?= $(ROOT)/build/reset_window
+BUILD ?= $(ROOT)/build/final/grade_100/reset_window
+
+# clk_core period of the grade under test
+PERIOD_NS ?= 10
 
 # Each corner's offsets are dealt out to PARTS simulator processes of two threads each.
 PARTS ?= 2
@@ -50,12 +53,12 @@ run-$(1): check-sim
 	if [ -z "$$$$insertion" ]; then \
 	    insertion=$$$$(python3 $(ROOT)/scripts/clock_means.py --report $(REPORT) --corner $(5)) || exit 1; \
 	fi; \
-	echo "$(1): neighbours clocked at $$$$insertion, $(PARTS) parts"; \
+	echo "$(1): clk_core at $(PERIOD_NS) ns, neighbours clocked at $$$$insertion, $(PARTS) parts"; \
 	start=$$$$(date +%s); \
 	for part in $$$$(seq 0 $$$$(($(PARTS) - 1))); do \
 	    timeout $(TIME_LIMIT) $(SIM) tb_reset_window $(SEED) $(call SOURCES,$(1)) \
 	        $(call sdf_annotation_at,$(2),tb_reset_window.dut,$(3),$(BUILD)/$(1)/part$$$$part.tsv) \
-	        $$$$insertion +part=$$$$part +parts=$(PARTS) $(PLUSARGS) \
+	        $$$$insertion +period_ns=$(PERIOD_NS) +part=$$$$part +parts=$(PARTS) $(PLUSARGS) \
 	        > $(BUILD)/$(1)/part$$$$part.log 2>&1 & \
 	    pids="$$$$pids $$$$!"; \
 	done; \

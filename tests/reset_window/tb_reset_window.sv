@@ -40,7 +40,6 @@ module tb_reset_window;
   `include "config_flops.svh"
 
   localparam real HCLK_PERIOD = 20.0;
-  localparam real CORE_PERIOD = 12.5;
   localparam real DRIVE_DELAY = 0.001;
 
   // The clocks start once both resets have cleared every register from time 0, so that no
@@ -84,6 +83,7 @@ module tb_reset_window;
   endfunction
 
   // run settings
+  real    core_period_ns;
   real    core_insertion_ns;
   real    hclk_insertion_ns;
   string  cases;
@@ -152,9 +152,9 @@ module tb_reset_window;
     #(CORE_START + real'(core_phase_ps) / 1000.0);
     forever begin
       clk_core = 1'b1;
-      #(CORE_PERIOD / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD / 2.0);
+      #(core_period_ns / 2.0);
     end
   end
 
@@ -529,11 +529,17 @@ module tb_reset_window;
     end
   endtask
 
+  // The clk_core period must divide five hclk periods, so that both clocks meet in the
+  // same phase wherever align_phase starts a trial.
   function automatic void read_plusargs();
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      bench_fail("the clk_core period is not given");
+    if (picoseconds(core_period_ns) <= 0 || picoseconds(5.0 * HCLK_PERIOD) % picoseconds(core_period_ns) != 0)
+      bench_fail($sformatf("a clk_core period of %0.3f ns does not divide five hclk periods", core_period_ns));
     if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns) ||
         !$value$plusargs("hclk_insertion_ns=%f", hclk_insertion_ns))
       bench_fail("the clock insertions are not given");
-    if (core_insertion_ns <= 0.0 || core_insertion_ns >= CORE_PERIOD / 2.0 ||
+    if (core_insertion_ns <= 0.0 || core_insertion_ns >= core_period_ns / 2.0 ||
         hclk_insertion_ns <= 0.0 || hclk_insertion_ns >= HCLK_PERIOD / 2.0)
       bench_fail($sformatf("insertions %0.3f and %0.3f ns not usable", core_insertion_ns, hclk_insertion_ns));
     if (!$value$plusargs("cases=%s", cases))
@@ -560,7 +566,7 @@ module tb_reset_window;
       watchdog_ns = 2.0e6;
     if (step_ps <= 0 || write_to_ps - write_from_ps < 1000 || read_to_ps - read_from_ps < 1000)
       bench_fail("the sweep's step or window is out of range");
-    if (phase < 0 || phase > 4 || core_phase_ps < 0 || core_phase_ps >= 12500)
+    if (phase < 0 || phase > 4 || core_phase_ps < 0 || core_phase_ps >= picoseconds(core_period_ns))
       bench_fail("the clocks' phase is out of range");
     if (parts < 1 || part < 0 || part >= parts)
       bench_fail("the part is out of range");

@@ -9,12 +9,15 @@ MODELS := $(ROOT)/tb/models
 # routed netlist, its SDFs (max delays at ss, min at ff) and the sign-off report whose clock
 # arrivals give the neighbours' insertion at each corner
 NETLIST ?= $(ROOT)/build/final/crx.v
-SDF_SS ?= $(ROOT)/build/gatesim/crx_ss_100C_1v60.sdf
-SDF_FF ?= $(ROOT)/build/gatesim/crx_ff_n40C_1v95.sdf
-REPORT ?= $(ROOT)/build/signoff/crx/report.json
+SDF_SS ?= $(ROOT)/build/final/grade_100/gatesim/crx_ss_100C_1v60.sdf
+SDF_FF ?= $(ROOT)/build/final/grade_100/gatesim/crx_ff_n40C_1v95.sdf
+REPORT ?= $(ROOT)/build/signoff/crx_fast/report.json
 INSERTION_SS ?=
 INSERTION_FF ?=
-BUILD ?= $(ROOT)/build/eco2_window
+BUILD ?= $(ROOT)/build/final/grade_100/counter_window
+
+# clk_core period of the grade under test
+PERIOD_NS ?= 10
 
 # Each corner's offsets are dealt out to PARTS simulator processes of two threads each.
 PARTS ?= 4
@@ -31,7 +34,7 @@ SOURCES = \
   $(MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   $(NETLIST) \
   +incdir+$(BUILD)/$(1) \
-  tb_eco2_window.sv
+  tb_counter_window.sv
 
 .PHONY: run run-ss run-ff check-sim
 
@@ -50,12 +53,12 @@ run-$(1): check-sim
 	if [ -z "$$$$insertion" ]; then \
 	    insertion=$$$$(python3 $(ROOT)/scripts/clock_means.py --report $(REPORT) --corner $(5)) || exit 1; \
 	fi; \
-	echo "$(1): neighbours clocked at $$$$insertion, $(PARTS) parts"; \
+	echo "$(1): clk_core at $(PERIOD_NS) ns, neighbours clocked at $$$$insertion, $(PARTS) parts"; \
 	start=$$$$(date +%s); \
 	for part in $$$$(seq 0 $$$$(($(PARTS) - 1))); do \
-	    timeout $(TIME_LIMIT) $(SIM) tb_eco2_window $(SEED) $(call SOURCES,$(1)) \
-	        $(call sdf_annotation_at,$(2),tb_eco2_window.dut,$(3),$(BUILD)/$(1)/part$$$$part.tsv) \
-	        $$$$insertion +part=$$$$part +parts=$(PARTS) $(PLUSARGS) \
+	    timeout $(TIME_LIMIT) $(SIM) tb_counter_window $(SEED) $(call SOURCES,$(1)) \
+	        $(call sdf_annotation_at,$(2),tb_counter_window.dut,$(3),$(BUILD)/$(1)/part$$$$part.tsv) \
+	        $$$$insertion +period_ns=$(PERIOD_NS) +part=$$$$part +parts=$(PARTS) $(PLUSARGS) \
 	        > $(BUILD)/$(1)/part$$$$part.log 2>&1 & \
 	    pids="$$$$pids $$$$!"; \
 	done; \

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-module tb_eco2_window;
+module tb_counter_window;
 
   // dut ports
   logic        clk_core;
@@ -40,11 +40,9 @@ module tb_eco2_window;
   `include "counter_flops.svh"
 
   localparam real HCLK_PERIOD = 20.0;
-  localparam real CORE_PERIOD = 12.5;
   localparam real DRIVE_DELAY = 0.001;
   localparam real HCLK_START = 100.1;
   localparam real CORE_START = 103.25;
-  localparam int  CORE_PERIOD_PS = 12500;
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5801;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -71,6 +69,8 @@ module tb_eco2_window;
   typedef enum int {OKAY, ERROR, TIMEOUT} response_t;
 
   // run settings
+  real    core_period_ns;
+  int     core_period_ps;
   real    core_insertion_ns;
   real    hclk_insertion_ns;
   int     step_ps;
@@ -154,9 +154,9 @@ module tb_eco2_window;
     #(CORE_START);
     forever begin
       clk_core = !clock_hold;
-      #(CORE_PERIOD / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD / 2.0);
+      #(core_period_ns / 2.0);
     end
   end
 
@@ -365,10 +365,10 @@ module tb_eco2_window;
   // then runs a whole core reset.
   task automatic quiet_reset();
     core_ticks(1);
-    #(CORE_PERIOD / 2.0);
+    #(core_period_ns / 2.0);
     release_events();
     core_ticks(4);
-    #(CORE_PERIOD / 2.0);
+    #(core_period_ns / 2.0);
     reset_n = 1'b0;
     core_reset_hold();
   endtask
@@ -378,8 +378,8 @@ module tb_eco2_window;
   task automatic plan_trial(output realtime race_edge, output realtime push_edge);
     align_phase();
     push_edge = hclk_edge + real'(5 * lead_periods + 1) * HCLK_PERIOD + 2.0 * HCLK_PERIOD;
-    race_edge = push_edge + real'(response_delay_ps) / 1000.0 - 2.0 * CORE_PERIOD;
-    if (picoseconds(race_edge - CORE_START) % CORE_PERIOD_PS != 0)
+    race_edge = push_edge + real'(response_delay_ps) / 1000.0 - 2.0 * core_period_ns;
+    if (picoseconds(race_edge - CORE_START) % core_period_ps != 0)
       bench_fail($sformatf("E at %0.3f ns is not a clk_core pin edge", race_edge));
   endtask
 
@@ -387,7 +387,7 @@ module tb_eco2_window;
   // after its own clock, so the counter stands at COUNT_BEFORE when E comes.
   task automatic start_counting(realtime race_edge);
     realtime at;
-    at = race_edge - real'(COUNT_BEFORE + 1) * CORE_PERIOD - CORE_PERIOD / 2.0 + core_insertion_ns;
+    at = race_edge - real'(COUNT_BEFORE + 1) * core_period_ns - core_period_ns / 2.0 + core_insertion_ns;
     if (at <= $realtime)
       bench_fail($sformatf("the counting would start %0.3f ns in the past", $realtime - at));
     #(at - $realtime);
@@ -406,7 +406,7 @@ module tb_eco2_window;
   task automatic take_samples(realtime race_edge, output logic [31:0] values [SAMPLES][COUNTERS],
                               output logic [32 * COUNTERS - 1:0] resets [SAMPLES]);
     for (int k = 0; k < SAMPLES; k++) begin
-      #(race_edge + real'(k - 1) * CORE_PERIOD - $realtime);
+      #(race_edge + real'(k - 1) * core_period_ns - $realtime);
       values[k] = counter_peek;
       resets[k] = counter_reset_peek;
     end
@@ -432,7 +432,7 @@ module tb_eco2_window;
     response_delay_ps = picoseconds(pointer_edge - push_edge);
     if (response_delay_ps <= 0 || response_delay_ps > 200000)
       bench_fail($sformatf("the response pointer moved %0d ps after the push", response_delay_ps));
-    lead_periods = int'($ceil(((COUNT_BEFORE + 3) * CORE_PERIOD + 20.0) / (5.0 * HCLK_PERIOD)));
+    lead_periods = int'($ceil(((COUNT_BEFORE + 3) * core_period_ns + 20.0) / (5.0 * HCLK_PERIOD)));
     $display("calibration: the response pointer moves on the clk_core pin edge %0d ps after the read's push",
              response_delay_ps);
   endtask
@@ -494,9 +494,9 @@ module tb_eco2_window;
     fork
       start_counting(race_edge);
     join_none
-    #(race_edge - CORE_PERIOD - $realtime);
+    #(race_edge - core_period_ns - $realtime);
     start_probe(0);
-    #(CORE_PERIOD * 0.75);
+    #(core_period_ns * 0.75);
     clock_hold = 1;
     clock_probe = 0;
     #(race_edge + 10.0 - $realtime);
@@ -505,7 +505,7 @@ module tb_eco2_window;
     fall = $realtime;
     start_probe(1);
     reset_n = 1'b0;
-    #(8.0 * CORE_PERIOD - 10.0 - CORE_PERIOD / 4.0);
+    #(8.0 * core_period_ns - 10.0 - core_period_ns / 4.0);
     data_probe = 0;
     clock_hold = 0;
 
@@ -526,7 +526,7 @@ module tb_eco2_window;
         j = 32 * i + bit_index;
         if (clock_rise[j] < 0)
           bench_fail($sformatf("no clock seen at bit %0d of %s", bit_index, COUNTER_NAME[i]));
-        arrival = int'(picoseconds(clock_rise[j] - (race_edge - CORE_PERIOD)));
+        arrival = int'(picoseconds(clock_rise[j] - (race_edge - core_period_ns)));
         arrival_from = arrival < arrival_from ? arrival : arrival_from;
         arrival_to = arrival > arrival_to ? arrival : arrival_to;
         if (data_change[j] < 0)
@@ -564,7 +564,7 @@ module tb_eco2_window;
       int delay;
       if (capture_clock_rise[j] < 0 || capture_data_change[j] < 0)
         bench_fail($sformatf("no clock or no change of D seen at %s", CAPTURE_NAME[j]));
-      arrival = int'(picoseconds(capture_clock_rise[j] - (race_edge - CORE_PERIOD)));
+      arrival = int'(picoseconds(capture_clock_rise[j] - (race_edge - core_period_ns)));
       delay = int'(picoseconds(capture_data_change[j] - fall));
       $display("window %s: clock %0d ps after the pin edge, D %0d ps after reset_n, race on E for offsets %0d to %0d ps",
                CAPTURE_NAME[j], arrival, delay, arrival - delay - SETUP_ALLOWANCE_PS, arrival - delay + HOLD_ALLOWANCE_PS);
@@ -579,7 +579,7 @@ module tb_eco2_window;
              window_from_ps, window_to_ps, SETUP_ALLOWANCE_PS, HOLD_ALLOWANCE_PS);
 
     core_ticks(4);
-    #(CORE_PERIOD / 2.0);
+    #(core_period_ns / 2.0);
     release_events();
     core_reset_hold();
   endtask
@@ -624,7 +624,7 @@ module tb_eco2_window;
       issue_read(counter, response, value, push_edge);
       take_samples(race_edge, values, resets);
       begin
-        #(race_edge - CORE_PERIOD - $realtime);
+        #(race_edge - core_period_ns - $realtime);
         unknown_watch = 1;
       end
       begin
@@ -690,22 +690,29 @@ module tb_eco2_window;
              detail == "" ? "" : {"; ", detail}, picoseconds(start), picoseconds($realtime));
 
     core_ticks(2);
-    #(CORE_PERIOD / 2.0);
+    #(core_period_ns / 2.0);
     release_events();
     core_reset_hold();
   endtask
 
+  // The clk_core period must divide five hclk periods, so that both clocks meet in the
+  // same phase wherever align_phase starts a trial.
   function automatic void read_plusargs();
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      bench_fail("the clk_core period is not given");
+    core_period_ps = int'(picoseconds(core_period_ns));
+    if (core_period_ps <= 0 || picoseconds(5.0 * HCLK_PERIOD) % core_period_ps != 0)
+      bench_fail($sformatf("a clk_core period of %0.3f ns does not divide five hclk periods", core_period_ns));
     if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns) ||
         !$value$plusargs("hclk_insertion_ns=%f", hclk_insertion_ns))
       bench_fail("the clock insertions are not given");
-    if (core_insertion_ns <= 0.0 || core_insertion_ns >= CORE_PERIOD / 2.0 ||
+    if (core_insertion_ns <= 0.0 || core_insertion_ns >= core_period_ns / 2.0 ||
         hclk_insertion_ns <= 0.0 || hclk_insertion_ns >= HCLK_PERIOD / 2.0)
       bench_fail($sformatf("insertions %0.3f and %0.3f ns not usable", core_insertion_ns, hclk_insertion_ns));
     if (!$value$plusargs("step_ps=%d", step_ps))
       step_ps = 25;
     if (!$value$plusargs("span_ps=%d", span_ps))
-      span_ps = CORE_PERIOD_PS;
+      span_ps = core_period_ps;
     from_given = $value$plusargs("from_ps=%d", from_ps);
     if (!$value$plusargs("part=%d", part))
       part = 0;
@@ -715,7 +722,7 @@ module tb_eco2_window;
       phase = 0;
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
       watchdog_ns = 4.0e6;
-    if (step_ps <= 0 || step_ps > 25 || span_ps < 1000 || span_ps > CORE_PERIOD_PS)
+    if (step_ps <= 0 || step_ps > 25 || span_ps < 1000 || span_ps > core_period_ps)
       bench_fail("the sweep's step or span is out of range");
     if (phase < 0 || phase > 4)
       bench_fail("the clocks' phase is out of range");
