@@ -14,8 +14,25 @@ export FUNC_SDC := constraints/crx_func.sdc
 export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-# speed grade of the constraints: the layout is made for 100 MHz and signed off at both
-export CRX_GRADE ?= 100
+# Speed grades. The layout is made for 100 MHz and signed off at 80 and 100 MHz. The
+# constraints take the grade from CRX_GRADE, and the synthesis and layout stages always
+# take LAYOUT_GRADE, since their hashes do not hold the grade.
+GRADES := 80 100
+LAYOUT_GRADE := 100
+export CRX_GRADE ?= $(LAYOUT_GRADE)
+ifeq ($(filter $(CRX_GRADE),$(GRADES)),)
+$(error CRX_GRADE '$(CRX_GRADE)' is not a grade: $(GRADES))
+endif
+
+# each grade's clk_core period and sign-off run, whose parasitics, clock arrivals and
+# timing the grade's own checks read; their outputs go to a folder of the grade
+GRADE_PERIOD_80 := 12.5
+GRADE_PERIOD_100 := 10.0
+GRADE_SIGNOFF_80 := $(BUILD)/signoff/$(DESIGN_TOP)
+GRADE_SIGNOFF_100 := $(BUILD)/signoff/$(DESIGN_TOP)_fast
+GRADE_PERIOD_NS := $(GRADE_PERIOD_$(CRX_GRADE))
+GRADE_SIGNOFF_DIR := $(GRADE_SIGNOFF_$(CRX_GRADE))
+GRADE_DIR := $(BUILD)/final/grade_$(CRX_GRADE)
 
 # kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -89,7 +106,7 @@ $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(DONT_USE_CELLS) $(SLOW_LIB))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call run_synthesis,$(SYNTH_DIR))
+	CRX_GRADE=$(LAYOUT_GRADE) $(call run_synthesis,$(SYNTH_DIR))
 
 synth: $(SYNTH_NETLIST)
 
@@ -101,7 +118,7 @@ $(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(3) $(LAYOUT_COMMON) FORCE
 	$$(call hash_inputs,$(2) flow/$(1).tcl $(3) $(LAYOUT_COMMON),$(1))
 
 $(BUILD)/$(1)/$(DESIGN_TOP).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $$(call run_stage,$(1),$(BUILD)/$(1))
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) CRX_GRADE=$(LAYOUT_GRADE) $$(call run_stage,$(1),$(BUILD)/$(1))
 
 $(1): $(BUILD)/$(1)/$(DESIGN_TOP).odb
 endef
@@ -121,7 +138,7 @@ $(REPORT_DIR)/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb flow/report.tcl flow/
 	$(call hash_inputs,$(BUILD)/place/$(DESIGN_TOP).odb flow/report.tcl flow/picture.tcl $(LAYOUT_COMMON),report)
 
 $(REPORT_DIR)/timing.rpt: $(REPORT_DIR)/inputs.sha
-	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb STAGE_OUTPUT=$(REPORT_DIR) $(call run_stage,report,$(REPORT_DIR))
+	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb STAGE_OUTPUT=$(REPORT_DIR) CRX_GRADE=$(LAYOUT_GRADE) $(call run_stage,report,$(REPORT_DIR))
 	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).def STAGE_OUTPUT=$(REPORT_DIR) $(call run_picture,picture,$(REPORT_DIR))
 
 report: $(REPORT_DIR)/timing.rpt
@@ -135,7 +152,7 @@ $(STITCH_DIR)/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb $(STITCH_SCRIPT) $(LA
 
 $(STITCH_DIR)/$(DESIGN_TOP).odb: $(STITCH_DIR)/inputs.sha
 ifneq ($(STITCH_SCRIPT),)
-	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb STAGE_OUTPUT=$(STITCH_DIR) $(call run_stage,scan_stitch,$(STITCH_DIR))
+	STAGE_INPUT=$(BUILD)/place/$(DESIGN_TOP).odb STAGE_OUTPUT=$(STITCH_DIR) CRX_GRADE=$(LAYOUT_GRADE) $(call run_stage,scan_stitch,$(STITCH_DIR))
 else
 	cp $(BUILD)/place/$(DESIGN_TOP).odb $(BUILD)/place/$(DESIGN_TOP).def $(STITCH_DIR)/
 endif
@@ -174,19 +191,33 @@ $(REPORT_DIR)/routed.png: $(REPORT_DIR)/routed.sha
 
 picture: $(REPORT_DIR)/routed.png
 
-# clock insertion, skew, crossing arrivals and pulse widths, one corner a session, on the
-# database of CLOCK_STAGE (cts_repair by default, final once routed); pulse widths of the
-# final layout are timed with the corner parasitics of the sign-off run before them
+# clock insertion, skew and crossing arrivals, one corner a session, on the database of
+# CLOCK_STAGE (cts_repair by default, final once routed), and the pulse widths at each
+# grade; pulse widths of the final layout are timed with the corner parasitics of the
+# grade's sign-off run
 CLOCK_STAGE ?= cts_repair
-CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival pulse_width,$(foreach corner,ss ff,$(check)-$(corner)))
-CLOCK_SPEF_DIR ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/signoff/$(DESIGN_TOP)/parasitics)
+CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival,$(foreach corner,ss ff,$(check)-$(corner)))
+PULSE_CHECKS := $(foreach corner,ss ff,pulse_width-$(corner))
+PULSE_DIR := $(BUILD)/$(CLOCK_STAGE)/grade_$(CRX_GRADE)
+CLOCK_SPEF_DIR ?= $(if $(filter final,$(CLOCK_STAGE)),$(GRADE_SIGNOFF_DIR)/parasitics)
 
 $(CLOCK_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
-	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) \
 	    $(call run_check,scripts/$(firstword $(subst -, ,$@)).tcl,$(BUILD)/$(CLOCK_STAGE)/$@.txt)
 
-.PHONY: $(CLOCK_CHECKS)
-clock-checks: $(CLOCK_CHECKS)
+$(PULSE_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
+	@mkdir -p $(PULSE_DIR)
+	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    $(call run_check,scripts/pulse_width.tcl,$(PULSE_DIR)/$@.txt)
+
+.PHONY: $(CLOCK_CHECKS) $(PULSE_CHECKS) pulse-widths
+pulse-widths: $(PULSE_CHECKS)
+
+clock-checks:
+	status=0; \
+	    $(MAKE) -k $(CLOCK_CHECKS) || status=1; \
+	    for grade in $(GRADES); do $(MAKE) -k pulse-widths CRX_GRADE=$$grade || status=1; done; \
+	    exit $$status
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN_TOP).odb
@@ -200,21 +231,25 @@ clean-flow: clean-route
 clean-route:
 	rm -rf $(addprefix $(BUILD)/,stitch cts cts_repair global_route antenna detailed_route fill final gds)
 
-# the sign-off command, in parts while working; crx times the 80 MHz grade and crx_fast
-# the 100 MHz grade, whose design description has clk_core at 10 ns
+# the sign-off command: crx times the 80 MHz grade and crx_fast the 100 MHz grade, whose
+# design description has clk_core at 10 ns
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 FAST_SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_fast.toml
 FAST_DESIGN := $(BUILD)/grades/design_100.json
+GRADE_CONFIG_80 := $(SIGNOFF_CONFIG)
+GRADE_CONFIG_100 := $(FAST_SIGNOFF_CONFIG)
 
 $(FAST_DESIGN): design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	    [c.update(period_ns=10.0, target_ns=10.0) for c in d["clocks"] if c["port"] == "clk_core"]; \
+	    [c.update(period_ns=$(GRADE_PERIOD_100), target_ns=$(GRADE_PERIOD_100)) for c in d["clocks"] if c["port"] == "clk_core"]; \
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_OPTIONS ?= --release
 
-.PHONY: bench mutants early signoff own-checks ci ci-function ci-flow ci-equiv divider-sim divider-sim-netlist xprop \
-	scan-flush scan-flush-final final-equiv powerup sram-idle doc-picture
+.PHONY: bench mutants early signoff own-checks grade-checks ci ci-function ci-flow ci-equiv divider-sim \
+	divider-sim-netlist xprop scan-flush scan-flush-final final-equiv powerup sram-idle doc-picture \
+	$(foreach grade,$(GRADES),signoff-$(grade))
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -226,23 +261,33 @@ mutants:
 early: stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-# the whole sign-off, then the project's own checks on the same layout; both run before
-# the verdict of either stops make
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+# one grade's whole sign-off, with the release bars unless SIGNOFF_OPTIONS says otherwise
+$(foreach grade,$(GRADES),signoff-$(grade)): signoff-%: gds $(FAST_DESIGN)
+	signoff run $(GRADE_CONFIG_$*) $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS)
+
+# Both grades' sign-off, one after the other, then the project's own checks on the same
+# layout; every part runs before the verdict of any stops make.
+signoff: gds $(FAST_DESIGN)
+	status=0; \
+	    for grade in $(GRADES); do $(MAKE) signoff-$$grade || status=1; done; \
 	    $(MAKE) own-checks || status=1; \
 	    exit $$status
 
-# the clock, path and port reports, views, density, power and the gate-level runs with
-# delays of the final layout; the views and the gate-level runs take the corner parasitics
-# and clock arrivals of the sign-off run before them, and every part runs before a miss
-# of any stops make
-own-checks: check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush scan-flush-final powerup sram-idle
+# The project's own checks on the routed layout. The checks that no grade changes run
+# once; the reports, pulse widths and power run at each grade, against that grade's
+# sign-off run. The views hold a hand-off SDC of each grade. The gate-level runs with
+# delays take the layout's grade, 10 ns, which leaves the least time around each edge.
+# Every part runs before a miss of any stops make.
+own-checks:
 	status=0; \
-	    $(MAKE) clock-checks CLOCK_STAGE=final || status=1; \
-	    $(MAKE) -k path-reports macro-slew named-risks interface-slack reset-trees reset-arcs reset-arcs-held-bad reset-arcs-held-late reset-arcs-held-early-bad || status=1; \
-	    $(MAKE) -k views check-views lef-compare density power || status=1; \
-	    $(MAKE) -k -j 2 gatesim-sdf reset-window || status=1; \
+	    $(MAKE) -k check-floorplan ci-equiv final-equiv divider-sim divider-sim-netlist xprop scan-flush \
+	        scan-flush-final powerup sram-idle reset-arcs-held-bad reset-arcs-held-late \
+	        reset-arcs-held-early-bad || status=1; \
+	    $(MAKE) -k clock-checks CLOCK_STAGE=final || status=1; \
+	    for grade in $(GRADES); do $(MAKE) -k grade-checks CRX_GRADE=$$grade || status=1; done; \
+	    $(MAKE) -k views check-views lef-compare density || status=1; \
+	    $(MAKE) -k -j 2 gatesim-sdf reset-window CRX_GRADE=$(LAYOUT_GRADE) || status=1; \
+	    $(MAKE) counter-window CRX_GRADE=$(LAYOUT_GRADE) || status=1; \
 	    exit $$status
 
 # own simulations
@@ -301,3 +346,6 @@ include scripts/reports.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/gatesim.mk
+
+# one grade's reports and power, in GRADE_DIR; the includes above add their targets
+grade-checks: $(GRADE_CHECKS)

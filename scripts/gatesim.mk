@@ -1,17 +1,17 @@
-# the bench's powerup run on the routed netlist with its delays: max delays at ss, min
-# delays at ff, from the corner parasitics of the sign-off run before it
-GATESIM_DIR ?= $(BUILD)/gatesim
+# the bench's powerup run on the routed netlist with its delays at the clk_core period of
+# CRX_GRADE: max delays at ss, min delays at ff, from the corner parasitics of the grade's
+# sign-off run
+GATESIM_DIR ?= $(GRADE_DIR)/gatesim
 GATESIM_LAYOUT ?= $(BUILD)/final
-GATESIM_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+GATESIM_SPEF_DIR ?= $(GRADE_SIGNOFF_DIR)/parasitics
 GATESIM_SOURCES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
     $(foreach sram,$(SRAMS),tb/models/$(sram).v) rtl/crx_pkg.sv $(GATESIM_LAYOUT)/$(DESIGN_TOP).v \
     +incdir+tb tb/crx_tb.sv
 GATESIM_CORNERS := ss:ss_100C_1v60:max ff:ff_n40C_1v95:min
 
 # The neighbours' registers are clocked at the block's mean insertion at the corner, taken
-# from the clock arrivals of the sign-off run before it.
-GATESIM_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
-GATESIM_PERIOD_NS ?= 10
+# from the clock arrivals of the grade's sign-off run.
+GATESIM_REPORT ?= $(GRADE_SIGNOFF_DIR)/report.json
 GATESIM_OPTIONS ?=
 
 .PHONY: gatesim-sdf reset-window counter-window $(foreach corner,ss ff,gatesim-$(corner))
@@ -30,7 +30,7 @@ gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1
 	echo "neighbours clocked at $$$$insertion"; \
 	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
 	    $$(call sdf_annotation_at,$(word 3,$(subst :, ,$(1))),crx_tb.dut,$$<,$(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.tsv) \
-	    +test=powerup +period_ns=$(GATESIM_PERIOD_NS) $$$$insertion $$(GATESIM_OPTIONS) \
+	    +test=powerup +period_ns=$(GRADE_PERIOD_NS) $$$$insertion $$(GATESIM_OPTIONS) \
 	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \
 	    grep -E "BENCH (PASS|FAIL)|timing checks|annotat" $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log; \
 	    python3 scripts/timing_checks.py --corner $(word 1,$(subst :, ,$(1))) --summary '$(TIMING_CHECK_SUMMARY)' \
@@ -46,19 +46,19 @@ gatesim-sdf: gatesim-ss gatesim-ff
 
 # The reset-window runs at ss and ff on the routed netlist: hresetn and reset_n asserted at
 # 25 ps steps around the pushes of a register access (tests/reset_window).
-RESET_WINDOW_DIR ?= $(BUILD)/reset_window
+RESET_WINDOW_DIR ?= $(GRADE_DIR)/reset_window
 
 reset-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
 	$(call run_simulation_make,tests/reset_window,-k -j 2 run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
-	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GATESIM_PERIOD_NS) \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GRADE_PERIOD_NS) \
 	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(RESET_WINDOW_DIR)))
 
 # The counter-window runs at ss and ff on the routed netlist: reset_n falls at 25 ps steps over
 # one clk_core period around the edge where a counter's cleared event races
 # (tests/counter_window). Each corner takes four simulator processes of two threads.
-COUNTER_WINDOW_DIR ?= $(BUILD)/counter_window
+COUNTER_WINDOW_DIR ?= $(GRADE_DIR)/counter_window
 
 counter-window: $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(GATESIM_DIR)/crx_$(corner).sdf)
 	$(call run_simulation_make,tests/counter_window,-k run-ss run-ff NETLIST=$(abspath $(GATESIM_LAYOUT))/$(DESIGN_TOP).v \
-	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GATESIM_PERIOD_NS) \
+	    SDF_SS=$(abspath $(word 1,$^)) SDF_FF=$(abspath $(word 2,$^)) PERIOD_NS=$(GRADE_PERIOD_NS) \
 	    REPORT=$(abspath $(GATESIM_REPORT)) BUILD=$(abspath $(COUNTER_WINDOW_DIR)))

@@ -1,6 +1,6 @@
 # power by unit and static drop of the routed block at tt, from the workload run on the
-# routed netlist
-POWER_DIR := $(BUILD)/power
+# routed netlist at the clk_core period of CRX_GRADE
+POWER_DIR := $(GRADE_DIR)/power
 POWER_INPUT := $(BUILD)/final/$(DESIGN_TOP).odb
 POWER_VCD := $(POWER_DIR)/workload.vcd
 
@@ -18,7 +18,8 @@ POWER_BENCH := $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(wildcard tests/cases
 $(POWER_VCD): $(POWER_INPUT) scripts/power_activity.sv $(POWER_BENCH)
 	@mkdir -p $(@D)
 	rm -f $@ $@.part
-	tools/simulate crx_tb 1 -DFUNCTIONAL -DUNIT_DELAY= $(POWER_SOURCES) +test=workload +power_vcd=$@.part \
+	tools/simulate crx_tb 1 -DFUNCTIONAL -DUNIT_DELAY= $(POWER_SOURCES) +test=workload +period_ns=$(GRADE_PERIOD_NS) \
+	    +power_vcd=$@.part \
 	    +power_start_ns=$(POWER_START_NS) +power_length_ns=$(POWER_LENGTH_NS) \
 	    > $(POWER_DIR)/simulation.log 2>&1 || { tail -20 $(POWER_DIR)/simulation.log; exit 1; }
 	@if grep "BENCH FAIL" $(POWER_DIR)/simulation.log; then exit 1; fi
@@ -40,6 +41,8 @@ POWER_ENV := CHECK_INPUT=$(POWER_INPUT) POWER_OUTPUT=$(POWER_DIR) POWER_VCD=$(PO
     POWER_SCOPE=$(POWER_SCOPE) TYPICAL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
     POWER_SPEF="$(POWER_SPEF)" POWER_RCX_RULES=$(POWER_RCX_RULES) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
     POWER_SRAM_W=$(POWER_SRAM_W) POWER_MAX_DROP_PCT=$(POWER_MAX_DROP_PCT)
+
+GRADE_CHECKS += power
 
 .PHONY: power power-units power-grid
 

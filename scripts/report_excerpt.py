@@ -35,10 +35,12 @@ def report_lines(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reports", required=True, type=pathlib.Path)
+    parser.add_argument("--reports", required=True, type=pathlib.Path, help="a grade's folder, such as build/final/grade_100")
+    parser.add_argument("--clock-reports", type=pathlib.Path, help="folder of the clock checks, the grade folder's parent by default")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
+    clock_reports = args.clock_reports or args.reports.parent
 
     title = f"{args.run}: worst paths and reports of the layout"
     text = ["=" * len(title), title, "=" * len(title), "",
@@ -48,7 +50,8 @@ def main():
     for heading, target, names in SECTIONS:
         text += [heading, "=" * len(heading), "", f"``{target}``:", ""]
         for name in names:
-            path = args.reports / f"{name}.txt"
+            folder = clock_reports if name.startswith(("clock_insertion", "crossing_arrival")) else args.reports
+            path = folder / f"{name}.txt"
             try:
                 lines = report_lines(path)
             except (OSError, ValueError) as error:

@@ -1,22 +1,27 @@
-# timing reports on the database of REPORT_STAGE: the worst paths of each mode and corner,
-# the slew at the srams' pins, the two named crossing risks and the srams' timing budget
+# timing reports on the database of REPORT_STAGE at the grade of CRX_GRADE, in a folder of
+# the grade: the worst paths of each mode and corner, the slew at the srams' pins, the two
+# named crossing risks and the srams' timing budget
 REPORT_STAGE ?= final
 REPORT_INPUT := $(BUILD)/$(REPORT_STAGE)/$(DESIGN_TOP).odb
-REPORT_OUTPUT := $(BUILD)/$(REPORT_STAGE)
+REPORT_OUTPUT := $(BUILD)/$(REPORT_STAGE)/grade_$(CRX_GRADE)
 PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,worst_paths-$(corner)-$(mode)))
+GRADE_CHECKS += path-reports macro-slew named-risks interface-slack reset-trees reset-arcs
 export SRAM_PIN_SLEW
 
 .PHONY: path-reports macro-slew named-risks $(PATH_REPORTS) macro_slew-ss named_risks
 
-$(PATH_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+$(REPORT_OUTPUT):
+	mkdir -p $@
+
+$(PATH_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=$(word 3,$(subst -, ,$@)) \
 	    $(call run_check,scripts/worst_paths.tcl,$(REPORT_OUTPUT)/$@.txt)
 
-macro_slew-ss: $(REPORT_INPUT) $(MACRO_LIBS)
+macro_slew-ss: $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER=ss $(call run_check,scripts/macro_slew.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 # setup and hold together, since the margin of each risk weighs one against the other
-named_risks: $(REPORT_INPUT) $(MACRO_LIBS)
+named_risks: $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER="ss ff" $(call run_check,scripts/named_risks.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 path-reports: $(PATH_REPORTS)
@@ -27,7 +32,7 @@ named-risks: named_risks
 INTERFACE_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,interface_slack-$(corner)-$(mode)))
 .PHONY: interface-slack $(INTERFACE_REPORTS)
 
-$(INTERFACE_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+$(INTERFACE_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=$(word 3,$(subst -, ,$@)) \
 	    $(call run_check,scripts/interface_slack.tcl,$(REPORT_OUTPUT)/$@.txt)
 
@@ -37,7 +42,7 @@ interface-slack: $(INTERFACE_REPORTS)
 RESET_REPORTS := $(foreach mode,func shift,reset_trees-ss-$(mode))
 .PHONY: reset-trees $(RESET_REPORTS)
 
-$(RESET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+$(RESET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER=ss CHECK_MODE=$(word 3,$(subst -, ,$@)) \
 	    $(call run_check,scripts/reset_trees.tcl,$(REPORT_OUTPUT)/$@.txt)
 
@@ -48,7 +53,7 @@ reset-trees: $(RESET_REPORTS)
 RESET_ARC_REPORTS := $(foreach corner,ss ff,reset_arcs-$(corner))
 .PHONY: reset-arcs $(RESET_ARC_REPORTS)
 
-$(RESET_ARC_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
+$(RESET_ARC_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
 	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_MODE=func \
 	    $(call run_check,scripts/reset_arcs.tcl,$(REPORT_OUTPUT)/$@.txt)
 
@@ -99,15 +104,15 @@ reset-arcs-held-early-bad: $(HELD_OUTPUT)/reset_arc_held_early.odb $(HELD_CASE)/
 	grep -Eq '^   reset_n asserts capture/RESET_B [0-9.]+ after its fall, .* margin -[0-9.]+$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
 	grep -q '^FAIL reset-to-output paths at ss in func mode: 1 miss(es)$$' $(HELD_OUTPUT)/reset_arcs_early-ss.txt
 
-# read delay, setup and hold that the worst path at each sram pin class tolerates, in each
-# grade at ss and ff, on the sign-off parasitics of the final layout
-SRAM_BUDGET_REPORTS := $(foreach grade,80 100,$(foreach corner,ss ff,sram_budget-$(grade)-$(corner)))
-SRAM_BUDGET_SPEF_DIR ?= $(if $(filter final,$(REPORT_STAGE)),$(BUILD)/signoff/$(DESIGN_TOP)/parasitics)
+# read delay, setup and hold that the worst path at each sram pin class tolerates, at ss
+# and ff, on the grade's sign-off parasitics of the final layout
+SRAM_BUDGET_REPORTS := $(foreach corner,ss ff,sram_budget-$(corner))
+SRAM_BUDGET_SPEF_DIR ?= $(if $(filter final,$(REPORT_STAGE)),$(GRADE_SIGNOFF_DIR)/parasitics)
+GRADE_CHECKS += sram-budget
 .PHONY: sram-budget $(SRAM_BUDGET_REPORTS)
 
-$(SRAM_BUDGET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS)
-	CHECK_INPUT=$< CRX_GRADE=$(word 2,$(subst -, ,$@)) CHECK_CORNER=$(word 3,$(subst -, ,$@)) \
-	    CHECK_SPEF_DIR=$(SRAM_BUDGET_SPEF_DIR) \
+$(SRAM_BUDGET_REPORTS): $(REPORT_INPUT) $(MACRO_LIBS) | $(REPORT_OUTPUT)
+	CHECK_INPUT=$< CHECK_CORNER=$(word 2,$(subst -, ,$@)) CHECK_SPEF_DIR=$(SRAM_BUDGET_SPEF_DIR) \
 	    $(call run_check,scripts/sram_budget.tcl,$(REPORT_OUTPUT)/$@.txt)
 
 sram-budget: $(SRAM_BUDGET_REPORTS)
