@@ -580,6 +580,11 @@ def check_timing(handoff, work, design, modes, libraries, corners, load, def_pin
     return names
 
 
+# each mode's hand-off constraints at each grade and corner
+def cases(modes, grades, corners):
+    return [(mode, grade, corner) for mode in modes for grade in grades for corner in corners]
+
+
 def pattern_matches(pattern, ports):
     expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
     return [port for port in ports if re.fullmatch(expression, port)]
@@ -620,23 +625,22 @@ def sdc_code(line):
     return re.sub(r"\{[^{}]*\}", "{}", code)
 
 
-def check_sdc(handoff, design, modes, corners, def_pins):
+def check_sdc(handoff, design, modes, grades, corners, def_pins):
     signals = sorted(name for name, pin in def_pins.items() if pin["use"] == "SIGNAL")
     named = {}
-    for mode in modes:
-        for corner in corners:
-            path = os.path.join(handoff, f"{design}_{mode}_{corner}.sdc")
-            with open(need(path)) as stream:
-                for number, line in enumerate(stream, 1):
-                    code = sdc_code(line)
-                    for pattern, why in SDC_FORBIDDEN:
-                        if pattern.search(code):
-                            miss(f"sdc: {os.path.basename(path)}:{number} {why}: '{line.strip()[:70]}'")
-            ports = sdc_port_names(path, signals)
-            unnamed = sorted(set(signals) - ports)
-            if unnamed:
-                miss(f"sdc: {os.path.basename(path)} names no constraint on {unnamed[:6]}")
-            named[os.path.basename(path)] = ports
+    for mode, grade, corner in cases(modes, grades, corners):
+        path = os.path.join(handoff, f"{design}_{mode}_{grade}_{corner}.sdc")
+        with open(need(path)) as stream:
+            for number, line in enumerate(stream, 1):
+                code = sdc_code(line)
+                for pattern, why in SDC_FORBIDDEN:
+                    if pattern.search(code):
+                        miss(f"sdc: {os.path.basename(path)}:{number} {why}: '{line.strip()[:70]}'")
+        ports = sdc_port_names(path, signals)
+        unnamed = sorted(set(signals) - ports)
+        if unnamed:
+            miss(f"sdc: {os.path.basename(path)} names no constraint on {unnamed[:6]}")
+        named[os.path.basename(path)] = ports
     print(f"sdc: {len(named)} files, each names every one of the {len(signals)} signal ports and reads no other file")
     return named
 
@@ -674,23 +678,23 @@ def read_effective(path):
     return sorted(others), delays
 
 
-def check_effective(work, modes, corners):
+def check_effective(work, modes, grades, corners):
     rows = []
-    for mode in modes:
-        for corner in corners:
-            signed, signed_delays = read_effective(os.path.join(work, f"constraints_{mode}_{corner}.sdc"))
-            handed, handed_delays = read_effective(os.path.join(work, f"sdc_check_{mode}_{corner}.sdc"))
-            if signed != handed:
-                changed = sorted(set(signed) ^ set(handed))[:2]
-                miss(f"sdc: {mode} {corner} hand-off constraints differ from the repository's as read, such as {changed}")
-            if signed_delays != handed_delays:
-                changed = sorted(signed_delays ^ handed_delays)[:2]
-                miss(f"sdc: {mode} {corner} hand-off port delays differ in kind, clock, side or port, such as {changed}")
-            rows.append((mode, corner, len(signed), len(signed_delays)))
+    for mode, grade, corner in cases(modes, grades, corners):
+        where = f"{mode} {grade} {corner}"
+        signed, signed_delays = read_effective(os.path.join(work, f"constraints_{mode}_{grade}_{corner}.sdc"))
+        handed, handed_delays = read_effective(os.path.join(work, f"sdc_check_{mode}_{grade}_{corner}.sdc"))
+        if signed != handed:
+            changed = sorted(set(signed) ^ set(handed))[:2]
+            miss(f"sdc: {where} hand-off constraints differ from the repository's as read, such as {changed}")
+        if signed_delays != handed_delays:
+            changed = sorted(signed_delays ^ handed_delays)[:2]
+            miss(f"sdc: {where} hand-off port delays differ in kind, clock, side or port, such as {changed}")
+        rows.append((mode, grade, corner, len(signed), len(signed_delays)))
     print("sdc: as read by the timer, each hand-off SDC holds the repository's constraints, port delays aside")
-    print(f"  {'mode':<6} {'corner':<13} {'commands':>8} {'delays':>6}")
-    for mode, corner, commands, delays in rows:
-        print(f"  {mode:<6} {corner:<13} {commands:8d} {delays:6d}")
+    print(f"  {'mode':<6} {'grade':>5} {'corner':<13} {'commands':>8} {'delays':>6}")
+    for mode, grade, corner, commands, delays in rows:
+        print(f"  {mode:<6} {grade:>5} {corner:<13} {commands:8d} {delays:6d}")
 
 
 def slack_value(text, path, number):
@@ -744,59 +748,58 @@ def read_signoff_slack(path, layout):
     return ends, starts
 
 
-def check_port_slack(work, signoff, layout, design, modes, corners):
+def check_port_slack(work, signoff, layout, design, modes, grades, corners):
     rows = []
-    for mode in modes:
-        for corner in corners:
-            where = f"{mode} {corner}"
-            handed = read_port_slack(os.path.join(work, f"sdc_check_{mode}_{corner}.tsv"), design, mode, corner)
-            session = read_port_slack(os.path.join(work, f"port_slack_{mode}_{corner}.tsv"), design, mode, corner)
-            ends, starts = read_signoff_slack(os.path.join(signoff, mode, corner, "sta.tsv"), layout)
-            if set(handed) != set(session):
-                miss(f"slack: {where} hand-off timing and the session differ in ports, such as {sorted(set(handed) ^ set(session))[:4]}")
-            worst = {}
-            untimed = 0
-            agreed = listed = 0
-            for port in sorted(set(handed) & set(session)):
-                direction = handed[port][0]
-                for index, side in ((1, "setup"), (2, "hold")):
-                    value = handed[port][index]
-                    if direction == "output":
-                        reference = ends.get((port, side))
-                    else:
-                        reference = session[port][index]
-                        path = starts.get((port, side))
-                        if path is not None:
-                            listed += 1
-                            if reference is None or reference > path + TOLERANCE_NS:
-                                miss(f"slack: {where} session reads {side} at {port} as {reference}, sign-off lists a path from it at {path:.4f} ns")
-                            elif abs(reference - path) <= 0.001:
-                                agreed += 1
-                    if value is None and reference is None:
-                        untimed += 1
-                        continue
-                    if value is None or reference is None:
-                        miss(f"slack: {where} {side} at {port} is {value} with the hand-off SDC, {reference} as signed off")
-                        continue
-                    difference = value - reference
-                    if abs(difference) > TOLERANCE_NS:
-                        miss(f"slack: {where} {side} at {port}: hand-off {value:.4f} ns, signed off {reference:.4f} ns")
-                    key = (direction, side)
-                    count, largest, at = worst.get(key, (0, 0.0, ""))
-                    if abs(difference) >= abs(largest):
-                        largest, at = difference, port
-                    worst[key] = (count + 1, largest, at)
-            for (direction, side), (count, largest, at) in sorted(worst.items()):
-                rows.append((mode, corner, f"{direction} {side}", count, largest * 1000, at))
-            rows.append((mode, corner, "untimed", untimed, None, "port and side with no path in either"))
-            rows.append((mode, corner, "session", listed, None,
-                         f"input paths that sign-off lists, none under the session's slack, {agreed} equal to 1 ps"))
+    for mode, grade, corner in cases(modes, grades, corners):
+        where = f"{mode} {grade} {corner}"
+        handed = read_port_slack(os.path.join(work, f"sdc_check_{mode}_{grade}_{corner}.tsv"), design, mode, corner)
+        session = read_port_slack(os.path.join(work, f"port_slack_{mode}_{grade}_{corner}.tsv"), design, mode, corner)
+        ends, starts = read_signoff_slack(os.path.join(signoff[grade], mode, corner, "sta.tsv"), layout)
+        if set(handed) != set(session):
+            miss(f"slack: {where} hand-off timing and the session differ in ports, such as {sorted(set(handed) ^ set(session))[:4]}")
+        worst = {}
+        untimed = 0
+        agreed = listed = 0
+        for port in sorted(set(handed) & set(session)):
+            direction = handed[port][0]
+            for index, side in ((1, "setup"), (2, "hold")):
+                value = handed[port][index]
+                if direction == "output":
+                    reference = ends.get((port, side))
+                else:
+                    reference = session[port][index]
+                    path = starts.get((port, side))
+                    if path is not None:
+                        listed += 1
+                        if reference is None or reference > path + TOLERANCE_NS:
+                            miss(f"slack: {where} session reads {side} at {port} as {reference}, sign-off lists a path from it at {path:.4f} ns")
+                        elif abs(reference - path) <= 0.001:
+                            agreed += 1
+                if value is None and reference is None:
+                    untimed += 1
+                    continue
+                if value is None or reference is None:
+                    miss(f"slack: {where} {side} at {port} is {value} with the hand-off SDC, {reference} as signed off")
+                    continue
+                difference = value - reference
+                if abs(difference) > TOLERANCE_NS:
+                    miss(f"slack: {where} {side} at {port}: hand-off {value:.4f} ns, signed off {reference:.4f} ns")
+                key = (direction, side)
+                count, largest, at = worst.get(key, (0, 0.0, ""))
+                if abs(difference) >= abs(largest):
+                    largest, at = difference, port
+                worst[key] = (count + 1, largest, at)
+        for (direction, side), (count, largest, at) in sorted(worst.items()):
+            rows.append((mode, grade, corner, f"{direction} {side}", count, largest * 1000, at))
+        rows.append((mode, grade, corner, "untimed", untimed, None, "port and side with no path in either"))
+        rows.append((mode, grade, corner, "session", listed, None,
+                     f"input paths that sign-off lists, none under the session's slack, {agreed} equal to 1 ps"))
     print(f"slack: ports timed with each hand-off SDC against the sign-off, tolerance {TOLERANCE_NS * 1000:.0f} ps")
     print("  outputs against the sign-off's report, inputs against a session that reads the repository's constraints")
-    print(f"  {'mode':<6} {'corner':<13} {'slack':<14} {'ports':>5} {'worst ps':>9}  where")
-    for mode, corner, kind, count, difference, where in rows:
+    print(f"  {'mode':<6} {'grade':>5} {'corner':<13} {'slack':<14} {'ports':>5} {'worst ps':>9}  where")
+    for mode, grade, corner, kind, count, difference, where in rows:
         worst = f"{difference:9.1f}" if difference is not None else f"{'':9}"
-        print(f"  {mode:<6} {corner:<13} {kind:<14} {count:5d} {worst}  {where}")
+        print(f"  {mode:<6} {grade:>5} {corner:<13} {kind:<14} {count:5d} {worst}  {where}")
 
 
 def check_pin_table(path, die, scale, def_pins):
@@ -840,10 +843,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--constraints", nargs="+", required=True)
-    parser.add_argument("--signoff-timing", required=True)
+    parser.add_argument("--grades", nargs="+", required=True)
+    parser.add_argument("--signoff-timing", nargs="+", required=True, metavar="GRADE=FOLDER")
     arguments = parser.parse_args()
     if len(arguments.libraries) != len(arguments.modes):
         sys.exit("check_views: one library name a mode")
+    signoff = dict(item.split("=", 1) for item in arguments.signoff_timing if "=" in item)
+    if len(signoff) != len(arguments.signoff_timing) or sorted(signoff) != sorted(arguments.grades):
+        sys.exit(f"check_views: one sign-off timing folder a grade, for grades {arguments.grades}")
+    grades = arguments.grades
     design = arguments.design
     handoff = arguments.handoff
     corners = arguments.corners
@@ -857,7 +865,8 @@ def main():
         for corner in corners:
             expected.add(f"{design}_{corner}.spef")
             for mode, library in zip(modes, arguments.libraries):
-                expected.update({f"{library}_{corner}.lib", f"{design}_{mode}_{corner}.sdc"})
+                expected.add(f"{library}_{corner}.lib")
+                expected.update(f"{design}_{mode}_{grade}_{corner}.sdc" for grade in grades)
         present = set(os.listdir(handoff)) if os.path.isdir(handoff) else set()
         for name in sorted(present - expected):
             miss(f"handoff: {name} is no hand-off view")
@@ -880,9 +889,9 @@ def main():
         seen.update(check_netlists(handoff, design, arguments.netlist, def_pins))
         load = sdc_load(arguments.constraints)
         seen.update(check_timing(handoff, arguments.work, design, modes, arguments.libraries, corners, load, def_pins, clock_ports))
-        seen.update(check_sdc(handoff, design, modes, corners, def_pins))
-        check_effective(arguments.work, modes, corners)
-        check_port_slack(arguments.work, arguments.signoff_timing, arguments.def_file, design, modes, corners)
+        seen.update(check_sdc(handoff, design, modes, grades, corners, def_pins))
+        check_effective(arguments.work, modes, grades, corners)
+        check_port_slack(arguments.work, signoff, arguments.def_file, design, modes, grades, corners)
         seen["pins.csv"] = check_pin_table(os.path.join(handoff, f"{design}_pins.csv"), die, scale, def_pins)
     except (Unparsed, OSError) as error:
         print(f"FAIL {error}")

@@ -6,10 +6,15 @@ PYTHON_EXE ?= python3
 # The timing views read the corner parasitics that sign-off extracted from the same
 # layout, so that a top reads the block as sign-off timed it. On run 05's layout the
 # router's own extraction put clock-to-output arcs up to 0.13 ns away from them at tt.
-VIEW_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
-SIGNOFF_TIMING_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/timing
+# Each grade's hand-off SDCs are held to that grade's sign-off timing.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
+
+# One set of Liberty views serves both grades. It is written with the constraints of the
+# layout's grade, since no arc of a model depends on the clock period: the setup, hold and
+# clock-to-output arcs count from the clock pins, and the port budgets do not enter them.
+VIEW_GRADE := $(LAYOUT_GRADE)
+VIEW_SPEF_DIR ?= $(GRADE_SIGNOFF_$(VIEW_GRADE))/parasitics
 
 # the func models keep the names they were first handed off with
 VIEW_LIBRARY_func := $(DESIGN_TOP)
@@ -17,7 +22,8 @@ VIEW_LIBRARY_shift := $(DESIGN_TOP)_shift
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .def .v _pg.v _pins.csv) \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef \
-        $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_LIBRARY_$(mode))_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+        $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(VIEW_LIBRARY_$(mode))_$(corner).lib \
+            $(foreach grade,$(GRADES),$(HANDOFF)/$(DESIGN_TOP)_$(mode)_$(grade)_$(corner).sdc)))
 
 .PHONY: views check-views density clean-views
 views: $(HANDOFF_FILES)
@@ -77,7 +83,7 @@ $(HANDOFF_WORK)/views_common.sdc: constraints/$(DESIGN_TOP)_common.sdc
 $(HANDOFF_WORK)/views_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/views_common.sdc
 	sed -e 's|^source constraints/$(DESIGN_TOP)_common.sdc$$|source $(HANDOFF_WORK)/views_common.sdc|' $< > $@.new
 	grep -q '^source $(HANDOFF_WORK)/views_common.sdc$$' $@.new
-	! grep -n 'set_driving_cell\|^source constraints/' $@.new
+	! grep -n 'set_driving_cell\|^source constraints/$(DESIGN_TOP)_common' $@.new
 	mv $@.new $@
 
 # The view sessions take the router's own timing settings from the tools folder, so that
@@ -90,11 +96,12 @@ VIEW_TIMING_SETUP ?= tools/view_timing.tcl
 $(VIEW_TIMING_SETUP):
 	@echo "views: $@ is missing, which holds the router's settings for the view sessions"; exit 1
 
-# one router session a mode and corner
-view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_INPUT=$(VIEW_DIR)/$(DESIGN_TOP).odb \
+# one router session a mode, corner and grade
+view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) CRX_GRADE=$(4) VIEW_INPUT=$(VIEW_DIR)/$(DESIGN_TOP).odb \
     VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib VIEW_SPEF=$(HANDOFF)/$(DESIGN_TOP)_$(2).spef \
     VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP)
-VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(VIEW_TIMING_SETUP) $(MACRO_LIBS)
+VIEW_SESSION_INPUTS := $(VIEW_LAYOUT) scripts/view_session.tcl $(VIEW_TIMING_SETUP) $(MACRO_LIBS) \
+    constraints/$(DESIGN_TOP)_grades.sdc
 
 # The hand-off constraints are the repository's own as sign-off reads them, written again
 # with plain numbers from the routed layout and the corner's sign-off parasitics. The same
@@ -108,45 +115,51 @@ KIT_MACRO_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.li
 
 define mode_views
 $(HANDOFF)/$(VIEW_LIBRARY_$(1))_%.lib: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/views_$(1).sdc $(VIEW_SESSION_INPUTS) scripts/timing_view.tcl
-	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc) VIEW_OUTPUT=$$@ \
+	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc,$(VIEW_GRADE)) VIEW_OUTPUT=$$@ \
 	    $$(call run_check,scripts/timing_view.tcl,$(HANDOFF_WORK)/timing_view_$(1)_$$*.log)
 
 $(HANDOFF_WORK)/port_timing_$(1)_%.tsv: $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/views_$(1).sdc $(VIEW_SESSION_INPUTS) scripts/port_timing.tcl
-	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc) CHECK_OUTPUT=$$@ \
+	$$(call view_session,$(1),$$*,$(HANDOFF_WORK)/views_$(1).sdc,$(VIEW_GRADE)) CHECK_OUTPUT=$$@ \
 	    $$(call run_check,scripts/port_timing.tcl,$(HANDOFF_WORK)/port_timing_$(1)_$$*.log)
-
-$(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc $(HANDOFF_WORK)/constraints_$(1)_%.sdc $(HANDOFF_WORK)/port_slack_$(1)_%.tsv: \
-        $(HANDOFF)/$(DESIGN_TOP)_%.spef constraints/$(DESIGN_TOP)_$(1).sdc $(HANDOFF_SDC_INPUTS)
-	$$(call view_session,$(1),$$*,constraints/$(DESIGN_TOP)_$(1).sdc) VIEW_OUTPUT=$(HANDOFF)/$(DESIGN_TOP)_$(1)_$$*.sdc \
-	    VIEW_EFFECTIVE=$(HANDOFF_WORK)/constraints_$(1)_$$*.sdc SLACK_OUTPUT=$(HANDOFF_WORK)/port_slack_$(1)_$$*.tsv \
-	    $$(call run_check,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_$(1)_$$*.log)
-
-$(HANDOFF_WORK)/sdc_check_$(1)_%.tsv $(HANDOFF_WORK)/sdc_check_$(1)_%.sdc: $(HANDOFF)/$(DESIGN_TOP)_$(1)_%.sdc \
-        $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_%.spef $(KIT_MACRO_LIBS) $(VIEW_TIMING_SETUP) \
-        scripts/handoff_timing.tcl scripts/port_slack.tcl
-	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
-	mkdir -p $(HANDOFF_WORK)/scratch_$(1)_$$*
-	cp $(HANDOFF)/$(DESIGN_TOP)_$(1)_$$*.sdc $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_$$*.spef $(HANDOFF_WORK)/scratch_$(1)_$$*/
-	VIEW_MODE=$(1) VIEW_CORNER=$$* CHECK_DIR=$(abspath $(HANDOFF_WORK)/scratch_$(1)_$$*) CHECK_SDC=$(DESIGN_TOP)_$(1)_$$*.sdc \
-	    CHECK_SPEF=$(DESIGN_TOP)_$$*.spef VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib CHECK_MACROS="$(KIT_MACRO_LIBS)" \
-	    VIEW_TIMING_SETUP=$(abspath $(VIEW_TIMING_SETUP)) \
-	    CHECK_CONSTRAINTS=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.sdc) SLACK_OUTPUT=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$$*.tsv) \
-	    $$(call run_check,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/sdc_check_$(1)_$$*.log)
-	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$$*
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(mode))))
 
-# each view read back and held to the layout, the models' arcs to the block timed again,
-# and the block timed with each hand-off SDC to the sign-off's port slacks
+# a mode's hand-off constraints at a grade, and the check of each
+define grade_views
+$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2)_%.sdc $(HANDOFF_WORK)/constraints_$(1)_$(2)_%.sdc $(HANDOFF_WORK)/port_slack_$(1)_$(2)_%.tsv: \
+        $(HANDOFF)/$(DESIGN_TOP)_%.spef constraints/$(DESIGN_TOP)_$(1).sdc $(HANDOFF_SDC_INPUTS)
+	$$(call view_session,$(1),$$*,constraints/$(DESIGN_TOP)_$(1).sdc,$(2)) VIEW_OUTPUT=$(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2)_$$*.sdc \
+	    VIEW_EFFECTIVE=$(HANDOFF_WORK)/constraints_$(1)_$(2)_$$*.sdc SLACK_OUTPUT=$(HANDOFF_WORK)/port_slack_$(1)_$(2)_$$*.tsv \
+	    $$(call run_check,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/handoff_sdc_$(1)_$(2)_$$*.log)
+
+$(HANDOFF_WORK)/sdc_check_$(1)_$(2)_%.tsv $(HANDOFF_WORK)/sdc_check_$(1)_$(2)_%.sdc: $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2)_%.sdc \
+        $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_%.spef $(KIT_MACRO_LIBS) $(VIEW_TIMING_SETUP) \
+        scripts/handoff_timing.tcl scripts/port_slack.tcl
+	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$(2)_$$*
+	mkdir -p $(HANDOFF_WORK)/scratch_$(1)_$(2)_$$*
+	cp $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2)_$$*.sdc $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_$$*.spef $(HANDOFF_WORK)/scratch_$(1)_$(2)_$$*/
+	VIEW_MODE=$(1) VIEW_CORNER=$$* CHECK_DIR=$(abspath $(HANDOFF_WORK)/scratch_$(1)_$(2)_$$*) CHECK_SDC=$(DESIGN_TOP)_$(1)_$(2)_$$*.sdc \
+	    CHECK_SPEF=$(DESIGN_TOP)_$$*.spef VIEW_CELLS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib CHECK_MACROS="$(KIT_MACRO_LIBS)" \
+	    VIEW_TIMING_SETUP=$(abspath $(VIEW_TIMING_SETUP)) \
+	    CHECK_CONSTRAINTS=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$(2)_$$*.sdc) SLACK_OUTPUT=$(abspath $(HANDOFF_WORK)/sdc_check_$(1)_$(2)_$$*.tsv) \
+	    $$(call run_check,scripts/handoff_timing.tcl,$(HANDOFF_WORK)/sdc_check_$(1)_$(2)_$$*.log)
+	rm -rf $(HANDOFF_WORK)/scratch_$(1)_$(2)_$$*
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach grade,$(GRADES),$(eval $(call grade_views,$(mode),$(grade)))))
+
+# Each view read back and held to the layout, the models' arcs to the block timed again,
+# and the block timed with each grade's hand-off SDC to the port slacks of the grade's
+# sign-off run.
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
-CHECK_VIEW_INPUTS := $(foreach case,$(VIEW_CASES),$(HANDOFF_WORK)/port_timing_$(case).tsv \
-    $(HANDOFF_WORK)/port_slack_$(case).tsv $(HANDOFF_WORK)/sdc_check_$(case).tsv)
+GRADE_VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(GRADES),$(addprefix $(mode)_$(grade)_,$(VIEW_CORNERS))))
+CHECK_VIEW_INPUTS := $(foreach case,$(VIEW_CASES),$(HANDOFF_WORK)/port_timing_$(case).tsv) \
+    $(foreach case,$(GRADE_VIEW_CASES),$(HANDOFF_WORK)/port_slack_$(case).tsv $(HANDOFF_WORK)/sdc_check_$(case).tsv)
 
 check-views: views $(CHECK_VIEW_INPUTS)
 	$(PYTHON_EXE) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --design $(DESIGN_TOP) \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --libraries $(foreach mode,$(VIEW_MODES),$(VIEW_LIBRARY_$(mode))) \
-	    --def $(VIEW_LAYOUT) --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --gds $(VIEW_GDS) \
-	    --constraints $(SDC_FILES) --signoff-timing $(SIGNOFF_TIMING_DIR)
+	    --grades $(GRADES) --def $(VIEW_LAYOUT) --netlist $(VIEW_DIR)/$(DESIGN_TOP).v --gds $(VIEW_GDS) \
+	    --constraints $(SDC_FILES) --signoff-timing $(foreach grade,$(GRADES),$(grade)=$(GRADE_SIGNOFF_$(grade))/timing)
 
 # metal density of the merged layout
 density: $(HANDOFF)/$(DESIGN_TOP).gds
