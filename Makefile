@@ -247,9 +247,9 @@ $(FAST_DESIGN): design.json
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_OPTIONS ?= --release
 
-.PHONY: bench mutants early signoff own-checks grade-checks ci ci-function ci-flow ci-equiv divider-sim \
+.PHONY: bench mutants early signoff own-checks grade-checks ci ci-function ci-function-100 ci-flow ci-equiv divider-sim \
 	divider-sim-netlist xprop scan-flush scan-flush-final final-equiv powerup sram-idle doc-picture \
-	$(foreach grade,$(GRADES),signoff-$(grade))
+	$(foreach grade,$(GRADES),signoff-$(grade) early-$(grade))
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
@@ -257,9 +257,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_JOBS)
 
-# constraints and taps on the stitched placement
-early: stitch
-	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+# constraints and taps on the stitched placement, at each grade
+early: $(foreach grade,$(GRADES),early-$(grade))
+
+$(foreach grade,$(GRADES),early-$(grade)): early-%: stitch $(FAST_DESIGN)
+	signoff run $(GRADE_CONFIG_$*) --early $(STITCH_DIR)/$(DESIGN_TOP).def --out $(BUILD)/signoff/early-$* -j $(SIGNOFF_JOBS)
 
 # one grade's whole sign-off, with the release bars unless SIGNOFF_OPTIONS says otherwise
 $(foreach grade,$(GRADES),signoff-$(grade)): signoff-%: gds $(FAST_DESIGN)
@@ -319,11 +321,15 @@ sram-idle:
 powerup:
 	$(MAKE) -C tests/powerup run BUILD=$(abspath $(BUILD))/powerup
 
-# continuous integration: the function checks with coverage and mutants, the flow through
-# placement and scan stitching, the stitched netlist proved equal to the rtl, constraints
-# and taps on the placed layout, and the floorplan and scan targets
+# continuous integration: the function checks with coverage and mutants, the bench at
+# 100 MHz, the flow through placement and scan stitching, the stitched netlist proved equal
+# to the rtl, constraints and taps on the placed layout at each grade, and the floorplan
+# and scan targets
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-function-100: $(FAST_DESIGN)
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function-100 -j $(SIGNOFF_JOBS)
 
 ci-equiv: stitch
 	$(MAKE) equiv EQUIV_NETLIST=$(STITCH_DIR)/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_REMOVED_PORTS= EQUIV_DIR=$(BUILD)/equiv-stitch
@@ -334,7 +340,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-flow divider-sim xprop scan-flush powerup sram-idle
+ci: ci-function ci-function-100 ci-flow divider-sim xprop scan-flush powerup sram-idle
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png
