@@ -84,6 +84,7 @@ module tb_reset_window;
 
   // run settings
   real    core_period_ns;
+  int     core_period_ps;
   real    core_insertion_ns;
   real    hclk_insertion_ns;
   string  cases;
@@ -534,7 +535,8 @@ module tb_reset_window;
   function automatic void read_plusargs();
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       bench_fail("the clk_core period is not given");
-    if (picoseconds(core_period_ns) <= 0 || picoseconds(5.0 * HCLK_PERIOD) % picoseconds(core_period_ns) != 0)
+    core_period_ps = int'(core_period_ns * 1000.0);
+    if (core_period_ps <= 0 || int'(5.0 * HCLK_PERIOD * 1000.0) % core_period_ps != 0)
       bench_fail($sformatf("a clk_core period of %0.3f ns does not divide five hclk periods", core_period_ns));
     if (!$value$plusargs("core_insertion_ns=%f", core_insertion_ns) ||
         !$value$plusargs("hclk_insertion_ns=%f", hclk_insertion_ns))
@@ -566,7 +568,7 @@ module tb_reset_window;
       watchdog_ns = 2.0e6;
     if (step_ps <= 0 || write_to_ps - write_from_ps < 1000 || read_to_ps - read_from_ps < 1000)
       bench_fail("the sweep's step or window is out of range");
-    if (phase < 0 || phase > 4 || core_phase_ps < 0 || core_phase_ps >= picoseconds(core_period_ns))
+    if (phase < 0 || phase > 4 || core_phase_ps < 0 || core_phase_ps >= core_period_ps)
       bench_fail("the clocks' phase is out of range");
     if (parts < 1 || part < 0 || part >= parts)
       bench_fail("the part is out of range");
