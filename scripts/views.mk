@@ -6,13 +6,14 @@ PYTHON_EXE ?= python3
 # The timing views read the corner parasitics that sign-off extracted from the same
 # layout, so that a top reads the block as sign-off timed it. On run 05's layout the
 # router's own extraction put clock-to-output arcs up to 0.13 ns away from them at tt.
-# Each grade's hand-off SDCs are held to that grade's sign-off timing.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
 
-# One set of Liberty views serves both grades. It is written with the constraints of the
-# layout's grade, since no arc of a model depends on the clock period: the setup, hold and
-# clock-to-output arcs count from the clock pins, and the port budgets do not enter them.
+# One set of Liberty views serves both grades, written with the constraints of the
+# layout's grade. Their setup, hold, clock-to-output and insertion arcs count from the
+# clock pins and do not depend on the period. Only clk_core's minimum_period does, since it
+# holds the setup uncertainty of 3% of the period: written with the 80 MHz constraints, the
+# func view at ss differs in that line alone, 0.075 ns higher, and stays under 10 ns.
 VIEW_GRADE := $(LAYOUT_GRADE)
 VIEW_SPEF_DIR ?= $(GRADE_SIGNOFF_$(VIEW_GRADE))/parasitics
 
