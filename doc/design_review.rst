@@ -271,6 +271,29 @@ in ``runs/``.
        and low widths at each SRAM clock pin. A pin whose view gives no limit fails.
      - ``make clock-checks`` (run 15): SRAM clock pins at ss 46.2 to 48.8% high, worst
        slack 4.51 ns
+   * - RV-19
+     - The SRAM arcs were read from typical views (tt, 1.8 V, 25 C) with a 10% derate, while
+       ss is 1.60 V and 100 C, and the hand-off gave no budget by which the memory's
+       supplier could confirm the block's SRAM paths.
+     - medium
+     - ``scripts/sram_corners.py`` reads the compiler's corner views of a sibling macro: the
+       read delay is 1.10 of typical at SS and 1.06 at 1.7 V, which gives 1.23 at ss and
+       0.83 at ff. The constraints derate SRAM delays by 1.25 and 0.80 and setup by 10%. The
+       views keep setup and hold constant, and their 100 C view (13.2 times typical) is not
+       believable, so temperature stays an assumption. ``make sram-budget`` gives the read
+       delay and the setup and hold that the worst path tolerates per pin class, grade and
+       corner (crx integration notes, SRAM timing budget).
+     - ``make sram-budget`` at both grades (run 17); the script fails on a view without its
+       read arc
+   * - RV-20
+     - The reset-arc report's held kind (CMP-3) had never been seen to fail.
+     - low
+     - Three cases in ``tests/cases/reset_arc_held`` must fail the report: a clear that
+       arrives after the capture edge, one released in time but asserted late, and one
+       slower than the bound of the held early kind. The held kind now times the asserting
+       edge (it timed the release).
+     - ``make reset-arcs-held-bad``, ``make reset-arcs-held-late``, ``make
+       reset-arcs-held-early-bad``
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two

@@ -348,8 +348,8 @@ sensitive as the logic, and the compiler's temperature model is used at neither 
 Budget of the routed layout
 ---------------------------
 
-``make sram-budget`` times each SRAM pin class at ss and ff in both grades, on the sign-off
-parasitics of the final layout. For every class it gives the arc as timed, the worst slack
+``make sram-budget`` times each SRAM pin class at ss and ff in the grade of ``CRX_GRADE``, on
+the sign-off parasitics of the final layout, and the own checks run it at both grades. For every class it gives the arc as timed, the worst slack
 of the paths through it, and their sum, the arc that the worst path still meets. The sum
 does not depend on the derate. The report fails when a class that is neither tied nor
 unconnected has no timed path, or when an arc cannot be read. In the tables below, read is
