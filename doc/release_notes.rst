@@ -2,6 +2,80 @@
 crx release notes
 =====================
 
+Release 4.0
+===========
+
+Release 4.0 is one new layout of crx that is sold in two speed grades: ``crx`` with clk_core
+at 80 MHz, the specification's original limits, and ``crx_fast`` with clk_core at 100 MHz,
+clk_acq and clk_bit divided from it as before. hclk, scan shift, the outline, the pins and
+the pin order are those of release 1.2, so either grade drops into the same slot (crx
+specification, Speed grades). The layout is made for 100 MHz. ``signoff run
+signoff/crx_fast.toml --record`` gives SIGNOFF PASS with 29 checks: setup +0.721 ns, hold
++0.166 ns, power 67.99 mW, macro power 30.64 mW. ``signoff run signoff/crx.toml --record``
+on the same files gives SIGNOFF PASS with 29 checks: setup +1.821 ns, hold +0.166 ns, power 60.58 mW,
+macro power 30.55 mW (run 17). The layout is that of commit 8fa0998, signed off at 9224c5c,
+whose constraint change left it byte for byte the same.
+
+Changes since release 2.1
+-------------------------
+
+- ECO 2's counter fix is part of the RTL. Its five event flops are scan flops in the chains,
+  so ECO2-1 no longer applies.
+- The SRAM port gates take clk_core from the pin side of the always-enabled core gate, so
+  that an SRAM clock passes one clock gate, as a register's does (SPD-1). Behind the core
+  gate the last SRAM clock pin came 3.557 ns after the pin at ss on this layout, over the
+  3.5 ns limit.
+- One set of constraints serves both grades. ``CRX_GRADE`` (80 or 100) picks the clk_core
+  period, the setup uncertainties and the west and east budgets from one table. The flow
+  lays out at 100 MHz, and each sign-off configuration names its grade.
+- The SRAM delays take 1.25 late and 0.80 early, from the compiler's corner views of a
+  sibling macro, and their setup 10% more (RV-19, crx integration notes, SRAM timing
+  budget). Release 2.1 took 10% on the delays.
+- The hand-off views hold one self-contained SDC per mode, corner and grade. The Liberty
+  views are one set.
+- No RTL change was made for 100 MHz timing. Release 2.1's layout timed at 10 ns missed on
+  two clock pairs by up to 0.240 ns. Synthesized and repaired for 10 ns, the new layout
+  meets every path (crx specification, Speed grades).
+- Each spare-cell group also holds a scan flop with reset, tied and outside the chains.
+- The reset-arc report holds early an end whose register the reset port clears before a
+  synchronized reset can launch (SPD-2), and times the asserting edge for its held kind
+  (RV-20). Three cases in ``tests/cases/reset_arc_held`` are seen to fail it.
+
+Build and sign-off
+------------------
+
+``make gds`` builds the layout from ``rtl/`` for 100 MHz, and ``make signoff`` rebuilds it
+from a clean checkout, runs ``signoff run signoff/crx.toml --release`` and ``signoff run
+signoff/crx_fast.toml --release`` one after the other, and then the project's own checks.
+Those that no grade changes run once: equivalence of the stitched and routed netlists with
+the RTL, the scan flush through both, the divider, four-state, power-up and SRAM idle
+simulations, the clock checks, the abstract compared with release 1.2's, density, and the
+reset-arc cases that must fail. The path, port, named-risk, reset-tree, reset-arc and SRAM
+slew and budget reports, the pulse widths and the own power at tt run at each grade against
+that grade's sign-off. The gate-level power-up, reset-window and counter-window runs take
+the delays of ss and ff at 10 ns. The views hold a self-contained SDC of each mode, corner
+and grade. ECO 2's stage and crx_compact's configuration are retired: release 2.1 and
+release 3.0 are rebuilt from commit 0beb14c.
+
+A clean clone of commit 9242907 ran ``make signoff`` with 8 threads and 12 sign-off jobs in
+112 minutes and ended without an error. It rebuilt the layout byte for byte as the working
+build (DEF sha256 3213f896) and gave SIGNOFF PASS on ``crx`` and on ``crx_fast`` with
+``--release`` (29 checks each, record 16 of 16), and every own check passed at both grades.
+Before it, ``.ci/run`` from a clean clone of the same commit, on the otherwise idle machine,
+passed its eight parts in 1,203 s (20.1 minutes).
+
+Known limits
+------------
+
+- The port budgets of crx_fast are 0.8 of crx's (SPD-6). The block meets crx's budgets at
+  10 ns too.
+- The SRAM figures rest on typical views with derates from a sibling macro's corner views.
+  Temperature is not covered: the sibling's 100 C view is not believable (RV-19).
+- The wait states of the AHB slave and the reset times at both grades rest on the RTL and on
+  one probe of the testbench's host run, which the locked bench cannot check (SPD-5).
+- The limits of release 2.1 stand: no metal fill, the unit order not held by fences, the
+  CRC and whitening checked against the project's own models only, five surviving mutants.
+
 Release 3.0
 ===========
 
