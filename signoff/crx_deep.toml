@@ -1,0 +1,78 @@
+include = "signoff/crx_deep.limits.toml"
+
+# crx's design description with the define CRX_DEEP, written by make (deep-design)
+design = "build/deep/design.json"
+
+[files]
+synth = "build/deep/synth/crx.v"
+def = "build/deep/final/crx.def"
+gds = "build/deep/gds/crx.gds"
+
+# crx_deep is timed at 80 MHz only
+[[mode]]
+name = "func"
+sdc = ["constraints/crx_func.sdc"]
+vars = { CRX_GRADE = "80" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crx_shift.sdc"]
+vars = { CRX_GRADE = "80" }
+
+# crx's 65 mW with the limits' 3 mW for each of nineteen srams in place of ten, and the
+# srams' own 4.3 mW beside the 57 mW that the limits add to them
+[[goal]]
+figure = "power_mw"
+max = 92.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 61.3
+
+# the lef copies give each input pin a gate area, so that the router guards their nets
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/deep/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# hclk crossings: the two host FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_request_fifo.read_ack", "u_host.u_request_fifo.read_gray", "u_host.u_request_fifo.read_request", "u_host.u_request_fifo.write_ack", "u_host.u_request_fifo.write_gray", "u_host.u_request_fifo.write_request", "u_host.u_response_fifo.read_ack", "u_host.u_response_fifo.read_gray", "u_host.u_response_fifo.read_request", "u_host.u_response_fifo.write_ack", "u_host.u_response_fifo.write_gray", "u_host.u_response_fifo.write_request"]
+reason = "Gray pointers and the levels of the reset handshake, each taken through a crx_sync of two flops on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_request_fifo.memory", "u_host.u_response_fifo.memory"]
+reason = "FIFO words, read on the other side only once the synchronized write pointer shows them written, and held until the read pointer passes them"
+
+[[allow]]
+what = "unread_input"
+names = ["sample_phase[0]", "sample_phase[1]", "sample_phase[2]"]
+reason = "the phase is cut to four bits by rounding, (phase + 8) >> 4, which reads only bits 7 to 3"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ transfers alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
+[[timing.macro_pin]]
+# written by scripts/sram_pin_list.py
+name = ["u_bank0/u_lower/u_macro/addr0[0]", "u_bank0/u_lower/u_macro/addr0[1]", "u_bank0/u_lower/u_macro/addr0[2]", "u_bank0/u_lower/u_macro/addr0[3]", "u_bank0/u_lower/u_macro/addr0[4]", "u_bank0/u_lower/u_macro/addr0[5]", "u_bank0/u_lower/u_macro/addr0[6]", "u_bank0/u_lower/u_macro/addr0[7]", "u_bank0/u_lower/u_macro/addr0[8]", "u_bank0/u_lower/u_macro/wmask0[0]", "u_bank0/u_lower/u_macro/wmask0[1]", "u_bank0/u_lower/u_macro/wmask0[2]", "u_bank0/u_lower/u_macro/wmask0[3]", "u_bank0/u_lower/u_macro/addr1[0]", "u_bank0/u_lower/u_macro/addr1[1]", "u_bank0/u_lower/u_macro/addr1[2]", "u_bank0/u_lower/u_macro/addr1[3]", "u_bank0/u_lower/u_macro/addr1[4]", "u_bank0/u_lower/u_macro/addr1[5]", "u_bank0/u_lower/u_macro/addr1[6]", "u_bank0/u_lower/u_macro/addr1[7]", "u_bank0/u_lower/u_macro/addr1[8]", "u_bank0/u_upper/u_macro/addr0[0]", "u_bank0/u_upper/u_macro/addr0[1]", "u_bank0/u_upper/u_macro/addr0[2]", "u_bank0/u_upper/u_macro/addr0[3]", "u_bank0/u_upper/u_macro/addr0[4]", "u_bank0/u_upper/u_macro/addr0[5]", "u_bank0/u_upper/u_macro/addr0[6]", "u_bank0/u_upper/u_macro/addr0[7]", "u_bank0/u_upper/u_macro/addr0[8]", "u_bank0/u_upper/u_macro/wmask0[0]", "u_bank0/u_upper/u_macro/wmask0[1]", "u_bank0/u_upper/u_macro/wmask0[2]", "u_bank0/u_upper/u_macro/wmask0[3]", "u_bank0/u_upper/u_macro/addr1[0]", "u_bank0/u_upper/u_macro/addr1[1]", "u_bank0/u_upper/u_macro/addr1[2]", "u_bank0/u_upper/u_macro/addr1[3]", "u_bank0/u_upper/u_macro/addr1[4]", "u_bank0/u_upper/u_macro/addr1[5]", "u_bank0/u_upper/u_macro/addr1[6]", "u_bank0/u_upper/u_macro/addr1[7]", "u_bank0/u_upper/u_macro/addr1[8]", "u_bank1/u_lower/u_macro/addr0[0]", "u_bank1/u_lower/u_macro/addr0[1]", "u_bank1/u_lower/u_macro/addr0[2]", "u_bank1/u_lower/u_macro/addr0[3]", "u_bank1/u_lower/u_macro/addr0[4]", "u_bank1/u_lower/u_macro/addr0[5]", "u_bank1/u_lower/u_macro/addr0[6]", "u_bank1/u_lower/u_macro/addr0[7]", "u_bank1/u_lower/u_macro/addr0[8]", "u_bank1/u_lower/u_macro/wmask0[0]", "u_bank1/u_lower/u_macro/wmask0[1]", "u_bank1/u_lower/u_macro/wmask0[2]", "u_bank1/u_lower/u_macro/wmask0[3]", "u_bank1/u_lower/u_macro/addr1[0]", "u_bank1/u_lower/u_macro/addr1[1]", "u_bank1/u_lower/u_macro/addr1[2]", "u_bank1/u_lower/u_macro/addr1[3]", "u_bank1/u_lower/u_macro/addr1[4]", "u_bank1/u_lower/u_macro/addr1[5]", "u_bank1/u_lower/u_macro/addr1[6]", "u_bank1/u_lower/u_macro/addr1[7]", "u_bank1/u_lower/u_macro/addr1[8]", "u_bank1/u_upper/u_macro/addr0[0]", "u_bank1/u_upper/u_macro/addr0[1]", "u_bank1/u_upper/u_macro/addr0[2]", "u_bank1/u_upper/u_macro/addr0[3]", "u_bank1/u_upper/u_macro/addr0[4]", "u_bank1/u_upper/u_macro/addr0[5]", "u_bank1/u_upper/u_macro/addr0[6]", "u_bank1/u_upper/u_macro/addr0[7]", "u_bank1/u_upper/u_macro/addr0[8]", "u_bank1/u_upper/u_macro/wmask0[0]", "u_bank1/u_upper/u_macro/wmask0[1]", "u_bank1/u_upper/u_macro/wmask0[2]", "u_bank1/u_upper/u_macro/wmask0[3]", "u_bank1/u_upper/u_macro/addr1[0]", "u_bank1/u_upper/u_macro/addr1[1]", "u_bank1/u_upper/u_macro/addr1[2]", "u_bank1/u_upper/u_macro/addr1[3]", "u_bank1/u_upper/u_macro/addr1[4]", "u_bank1/u_upper/u_macro/addr1[5]", "u_bank1/u_upper/u_macro/addr1[6]", "u_bank1/u_upper/u_macro/addr1[7]", "u_bank1/u_upper/u_macro/addr1[8]", "u_bank2/u_lower/u_macro/addr0[0]", "u_bank2/u_lower/u_macro/addr0[1]", "u_bank2/u_lower/u_macro/addr0[2]", "u_bank2/u_lower/u_macro/addr0[3]", "u_bank2/u_lower/u_macro/addr0[4]", "u_bank2/u_lower/u_macro/addr0[5]", "u_bank2/u_lower/u_macro/addr0[6]", "u_bank2/u_lower/u_macro/addr0[7]", "u_bank2/u_lower/u_macro/addr0[8]", "u_bank2/u_lower/u_macro/wmask0[0]", "u_bank2/u_lower/u_macro/wmask0[1]", "u_bank2/u_lower/u_macro/wmask0[2]", "u_bank2/u_lower/u_macro/wmask0[3]", "u_bank2/u_lower/u_macro/addr1[0]", "u_bank2/u_lower/u_macro/addr1[1]", "u_bank2/u_lower/u_macro/addr1[2]", "u_bank2/u_lower/u_macro/addr1[3]", "u_bank2/u_lower/u_macro/addr1[4]", "u_bank2/u_lower/u_macro/addr1[5]", "u_bank2/u_lower/u_macro/addr1[6]", "u_bank2/u_lower/u_macro/addr1[7]", "u_bank2/u_lower/u_macro/addr1[8]", "u_bank2/u_upper/u_macro/addr0[0]", "u_bank2/u_upper/u_macro/addr0[1]", "u_bank2/u_upper/u_macro/addr0[2]", "u_bank2/u_upper/u_macro/addr0[3]", "u_bank2/u_upper/u_macro/addr0[4]", "u_bank2/u_upper/u_macro/addr0[5]", "u_bank2/u_upper/u_macro/addr0[6]", "u_bank2/u_upper/u_macro/addr0[7]", "u_bank2/u_upper/u_macro/addr0[8]", "u_bank2/u_upper/u_macro/wmask0[0]", "u_bank2/u_upper/u_macro/wmask0[1]", "u_bank2/u_upper/u_macro/wmask0[2]", "u_bank2/u_upper/u_macro/wmask0[3]", "u_bank2/u_upper/u_macro/addr1[0]", "u_bank2/u_upper/u_macro/addr1[1]", "u_bank2/u_upper/u_macro/addr1[2]", "u_bank2/u_upper/u_macro/addr1[3]", "u_bank2/u_upper/u_macro/addr1[4]", "u_bank2/u_upper/u_macro/addr1[5]", "u_bank2/u_upper/u_macro/addr1[6]", "u_bank2/u_upper/u_macro/addr1[7]", "u_bank2/u_upper/u_macro/addr1[8]", "u_bank3/u_lower/u_macro/addr0[0]", "u_bank3/u_lower/u_macro/addr0[1]", "u_bank3/u_lower/u_macro/addr0[2]", "u_bank3/u_lower/u_macro/addr0[3]", "u_bank3/u_lower/u_macro/addr0[4]", "u_bank3/u_lower/u_macro/addr0[5]", "u_bank3/u_lower/u_macro/addr0[6]", "u_bank3/u_lower/u_macro/addr0[7]", "u_bank3/u_lower/u_macro/addr0[8]", "u_bank3/u_lower/u_macro/wmask0[0]", "u_bank3/u_lower/u_macro/wmask0[1]", "u_bank3/u_lower/u_macro/wmask0[2]", "u_bank3/u_lower/u_macro/wmask0[3]", "u_bank3/u_lower/u_macro/addr1[0]", "u_bank3/u_lower/u_macro/addr1[1]", "u_bank3/u_lower/u_macro/addr1[2]", "u_bank3/u_lower/u_macro/addr1[3]", "u_bank3/u_lower/u_macro/addr1[4]", "u_bank3/u_lower/u_macro/addr1[5]", "u_bank3/u_lower/u_macro/addr1[6]", "u_bank3/u_lower/u_macro/addr1[7]", "u_bank3/u_lower/u_macro/addr1[8]", "u_bank3/u_upper/u_macro/addr0[0]", "u_bank3/u_upper/u_macro/addr0[1]", "u_bank3/u_upper/u_macro/addr0[2]", "u_bank3/u_upper/u_macro/addr0[3]", "u_bank3/u_upper/u_macro/addr0[4]", "u_bank3/u_upper/u_macro/addr0[5]", "u_bank3/u_upper/u_macro/addr0[6]", "u_bank3/u_upper/u_macro/addr0[7]", "u_bank3/u_upper/u_macro/addr0[8]", "u_bank3/u_upper/u_macro/wmask0[0]", "u_bank3/u_upper/u_macro/wmask0[1]", "u_bank3/u_upper/u_macro/wmask0[2]", "u_bank3/u_upper/u_macro/wmask0[3]", "u_bank3/u_upper/u_macro/addr1[0]", "u_bank3/u_upper/u_macro/addr1[1]", "u_bank3/u_upper/u_macro/addr1[2]", "u_bank3/u_upper/u_macro/addr1[3]", "u_bank3/u_upper/u_macro/addr1[4]", "u_bank3/u_upper/u_macro/addr1[5]", "u_bank3/u_upper/u_macro/addr1[6]", "u_bank3/u_upper/u_macro/addr1[7]", "u_bank3/u_upper/u_macro/addr1[8]", "u_bank4/u_lower/u_macro/addr0[0]", "u_bank4/u_lower/u_macro/addr0[1]", "u_bank4/u_lower/u_macro/addr0[2]", "u_bank4/u_lower/u_macro/addr0[3]", "u_bank4/u_lower/u_macro/addr0[4]", "u_bank4/u_lower/u_macro/addr0[5]", "u_bank4/u_lower/u_macro/addr0[6]", "u_bank4/u_lower/u_macro/addr0[7]", "u_bank4/u_lower/u_macro/addr0[8]", "u_bank4/u_lower/u_macro/wmask0[0]", "u_bank4/u_lower/u_macro/wmask0[1]", "u_bank4/u_lower/u_macro/wmask0[2]", "u_bank4/u_lower/u_macro/wmask0[3]", "u_bank4/u_lower/u_macro/addr1[0]", "u_bank4/u_lower/u_macro/addr1[1]", "u_bank4/u_lower/u_macro/addr1[2]", "u_bank4/u_lower/u_macro/addr1[3]", "u_bank4/u_lower/u_macro/addr1[4]", "u_bank4/u_lower/u_macro/addr1[5]", "u_bank4/u_lower/u_macro/addr1[6]", "u_bank4/u_lower/u_macro/addr1[7]", "u_bank4/u_lower/u_macro/addr1[8]", "u_bank4/u_upper/u_macro/addr0[0]", "u_bank4/u_upper/u_macro/addr0[1]", "u_bank4/u_upper/u_macro/addr0[2]", "u_bank4/u_upper/u_macro/addr0[3]", "u_bank4/u_upper/u_macro/addr0[4]", "u_bank4/u_upper/u_macro/addr0[5]", "u_bank4/u_upper/u_macro/addr0[6]", "u_bank4/u_upper/u_macro/addr0[7]", "u_bank4/u_upper/u_macro/addr0[8]", "u_bank4/u_upper/u_macro/wmask0[0]", "u_bank4/u_upper/u_macro/wmask0[1]", "u_bank4/u_upper/u_macro/wmask0[2]", "u_bank4/u_upper/u_macro/wmask0[3]", "u_bank4/u_upper/u_macro/addr1[0]", "u_bank4/u_upper/u_macro/addr1[1]", "u_bank4/u_upper/u_macro/addr1[2]", "u_bank4/u_upper/u_macro/addr1[3]", "u_bank4/u_upper/u_macro/addr1[4]", "u_bank4/u_upper/u_macro/addr1[5]", "u_bank4/u_upper/u_macro/addr1[6]", "u_bank4/u_upper/u_macro/addr1[7]", "u_bank4/u_upper/u_macro/addr1[8]", "u_bank5/u_lower/u_macro/addr0[0]", "u_bank5/u_lower/u_macro/addr0[1]", "u_bank5/u_lower/u_macro/addr0[2]", "u_bank5/u_lower/u_macro/addr0[3]", "u_bank5/u_lower/u_macro/addr0[4]", "u_bank5/u_lower/u_macro/addr0[5]", "u_bank5/u_lower/u_macro/addr0[6]", "u_bank5/u_lower/u_macro/addr0[7]", "u_bank5/u_lower/u_macro/addr0[8]", "u_bank5/u_lower/u_macro/wmask0[0]", "u_bank5/u_lower/u_macro/wmask0[1]", "u_bank5/u_lower/u_macro/wmask0[2]", "u_bank5/u_lower/u_macro/wmask0[3]", "u_bank5/u_lower/u_macro/addr1[0]", "u_bank5/u_lower/u_macro/addr1[1]", "u_bank5/u_lower/u_macro/addr1[2]", "u_bank5/u_lower/u_macro/addr1[3]", "u_bank5/u_lower/u_macro/addr1[4]", "u_bank5/u_lower/u_macro/addr1[5]", "u_bank5/u_lower/u_macro/addr1[6]", "u_bank5/u_lower/u_macro/addr1[7]", "u_bank5/u_lower/u_macro/addr1[8]", "u_bank5/u_upper/u_macro/addr0[0]", "u_bank5/u_upper/u_macro/addr0[1]", "u_bank5/u_upper/u_macro/addr0[2]", "u_bank5/u_upper/u_macro/addr0[3]", "u_bank5/u_upper/u_macro/addr0[4]", "u_bank5/u_upper/u_macro/addr0[5]", "u_bank5/u_upper/u_macro/addr0[6]", "u_bank5/u_upper/u_macro/addr0[7]", "u_bank5/u_upper/u_macro/addr0[8]", "u_bank5/u_upper/u_macro/wmask0[0]", "u_bank5/u_upper/u_macro/wmask0[1]", "u_bank5/u_upper/u_macro/wmask0[2]", "u_bank5/u_upper/u_macro/wmask0[3]", "u_bank5/u_upper/u_macro/addr1[0]", "u_bank5/u_upper/u_macro/addr1[1]", "u_bank5/u_upper/u_macro/addr1[2]", "u_bank5/u_upper/u_macro/addr1[3]", "u_bank5/u_upper/u_macro/addr1[4]", "u_bank5/u_upper/u_macro/addr1[5]", "u_bank5/u_upper/u_macro/addr1[6]", "u_bank5/u_upper/u_macro/addr1[7]", "u_bank5/u_upper/u_macro/addr1[8]", "u_bank6/u_lower/u_macro/addr0[0]", "u_bank6/u_lower/u_macro/addr0[1]", "u_bank6/u_lower/u_macro/addr0[2]", "u_bank6/u_lower/u_macro/addr0[3]", "u_bank6/u_lower/u_macro/addr0[4]", "u_bank6/u_lower/u_macro/addr0[5]", "u_bank6/u_lower/u_macro/addr0[6]", "u_bank6/u_lower/u_macro/addr0[7]", "u_bank6/u_lower/u_macro/addr0[8]", "u_bank6/u_lower/u_macro/wmask0[0]", "u_bank6/u_lower/u_macro/wmask0[1]", "u_bank6/u_lower/u_macro/wmask0[2]", "u_bank6/u_lower/u_macro/wmask0[3]", "u_bank6/u_lower/u_macro/addr1[0]", "u_bank6/u_lower/u_macro/addr1[1]", "u_bank6/u_lower/u_macro/addr1[2]", "u_bank6/u_lower/u_macro/addr1[3]", "u_bank6/u_lower/u_macro/addr1[4]", "u_bank6/u_lower/u_macro/addr1[5]", "u_bank6/u_lower/u_macro/addr1[6]", "u_bank6/u_lower/u_macro/addr1[7]", "u_bank6/u_lower/u_macro/addr1[8]", "u_bank6/u_upper/u_macro/addr0[0]", "u_bank6/u_upper/u_macro/addr0[1]", "u_bank6/u_upper/u_macro/addr0[2]", "u_bank6/u_upper/u_macro/addr0[3]", "u_bank6/u_upper/u_macro/addr0[4]", "u_bank6/u_upper/u_macro/addr0[5]", "u_bank6/u_upper/u_macro/addr0[6]", "u_bank6/u_upper/u_macro/addr0[7]", "u_bank6/u_upper/u_macro/addr0[8]", "u_bank6/u_upper/u_macro/wmask0[0]", "u_bank6/u_upper/u_macro/wmask0[1]", "u_bank6/u_upper/u_macro/wmask0[2]", "u_bank6/u_upper/u_macro/wmask0[3]", "u_bank6/u_upper/u_macro/addr1[0]", "u_bank6/u_upper/u_macro/addr1[1]", "u_bank6/u_upper/u_macro/addr1[2]", "u_bank6/u_upper/u_macro/addr1[3]", "u_bank6/u_upper/u_macro/addr1[4]", "u_bank6/u_upper/u_macro/addr1[5]", "u_bank6/u_upper/u_macro/addr1[6]", "u_bank6/u_upper/u_macro/addr1[7]", "u_bank6/u_upper/u_macro/addr1[8]", "u_bank7/u_lower/u_macro/addr0[0]", "u_bank7/u_lower/u_macro/addr0[1]", "u_bank7/u_lower/u_macro/addr0[2]", "u_bank7/u_lower/u_macro/addr0[3]", "u_bank7/u_lower/u_macro/addr0[4]", "u_bank7/u_lower/u_macro/addr0[5]", "u_bank7/u_lower/u_macro/addr0[6]", "u_bank7/u_lower/u_macro/addr0[7]", "u_bank7/u_lower/u_macro/addr0[8]", "u_bank7/u_lower/u_macro/wmask0[0]", "u_bank7/u_lower/u_macro/wmask0[1]", "u_bank7/u_lower/u_macro/wmask0[2]", "u_bank7/u_lower/u_macro/wmask0[3]", "u_bank7/u_lower/u_macro/addr1[0]", "u_bank7/u_lower/u_macro/addr1[1]", "u_bank7/u_lower/u_macro/addr1[2]", "u_bank7/u_lower/u_macro/addr1[3]", "u_bank7/u_lower/u_macro/addr1[4]", "u_bank7/u_lower/u_macro/addr1[5]", "u_bank7/u_lower/u_macro/addr1[6]", "u_bank7/u_lower/u_macro/addr1[7]", "u_bank7/u_lower/u_macro/addr1[8]", "u_bank7/u_upper/u_macro/addr0[0]", "u_bank7/u_upper/u_macro/addr0[1]", "u_bank7/u_upper/u_macro/addr0[2]", "u_bank7/u_upper/u_macro/addr0[3]", "u_bank7/u_upper/u_macro/addr0[4]", "u_bank7/u_upper/u_macro/addr0[5]", "u_bank7/u_upper/u_macro/addr0[6]", "u_bank7/u_upper/u_macro/addr0[7]", "u_bank7/u_upper/u_macro/addr0[8]", "u_bank7/u_upper/u_macro/wmask0[0]", "u_bank7/u_upper/u_macro/wmask0[1]", "u_bank7/u_upper/u_macro/wmask0[2]", "u_bank7/u_upper/u_macro/wmask0[3]", "u_bank7/u_upper/u_macro/addr1[0]", "u_bank7/u_upper/u_macro/addr1[1]", "u_bank7/u_upper/u_macro/addr1[2]", "u_bank7/u_upper/u_macro/addr1[3]", "u_bank7/u_upper/u_macro/addr1[4]", "u_bank7/u_upper/u_macro/addr1[5]", "u_bank7/u_upper/u_macro/addr1[6]", "u_bank7/u_upper/u_macro/addr1[7]", "u_bank7/u_upper/u_macro/addr1[8]", "u_bank8/u_lower/u_macro/addr0[0]", "u_bank8/u_lower/u_macro/addr0[1]", "u_bank8/u_lower/u_macro/addr0[2]", "u_bank8/u_lower/u_macro/addr0[3]", "u_bank8/u_lower/u_macro/addr0[4]", "u_bank8/u_lower/u_macro/addr0[5]", "u_bank8/u_lower/u_macro/addr0[6]", "u_bank8/u_lower/u_macro/addr0[7]", "u_bank8/u_lower/u_macro/addr0[8]", "u_bank8/u_lower/u_macro/wmask0[0]", "u_bank8/u_lower/u_macro/wmask0[1]", "u_bank8/u_lower/u_macro/wmask0[2]", "u_bank8/u_lower/u_macro/wmask0[3]", "u_bank8/u_lower/u_macro/addr1[0]", "u_bank8/u_lower/u_macro/addr1[1]", "u_bank8/u_lower/u_macro/addr1[2]", "u_bank8/u_lower/u_macro/addr1[3]", "u_bank8/u_lower/u_macro/addr1[4]", "u_bank8/u_lower/u_macro/addr1[5]", "u_bank8/u_lower/u_macro/addr1[6]", "u_bank8/u_lower/u_macro/addr1[7]", "u_bank8/u_lower/u_macro/addr1[8]", "u_bank8/u_upper/u_macro/addr0[0]", "u_bank8/u_upper/u_macro/addr0[1]", "u_bank8/u_upper/u_macro/addr0[2]", "u_bank8/u_upper/u_macro/addr0[3]", "u_bank8/u_upper/u_macro/addr0[4]", "u_bank8/u_upper/u_macro/addr0[5]", "u_bank8/u_upper/u_macro/addr0[6]", "u_bank8/u_upper/u_macro/addr0[7]", "u_bank8/u_upper/u_macro/addr0[8]", "u_bank8/u_upper/u_macro/wmask0[0]", "u_bank8/u_upper/u_macro/wmask0[1]", "u_bank8/u_upper/u_macro/wmask0[2]", "u_bank8/u_upper/u_macro/wmask0[3]", "u_bank8/u_upper/u_macro/addr1[0]", "u_bank8/u_upper/u_macro/addr1[1]", "u_bank8/u_upper/u_macro/addr1[2]", "u_bank8/u_upper/u_macro/addr1[3]", "u_bank8/u_upper/u_macro/addr1[4]", "u_bank8/u_upper/u_macro/addr1[5]", "u_bank8/u_upper/u_macro/addr1[6]", "u_bank8/u_upper/u_macro/addr1[7]", "u_bank8/u_upper/u_macro/addr1[8]", "u_store/u_context_manager/u_context/u_macro/addr0[0]", "u_store/u_context_manager/u_context/u_macro/addr0[1]", "u_store/u_context_manager/u_context/u_macro/addr0[2]", "u_store/u_context_manager/u_context/u_macro/addr0[3]", "u_store/u_context_manager/u_context/u_macro/addr0[4]", "u_store/u_context_manager/u_context/u_macro/addr0[5]", "u_store/u_context_manager/u_context/u_macro/addr0[6]", "u_store/u_context_manager/u_context/u_macro/addr0[7]", "u_store/u_context_manager/u_context/u_macro/addr0[8]", "u_store/u_context_manager/u_context/u_macro/wmask0[0]", "u_store/u_context_manager/u_context/u_macro/wmask0[1]", "u_store/u_context_manager/u_context/u_macro/wmask0[2]", "u_store/u_context_manager/u_context/u_macro/wmask0[3]", "u_store/u_context_manager/u_context/u_macro/addr1[0]", "u_store/u_context_manager/u_context/u_macro/addr1[1]", "u_store/u_context_manager/u_context/u_macro/addr1[2]", "u_store/u_context_manager/u_context/u_macro/addr1[3]", "u_store/u_context_manager/u_context/u_macro/addr1[4]", "u_store/u_context_manager/u_context/u_macro/addr1[5]", "u_store/u_context_manager/u_context/u_macro/addr1[6]", "u_store/u_context_manager/u_context/u_macro/addr1[7]", "u_store/u_context_manager/u_context/u_macro/addr1[8]"]
+reason = "the sram views limit address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; held to the SDC's limit here, and to 0.15 ns by the flow's copies of the views (scripts/macro_slew.tcl reports each pin)"
+
+# a run beside the design's bench, which coverage and mutants count: every unit's first
+# result after a reset held from time zero
+[[extra_bench]]
+top = "crx_tb"
+files = ["tb/crx_tb.sv"]
+inc = ["tb"]
+defines = ["CRX_DEEP"]
+timescale = "1ns/1ps"
+plusargs = ["+test=powerup"]
