@@ -436,8 +436,8 @@ Byte addresses, 32-bit registers. Reserved bits read 0 and ignore writes.
    * - 0x000
      - ID
      - RO, write ignored
-     - 0x43525801
-     -
+     - 0x43525801 (crx), 0x43525802 (crx_deep)
+     - tells the designs apart; crx_deep's store is twice as deep
    * - 0x004
      - CONTROL
      - RW

@@ -1923,6 +1923,99 @@ cells), and the band leaves room for 22 groups. Each group also holds a scan flo
 reset (sdfrtp_1), tied like the rest and left outside the chains, so that a later
 metal-only change can connect a new register into a chain.
 
+crx_deep
+========
+
+``crx_deep`` is crx at 80 MHz with a store twice as deep, so that two maximum-length S=8
+packets on two channels are held and decoded at once. Its function, ports, pin order and
+sides, clocks, modes, scan, constraints and limits are crx's, and it is signed off with its
+own limits as ``crx_deep``. It is not sold at 100 MHz. One RTL serves both designs. The
+define ``CRX_DEEP`` sets ``BANK_ROWS`` in the package to 1,024 in place of 512, and every other
+size of the store follows from it. crx's synthesized netlist is the same with or without the
+derivative's RTL, so crx's layout is release 4.0's.
+
+Store of crx_deep
+-----------------
+
+Each of the nine banks has 1,024 rows and is built from two 512x32 SRAMs, each behind the
+SRAM wrapper, so each SRAM port has its own clock gate enabled by its own select. Row bit 9
+picks the SRAM. Since a page is eight rows of all nine banks, row bit 9 is page bit 6, and
+pages 0 to 63 lie in the lower SRAMs, pages 64 to 127 in the upper ones. Word w of page p lies
+in bank w mod 9 at row 8p + w div 9, as in crx.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Figure
+     - crx
+     - crx_deep
+     - Derivation
+   * - Rows per bank
+     - 512
+     - 1,024
+     - ``BANK_ROWS``
+   * - Store depth
+     - 4,608 words, 18.43 ms
+     - 9,216 words, 36.86 ms
+     - 9 x ``BANK_ROWS`` at 250,000 words/s
+   * - Pages, packet pages
+     - 64, 62
+     - 128, 126
+     - 9 x ``BANK_ROWS`` / 72, less two record pages
+   * - Record pages
+     - 62, 63
+     - 126, 127
+     - the last two pages
+   * - Page pointer, row address
+     - 6, 9 bits
+     - 7, 10 bits
+     -
+   * - Link table
+     - 64 x 6 flops
+     - 128 x 7 flops
+     - one entry per page
+   * - Contexts, context memory
+     - 32, 256x32
+     - 64, 512x32
+     - see below
+   * - Context number
+     - 5 bits
+     - 6 bits
+     -
+   * - Pages left beside two longest packets
+     - none (one longest packet, 4 pages left)
+     - 10
+     - 126 - 2 x 58
+
+Each SRAM has its own read capture register beside it, enabled in the cycle after a read
+of that SRAM, as in crx. The half select follows the bank number to the capture stage and
+acts in the read mux behind the capture registers, which picks one of 18 captured words. The
+SRAM read window, from the falling clock edge at which an SRAM drives its data to the next
+rising edge, therefore holds no mux and is crx's 6.25 ns. No pipeline stage is added, so a
+word takes as many cycles through the write path, the banks and the read mux as in crx, and
+the decode latency in cycles is crx's.
+
+Contexts of crx_deep
+~~~~~~~~~~~~~~~~~~~~
+
+A context is held from a packet's hit to the release of its record, so the contexts must
+cover the packets that the store can hold. The shortest packet (S=2, empty PDU) takes
+462 us on air (376 us for the preamble, access address, CI and TERM1, and 43 bits of 2 us),
+and the next packet on the same channel follows at least 150 us later, the inter-frame
+space. One channel therefore delivers a packet at most every 612 us. crx's store holds
+18.43 ms of one channel, 30.1 such packets, which 32 contexts cover. crx_deep's store holds
+36.86 ms, 60.2 packets, which 32 contexts do not cover, so crx_deep has 64 contexts in one
+512x32 context memory, context k in words 8k to 8k + 7. The free, header-run and full-run
+bitmaps have 64 bits, and the lowest number still goes first.
+
+Host view of crx_deep
+~~~~~~~~~~~~~~~~~~~~~
+
+The ID register reads 0x43525802 on crx_deep and 0x43525801 on crx, so software tells the
+designs apart by it. The register map, the counters and STATUS bit 1 (store full) are
+crx's, with the deeper store behind them.
+
 Verification
 ============
 
