@@ -322,8 +322,20 @@ def write_case(case, folder):
     return outcomes, len(stimulus), len(expected), cycles
 
 
-PACKET_PAGES = 62
+# Rows of a bank in each configuration of the store. CRX_CONFIG chooses one, crx by default,
+# and generate takes --config.
+BANK_ROWS = {"crx": 512, "crx_deep": 1024}
 PAGE_WORDS = 72
+
+
+def packet_pages(config):
+    if config not in BANK_ROWS:
+        raise ValueError(f"unknown configuration {config!r}, not one of {', '.join(BANK_ROWS)}")
+    return 9 * BANK_ROWS[config] // PAGE_WORDS - 2
+
+
+CONFIG = os.environ.get("CRX_CONFIG", "crx")
+PACKET_PAGES = packet_pages(CONFIG)
 # clk_core cycles after a packet's last sample by which its pages are surely free again
 FREE_CYCLES = 9000
 
@@ -358,10 +370,10 @@ def page_use(case, outcomes):
     return use
 
 
-def check_pages(case, outcomes):
+def check_pages(case, outcomes, pages=PACKET_PAGES):
     use = page_use(case, outcomes)
     peak = int(use.max())
-    if peak > PACKET_PAGES:
+    if peak > pages:
         period = int(use.argmax())
         raise ValueError(f"{case.name}: {peak} pages may be held at period {period}")
     return peak
