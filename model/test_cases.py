@@ -180,5 +180,24 @@ class GeneratedCasesTest(unittest.TestCase):
             self.assertLess(matches[mask].max(), 52)
 
 
+
+class StoreConfigurationTest(unittest.TestCase):
+
+    def test_packet_pages(self):
+        self.assertEqual(expect.packet_pages("crx"), 62)
+        self.assertEqual(expect.packet_pages("crx_deep"), 126)
+        with self.assertRaises(ValueError):
+            expect.packet_pages("crx_wide")
+
+    def test_cases_fit_either_store(self):
+        case = cases.pressure()
+        case.build()
+        outcomes = expect.decide(case)
+        peak = expect.check_pages(case, outcomes, expect.packet_pages("crx"))
+        self.assertEqual(expect.check_pages(case, outcomes, expect.packet_pages("crx_deep")), peak)
+        with self.assertRaises(ValueError):
+            expect.check_pages(case, outcomes, peak - 1)
+
+
 if __name__ == "__main__":
     unittest.main()
