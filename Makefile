@@ -9,13 +9,13 @@ export FLOW_SETTINGS ?= flow/settings/$(DESIGN_TOP).tcl
 
 # sources and constraints
 export RTL_FILES ?= rtl/crx_pkg.sv $(filter-out rtl/crx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-
-# configuration defines of the RTL: none for crx, CRX_DEEP for crx_deep
-export RTL_DEFINES ?=
 SDC_FILES := $(wildcard constraints/*.sdc)
 export FUNC_SDC := constraints/crx_func.sdc
 export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
+
+# configuration defines of the RTL: none for crx, CRX_DEEP for crx_deep
+export RTL_DEFINES ?=
 
 # Speed grades. The layout is made for 100 MHz and signed off at 80 and 100 MHz. The
 # constraints take the grade from CRX_GRADE, and the synthesis and layout stages always
