@@ -2009,6 +2009,26 @@ space. One channel therefore delivers a packet at most every 612 us. crx's store
 512x32 context memory, context k in words 8k to 8k + 7. The free, header-run and full-run
 bitmaps have 64 bits, and the lowest number still goes first.
 
+Seven-bit page numbers do not fit three page fields and the stored word count in word 5, so
+crx_deep keeps the first page in word 4. The first page never changes after the hit, and a
+run load reads words 4 and 5 in one cycle, so the load still takes four cycles. Words 0 to 3
+are crx's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Word
+     - Bits in crx_deep
+     - Written
+   * - 4
+     - [7:0] longest payload, [9:8] coding indicator, [17:10] payload length L, [24:18]
+       first page, [31:25] 0
+     - hit, header result
+   * - 5
+     - [12:0] stored words, [19:13] last page, [26:20] pages, [31:27] 0
+     - hit, end of storing, header result
+
 Host view of crx_deep
 ~~~~~~~~~~~~~~~~~~~~~
 
