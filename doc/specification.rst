@@ -1999,15 +1999,25 @@ the decode latency in cycles is crx's.
 Contexts of crx_deep
 ~~~~~~~~~~~~~~~~~~~~
 
-A context is held from a packet's hit to the release of its record, so the contexts must
-cover the packets that the store can hold. The shortest packet (S=2, empty PDU) takes
-462 us on air (376 us for the preamble, access address, CI and TERM1, and 43 bits of 2 us),
-and the next packet on the same channel follows at least 150 us later, the inter-frame
-space. One channel therefore delivers a packet at most every 612 us. crx's store holds
-18.43 ms of one channel, 30.1 such packets, which 32 contexts cover. crx_deep's store holds
-36.86 ms, 60.2 packets, which 32 contexts do not cover, so crx_deep has 64 contexts in one
-512x32 context memory, context k in words 8k to 8k + 7. The free, header-run and full-run
-bitmaps have 64 bits, and the lowest number still goes first.
+A context is held from a packet's hit to the release of its record. While the east port
+takes records, the second pass finishes each packet soon after its last word, so the
+contexts in use are the packets being stored (one per channel at most) and the few waiting
+for a run, well under 32 at both depths. Contexts run short only while ``record_ready`` is
+held low and packets stay in the store. Each holds one page at least, so crx's 62 packet
+pages can hold 62 of the shortest packets (S=2, empty PDU, 32 words) and crx_deep's 126
+pages 126 of them.
+
+crx has one context for about every two packet pages, and crx_deep keeps that ratio with 64
+contexts in one 512x32 context memory, context k in words 8k to 8k + 7. The shortest packet
+is 462 us on air (376 us for the preamble, access address, CI and TERM1, and 43 bits of
+2 us), and the next packet on the same channel follows at least 150 us later, the
+inter-frame space, so one channel delivers a packet at most every 612 us. With six channels
+of such packets and ``record_ready`` low, 64 contexts last 6.5 ms, against 3.3 ms for 32,
+while the 126 pages would last 12.9 ms. Covering every page would take a 1,024-word context
+memory, a twentieth SRAM that the die and power goals leave no room for. When every context
+is held, a hit is refused and counted in REFUSED while STATUS bit 1 (store full) may still
+read 0. The free, header-run and full-run bitmaps have 64 bits, and the lowest number still
+goes first.
 
 Seven-bit page numbers do not fit three page fields and the stored word count in word 5, so
 crx_deep keeps the first page in word 4. The first page never changes after the hit, and a
@@ -2028,6 +2038,17 @@ are crx's.
    * - 5
      - [12:0] stored words, [19:13] last page, [26:20] pages, [31:27] 0
      - hit, end of storing, header result
+
+Reservations in crx_deep
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A header result whose reservation R is larger than U closes its packet at once in
+crx_deep, as a closed packet (CLOSED counts it, no record), and leaves U as it was. U then
+never falls below zero, and a packet that holds a reservation always gets its pages. Two
+maximum-length S=8 packets reserve 116 of the 126 packet pages, and a third long packet
+whose header run finds only the rest is closed, instead of the packet that runs out of
+pages first being truncated. crx keeps the rule of Pages and contexts, under which U may
+become negative.
 
 Host view of crx_deep
 ~~~~~~~~~~~~~~~~~~~~~
