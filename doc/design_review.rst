@@ -17,7 +17,11 @@ floorplan and clocking sections, the derivative's settings and flow, and its lay
 (CMP-1 and CMP-2), and its own checks added CMP-3. The 100 MHz grade crx_fast was worked
 through case by case from the requirements, the specification's clocking, carrier loop,
 decode latency, resets, power and modes sections, the interface and integration documents,
-the change, and the first layout of run 17 timed at both grades (SPD-1 to SPD-8). Each
+the change, and the first layout of run 17 timed at both grades (SPD-1 to SPD-8). The
+derivative crx_deep was worked through case by case from the requirements, the
+specification, the interface and integration documents and the RTL change, with probe
+simulations of its cases (DEEP-1 to DEEP-8), and release 4.0's hold repair was traced path
+by path at ff (RV-22). Each
 finding below gives the
 failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
 run that covers it. Runs and their results are listed
@@ -294,6 +298,28 @@ in ``runs/``.
        edge (it timed the release).
      - ``make reset-arcs-held-bad``, ``make reset-arcs-held-late``, ``make
        reset-arcs-held-early-bad``
+   * - RV-21
+     - The comments of the clock tree, clock tree repair, floorplan and placement stages
+       described crx_compact, which the head no longer builds.
+     - low
+     - The comments describe crx and crx_deep.
+     - reading of ``flow/``; crx's layout unchanged byte for byte (run 18)
+   * - RV-22
+     - Hold repair sat on setup-critical paths of release 4.0. The worst 100 MHz register
+       path (``run_stored_words[1]`` to ``bank_write_data[8]``, +0.833 ns) ends in a
+       1.126 ns delay cell (dlygate4sd3_1) that global-route repair added although no hold
+       check needed it: its shortest path, from channel 5's ``word_data[8]`` on clk_acq,
+       keeps +0.160 ns at ff without it, the clk_acq leaf arriving 0.159 ns before the
+       clk_core leaf. The worst path of both grades, the recovery of ``reset_n`` into the
+       clk_acq reset synchronizer (+0.721 ns at 100 MHz, +1.821 ns at 80 MHz), passes a
+       1.161 ns delay cell at the port that only the removal checks of the clk_bit
+       synchronizer need (-0.130 ns at ff without it), because those flops shared the
+       port's net when hold was repaired.
+     - medium
+     - crx's layout keeps its figures (release 4.0). In crx_deep, hold repair keeps a
+       setup margin on the paths that it may delay, so that its cells go on the short
+       paths' own branches.
+     - path traces at ff on release 4.0 (run 18); crx_deep's sign-off (run 18)
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two
@@ -557,3 +583,71 @@ in ``runs/``.
      - low
      - The specification gives both grades and the corrected figures.
      - review of the specification
+   * - DEEP-1
+     - crx_deep, three S=8 packets of 255 octets on channels 1, 2 and 3 at the air rate,
+       200 sample periods apart. Every hit finds U > 0, and the header results reserve 56
+       pages each, so U goes 122, 65, 8, -48. When F reaches 0, channel 1's packet, reserved
+       while U was 122, asks first for a page and is truncated and closed, and channel 3's,
+       which over-committed the store, is decoded. crx has the same rule.
+     - medium
+     - In crx_deep a header result whose reservation is larger than U closes its packet at
+       once and leaves U as it was (Reservations in crx_deep), so U never falls below zero.
+       crx keeps release 4.0's rule, which changes its netlist otherwise.
+     - review probe ``deep_third2`` on crx_deep: before, channel 1's record is missing;
+       after, channels 1 and 2 give records and channel 3 is closed
+   * - DEEP-2
+     - crx, four S=8 packets of 255 octets on channels 0 to 3, 5 us apart: the header
+       results take U to -170, which its 8 bits hold as +86, so STATUS bit 1 reads 0 from
+       0.87 to 4.83 ms while every free page is promised, and hits of channels 4 and 5 would
+       be taken.
+     - medium
+     - Open in crx (release 4.0): the fix, U of 10 signed bits or crx_deep's rule, changes
+       crx's netlist and waits for its next layout. crx_deep's U never falls below zero
+       (DEEP-1), and its 9 bits would hold -222.
+     - review probe ``four_close`` on crx
+   * - DEEP-3
+     - The bench expected crx's ID and a store of 62 pages, so every run failed on crx_deep,
+       no run used a page above 63, and the SRAM idle monitor expected 20 ports.
+     - medium
+     - The bench takes the depth from the package; new checks of two longest packets, the
+       store filled from reset across the halves' boundary and the free list's wrap, and the
+       ID; the SRAM idle run counts the configuration's ports.
+     - ``bench`` of crx_deep and crx (run 18), ``make deep-sram-idle``
+   * - DEEP-4
+     - The first derivation of 64 contexts counted 612 us packet slots in 36.86 ms of one
+       channel, but each packet holds a whole page, so 126 shortest packets fit the store.
+       Shortest S=2 packets on four channels with ``record_ready`` low take all 64
+       contexts, and 75 hits are refused while half the store is free.
+     - low
+     - The specification derives the count from the pages that shortest packets hold
+       while the east port stalls (6.5 ms of six channels at 64 contexts, 12.9 ms for the
+       pages), and says that REFUSED with STATUS bit 1 at 0 means no free context.
+     - review probe ``deep_ctx`` on crx_deep
+   * - DEEP-5
+     - Scaled from release 4.0's tree, crx_deep's far SRAM clock pins and the capture and
+       select-history flops beside the corner SRAMs were reached after about 4.0 ns, against
+       3.5 ns.
+     - medium
+     - In crx_deep the capture gates and the select-history flops take clk_core from the
+       pin side of the core gate, so they hang on the SRAM branch beside their SRAMs, and
+       the register tree spans only the band.
+     - ``make deep-clock-checks`` at ss and ff (run 18)
+   * - DEEP-6
+     - crx_deep's synthesized netlist had 716 more flops on the free-running clk_core than
+       crx, most of them the link table's 896, which put power at about 92.5 mW against the
+       92 mW goal.
+     - medium
+     - The link table sits behind 16 clock gates of eight entries, the context list and the
+       run waiting lists behind one gate each, 1,088 flops in all.
+     - ``power_mw`` of crx_deep's sign-off (run 18)
+   * - DEEP-7
+     - The specification gave only crx's context word layout, although crx_deep's 7-bit
+       page numbers move the first page into word 4.
+     - low
+     - The specification gives crx_deep's words 4 and 5.
+     - review of the specification
+   * - DEEP-8
+     - crx_bank carried a port-0 read and its data, which nothing used.
+     - low
+     - The bank ties them inside and drops the two ports.
+     - synthesis of both designs, crx's netlist unchanged
