@@ -628,9 +628,10 @@ in ``runs/``.
        select-history flops beside the corner SRAMs were reached after about 4.0 ns, against
        3.5 ns.
      - medium
-     - In crx_deep the capture gates and the select-history flops take clk_core from the
-       pin side of the core gate, so they hang on the SRAM branch beside their SRAMs, and
-       the register tree spans only the band.
+     - The floorplan and placement of crx_deep hold the register tree to the band, and a
+       hand-built SRAM branch reaches the port gates (see Clocks of crx_deep). Moving the
+       capture gates and select-history flops onto the SRAM branch, as proposed, was made
+       and taken back, since the layout met the limits without it.
      - ``make deep-clock-checks`` at ss and ff (run 18)
    * - DEEP-6
      - crx_deep's synthesized netlist had 716 more flops on the free-running clk_core than

@@ -1996,11 +1996,7 @@ rising edge, therefore holds no mux and is crx's 6.25 ns. No pipeline stage is a
 word takes as many cycles through the write path, the banks and the read mux as in crx, and
 the decode latency in cycles is crx's.
 
-On crx_deep's larger die the SRAMs stand up to 3 mm from the register tree's gates, so
-everything clocked beside an SRAM hangs on the SRAM branch of the clock tree (see Clocks):
-the capture registers' gates and each wrapper's two select-history flops take clk_core
-from the pin side of the always-enabled core gate, as the port gates do. crx keeps them on
-the gated clk_core. The link table, the free-context list and the two run waiting lists of
+The link table, the free-context list and the two run waiting lists of
 crx_deep, 1,088 flops that are written only when a page or a context changes hands, sit
 behind clock gates (16 for the link table, eight entries each, one for the context list and
 one for both waiting lists), each enabled in the cycles that write its flops and while the
