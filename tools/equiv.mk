@@ -25,12 +25,12 @@ EQUIV_LAST_PORT_EDITS = $(foreach port,$(EQUIV_REMOVED_PORTS),-e 's/,[[:space:]]
 .PHONY: equiv
 
 $(EQUIV_DIR)/inputs.sha: $(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_LIBS) tools/equiv.mk tools/equiv_job.yaml FORCE
-	$(call hash_inputs,$(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_LIBS) tools/equiv.mk tools/equiv_job.yaml,$(EQUIV_REMOVED_PORTS) $(EQUIV_GOLDEN_X) $(EQUIV_STAGES))
+	$(call hash_inputs,$(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_LIBS) tools/equiv.mk tools/equiv_job.yaml,$(EQUIV_REMOVED_PORTS) $(EQUIV_GOLDEN_X) $(EQUIV_STAGES) $(RTL_DEFINES))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha
 	rm -rf $(@D)/in $@ && mkdir -p $(@D)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix -D ,$(RTL_DEFINES)) --threads $(EQUIV_THREADS) \
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 	$(if $(EQUIV_REMOVED_PORTS),sed $(EQUIV_PORT_EDITS) $(EQUIV_NETLIST) | sed -z $(EQUIV_LAST_PORT_EDITS),cat $(EQUIV_NETLIST)) > $(@D)/in/net.v

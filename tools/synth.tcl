@@ -18,7 +18,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator /
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# configuration defines, none for crx
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 
 # the always-enabled gate at the root of clk_core would otherwise fold away
