@@ -9,6 +9,9 @@ export FLOW_SETTINGS ?= flow/settings/$(DESIGN_TOP).tcl
 
 # sources and constraints
 export RTL_FILES ?= rtl/crx_pkg.sv $(filter-out rtl/crx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# configuration defines of the RTL: none for crx, CRX_DEEP for crx_deep
+export RTL_DEFINES ?=
 SDC_FILES := $(wildcard constraints/*.sdc)
 export FUNC_SDC := constraints/crx_func.sdc
 export SHIFT_SDC := constraints/crx_shift.sdc
@@ -103,7 +106,7 @@ export SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)
 
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(DONT_USE_CELLS) $(SLOW_LIB))
+	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(RTL_DEFINES) $(DONT_USE_CELLS) $(SLOW_LIB))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	CRX_GRADE=$(LAYOUT_GRADE) $(call run_synthesis,$(SYNTH_DIR))

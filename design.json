@@ -5,6 +5,7 @@
     "rtl/crx.sv",
     "rtl/crx_ahb_slave.sv",
     "rtl/crx_async_fifo.sv",
+    "rtl/crx_bank.sv",
     "rtl/crx_bank_arbiter.sv",
     "rtl/crx_bit_decoder.sv",
     "rtl/crx_clock_gate.sv",
