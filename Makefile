@@ -18,10 +18,12 @@ export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Speed grades. The layout is made for 100 MHz and signed off at 80 and 100 MHz. The
-# constraints take the grade from CRX_GRADE, and the synthesis and layout stages always
-# take LAYOUT_GRADE, since their hashes do not hold the grade.
+# constraints take the grade from CRX_GRADE. Synthesis takes SYNTH_GRADE, which its hash
+# holds, and the layout stages always take LAYOUT_GRADE, since their hashes do not hold
+# the grade.
 GRADES := 80 100
 LAYOUT_GRADE := 100
+SYNTH_GRADE := $(LAYOUT_GRADE)
 export CRX_GRADE ?= $(LAYOUT_GRADE)
 ifeq ($(filter $(CRX_GRADE),$(GRADES)),)
 $(error CRX_GRADE '$(CRX_GRADE)' is not a grade: $(GRADES))
@@ -106,10 +108,10 @@ export SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LEFS)
 
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(RTL_DEFINES) $(DONT_USE_CELLS) $(SLOW_LIB))
+	$(call hash_inputs,$(SYNTH_INPUTS),$(RTL_FILES) $(RTL_DEFINES) $(SYNTH_GRADE) $(DONT_USE_CELLS) $(SLOW_LIB))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	CRX_GRADE=$(LAYOUT_GRADE) $(call run_synthesis,$(SYNTH_DIR))
+	CRX_GRADE=$(SYNTH_GRADE) $(call run_synthesis,$(SYNTH_DIR))
 
 synth: $(SYNTH_NETLIST)
 
@@ -165,7 +167,7 @@ stitch: $(STITCH_DIR)/$(DESIGN_TOP).odb
 # clock trees, repair, routing and fill; from here on every stage times ss and ff
 ROUTE_COMMON := flow/corners.tcl flow/stage_report.tcl
 
-$(eval $(call layout_stage,cts,$(STITCH_DIR)/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,cts,$(STITCH_DIR)/$(DESIGN_TOP).odb,$(ROUTE_COMMON) flow/sram_trunk.tcl))
 $(eval $(call layout_stage,cts_repair,$(BUILD)/cts/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts_repair/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,antenna,$(BUILD)/global_route/$(DESIGN_TOP).odb,$(ROUTE_COMMON) $(MACRO_LEFS)))
@@ -358,3 +360,6 @@ include scripts/gatesim.mk
 
 # one grade's reports and power, in GRADE_DIR; the includes above add their targets
 grade-checks: $(GRADE_CHECKS)
+
+# crx_deep, the derivative with the deeper store
+include flow/deep.mk

@@ -1,0 +1,32 @@
+# crx_deep: crx with a store twice as deep (the define CRX_DEEP), laid out at 80 MHz by the
+# same stages as crx, with its own floorplan settings, in a build folder of its own. 'make
+# deep-STAGE' runs any target of this Makefile for it, such as deep-synth, deep-place or
+# deep-gds.
+DEEP := $(BUILD)/deep
+DEEP_SETTINGS := flow/settings/crx_deep.tcl
+DEEP_SIGNOFF_CONFIG := signoff/crx_deep.toml
+DEEP_DESIGN := $(DEEP)/design.json
+
+# Synthesis aims at 10 ns, as crx's does, which leaves its logic 2.5 ns for the wires of a
+# die 1.8 times crx's; at 12.5 ns the estimate left 0.04 ns.
+DEEP_VARS := BUILD=$(DEEP) FLOW_SETTINGS=$(DEEP_SETTINGS) RTL_DEFINES=CRX_DEEP SYNTH_GRADE=100 \
+    LAYOUT_GRADE=80 SIGNOFF_CONFIG=$(DEEP_SIGNOFF_CONFIG)
+
+.PHONY: deep-design deep-signoff
+
+deep-%: $(DEEP_DESIGN)
+	$(MAKE) $* $(DEEP_VARS)
+
+# the sign-off's design description: crx's, with the define
+deep-design: $(DEEP_DESIGN)
+
+$(DEEP_DESIGN): design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["defines"] = ["CRX_DEEP"]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# the sign-off command on the derivative's layout, with the release bars by default
+DEEP_SIGNOFF_OPTIONS ?= --release
+
+deep-signoff: deep-gds
+	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS)
