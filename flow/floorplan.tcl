@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# The outline comes from the settings: crx's was sized at RTL freeze for 44% utilization
-# at 1.6:1, crx_compact's from its macros and channels (specification, Floorplan).
+# The outline comes from the settings: crx's was sized at RTL freeze and crx_deep's from
+# its own netlist, each for 44% utilization at 1.6:1 (specification, Floorplan).
 set site_width 0.46
 set row_height 2.72
 set margin_x [expr {$margin_sites * $site_width}]

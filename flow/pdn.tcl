@@ -5,17 +5,25 @@ add_global_connection -net vssd1 -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 set_voltage_domain -name CORE -power vccd1 -ground vssd1
 
-# Bank 8 and the context memory are turned, so their met4 rings run east to west
-# under the met5 straps. Each met5 pair lies on the rings' lower sides: vssd1 at
-# 2.23 um and vccd1 at 5.63 um above the macros' bottom edge.
-set turned [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"]
-set turned_bottom [expr {double([[[$block findInst [get_full_name $turned]] getBBox] yMin]) / $dbu}]
-set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+# The turned srams' met4 rings run east to west under the met5 straps (bank 8 and the
+# context memory in crx, the band's corner blocks in crx_deep). Each met5 pair lies on the
+# rings' lower sides: vssd1 at 2.23 um and vccd1 at 5.63 um above the macros' bottom edge,
+# so the turned macros' bottom edges must lie whole strap pitches apart.
 set strap_width 1.6
 set strap_spacing 1.8
 set strap_pitch 27.2
 set ground_ring 2.23
-set strap_offset [expr {fmod($turned_bottom + $ground_ring - $core_bottom, $strap_pitch)}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set strap_offset ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set offset [expr {fmod(double([[$inst getBBox] yMin]) / $dbu + $ground_ring - $core_bottom, $strap_pitch)}]
+    if {$strap_offset eq ""} {
+        set strap_offset $offset
+    } elseif {abs($offset - $strap_offset) > 0.005} {
+        error "pdn: [$inst getName] is turned off the met5 straps' pitch"
+    }
+}
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5 -starts_with GROUND
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins

@@ -1,8 +1,11 @@
 # The pin generator: places the signal pins on the sides, in the ranges and in the order
 # of flow/pin_order.cfg, on the macros placed by the macros stage; pins.tcl sources it
-# when the settings name no pin table. Each section is a side and an anchor:
+# when the settings name no pin table. Each section is a side and an anchor, which the
+# settings may replace for a side (pin_west, pin_east, pin_north, pin_south):
 #   above INSTANCE          west or east edge, from 20 um above the instance to 20 um
 #                           below the band's top (bank 0's bottom edge)
+#   between LOWER UPPER     west or east edge, from 20 um above the lower instance to
+#                           20 um below the upper one
 #   middle                  within 100 um of the edge's middle
 #   west_of INSTANCE        north or south edge, from 10 um inside the core's corner to
 #                           5 um short of the instance
@@ -25,8 +28,6 @@ proc box_of {name} {
     set box [$inst getBBox]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
 }
-
-set band_top [lindex [box_of u_bank0/u_macro] 1]
 
 set sections {}
 set file [open flow/pin_order.cfg]
@@ -60,11 +61,21 @@ foreach section $sections {
         lappend names {*}[lsort -dictionary $matched]
     }
     lappend generated {*}$names
+    set setting [dict get {W pin_west E pin_east N pin_north S pin_south} $side]
+    if {[info exists $setting]} {
+        set anchor [set $setting]
+    }
     set words [lassign $anchor kind]
     switch -- $kind {
         above {
             lassign [box_of [lindex $words 0]] left bottom right top
+            set band_top [lindex [box_of u_bank0/u_macro] 1]
             set region [format "%s:%.2f-%.2f" [expr {$side eq "W" ? "left" : "right"}] [expr {$top + 20}] [expr {$band_top - 20}]]
+        }
+        between {
+            set lower_top [lindex [box_of [lindex $words 0]] 3]
+            set upper_bottom [lindex [box_of [lindex $words 1]] 1]
+            set region [format "%s:%.2f-%.2f" [expr {$side eq "W" ? "left" : "right"}] [expr {$lower_top + 20}] [expr {$upper_bottom - 20}]]
         }
         middle {
             set middle [expr {$die_top / 2}]

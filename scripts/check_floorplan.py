@@ -10,6 +10,8 @@ ASPECT_TOLERANCE = 0.01
 ROUTING_LAYERS = "met1-met4"
 ROW_HEIGHT = 2.72
 PIN_LAYERS = {"met1", "met2", "met3", "met4"}
+UPRIGHT = {"N", "S", "FN", "FS"}
+MAX_ROW_GAP = 120.0
 
 
 def read_settings(path):
@@ -215,21 +217,25 @@ def main():
                 failures.append(f"macro {name}: a row lies inside its keep-out")
                 break
 
-    # soft blockages over each gap between neighbouring banks
-    for row_banks in ([0, 1, 2, 3], [4, 5, 6, 7]):
-        for west, east in zip(row_banks, row_banks[1:]):
-            first = placed["components"].get(f"u_bank{west}/u_macro")
-            second = placed["components"].get(f"u_bank{east}/u_macro")
-            if not first or not second or not first["place"] or not second["place"]:
-                continue
+    # soft blockages over each gap between neighbouring upright macros of a row
+    rows = {}
+    for name, component in placed["components"].items():
+        if component["master"] in sizes and component["place"] and component["orient"] in UPRIGHT \
+                and name.endswith("u_macro"):
+            rows.setdefault(component["place"][1], []).append((component["place"][0], name, component))
+    for row in rows.values():
+        row.sort()
+        for (_, west, first), (_, east, second) in zip(row, row[1:]):
             gap_left = first["place"][0] + macro_box(first, sizes)[0] * dbu
             gap_right = second["place"][0]
+            if gap_right - gap_left > MAX_ROW_GAP * dbu:
+                continue
             covered = any(
                 soft and box[0] <= gap_left + 1 and box[2] >= gap_right - 1 and box[1] <= first["place"][1] < box[3]
                 for box, soft in placed["blockages"]
             )
             if not covered:
-                failures.append(f"no soft blockage over the gap between banks {west} and {east}")
+                failures.append(f"no soft blockage over the gap between {west} and {east}")
 
     # pins on the sides of the pin-order file, on signal layers
     sides = {}
