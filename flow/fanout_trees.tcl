@@ -23,7 +23,11 @@ proc fanout_limit {leaf span} {
 }
 
 proc pin_location {pin} {
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    }
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -230,5 +234,135 @@ proc rebuild_wide_nets {block drivers} {
             set kept ", [llength $nets] nets kept from buffering"
         }
         puts "fanout tree: [$db_net getName], $loads pins after removing [llength $buffers] buffers, $levels levels$kept"
+    }
+}
+
+# Nets that reach tree_macro_loads srams or more (crx_deep's write bus, which spans the
+# core) get their trees before the global placement, since their loads stand already: a
+# buffer beside each sram pin, whose slew limit wants a driver there, and a tree over those
+# buffers, each at the centre of what it drives, moved out of the macros north or south.
+# The trees of the bus are alike, so their buffers stand up to tree_node_spread um times
+# three apart in each direction, which keeps the wires of one point from a single gcell.
+# The tree's buffers stay where they stand through the global placement and are legalized
+# with the rest (macro_tree_buffers), and the nets below the driver's are kept from
+# buffering. Left to the
+# timing-driven placement, such a net took chains of 30 buffers and inverters; with only
+# the pin buffers held, the placement pulled the tree's upper buffers to the driver and
+# left 2.4 ns of slew at the pin buffers.
+# a point moved north or south out of any macro and its halo
+proc clear_of_macros {block x y} {
+    set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bottom [expr {[$box yMin] - $margin}]
+        set top [expr {[$box yMax] + $margin}]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > $bottom && $y < $top} {
+            set y [expr {$y - $bottom < $top - $y ? $bottom : $top}]
+        }
+    }
+    list $x $y
+}
+
+set macro_tree_buffers {}
+proc hold_tree_buffer {inst x y} {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus FIRM
+    lappend ::macro_tree_buffers $inst
+}
+
+proc build_macro_trees {block} {
+    if {![info exists ::tree_macro_loads]} {
+        return
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set tree_count 0
+    foreach db_net [$block getNets] {
+        if {[$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set macro_pins {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_pins $iterm
+            }
+        }
+        if {[llength $macro_pins] < $::tree_macro_loads} {
+            continue
+        }
+        foreach iterm $macro_pins {
+            lassign [pin_location [sta::db_to_sta_pin $iterm]] x y
+            set leaf [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [sta::db_to_sta_pin $iterm] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name tree_buf_pin -net_name tree_net_pin]
+            hold_tree_buffer [sta::sta_to_db_inst $leaf] $x $y
+        }
+        set levels [build_fanout_tree [sta::db_net_to_sta $db_net]]
+        set nets [tree_nets $db_net]
+        foreach net [lreverse $nets] {
+            set buffer [[$net getFirstOutput] getInst]
+            if {![string match tree_buf* [$buffer getName]] || [$buffer getPlacementStatus] eq "FIRM"} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                    incr loads
+                }
+            }
+            set offset_x [expr {(($tree_count % 7) - 3) * $::tree_node_spread * $dbu}]
+            set offset_y [expr {((($tree_count / 7) % 6) - 3) * $::tree_node_spread * $dbu}]
+            hold_tree_buffer $buffer {*}[clear_of_macros $block [expr {round($sum_x / $loads + $offset_x)}] \
+                [expr {round($sum_y / $loads + $offset_y)}]]
+        }
+        # a repeater halfway along each branch longer than tree_repeat_distance um, so that
+        # no branch needs the buffering that its net is kept from
+        set repeaters 0
+        set queue $nets
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            set driver [[$net getFirstOutput] getInst]
+            if {[$driver getPlacementStatus] ne "FIRM"} {
+                continue
+            }
+            set from [$driver getBBox]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set to [[$iterm getInst] getBBox]
+                set distance [expr {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])}]
+                if {$distance <= $::tree_repeat_distance * $dbu} {
+                    continue
+                }
+                set x [expr {([$to xMin] + [$from xMin]) / 2}]
+                set y [expr {([$to yMin] + [$from yMin]) / 2}]
+                set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [sta::db_to_sta_pin $iterm] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name tree_buf_repeat -net_name tree_net_repeat]
+                set repeater [sta::sta_to_db_inst $repeater]
+                hold_tree_buffer $repeater {*}[clear_of_macros $block $x $y]
+                lappend queue [[$repeater findITerm X] getNet]
+                incr repeaters
+            }
+        }
+        set nets [lrange [tree_nets $db_net] 1 end]
+        foreach net $nets {
+            $net setDoNotTouch 1
+        }
+        puts "fanout tree: [$db_net getName], [llength $macro_pins] sram pins, $levels levels, $repeaters repeaters, [llength $nets] nets kept from buffering"
+        incr tree_count
     }
 }

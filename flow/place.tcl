@@ -59,10 +59,15 @@ proc place_fixed {inst x y} {
 }
 
 # The clock gates of clk_core, clk_acq and clk_bit stand side by side at the band's
-# centre, above the gap between banks 5 and 6 that clk_core runs up.
-set west [[$block findInst u_bank5/u_macro] getBBox]
-set east [[$block findInst u_bank6/u_macro] getBBox]
-set north [[$block findInst u_bank1/u_macro] getBBox]
+# centre, above the gap in the south row that clk_core runs up (between banks 5 and 6 in
+# crx); the settings may name the gap's macros and a macro of the north row.
+if {![info exists clock_gate_gap]} {
+    set clock_gate_gap {u_bank5/u_macro u_bank6/u_macro}
+    set clock_gate_north u_bank1/u_macro
+}
+set west [[$block findInst [lindex $clock_gate_gap 0]] getBBox]
+set east [[$block findInst [lindex $clock_gate_gap 1]] getBBox]
+set north [[$block findInst $clock_gate_north] getBBox]
 set centre_x [expr {([$west xMax] + [$east xMin]) / 2}]
 set centre_y [expr {([$west yMax] + [$north yMin]) / 2}]
 set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" u_clocking/*]
@@ -90,9 +95,10 @@ foreach inst [$block getInsts] {
 # it, so that the west half keeps no dense heap and the east half carries the decoders'
 # and output's wires. Unit regions at that density were tried and dropped: they pulled
 # every bank's write port to the same inner channels, which overflowed (runs 08). The
-# density is a setting: crx_compact's band is smaller.
+# density and the regions are settings of each design.
 source flow/fanout_trees.tcl
 set wide_nets [wide_net_drivers $block]
+build_macro_trees $block
 if {$place_padding > 0} {
     set_placement_padding -global -left $place_padding -right $place_padding
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -113,10 +119,12 @@ set_max_fanout 16 [current_design]
 repair_design -case_ports
 
 # Spare cells for a later metal-only change: a group every 300 um over the band, each of
-# two inverters, two nand2, two nor2, a mux2, an a21oi and a flop with reset (and in
-# crx_compact a scan flop with reset too), all inputs on the group's own tie-low cell;
-# the mix is a setting. The gates are dont_touch so that repair leaves them; the flops
-# stay free, because a dont_touch flop stops the tree builder.
+# two inverters, two nand2, two nor2, a mux2, an a21oi, a flop with reset and a scan flop
+# with reset, all inputs on the group's own tie-low cell; the mix is a setting. The gates
+# are dont_touch so that repair leaves them; the flops stay free, because a dont_touch
+# flop stops the tree builder. The band lies between the macros north and south of the
+# core's middle, or, where the settings name them (spare_band), between the top of a
+# south row macro and the bottom of a north row macro, past the band's corner blocks.
 set spare_pitch 300.0
 set keep_out 20.0
 set core [$block getCoreArea]
@@ -127,12 +135,17 @@ set macros [lmap inst [$block getInsts] {
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set north_edge [$core yMax]
 set south_edge [$core yMin]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box yMin] > $middle} {
-        set north_edge [expr {min($north_edge, [$box yMin])}]
-    } elseif {[$box yMax] < $middle} {
-        set south_edge [expr {max($south_edge, [$box yMax])}]
+if {[info exists spare_band]} {
+    set south_edge [[[$block findInst [lindex $spare_band 0]] getBBox] yMax]
+    set north_edge [[[$block findInst [lindex $spare_band 1]] getBBox] yMin]
+} else {
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box yMin] > $middle} {
+            set north_edge [expr {min($north_edge, [$box yMin])}]
+        } elseif {[$box yMax] < $middle} {
+            set south_edge [expr {max($south_edge, [$box yMax])}]
+        }
     }
 }
 set spare_count 0
@@ -175,6 +188,9 @@ for {set y [expr {$south_edge + $spare_pitch / 2 * $dbu}]} {$y < $north_edge} {s
 global_connect
 puts "place: $spare_count spare cells in $group groups"
 
+foreach inst $macro_tree_buffers {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
 
