@@ -31,10 +31,9 @@ detailed_placement
 
 # The tree builder would balance the far sram ports together with the registers and
 # pull the whole target up to them, so each port's clock gate, which stands beside the
-# port's clock pin, leaves the tree here and gets a branch of its own from the core gate
-# afterwards. On crx_compact's outline that branch came 0.36 ns after the registers and
-# ran 0.29 ns over the insertion limit at ss (run 16), so there the gates stay in the
-# register tree (sram_gates_in_tree).
+# port's clock pin, leaves the tree here and gets a branch of its own from the core gate's
+# input afterwards, in crx and crx_deep alike. A design whose settings set
+# sram_gates_in_tree keeps the gates in the register tree instead.
 set sram_pins {}
 set sram_gate_pins {}
 foreach inst [$block getInsts] {
@@ -57,8 +56,41 @@ foreach inst [$block getInsts] {
 # took a clkbuf_16 and a buf_8 there on release 2.0's layout, and the latest flop and
 # sram pin came 3.60 ns after the pin at ss; an inv_16, with the inverter it then puts at
 # the centre, brings that to 3.28 ns (run 14).
-clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
-    -root_buf sky130_fd_sc_hd__inv_16
+#
+# On crx_deep's wider band the builder's latest register moved by up to 0.7 ns with the
+# cluster size on one placement, so where the settings list cluster sizes and spans
+# (register_tree_clusters) each is built in turn and the tree whose latest clk_acq or
+# clk_bit register comes earliest at ss is kept. The divided clocks set the tree, since
+# the core gate's input loses its delay below.
+if {[info exists register_tree_clusters]} {
+    set best ""
+    foreach {size span} $register_tree_clusters {
+        clock_tree_synthesis -max_skew 0.3 -sink_clustering_size $size -sink_clustering_max_diameter $span \
+            -root_buf sky130_fd_sc_hd__inv_16
+        set ::clock_tree_built 1
+        read_sdc $::env(FUNC_SDC)
+        estimate_parasitics -placement
+        set latest 0.0
+        foreach pin [all_registers -clock [get_clocks {clk_acq clk_bit}] -clock_pins] {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        puts [format "register tree: clusters of %d within %.0f um, latest divided register %.3f ns" $size $span $latest]
+        if {$best eq "" || $latest < [lindex $best 0]} {
+            set best [list $latest $size $span]
+        }
+    }
+    set ::clock_tree_built 0
+    read_sdc $::env(FUNC_SDC)
+    lassign $best latest size span
+    if {"$size $span" ne [lrange $register_tree_clusters end-1 end]} {
+        clock_tree_synthesis -max_skew 0.3 -sink_clustering_size $size -sink_clustering_max_diameter $span \
+            -root_buf sky130_fd_sc_hd__inv_16
+    }
+    puts [format "register tree: clusters of %d within %.0f um kept" $size $span]
+} else {
+    clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+        -root_buf sky130_fd_sc_hd__inv_16
+}
 
 # The builder delays the core gate's input to line clk_core up with the divided clocks.
 # That delay goes (the core gate moves to the earliest gate input), so the clk_core
@@ -94,7 +126,8 @@ while {[llength [$padded getITerms]] == 1} {
 }
 
 if {!$sram_gates_in_tree} {
-    # sram branch: one root buffer beside the core gate on the gate's input, then a tree of its own
+    # sram branch: one root buffer beside the core gate on the gate's input, then a tree of
+    # its own, or in crx_deep a trunk to the taps of its zones (flow/sram_trunk.tcl)
     set gate [$block findInst u_clocking/u_core_gate/u_cell]
     set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set root [odb::dbInst_create $block $root_master clkbuf_sram_root]
@@ -105,11 +138,15 @@ if {!$sram_gates_in_tree} {
     $sram_net setSigType CLOCK
     [$root findITerm A] connect [[$gate findITerm CLK] getNet]
     [$root findITerm X] connect $sram_net
-    foreach iterm $sram_gate_pins {
-        $iterm connect $sram_net
+    if {[info exists sram_zones]} {
+        source flow/sram_trunk.tcl
+    } else {
+        foreach iterm $sram_gate_pins {
+            $iterm connect $sram_net
+        }
+        global_connect
+        clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
     }
-    global_connect
-    clock_tree_synthesis -clk_nets clknet_sram_root -max_skew 0.3
 
     # The sram branch is shorter than the register tree, so it gets delay cells ahead of its
     # root buffer until the mean arrival at the srams' clock pins is within 0.25 ns of the
