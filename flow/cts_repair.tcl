@@ -9,8 +9,8 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10
 
 # Leaves whose registers see more than clock_leaf_slew at ss take the next larger cell.
-# Sign-off holds register clock pins to 150 ps at tt, and with the sram port gates in
-# crx_compact's register tree a few buf_8 leaves reached 159 ps there (run 16).
+# Sign-off holds register clock pins to 150 ps at tt, and with the sram port gates in the
+# register tree a few buf_8 leaves reached 159 ps there (run 16).
 if {$clock_leaf_slew > 0} {
     set larger {buf_1 buf_4 buf_2 buf_4 buf_4 buf_8 buf_6 buf_12 buf_8 buf_12 buf_12 buf_16
         inv_1 inv_4 inv_2 inv_4 inv_4 inv_8 inv_6 inv_12 inv_8 inv_12 inv_12 inv_16
@@ -37,7 +37,15 @@ if {$clock_leaf_slew > 0} {
 }
 
 repair_timing -setup -setup_margin 1.4
-repair_timing -hold -hold_margin 0.15
+
+# Hold repair may take setup slack down to hold_setup_margin where the settings give one
+# (crx_deep): a path that has less then keeps its slack, and the delay goes on the short
+# path's own branch further up.
+set hold_setup_args {}
+if {[info exists hold_setup_margin]} {
+    set hold_setup_args [list -setup_margin $hold_setup_margin]
+}
+repair_timing -hold -hold_margin 0.15 {*}$hold_setup_args
 repair_design -case_ports -slew_margin 10
 
 # The timer gives nets that case analysis holds no slew at all, so the scan_en and

@@ -13,7 +13,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10
 read_sdc $::env(FUNC_SDC)
 repair_design -case_ports -slew_margin 10
-repair_timing -hold -hold_margin 0.05
+set hold_setup_args {}
+if {[info exists hold_setup_margin]} {
+    set hold_setup_args [list -setup_margin $hold_setup_margin]
+}
+repair_timing -hold -hold_margin 0.05 {*}$hold_setup_args
 
 # the moved cells and the nets they touch are routed again
 global_route -start_incremental
