@@ -1,13 +1,16 @@
 # Synthesis keeps the hierarchy only in register names, so a gate is given the unit of the
 # nearest register, breadth first over nets of small fanout. Clock, reset and scan nets
-# would join every unit and are not followed, and cells placed beforehand join none.
-set unit_patterns {
-    host          {u_host*}
-    clocking      {u_clocking*}
-    first_pass    {g_channel* u_ingress*}
-    write_path    {u_store?u_write_path*}
-    second_pass   {u_store?u_context_manager* u_bank_arbiter* u_second_pass*}
-    decoder       {u_bit_decoder* u_store?u_output*}
+# would join every unit and are not followed, and cells placed beforehand join none. The
+# settings may give units of their own (unit_patterns, a unit and one pattern in turn).
+if {![info exists unit_patterns]} {
+    set unit_patterns {
+        host          {u_host*}
+        clocking      {u_clocking*}
+        first_pass    {g_channel* u_ingress*}
+        write_path    {u_store?u_write_path*}
+        second_pass   {u_store?u_context_manager* u_bank_arbiter* u_second_pass*}
+        decoder       {u_bit_decoder* u_store?u_output*}
+    }
 }
 
 proc unit_of_name {name} {

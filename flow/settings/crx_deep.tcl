@@ -50,21 +50,26 @@ set pin_north {west_of u_bank0/u_lower/u_macro}
 set pin_south {gap u_bank4/u_lower/u_macro u_bank4/u_upper/u_macro}
 set pin_east {middle}
 
-# placement density and the spare cells' mix
+# placement density, a site of padding either side of each cell, and the spare cells' mix
 set place_density 0.35
+set place_padding 1
+set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
 
-# nets to this many srams or more (the write bus) get fanout trees before placement
+# nets to this many srams or more (the write bus) get fanout trees before placement, with a
+# repeater on branches longer than this (um), their alike trees' buffers this far apart
 set tree_macro_loads 8
 set tree_repeat_distance 1400.0
 set tree_node_spread 20.0
 
 # Units steered by the data flow for the global placement (x0 y0 x1 y1 in um): the first
 # pass by the west ports, the write path, context manager, arbiter and second pass at the
-# centre among the banks, the decoders and output by the east ports, and the host by its
-# pins in the north-west
-set unit_regions {first_pass 1080 700 1950 2300 write_path 1800 700 2400 2300 second_pass 2300 700 2950 2300 decoder 2850 1150 3580 1800 host 560 1900 1300 2390}
-set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
-set place_padding 1
+# centre among the banks, the decoders and output by the east ports. The AHB slave stands
+# by its pins in the north-west, but the host's registers and FIFOs, whose clk_core
+# registers there drew the whole clk_core tree out to them, stand north of the centre. The
+# divider and reset synchronizers stand by the clock gates, which the south ports would
+# otherwise pull towards the south edge, out of the trees' reach.
+set unit_patterns {bus u_host?u_slave* registers u_host?u_registers* registers u_host?u_request_fifo* registers u_host?u_response_fifo* registers u_host?u_core_reset_sync* clocking u_clocking* first_pass g_channel* first_pass u_ingress* write_path u_store?u_write_path* second_pass u_store?u_context_manager* second_pass u_bank_arbiter* second_pass u_second_pass* decoder u_bit_decoder* decoder u_store?u_output*}
+set unit_regions {first_pass 1080 700 1950 2300 write_path 1800 700 2400 2300 second_pass 2300 700 2950 2300 decoder 2900 1150 3580 1800 bus 560 1900 1300 2390 registers 1500 1700 2300 2300 clocking 2150 1300 2500 1600}
 
 # clock gates at the band's centre, above the south row's middle gap that clk_core runs up
 set clock_gate_gap {u_bank4/u_lower/u_macro u_bank4/u_upper/u_macro}
@@ -94,3 +99,8 @@ set clock_leaf_slew 0.2
 # hold repair leaves paths this much setup slack, so that its delay goes on the short
 # paths' own branches
 set hold_setup_margin 0.5
+
+# Global routing keeps a tenth of met3 and met4 in reserve, where crx keeps 0.15. At 0.15
+# the trials left 4 to 14 gcell edges one track over, each where two units' regions meet,
+# and detailed routing of such a trial was clean.
+set route_upper_reserve 0.10
