@@ -28,9 +28,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Global routing keeps the kit's usual reserve for pin access on met1 and met2 and a
-# smaller one on met3 and met4, which cells' pins seldom reach.
+# smaller one on met3 and met4, which cells' pins seldom reach; the settings may give
+# another for met3 and met4 (route_upper_reserve).
+set upper_reserve 0.15
+if {[info exists route_upper_reserve]} {
+    set upper_reserve $route_upper_reserve
+}
 set_global_routing_layer_adjustment met1-met2 0.2
-set_global_routing_layer_adjustment met3-met4 0.15
+set_global_routing_layer_adjustment met3-met4 $upper_reserve
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

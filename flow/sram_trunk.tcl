@@ -3,9 +3,10 @@
 # sram_cluster_span um, each driven by the last inverter of its own trunk. The clusters
 # fall into sram_zones columns by rows of the core, and each zone has a hub, reached from
 # the root by a trunk of its own. A trunk has an inverter beside its driver and then one
-# every sram_trunk_step um or less, an even count in all, and runs north or south first
-# and then east or west, or the other way round where fewer of its inverters then fall on
-# macros. The clusters that arrive early get delay cells at the start of their trunks.
+# every sram_trunk_step um or less, an even count in all, and runs east or west first and
+# then north or south, or the other way round where fewer of its inverters then fall on
+# macros. Both trunks north of the root once ran up one column, where global routing left
+# a gcell edge one track over. The clusters that arrive early get delay cells at the start of their trunks.
 # The tree builder had made each zone's tree two to four levels deep, which put the bank
 # pairs at the rows' ends 0.6 ns behind the pair at the rows' middle.
 
@@ -86,7 +87,7 @@ proc trunk {input_net x0 y0 x1 y1} {
         lappend distances [expr {$index * $length / $segments}]
     }
     set best ""
-    foreach upright {1 0} {
+    foreach upright {0 1} {
         set points [l_points $x0 $y0 $x1 $y1 $upright $distances]
         set covered 0
         foreach {x y} $points {
