@@ -17,9 +17,6 @@ export FUNC_SDC := constraints/crx_func.sdc
 export SHIFT_SDC := constraints/crx_shift.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-# configuration defines of the RTL: none for crx, CRX_DEEP for crx_deep
-export RTL_DEFINES ?=
-
 # Speed grades. The layout is made for 100 MHz and signed off at 80 and 100 MHz. The
 # constraints take the grade from CRX_GRADE. Synthesis takes SYNTH_GRADE, which its hash
 # holds, and the layout stages always take LAYOUT_GRADE, since their hashes do not hold
