@@ -1,0 +1,322 @@
+  // packets of a case placed again on other channels and at other times, for runs that need the store's depth
+
+  localparam int SOURCE_DEPTH = 8;
+  localparam int POOL_DEPTH = 65536;
+  localparam int PLACE_DEPTH = 160;
+
+  // pages that the pressure case holds or reserves at its peak: the longest packet and a 4-page one
+  localparam int PRESSURE_CASE_PAGES = 62;
+
+  // the bench's own reason code for a hit that must be refused
+  localparam int REASON_REFUSED = 5;
+
+  // A source keeps this many samples before its preamble and after its last sample. The first pass's frequency
+  // mean spans 128 samples, which the preamble and access address cover five times over.
+  localparam int LEAD_SAMPLES = 32;
+  localparam int TRAIL_SAMPLES = 16;
+
+  // a packet that must be refused is sent only this far past its access address
+  localparam int REFUSED_SAMPLES = 400;
+
+  // every phase of a placed packet may be turned by a multiple of 16, which turns the 4-bit cut samples whole
+  localparam int TURN_STEP = 16;
+
+  logic [7:0]  pool [POOL_DEPTH];
+  int          pool_length;
+  int          source_count;
+  int          source_first [SOURCE_DEPTH];
+  int          source_samples [SOURCE_DEPTH];
+  int          source_tolerance [SOURCE_DEPTH];
+  int          source_span [SOURCE_DEPTH];
+  int          source_length [SOURCE_DEPTH];
+  logic [31:0] source_record [SOURCE_DEPTH][MAX_RECORD_WORDS];
+  logic [31:0] source_settings [SOURCE_DEPTH][4];
+
+  int place_count;
+  int place_source [PLACE_DEPTH];
+  int place_channel [PLACE_DEPTH];
+  int place_start [PLACE_DEPTH];
+  int place_turn [PLACE_DEPTH];
+  int place_samples [PLACE_DEPTH];
+  bit place_record [PLACE_DEPTH];
+
+  function automatic int source_words(int source);
+    return (source_span[source] + 1) / 8;
+  endfunction
+
+  function automatic int source_pages(int source);
+    return (source_words(source) + PAGE_WORDS - 1) / PAGE_WORDS;
+  endfunction
+
+  // the record of a loaded case on channel, at scheme ci with payload_length octets, and its samples
+  function automatic int take_source(int channel, int ci, int payload_length);
+    int n;
+    int source;
+    int count;
+    logic [31:0] first;
+    n = -1;
+    for (int m = 0; m < entry_count && n < 0; m++)
+      if (entry_kind[m] == 1 && int'(entry_channel[m]) == channel && entry_export[m] < 0 && !entry_flags[m][0] &&
+          int'(expected[entry_body[m]][23:22]) == ci && int'(expected[entry_body[m]][8:0]) == payload_length + 2)
+        n = m;
+    if (n < 0 || source_count == SOURCE_DEPTH || entry_length[n] > MAX_RECORD_WORDS)
+      bench_fail($sformatf("case %s has no usable packet of %0d octets at CI %0d on channel %0d", case_name,
+                           payload_length, ci, channel));
+    source = source_count;
+    source_count++;
+    source_tolerance[source] = entry_tolerance[n];
+    source_span[source] = timebase_distance(entry_end[n], entry_start[n]);
+    source_length[source] = entry_length[n];
+    for (int i = 0; i < entry_length[n]; i++)
+      source_record[source][i] = expected[entry_body[n] + i];
+    for (int k = 0; k < 4; k++)
+      source_settings[source][k] = register_reset(12'h100 + 12'(16 * channel + 4 * k));
+    for (int i = 0; i < config_length; i++)
+      if (config_words[i][43:32] >= 12'h100 + 12'(16 * channel) && config_words[i][43:32] < 12'h110 + 12'(16 * channel))
+        source_settings[source][config_words[i][35:34]] = config_words[i][31:0];
+
+    first = entry_start[n] - PREFIX_SAMPLES - LEAD_SAMPLES;
+    count = PREFIX_SAMPLES + LEAD_SAMPLES + source_span[source] + 1 + TRAIL_SAMPLES;
+    if (pool_length + count > POOL_DEPTH)
+      bench_fail("sample pool full");
+    source_first[source] = pool_length;
+    source_samples[source] = count;
+    for (int i = 0; i < stimulus_length; i++)
+      if (stimulus[i][63:60] == 4'h0 && int'(stimulus[i][42:40]) == channel) begin
+        int offset;
+        offset = timebase_distance(stimulus[i][31:0], first);
+        if (offset >= 0 && offset < count) begin
+          if (offset != pool_length - source_first[source])
+            bench_fail("the samples of a source packet are not consecutive");
+          pool[pool_length] = stimulus[i][39:32];
+          pool_length++;
+        end
+      end
+    if (pool_length - source_first[source] != count)
+      bench_fail("a source packet lacks samples");
+    return source;
+  endfunction
+
+  // The excerpt of source on channel from sample period start. A placement that must be refused is cut short,
+  // so that it is closed and counted as a hit if it is taken after all.
+  function automatic void place(int source, int channel, int start, int turn, bit record);
+    if (place_count == PLACE_DEPTH)
+      bench_fail("too many placements");
+    for (int p = 0; p < place_count; p++)
+      if (place_channel[p] == channel && start < place_end(p))
+        bench_fail("placements of one channel overlap or go back in time");
+    place_source[place_count] = source;
+    place_channel[place_count] = channel;
+    place_start[place_count] = start;
+    place_turn[place_count] = turn;
+    place_samples[place_count] = source_samples[source];
+    if (!record && place_samples[place_count] > LEAD_SAMPLES + PREFIX_SAMPLES + REFUSED_SAMPLES)
+      place_samples[place_count] = LEAD_SAMPLES + PREFIX_SAMPLES + REFUSED_SAMPLES;
+    place_record[place_count] = record;
+    place_count++;
+  endfunction
+
+  function automatic int place_end(int p);
+    return place_start[p] + place_samples[p];
+  endfunction
+
+  // the period at which the preamble of placement p ends, near its hit
+  function automatic int place_hit(int p);
+    return place_start[p] + LEAD_SAMPLES + PREFIX_SAMPLES;
+  endfunction
+
+  function automatic void expect_words(ref int index, input logic [31:0] word);
+    if (index == EXPECTED_DEPTH)
+      bench_fail("expected table full");
+    expected[index] = word;
+    index++;
+  endfunction
+
+  // the placements as a case: stimulus at the west port's full rate, one sample period after another, the
+  // settings of each channel, and the expected records and counters
+  function automatic void compose_case(string name, logic [31:0] base);
+    int next [8];
+    int periods;
+    int index;
+    int hits;
+    int refused;
+    case_name = name;
+    periods = 0;
+    for (int p = 0; p < place_count; p++)
+      if (place_end(p) > periods)
+        periods = place_end(p);
+
+    // the placements of a channel are in time order
+    for (int c = 0; c < 8; c++) begin
+      next[c] = 0;
+      while (next[c] < place_count && place_channel[next[c]] != c)
+        next[c]++;
+    end
+    stimulus_length = 0;
+    for (int t = 0; t < periods; t++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        int p;
+        p = next[c];
+        if (p < place_count && t >= place_end(p)) begin
+          p++;
+          while (p < place_count && place_channel[p] != c)
+            p++;
+          next[c] = p;
+        end
+        if (p < place_count && t >= place_start[p]) begin
+          logic [7:0] phase;
+          if (stimulus_length == STIMULUS_DEPTH - 1)
+            bench_fail("stimulus table full");
+          phase = pool[source_first[place_source[p]] + t - place_start[p]] + 8'(TURN_STEP * place_turn[p]);
+          stimulus[stimulus_length] = {4'h0, 16'h0, 1'b0, 3'(c), phase, base + 32'(t)};
+          stimulus_length++;
+        end
+      end
+    stimulus[stimulus_length] = {4'hF, 16'(END_IDLE_CYCLES), 44'h0};
+
+    config_length = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int p = 0; p < place_count; p++)
+        if (place_channel[p] == c) begin
+          for (int k = 0; k < 4; k++)
+            config_words[config_length + k] = {20'h0, 12'h100 + 12'(16 * c + 4 * k), source_settings[place_source[p]][k]};
+          config_length += 4;
+          break;
+        end
+    config_words[config_length] = {20'h0, 12'h00C, 32'd56};
+    config_words[config_length + 1] = {20'h0, 12'h004, register_mask(12'h004)};
+    config_words[config_length + 2] = {32'hFFFF_FFFF, 32'h0};
+
+    index = 0;
+    hits = 0;
+    refused = 0;
+    for (int p = 0; p < place_count; p++) begin
+      int source;
+      logic [31:0] start;
+      logic [31:0] head;
+      source = place_source[p];
+      start = base + 32'(place_hit(p));
+      head = {4'(place_record[p] ? 1 : 3), 4'h0, 4'(source_tolerance[source]), 1'b0, 3'(place_channel[p]),
+              8'(place_record[p] ? 0 : REASON_REFUSED), 8'(source_record[source][0][23:22])};
+      expect_words(index, head);
+      expect_words(index, place_record[p] ? source_length[source] : 0);
+      expect_words(index, start);
+      expect_words(index, start + 32'(source_span[source]));
+      if (place_record[p]) begin
+        logic [31:0] word;
+        for (int i = 0; i < source_length[source]; i++) begin
+          word = source_record[source][i];
+          if (i == 0)
+            word[26:24] = 3'(place_channel[p]);
+          if (i == 1)
+            word = start;
+          if (i == 2)
+            word[23:16] = word[23:16] + 8'(TURN_STEP * place_turn[p]);
+          expect_words(index, word);
+        end
+        hits++;
+      end else begin
+        refused++;
+      end
+    end
+    expect_words(index, {4'h5, 28'h0});
+    expect_words(index, 10);
+    expect_words(index, 0);
+    expect_words(index, 0);
+    for (int value = 0; value < 5; value++) begin
+      int count;
+      count = value == 0 || value == 3 ? hits : value == 1 ? refused : 0;
+      expect_words(index, count);
+      expect_words(index, count);
+    end
+    expect_words(index, {4'hF, 28'h0});
+    expect_words(index, 0);
+    expect_words(index, 0);
+    expect_words(index, 0);
+    parse_case();
+  endfunction
+
+  task automatic read_counters(output logic [31:0] value [5]);
+    for (int c = 0; c < 5; c++)
+      register_read(12'h010 + 12'(4 * c), value[c]);
+  endtask
+
+  task automatic expect_counters(string when, int hits, int refused, int closed, int records);
+    logic [31:0] value [5];
+    read_counters(value);
+    $display("counters %s: hits %0d refused %0d closed %0d records %0d crc_fails %0d", when, value[0], value[1],
+             value[2], value[3], value[4]);
+    if (value[0] != 32'(hits) || value[1] != 32'(refused) || value[2] != 32'(closed) || value[3] != 32'(records) ||
+        value[4] != 0)
+      bench_fail($sformatf("counters %s, expected hits %0d refused %0d closed %0d records %0d crc_fails 0", when, hits,
+                           refused, closed, records));
+  endtask
+
+  // The store fills from reset with record_ready low, so that no page is released. Packets are placed one after
+  // another, each hit after the previous packet's header result, and take their pages in order from the free
+  // list. The pages and contexts run out together, and the next hits are refused.
+  task automatic test_store_fill();
+    int first;
+    int second;
+    int pair;
+    int single;
+    int pairs_low;
+    int pairs_high;
+    int singles;
+    int start;
+    load_case("workload");
+    source_count = 0;
+    pool_length = 0;
+    first = take_source(0, 1, 33);
+    second = take_source(0, 0, 5);
+    pair = take_source(0, 0, 0);
+    single = take_source(0, 1, 0);
+
+    // the last pair of the first run takes pages PAGES/2 - 1 and PAGES/2, the halves' boundary in crx_deep
+    // 3 + 2 (low + high) + 3 + singles pages in 2 + low + high + singles contexts
+    pairs_low = PAGES / 4 - 1;
+    pairs_high = PACKET_PAGES - CONTEXTS - 4 - pairs_low;
+    singles = CONTEXTS - 2 - pairs_low - pairs_high;
+    if (source_pages(first) != 3 || source_pages(second) != 3 || source_pages(pair) != 2 || source_pages(single) != 1 ||
+        singles < 1 || 6 + 2 * (pairs_low + pairs_high) + singles != PACKET_PAGES ||
+        source_pages(first) + 2 * (pairs_low - 1) != PAGES / 2 - 1 || source_length[first] <= 8)
+      bench_fail("the fill does not match the store's depth");
+    $display("store fill: %0d pages, %0d contexts: 3 + %0d x 2 + 3 + %0d x 2 + %0d x 1 pages", PACKET_PAGES, CONTEXTS,
+             pairs_low, pairs_high, singles);
+
+    place_count = 0;
+    start = 0;
+    for (int k = 0; k < CONTEXTS + 3; k++) begin
+      int source;
+      source = k == 0 ? first : k <= pairs_low ? pair : k == pairs_low + 1 ? second :
+               k <= pairs_low + 1 + pairs_high ? pair : single;
+      place(source, k % CHANNELS, start, k % 15, k < CONTEXTS);
+      start = place_end(place_count - 1);
+    end
+    compose_case("store_fill", 32'h0700_0000);
+    watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
+    write_config();
+    check_status(2'b00, 2'b10);
+
+    // the first record is longer than the output queue, so it holds its record page, and the second full run
+    // takes the other
+    ready_mode = 2;
+    replay_begin();
+    player_start();
+
+    // one page and one context are left before the last hit that is taken
+    while (player_active && player_index < stimulus_length &&
+           timebase_distance(stimulus[player_index][31:0], 32'h0700_0000 + 32'(place_start[CONTEXTS - 1])) < 0)
+      core_cycles(32);
+    check_status(2'b00, 2'b10);
+    wait_player_end();
+    core_cycles(2000);
+    expect_counters("with every page held", CONTEXTS, 3, 0, 0);
+    check_status(2'b10, 2'b10);
+    ready_mode = 0;
+    replay_wait(400000);
+    core_cycles(2000);
+    expect_counters("after the records", CONTEXTS, 3, 0, CONTEXTS);
+    check_status(2'b00, 2'b11);
+    clear_counters();
+  endtask
