@@ -1,5 +1,6 @@
   // packets of a case placed again on other channels and at other times, for runs that need the store's depth
 
+  localparam int LONGEST_PAGES = (MAX_WORDS + PAGE_WORDS - 1) / PAGE_WORDS;
   localparam int SOURCE_DEPTH = 8;
   localparam int POOL_DEPTH = 65536;
   localparam int PLACE_DEPTH = 160;
@@ -319,4 +320,48 @@
     expect_counters("after the records", CONTEXTS, 3, 0, CONTEXTS);
     check_status(2'b00, 2'b11);
     clear_counters();
+  endtask
+
+  // Two longest S=8 packets on two channels, the second hit after the first one's header result, with a packet
+  // on a third channel that holds the pages left beside one longest packet until after the second hit
+  task automatic test_two_longest();
+    int longest;
+    int filler;
+    int left;
+    bit second_kept;
+    int second;
+    clear_counters();
+    load_case("workload");
+    source_count = 0;
+    pool_length = 0;
+    longest = take_source(3, 0, 255);
+    filler = take_source(3, 0, 9);
+    left = PACKET_PAGES - LONGEST_PAGES - source_pages(filler);
+    if (source_pages(longest) != LONGEST_PAGES || (left > 0 && left < LONGEST_PAGES))
+      bench_fail("the store's depth gives the second longest packet no certain outcome");
+    second_kept = left > 0;
+    $display("two longest packets: %0d pages unreserved at the second hit, second packet %0s", left,
+             second_kept ? "kept" : "refused");
+
+    place_count = 0;
+    place(longest, 0, 0, 0, 1);
+    place(filler, 2, 300, 3, 1);
+    place(longest, 4, 1730, 8, second_kept);
+    second = 2;
+    compose_case("two_longest", 32'h0800_0000);
+    watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
+    write_config();
+    replay_begin();
+    player_start();
+
+    // between the second hit and the filler's release, the store is full in crx
+    while (player_active && player_index < stimulus_length &&
+           timebase_distance(stimulus[player_index][31:0], 32'h0800_0000 + 32'(place_hit(second) + 50)) < 0)
+      core_cycles(32);
+    check_status(second_kept ? 2'b00 : 2'b10, 2'b10);
+    wait_player_end();
+    replay_wait(400000);
+    core_cycles(2000);
+    expect_counters("after two longest packets", 2 + int'(second_kept), int'(!second_kept), 0, 2 + int'(second_kept));
+    check_status(2'b00, 2'b11);
   endtask
