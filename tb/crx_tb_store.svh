@@ -8,6 +8,12 @@
   // pages that the pressure case holds or reserves at its peak: the longest packet and a 4-page one
   localparam int PRESSURE_CASE_PAGES = 62;
 
+  // pages that the air_rate case holds at once at most, the model's page count for it
+  localparam int AIR_RATE_CASE_PAGES = 9;
+
+  // samples of each longest packet beside the air_rate case that wait for the end of the case
+  localparam int LONGEST_PAIR_TAIL = 100;
+
   // the bench's own reason code for a hit that must be refused
   localparam int REASON_REFUSED = 5;
 
@@ -32,6 +38,13 @@
   int          source_length [SOURCE_DEPTH];
   logic [31:0] source_record [SOURCE_DEPTH][MAX_RECORD_WORDS];
   logic [31:0] source_settings [SOURCE_DEPTH][4];
+
+  // background packets, sent in the west port's idle slots beside a case
+  localparam int BACKGROUND_DEPTH = 131072;
+  logic [63:0] background [BACKGROUND_DEPTH];
+  int          background_length;
+  int          background_index;
+  int          background_hold;
 
   int place_count;
   int place_source [PLACE_DEPTH];
@@ -133,15 +146,12 @@
     index++;
   endfunction
 
-  // the placements as a case: stimulus at the west port's full rate, one sample period after another, the
-  // settings of each channel, and the expected records and counters
-  function automatic void compose_case(string name, logic [31:0] base);
+  // the placements' samples at the west port's full rate, one sample period after another, in the stimulus or
+  // in the background
+  function automatic void compose_samples(logic [31:0] base, bit to_background, int hold_period);
     int next [8];
     int periods;
-    int index;
-    int hits;
-    int refused;
-    case_name = name;
+    int length;
     periods = 0;
     for (int p = 0; p < place_count; p++)
       if (place_end(p) > periods)
@@ -153,8 +163,10 @@
       while (next[c] < place_count && place_channel[next[c]] != c)
         next[c]++;
     end
-    stimulus_length = 0;
-    for (int t = 0; t < periods; t++)
+    length = 0;
+    for (int t = 0; t < periods; t++) begin
+      if (t == hold_period)
+        background_hold = length;
       for (int c = 0; c < CHANNELS; c++) begin
         int p;
         p = next[c];
@@ -165,17 +177,30 @@
           next[c] = p;
         end
         if (p < place_count && t >= place_start[p]) begin
+          logic [63:0] entry;
           logic [7:0] phase;
-          if (stimulus_length == STIMULUS_DEPTH - 1)
+          if (length == (to_background ? BACKGROUND_DEPTH : STIMULUS_DEPTH - 1))
             bench_fail("stimulus table full");
           phase = pool[source_first[place_source[p]] + t - place_start[p]] + 8'(TURN_STEP * place_turn[p]);
-          stimulus[stimulus_length] = {4'h0, 16'h0, 1'b0, 3'(c), phase, base + 32'(t)};
-          stimulus_length++;
+          entry = {4'h0, 16'h0, 1'b0, 3'(c), phase, base + 32'(t)};
+          if (to_background)
+            background[length] = entry;
+          else
+            stimulus[length] = entry;
+          length++;
         end
       end
-    stimulus[stimulus_length] = {4'hF, 16'(END_IDLE_CYCLES), 44'h0};
+    end
+    if (to_background) begin
+      background_length = length;
+    end else begin
+      stimulus_length = length;
+      stimulus[length] = {4'hF, 16'(END_IDLE_CYCLES), 44'h0};
+    end
+  endfunction
 
-    config_length = 0;
+  // register writes that give each placement's channel its source's settings
+  function automatic void compose_settings();
     for (int c = 0; c < CHANNELS; c++)
       for (int p = 0; p < place_count; p++)
         if (place_channel[p] == c) begin
@@ -184,11 +209,10 @@
           config_length += 4;
           break;
         end
-    config_words[config_length] = {20'h0, 12'h00C, 32'd56};
-    config_words[config_length + 1] = {20'h0, 12'h004, register_mask(12'h004)};
-    config_words[config_length + 2] = {32'hFFFF_FFFF, 32'h0};
+  endfunction
 
-    index = 0;
+  // an entry for each placement from expected[index] on, and the hits and refusals they give
+  function automatic void compose_entries(ref int index, input logic [31:0] base, output int hits, output int refused);
     hits = 0;
     refused = 0;
     for (int p = 0; p < place_count; p++) begin
@@ -220,6 +244,30 @@
         refused++;
       end
     end
+  endfunction
+
+  function automatic void expect_end(ref int index);
+    expect_words(index, {4'hF, 28'h0});
+    expect_words(index, 0);
+    expect_words(index, 0);
+    expect_words(index, 0);
+  endfunction
+
+  // the placements as a case of their own, with its settings and the expected records and counters
+  function automatic void compose_case(string name, logic [31:0] base);
+    int index;
+    int hits;
+    int refused;
+    case_name = name;
+    compose_samples(base, 0, -1);
+    config_length = 0;
+    compose_settings();
+    config_words[config_length] = {20'h0, 12'h00C, 32'd56};
+    config_words[config_length + 1] = {20'h0, 12'h004, register_mask(12'h004)};
+    config_words[config_length + 2] = {32'hFFFF_FFFF, 32'h0};
+
+    index = 0;
+    compose_entries(index, base, hits, refused);
     expect_words(index, {4'h5, 28'h0});
     expect_words(index, 10);
     expect_words(index, 0);
@@ -230,11 +278,49 @@
       expect_words(index, count);
       expect_words(index, count);
     end
-    expect_words(index, {4'hF, 28'h0});
-    expect_words(index, 0);
-    expect_words(index, 0);
-    expect_words(index, 0);
+    expect_end(index);
     parse_case();
+  endfunction
+
+  // The placements as a background to the loaded case, sent in the slots that the case leaves idle, and from
+  // hold_period on only after the case's stimulus has ended. Their channels' settings join the case's, and their
+  // records and counts its expectations.
+  function automatic void compose_background(logic [31:0] base, int hold_period);
+    int index;
+    int hits;
+    int refused;
+    background_hold = 0;
+    compose_samples(base, 1, hold_period);
+    background_index = 0;
+    compose_settings();
+    for (int i = 0; i < config_length; i++)
+      if (config_words[i][43:32] == 12'h004)
+        for (int p = 0; p < place_count; p++)
+          config_words[i][8 + place_channel[p]] = 1'b1;
+    config_words[config_length] = {32'hFFFF_FFFF, 32'h0};
+
+    index = expected_end;
+    compose_entries(index, base, hits, refused);
+    expect_end(index);
+    parse_case();
+    counter_min[0] += hits;
+    counter_max[0] += hits;
+    counter_min[1] += refused;
+    counter_max[1] += refused;
+    counter_min[3] += hits;
+    counter_max[3] += hits;
+  endfunction
+
+  // a background sample for an idle slot of the west port
+  function automatic bit background_slot(output logic [2:0] channel, output logic [7:0] phase,
+                                         output logic [31:0] timebase);
+    if (background_index >= background_length || (background_index >= background_hold && player_active))
+      return 0;
+    channel = background[background_index][42:40];
+    phase = background[background_index][39:32];
+    timebase = background[background_index][31:0];
+    background_index++;
+    return 1;
   endfunction
 
   task automatic read_counters(output logic [31:0] value [5]);
@@ -323,12 +409,11 @@
   endtask
 
   // Two longest S=8 packets on two channels, the second hit after the first one's header result, with a packet
-  // on a third channel that holds the pages left beside one longest packet until after the second hit
+  // on a third channel that holds the pages left beside one longest packet until after the second hit. The
+  // second is refused, and the store is full at its hit.
   task automatic test_two_longest();
     int longest;
     int filler;
-    int left;
-    bit second_kept;
     int second;
     clear_counters();
     load_case("workload");
@@ -336,17 +421,13 @@
     pool_length = 0;
     longest = take_source(3, 0, 255);
     filler = take_source(3, 0, 9);
-    left = PACKET_PAGES - LONGEST_PAGES - source_pages(filler);
-    if (source_pages(longest) != LONGEST_PAGES || (left > 0 && left < LONGEST_PAGES))
-      bench_fail("the store's depth gives the second longest packet no certain outcome");
-    second_kept = left > 0;
-    $display("two longest packets: %0d pages unreserved at the second hit, second packet %0s", left,
-             second_kept ? "kept" : "refused");
+    if (source_pages(longest) != LONGEST_PAGES || PACKET_PAGES - LONGEST_PAGES - source_pages(filler) > 0)
+      bench_fail("the store's depth leaves the second longest packet pages");
 
     place_count = 0;
     place(longest, 0, 0, 0, 1);
     place(filler, 2, 300, 3, 1);
-    place(longest, 4, 1730, 8, second_kept);
+    place(longest, 4, 1730, 8, 0);
     second = 2;
     compose_case("two_longest", 32'h0800_0000);
     watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
@@ -354,14 +435,36 @@
     replay_begin();
     player_start();
 
-    // between the second hit and the filler's release, the store is full in crx
+    // the filler's record leaves after its last sample, well after the second hit
     while (player_active && player_index < stimulus_length &&
            timebase_distance(stimulus[player_index][31:0], 32'h0800_0000 + 32'(place_hit(second) + 50)) < 0)
       core_cycles(32);
-    check_status(second_kept ? 2'b00 : 2'b10, 2'b10);
+    check_status(2'b10, 2'b10);
     wait_player_end();
     replay_wait(400000);
     core_cycles(2000);
-    expect_counters("after two longest packets", 2 + int'(second_kept), int'(!second_kept), 0, 2 + int'(second_kept));
+    expect_counters("after two longest packets", 2, 1, 0, 2);
     check_status(2'b00, 2'b11);
   endtask
+
+  // Two longest S=8 packets overlapping on the last two channels, for the idle slots of the air_rate case, which
+  // needs few enough pages beside them. Their last samples wait for the end of the case, so that their full runs
+  // follow the case's records.
+  task automatic take_longest_pair();
+    int longest;
+    if (CHANNELS < 6)
+      bench_fail("no two channels left beside the case's four");
+    load_case("workload");
+    source_count = 0;
+    pool_length = 0;
+    longest = take_source(3, 0, 255);
+    place_count = 0;
+    place(longest, CHANNELS - 2, 0, 5, 1);
+    place(longest, CHANNELS - 1, 300, 11, 1);
+  endtask
+
+  function automatic void add_longest_pair();
+    compose_background(32'h0900_0000, place_end(0) - LONGEST_PAIR_TAIL);
+    $display("two longest packets on channels %0d and %0d beside the case, %0d samples", CHANNELS - 2, CHANNELS - 1,
+             background_length);
+  endfunction
