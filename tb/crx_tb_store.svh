@@ -14,7 +14,8 @@
   // samples of each longest packet beside the air_rate case that wait for the end of the case
   localparam int LONGEST_PAIR_TAIL = 100;
 
-  // the bench's own reason code for a hit that must be refused
+  // reason codes of packets without a record: the model's for a truncated one, the bench's own for a refused one
+  localparam int REASON_TRUNCATED = 4;
   localparam int REASON_REFUSED = 5;
 
   // A source keeps this many samples before its preamble and after its last sample. The first pass's frequency
@@ -53,6 +54,7 @@
   int place_turn [PLACE_DEPTH];
   int place_samples [PLACE_DEPTH];
   bit place_record [PLACE_DEPTH];
+  bit place_closed [PLACE_DEPTH];
 
   function automatic int source_words(int source);
     return (source_span[source] + 1) / 8;
@@ -127,7 +129,16 @@
     if (!record && place_samples[place_count] > LEAD_SAMPLES + PREFIX_SAMPLES + REFUSED_SAMPLES)
       place_samples[place_count] = LEAD_SAMPLES + PREFIX_SAMPLES + REFUSED_SAMPLES;
     place_record[place_count] = record;
+    place_closed[place_count] = 0;
     place_count++;
+  endfunction
+
+  // a packet sent up to coded bit samples / 8 and followed at once by the next packet of its channel, which
+  // ends its storing, so that it is closed as truncated
+  function automatic void place_cut(int source, int channel, int start, int turn, int samples);
+    place(source, channel, start, turn, 0);
+    place_samples[place_count - 1] = LEAD_SAMPLES + PREFIX_SAMPLES + samples;
+    place_closed[place_count - 1] = 1;
   endfunction
 
   function automatic int place_end(int p);
@@ -212,9 +223,11 @@
   endfunction
 
   // an entry for each placement from expected[index] on, and the hits and refusals they give
-  function automatic void compose_entries(ref int index, input logic [31:0] base, output int hits, output int refused);
+  function automatic void compose_entries(ref int index, input logic [31:0] base, output int hits, output int refused,
+                                         output int closed);
     hits = 0;
     refused = 0;
+    closed = 0;
     for (int p = 0; p < place_count; p++) begin
       int source;
       logic [31:0] start;
@@ -222,7 +235,8 @@
       source = place_source[p];
       start = base + 32'(place_hit(p));
       head = {4'(place_record[p] ? 1 : 3), 4'h0, 4'(source_tolerance[source]), 1'b0, 3'(place_channel[p]),
-              8'(place_record[p] ? 0 : REASON_REFUSED), 8'(source_record[source][0][23:22])};
+              8'(place_record[p] ? 0 : place_closed[p] ? REASON_TRUNCATED : REASON_REFUSED),
+              8'(source_record[source][0][23:22])};
       expect_words(index, head);
       expect_words(index, place_record[p] ? source_length[source] : 0);
       expect_words(index, start);
@@ -240,6 +254,9 @@
           expect_words(index, word);
         end
         hits++;
+      end else if (place_closed[p]) begin
+        hits++;
+        closed++;
       end else begin
         refused++;
       end
@@ -258,6 +275,7 @@
     int index;
     int hits;
     int refused;
+    int closed;
     case_name = name;
     compose_samples(base, 0, -1);
     config_length = 0;
@@ -267,14 +285,14 @@
     config_words[config_length + 2] = {32'hFFFF_FFFF, 32'h0};
 
     index = 0;
-    compose_entries(index, base, hits, refused);
+    compose_entries(index, base, hits, refused, closed);
     expect_words(index, {4'h5, 28'h0});
     expect_words(index, 10);
     expect_words(index, 0);
     expect_words(index, 0);
     for (int value = 0; value < 5; value++) begin
       int count;
-      count = value == 0 || value == 3 ? hits : value == 1 ? refused : 0;
+      count = value == 0 ? hits : value == 1 ? refused : value == 2 ? closed : value == 3 ? hits - closed : 0;
       expect_words(index, count);
       expect_words(index, count);
     end
@@ -289,6 +307,7 @@
     int index;
     int hits;
     int refused;
+    int closed;
     background_hold = 0;
     compose_samples(base, 1, hold_period);
     background_index = 0;
@@ -300,15 +319,17 @@
     config_words[config_length] = {32'hFFFF_FFFF, 32'h0};
 
     index = expected_end;
-    compose_entries(index, base, hits, refused);
+    compose_entries(index, base, hits, refused, closed);
     expect_end(index);
     parse_case();
     counter_min[0] += hits;
     counter_max[0] += hits;
     counter_min[1] += refused;
     counter_max[1] += refused;
-    counter_min[3] += hits;
-    counter_max[3] += hits;
+    counter_min[2] += closed;
+    counter_max[2] += closed;
+    counter_min[3] += hits - closed;
+    counter_max[3] += hits - closed;
   endfunction
 
   // a background sample for an idle slot of the west port
@@ -339,71 +360,89 @@
                            refused, closed, records));
   endtask
 
-  // The store fills from reset with record_ready low, so that no page is released. Packets are placed one after
-  // another, each hit after the previous packet's header result, and take their pages in order from the free
-  // list. The pages and contexts run out together, and the next hits are refused.
+  // The store fills from reset with record_ready low, so that no page is released after the first packet's.
+  // Packets are placed one after another, each hit after the previous packet's header result, and take their
+  // pages in order from the free list. The last six come together on all channels, so that every one takes its
+  // reserved pages with none unreserved. Pages and contexts then run out together, and the next hits are refused.
   task automatic test_store_fill();
-    int first;
-    int second;
+    int released;
+    int three;
     int pair;
     int single;
-    int pairs_low;
-    int pairs_high;
+    int pairs;
     int singles;
+    int group;
     int start;
     load_case("workload");
     source_count = 0;
     pool_length = 0;
-    first = take_source(0, 1, 33);
-    second = take_source(0, 0, 5);
+    three = take_source(0, 1, 33);
     pair = take_source(0, 0, 0);
     single = take_source(0, 1, 0);
 
-    // the last pair of the first run takes pages PAGES/2 - 1 and PAGES/2, the halves' boundary in crx_deep
-    // 3 + 2 (low + high) + 3 + singles pages in 2 + low + high + singles contexts
-    pairs_low = PAGES / 4 - 1;
-    pairs_high = PACKET_PAGES - CONTEXTS - 4 - pairs_low;
-    singles = CONTEXTS - 2 - pairs_low - pairs_high;
-    if (source_pages(first) != 3 || source_pages(second) != 3 || source_pages(pair) != 2 || source_pages(single) != 1 ||
-        singles < 1 || 6 + 2 * (pairs_low + pairs_high) + singles != PACKET_PAGES ||
-        source_pages(first) + 2 * (pairs_low - 1) != PAGES / 2 - 1 || source_length[first] <= 8)
+    // 3 + 2 pairs + singles + 6 x 3 pages in 1 + pairs + singles + 6 contexts, the pairs on odd pages, so that
+    // one takes pages PAGES/2 - 1 and PAGES/2, the halves' boundary in crx_deep
+    pairs = PACKET_PAGES - CONTEXTS - 14;
+    singles = CONTEXTS - 7 - pairs;
+    if (source_pages(three) != 3 || source_pages(pair) != 2 || source_pages(single) != 1 || singles < 0 ||
+        3 + 2 * pairs + singles + 18 != PACKET_PAGES || 2 * pairs < PAGES / 2 || source_length[three] <= 8)
       bench_fail("the fill does not match the store's depth");
-    $display("store fill: %0d pages, %0d contexts: 3 + %0d x 2 + 3 + %0d x 2 + %0d x 1 pages", PACKET_PAGES, CONTEXTS,
-             pairs_low, pairs_high, singles);
+    $display("store fill: %0d pages, %0d contexts: 3 + %0d x 2 + %0d x 1 + 6 x 3 pages", PACKET_PAGES, CONTEXTS,
+             pairs, singles);
 
+    // Two packets cut one word apart after their header runs, and one whole, are released before the rest
+    // comes, with 2 pages each, so that the pairs stay on odd pages. A truncated packet holds an odd or even
+    // count of words, where a whole one always holds an even count.
     place_count = 0;
-    start = 0;
-    for (int k = 0; k < CONTEXTS + 3; k++) begin
-      int source;
-      source = k == 0 ? first : k <= pairs_low ? pair : k == pairs_low + 1 ? second :
-               k <= pairs_low + 1 + pairs_high ? pair : single;
-      place(source, k % CHANNELS, start, k % 15, k < CONTEXTS);
+    place_cut(three, 0, 0, 7, 320);
+    place_cut(three, 0, place_end(0), 9, 328);
+    place(pair, 0, place_end(1), 0, 1);
+    released = place_end(2);
+    start = released;
+    for (int k = 1; k <= 1 + pairs + singles; k++) begin
+      place(k == 1 ? three : k <= 1 + pairs ? pair : single, k % CHANNELS, start, k % 15, 1);
       start = place_end(place_count - 1);
     end
+    group = start;
+    for (int c = 0; c < CHANNELS; c++) begin
+      place(three, c, group + 20 * c, c + 3, 1);
+      if (place_end(place_count - 1) > start)
+        start = place_end(place_count - 1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      place(single, k, start, k, 0);
+      start = place_end(place_count - 1);
+    end
+    if (CHANNELS != 6)
+      bench_fail("the fill's last six packets need six channels");
     compose_case("store_fill", 32'h0700_0000);
+
+    // record_ready falls after the first record has left; the next record is longer than the output queue, so
+    // it holds its record page, and the next full run takes the other
+    for (int i = stimulus_length; i >= released; i--)
+      stimulus[i + 1] = stimulus[i];
+    stimulus[released] = {4'h2, 16'd2000, 44'h2};
+    parse_case();
     watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
     write_config();
     check_status(2'b00, 2'b10);
-
-    // the first record is longer than the output queue, so it holds its record page, and the second full run
-    // takes the other
-    ready_mode = 2;
+    ready_mode = 0;
     replay_begin();
     player_start();
 
-    // one page and one context are left before the last hit that is taken
+    // 18 pages and 6 contexts are left before the last six hits
     while (player_active && player_index < stimulus_length &&
-           timebase_distance(stimulus[player_index][31:0], 32'h0700_0000 + 32'(place_start[CONTEXTS - 1])) < 0)
+           timebase_distance(stimulus[player_index][31:0], 32'h0700_0000 + 32'(group)) < 0)
       core_cycles(32);
     check_status(2'b00, 2'b10);
     wait_player_end();
     core_cycles(2000);
-    expect_counters("with every page held", CONTEXTS, 3, 0, 0);
+    expect_counters("with every page held", CONTEXTS + 3, 3, 2, 1);
     check_status(2'b10, 2'b10);
     ready_mode = 0;
     replay_wait(400000);
     core_cycles(2000);
-    expect_counters("after the records", CONTEXTS, 3, 0, CONTEXTS);
+    expect_counters("after the records", CONTEXTS + 3, 3, 2, CONTEXTS + 1);
     check_status(2'b00, 2'b11);
     clear_counters();
   endtask
