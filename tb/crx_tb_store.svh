@@ -14,6 +14,11 @@
   // samples of each longest packet beside the air_rate case that wait for the end of the case
   localparam int LONGEST_PAIR_TAIL = 100;
 
+  // Two longest packets go beside the air_rate case where the store holds both and the case's pages, and into
+  // the overlap run where the second is refused.
+  localparam bit LONGEST_PAIR_BESIDE_AIR_RATE = PACKET_PAGES - 2 * LONGEST_PAGES >= AIR_RATE_CASE_PAGES;
+  localparam bit SECOND_LONGEST_REFUSED = PACKET_PAGES < 2 * LONGEST_PAGES;
+
   // reason codes of packets without a record: the model's for a truncated one, the bench's own for a refused one
   localparam int REASON_TRUNCATED = 4;
   localparam int REASON_REFUSED = 5;
