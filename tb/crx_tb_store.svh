@@ -138,6 +138,13 @@
     place_count++;
   endfunction
 
+  // a packet sent whole, which the run closes by disabling its channel
+  function automatic void place_disabled(int source, int channel, int start, int turn);
+    place(source, channel, start, turn, 1);
+    place_record[place_count - 1] = 0;
+    place_closed[place_count - 1] = 1;
+  endfunction
+
   // a packet sent up to coded bit samples / 8 and followed at once by the next packet of its channel, which
   // ends its storing, so that it is closed as truncated
   function automatic void place_cut(int source, int channel, int start, int turn, int samples);
@@ -365,11 +372,19 @@
                            refused, closed, records));
   endtask
 
+  // wait until the player has sent the samples before timebase
+  task automatic wait_stimulus(logic [31:0] timebase);
+    while (player_active && player_index < stimulus_length &&
+           timebase_distance(stimulus[player_index][31:0], timebase) < 0)
+      core_cycles(4);
+  endtask
+
   // The store fills from reset with record_ready low, so that no page is released after the first packet's.
   // Packets are placed one after another, each hit after the previous packet's header result, and take their
   // pages in order from the free list. The last six come together on all channels, so that every one takes its
   // reserved pages with none unreserved. Pages and contexts then run out together, and the next hits are refused.
   task automatic test_store_fill();
+    int disabled;
     int released;
     int three;
     int pair;
@@ -384,6 +399,7 @@
     three = take_source(0, 1, 33);
     pair = take_source(0, 0, 0);
     single = take_source(0, 1, 0);
+    disabled = take_source(0, 0, 5);
 
     // 3 + 2 pairs + singles + 6 x 3 pages in 1 + pairs + singles + 6 contexts, the pairs on odd pages, so that
     // one takes pages PAGES/2 - 1 and PAGES/2, the halves' boundary in crx_deep
@@ -395,14 +411,16 @@
     $display("store fill: %0d pages, %0d contexts: 3 + %0d x 2 + %0d x 1 + 6 x 3 pages", PACKET_PAGES, CONTEXTS,
              pairs, singles);
 
-    // Two packets cut one word apart after their header runs, and one whole, are released before the rest
-    // comes, with 2 pages each, so that the pairs stay on odd pages. A truncated packet holds an odd or even
-    // count of words, where a whole one always holds an even count.
+    // An S=8 packet whose channel is disabled during its second header run, two packets cut one word apart
+    // after their header runs, and one whole packet are released before the rest comes, with 2 pages each, so
+    // that the pairs stay on odd pages. A truncated packet holds an odd or even count of words, where a whole
+    // one always holds an even count.
     place_count = 0;
-    place_cut(three, 0, 0, 7, 320);
-    place_cut(three, 0, place_end(0), 9, 328);
-    place(pair, 0, place_end(1), 0, 1);
-    released = place_end(2);
+    place_disabled(disabled, CHANNELS - 1, 0, 1);
+    place_cut(three, 0, place_end(0), 7, 320);
+    place_cut(three, 0, place_end(1), 9, 328);
+    place(pair, 0, place_end(2), 0, 1);
+    released = place_end(3);
     start = released;
     for (int k = 1; k <= 1 + pairs + singles; k++) begin
       place(k == 1 ? three : k <= 1 + pairs ? pair : single, k % CHANNELS, start, k % 15, 1);
@@ -435,19 +453,23 @@
     replay_begin();
     player_start();
 
+    // the second header run starts at the 90th word, and the channel's storing ends two cycles after the write
+    wait_stimulus(32'h0700_0000 + 32'(place_hit(0) + 8 * 91));
+    register_write(12'h004, register_model[1] & ~(32'h1 << (8 + CHANNELS - 1)));
+    wait_stimulus(32'h0700_0000 + 32'(place_end(0)));
+    register_write(12'h004, register_model[1] | (32'h1 << (8 + CHANNELS - 1)));
+
     // 18 pages and 6 contexts are left before the last six hits
-    while (player_active && player_index < stimulus_length &&
-           timebase_distance(stimulus[player_index][31:0], 32'h0700_0000 + 32'(group)) < 0)
-      core_cycles(32);
+    wait_stimulus(32'h0700_0000 + 32'(group));
     check_status(2'b00, 2'b10);
     wait_player_end();
     core_cycles(2000);
-    expect_counters("with every page held", CONTEXTS + 3, 3, 2, 1);
+    expect_counters("with every page held", CONTEXTS + 4, 3, 3, 1);
     check_status(2'b10, 2'b10);
     ready_mode = 0;
     replay_wait(400000);
     core_cycles(2000);
-    expect_counters("after the records", CONTEXTS + 3, 3, 2, CONTEXTS + 1);
+    expect_counters("after the records", CONTEXTS + 4, 3, 3, CONTEXTS + 1);
     check_status(2'b00, 2'b11);
     clear_counters();
   endtask
@@ -480,9 +502,7 @@
     player_start();
 
     // the filler's record leaves after its last sample, well after the second hit
-    while (player_active && player_index < stimulus_length &&
-           timebase_distance(stimulus[player_index][31:0], 32'h0800_0000 + 32'(place_hit(second) + 50)) < 0)
-      core_cycles(32);
+    wait_stimulus(32'h0800_0000 + 32'(place_hit(second) + 50));
     check_status(2'b10, 2'b10);
     wait_player_end();
     replay_wait(400000);
