@@ -28,7 +28,7 @@ gatesim-$(word 1,$(subst :, ,$(1))): $(GATESIM_DIR)/crx_$(word 2,$(subst :, ,$(1
 	$$(call require_newer,$(GATESIM_REPORT),run sign-off on this layout first)
 	insertion=$$$$(python3 scripts/clock_means.py --report $(GATESIM_REPORT) --corner $(word 2,$(subst :, ,$(1)))) || exit 1; \
 	echo "neighbours clocked at $$$$insertion"; \
-	tools/simulate crx_tb 1 $(GATESIM_SOURCES) \
+	tools/simulate crx_tb 1 $(addprefix -D,$(RTL_DEFINES)) $(GATESIM_SOURCES) \
 	    $$(call sdf_annotation_at,$(word 3,$(subst :, ,$(1))),crx_tb.dut,$$<,$(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1)))_checks.tsv) \
 	    +test=powerup +period_ns=$(GRADE_PERIOD_NS) $$$$insertion $$(GATESIM_OPTIONS) \
 	    > $(GATESIM_DIR)/powerup_$(word 1,$(subst :, ,$(1))).log 2>&1; status=$$$$?; \

@@ -18,7 +18,7 @@ POWER_BENCH := $(wildcard tb/*.sv tb/*.svh tb/models/*.v) $(wildcard tests/cases
 $(POWER_VCD): $(POWER_INPUT) scripts/power_activity.sv $(POWER_BENCH)
 	@mkdir -p $(@D)
 	rm -f $@ $@.part
-	tools/simulate crx_tb 1 -DFUNCTIONAL -DUNIT_DELAY= $(POWER_SOURCES) +test=workload +period_ns=$(GRADE_PERIOD_NS) \
+	tools/simulate crx_tb 1 -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(POWER_SOURCES) +test=workload +period_ns=$(GRADE_PERIOD_NS) \
 	    +power_vcd=$@.part \
 	    +power_start_ns=$(POWER_START_NS) +power_length_ns=$(POWER_LENGTH_NS) \
 	    > $(POWER_DIR)/simulation.log 2>&1 || { tail -20 $(POWER_DIR)/simulation.log; exit 1; }

@@ -1,5 +1,5 @@
 # SIM compiles and runs a testbench in the simulator (SIM TOP SEED SOURCES PLUSARGS); the
-# caller sets it.
+# caller sets it. RTL_DEFINES names the RTL's configuration defines (CRX_DEEP), none for crx.
 SIM ?=
 PDK_ROOT ?= /opt/pdk
 RTL := ../../rtl
@@ -26,7 +26,7 @@ NETLIST_SOURCES := \
   $(NETLIST) \
   tb_clocking_netlist.sv
 
-DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+DEFINES := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES))
 SEED ?= 1
 PLUSARGS ?=
 

@@ -2,6 +2,7 @@
 # zeros, all ones, and random at seeds 1 to 8. It is built with CRX_TB_POWER_UP, so reset_n
 # and hresetn are low from time 0 and never fall. The sign-off bench runs in Verilator, whose
 # random start this takes. The kit cells that the RTL instantiates come from the kit's models.
+# RTL_DEFINES names the RTL's configuration defines (CRX_DEEP), none for crx.
 VERILATOR ?= verilator
 PDK_ROOT ?= /opt/pdk
 ROOT := $(abspath ../..)
@@ -25,13 +26,18 @@ STARTS := zeros ones $(addprefix random,$(SEEDS))
 # the same warnings and start options as the sign-off bench
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  -DFUNCTIONAL -DUNIT_DELAY= -DCRX_TB_POWER_UP
+  -DFUNCTIONAL -DUNIT_DELAY= -DCRX_TB_POWER_UP $(addprefix -D,$(RTL_DEFINES))
 
-.PHONY: run build
+.PHONY: run build FORCE
 
 build: $(BENCH)
 
-$(BENCH): $(SOURCES) $(wildcard $(ROOT)/tb/*.svh) $(wildcard $(ROOT)/tests/cases/powerup/*.hex)
+# the bench is built again when the defines change
+$(BUILD)/defines: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RTL_DEFINES)' | cmp -s - $@ || echo '$(RTL_DEFINES)' > $@
+
+$(BENCH): $(SOURCES) $(BUILD)/defines $(wildcard $(ROOT)/tb/*.svh) $(wildcard $(ROOT)/tests/cases/powerup/*.hex)
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module crx_tb -I$(ROOT)/tb --Mdir $(BUILD)/obj -o crx_tb -j $(JOBS) \
 	    $(SOURCES) > $(BUILD)/build.log 2>&1 || { tail -20 $(BUILD)/build.log; exit 1; }

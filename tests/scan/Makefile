@@ -1,5 +1,6 @@
 # SIM is a command that compiles and runs a testbench (SIM TOP SEED SOURCES PLUSARGS).
-# Left empty, the bench is built and run in Verilator.
+# Left empty, the bench is built and run in Verilator. RTL_DEFINES names the RTL's
+# configuration defines (CRX_DEEP), none for crx.
 SIM ?=
 VERILATOR ?= verilator
 JOBS ?= 8
@@ -31,7 +32,7 @@ SOURCES = \
   $(NETLIST_COPY) \
   tb_scan_flush.sv
 
-DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+DEFINES := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES))
 SEED ?= 1
 PLUSARGS ?=
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --x-assign unique --x-initial unique \

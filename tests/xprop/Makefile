@@ -1,5 +1,5 @@
 # SIM compiles and runs a testbench in the simulator (SIM TOP SEED SOURCES PLUSARGS); the
-# caller sets it.
+# caller sets it. RTL_DEFINES names the RTL's configuration defines (CRX_DEEP), none for crx.
 SIM ?=
 PDK_ROOT ?= /opt/pdk
 RTL := ../../rtl
@@ -17,7 +17,7 @@ SOURCES := \
   $(RTL_SOURCES) \
   crx_xprop_tb.sv
 
-DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+DEFINES := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES))
 SEED ?= 1
 PLUSARGS ?=
 
