@@ -1,7 +1,8 @@
 # The bench's runs with a monitor bound into each SRAM model: every port that a gated
 # clock leaves idle must have been deselected by a rising edge after its last access.
 # run-without-edge builds the same runs from a copy of the wrappers that stops each port's
-# clock right after its access, and must fail.
+# clock right after its access, and must fail. RTL_DEFINES names the RTL's configuration
+# defines (CRX_DEEP), none for crx.
 VERILATOR ?= verilator
 PDK_ROOT ?= /opt/pdk
 ROOT := $(abspath ../..)
@@ -16,13 +17,13 @@ SOURCES = \
   $(CELLS)/primitives.v \
   $(CELLS)/sky130_fd_sc_hd.v \
   $(sort $(wildcard $(ROOT)/tb/models/*.v)) \
-  $(abspath idle_monitor.sv) \
   $(call rtl_sources,$(1)) \
+  $(abspath idle_monitor.sv) \
   $(ROOT)/tb/crx_tb.sv
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  -DFUNCTIONAL -DUNIT_DELAY=
+  -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES))
 
 .PHONY: run run-without-edge
 
@@ -33,19 +34,20 @@ define build_bench
 	    $(call SOURCES,$(2)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
-# A run passes when it exits 0, prints BENCH PASS, a monitor line for each of the twenty
-# ports, and no parked access.
+# A run passes when it exits 0, prints BENCH PASS, a monitor line for each port that the
+# configuration gives (20 in crx, 38 in crx_deep), and no parked access.
 define run_tests
 	@cd $(ROOT); passed=0; failed=0; \
 	for test in $(TESTS); do \
 	    log=$(1)/$$test.log; \
 	    $(1)/obj/crx_tb +test=$$test > $$log 2>&1; status=$$?; \
 	    ports=$$(grep -c "^IDLE crx_tb\..*: [0-9]* rising edges, 0 parked accesses" $$log); \
-	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$ports" -eq 20 ] \
+	    expected=$$(sed -n 's/^IDLE ports \([0-9][0-9]*\)$$/\1/p' $$log | head -1); \
+	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ -n "$$expected" ] && [ "$$ports" -eq "$$expected" ] \
 	            && ! grep -q "IDLE FAIL\|BENCH FAIL\|%Error" $$log; then \
 	        passed=$$((passed + 1)); echo "sram idle $$test: pass"; \
 	    else \
-	        failed=$$((failed + 1)); echo "sram idle $$test: FAIL ($$log, $$ports of 20 ports clean)"; \
+	        failed=$$((failed + 1)); echo "sram idle $$test: FAIL ($$log, $$ports of $${expected:-unknown} ports clean)"; \
 	        grep -m 1 "IDLE FAIL\|BENCH FAIL\|%Error" $$log || tail -3 $$log; \
 	    fi; \
 	done; \
@@ -66,6 +68,8 @@ run-without-edge:
 	        TESTS="workload headers"; then \
 	    echo "sram idle: the wrappers without the deselecting edge passed, so the monitor sees nothing"; exit 1; \
 	fi
+	@grep -q "^IDLE FAIL" $(BUILD)/without-edge/workload.log $(BUILD)/without-edge/headers.log || \
+	    { echo "sram idle: the wrappers without the deselecting edge failed, but no monitor saw a parked port"; exit 1; }
 	@echo "sram idle: the wrappers without the deselecting edge fail as expected"
 
 .PHONY: run-only

@@ -35,3 +35,11 @@ bind sky130_sram_2kbyte_1rw1r_32x512_8 crx_sram_idle_monitor u_write_monitor (.c
 bind sky130_sram_2kbyte_1rw1r_32x512_8 crx_sram_idle_monitor u_read_monitor (.clock(clk1), .select_n(csb1));
 bind sky130_sram_1kbyte_1rw1r_32x256_8 crx_sram_idle_monitor u_port0_monitor (.clock(clk0), .select_n(csb0));
 bind sky130_sram_1kbyte_1rw1r_32x256_8 crx_sram_idle_monitor u_port1_monitor (.clock(clk1), .select_n(csb1));
+
+// Ports of the configuration, two on each sram: BANK_SRAMS in each bank and the context
+// memory. The run expects a clean monitor line from each.
+module crx_sram_idle_ports;
+  initial $display("IDLE ports %0d", 2 * (crx_pkg::BANKS * crx_pkg::BANK_SRAMS + 1));
+endmodule
+
+bind crx crx_sram_idle_ports u_idle_ports ();
