@@ -303,14 +303,15 @@ divider-sim:
 
 # the same divider edges on the routed netlist
 divider-sim-netlist: $(BUILD)/final/$(DESIGN_TOP).odb
-	$(call run_simulation_make,tests/clocking,run-netlist)
+	$(call run_simulation_make,tests/clocking,run-netlist NETLIST=$(abspath $(BUILD))/final/$(DESIGN_TOP).v)
 
 xprop:
 	$(call run_simulation_make,tests/xprop,run)
 	$(call run_simulation_make,tests/xprop,run-without-sync)
 
 scan-flush: stitch
-	$(call run_simulation_make,tests/scan,run)
+	$(call run_simulation_make,tests/scan,run NETLIST=$(abspath $(STITCH_DIR))/$(DESIGN_TOP).v \
+	    CHAINS=$(abspath $(STITCH_DIR))/chains.txt WORK=$(abspath $(BUILD))/scan/flush)
 
 # the same chains through the routed netlist, with its hold buffers and spare cells
 scan-flush-final: stitch $(BUILD)/final/$(DESIGN_TOP).odb
