@@ -6,11 +6,11 @@ if {[lsort $corner] ne {ff ss} || $mode ne "func"} {
 }
 
 # The 2:1 write path runs from the first-pass units to the store's write-path registers
-# and the banks' write ports. The 4:1 soft-bit bus runs from the second pass's output
-# registers into the Viterbi decoder on clk_bit.
+# and the banks' write ports (each bank's two srams in crx_deep). The 4:1 soft-bit bus runs
+# from the second pass's output registers into the Viterbi decoder on clk_bit.
 set risks {
     {{write path 2:1} clk_acq clk_core {^g_channel\[\d+\]\.u_first_pass/}
-        {^(u_store/u_write_path/|u_bank\d/u_macro/(din0|addr0|wmask0|csb0|web0))}}
+        {^(u_store/u_write_path/|u_bank\d/(u_(lower|upper)/)?u_macro/(din0|addr0|wmask0|csb0|web0))}}
     {{soft bits 4:1} clk_core clk_bit {^u_second_pass/}
         {^u_bit_decoder/u_viterbi/}}
 }
