@@ -44,7 +44,8 @@ module tb_counter_window;
   localparam real HCLK_START = 100.1;
   localparam real CORE_START = 103.25;
 
-  localparam logic [31:0] ID_VALUE = 32'h4352_5801;
+  // the ID tells crx_deep, whose banks hold more than 512 rows, from crx
+  localparam logic [31:0] ID_VALUE = (crx_pkg::BANK_ROWS > 512) ? 32'h4352_5802 : 32'h4352_5801;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] COUNTER_ADDRESS = 12'h010;
 

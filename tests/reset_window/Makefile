@@ -1,5 +1,5 @@
 # SIM compiles and runs a testbench in the simulator (SIM TOP SEED SOURCES PLUSARGS); the
-# caller sets it.
+# caller sets it. RTL_DEFINES names the RTL's configuration defines (CRX_DEEP), none for crx.
 SIM ?=
 PDK_ROOT ?= /opt/pdk
 ROOT := $(abspath ../..)
@@ -33,6 +33,7 @@ SOURCES = \
   $(MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   $(MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
   $(NETLIST) \
+  $(ROOT)/rtl/crx_pkg.sv \
   +incdir+$(BUILD)/$(1) \
   tb_reset_window.sv
 
@@ -56,7 +57,7 @@ run-$(1): check-sim
 	echo "$(1): clk_core at $(PERIOD_NS) ns, neighbours clocked at $$$$insertion, $(PARTS) parts"; \
 	start=$$$$(date +%s); \
 	for part in $$$$(seq 0 $$$$(($(PARTS) - 1))); do \
-	    timeout $(TIME_LIMIT) $(SIM) tb_reset_window $(SEED) $(call SOURCES,$(1)) \
+	    timeout $(TIME_LIMIT) $(SIM) tb_reset_window $(SEED) $(addprefix -D,$(RTL_DEFINES)) $(call SOURCES,$(1)) \
 	        $(call sdf_annotation_at,$(2),tb_reset_window.dut,$(3),$(BUILD)/$(1)/part$$$$part.tsv) \
 	        $$$$insertion +period_ns=$(PERIOD_NS) +part=$$$$part +parts=$(PARTS) $(PLUSARGS) \
 	        > $(BUILD)/$(1)/part$$$$part.log 2>&1 & \

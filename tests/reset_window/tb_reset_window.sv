@@ -47,8 +47,8 @@ module tb_reset_window;
   localparam real HCLK_START = 100.1;
   localparam real CORE_START = 103.25;
 
-  // register map
-  localparam logic [31:0] ID_VALUE = 32'h4352_5801;
+  // register map; the ID tells crx_deep, whose banks hold more than 512 rows, from crx
+  localparam logic [31:0] ID_VALUE = (crx_pkg::BANK_ROWS > 512) ? 32'h4352_5802 : 32'h4352_5801;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [31:0] ACCESS_ADDRESS_RESET = 32'h8E89_BED6;
 
