@@ -362,5 +362,6 @@ include scripts/gatesim.mk
 # one grade's reports and power, in GRADE_DIR; the includes above add their targets
 grade-checks: $(GRADE_CHECKS)
 
-# crx_deep, the derivative with the deeper store
+# crx_deep, the derivative with the deeper store, and its own checks
 include flow/deep.mk
+include flow/deep_checks.mk
