@@ -100,6 +100,7 @@ because the locked limits of crx_fast have been added since. Every other check s
 | `make signoff` | the layout, both sign-offs with the release bars, then the own checks |
 | `make signoff-80`, `make signoff-100` | one grade's sign-off (`SIGNOFF_OPTIONS=--record` to renew its figures) |
 | `make own-checks` | the own checks of the layout at both grades |
+| `make deep-own-checks` | the own checks of crx_deep's layout at 80 MHz, against its sign-off run |
 
 The own checks cover equivalence, simulations, scan, clocks, timing reports, views, density,
 power and gate-level runs with delays, and every one runs before a miss stops make.
