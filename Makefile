@@ -346,7 +346,7 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-function-100 ci-flow divider-sim xprop scan-flush powerup sram-idle
+ci: ci-function ci-function-100 ci-flow divider-sim xprop scan-flush powerup sram-idle deep-ci-function deep-ci-flow
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png

@@ -30,3 +30,18 @@ DEEP_SIGNOFF_OPTIONS ?= --release
 
 deep-signoff: deep-gds
 	signoff run $(DEEP_SIGNOFF_CONFIG) $(DEEP_SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS)
+
+# CI: crx_deep's bench, and its flow through placement and scan stitching with the
+# floorplan check, the stitched netlist proved equal to its RTL and its early sign-off
+.PHONY: deep-ci-function deep-ci-flow deep-early
+
+deep-ci-function: $(DEEP_DESIGN)
+	signoff run $(DEEP_SIGNOFF_CONFIG) --only lock,design,bench --out $(DEEP)/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+deep-early: $(DEEP_DESIGN)
+	$(MAKE) stitch $(DEEP_VARS)
+	signoff run $(DEEP_SIGNOFF_CONFIG) --early $(DEEP)/stitch/$(DESIGN_TOP).def --out $(DEEP)/signoff/early -j $(SIGNOFF_JOBS)
+
+deep-ci-flow: $(DEEP_DESIGN)
+	$(MAKE) stitch check-floorplan ci-equiv $(DEEP_VARS)
+	$(MAKE) deep-early
