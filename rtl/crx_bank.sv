@@ -19,31 +19,27 @@ module crx_bank (
   assign read_upper = read_address[9];
 
   crx_sram_512x32 u_lower (
-    .clk             (clk),
-    .port_clk        (port_clk),
-    .scan_mode       (scan_mode),
-    .write_enable    (write_enable && !write_upper),
-    .write_port_read (1'b0),
-    .write_address   (write_address[8:0]),
-    .write_data      (write_data),
-    .write_port_data (),
-    .read_enable     (read_enable && !read_upper),
-    .read_address    (read_address[8:0]),
-    .read_data       (read_data[0])
+    .clk           (clk),
+    .port_clk      (port_clk),
+    .scan_mode     (scan_mode),
+    .write_enable  (write_enable && !write_upper),
+    .write_address (write_address[8:0]),
+    .write_data    (write_data),
+    .read_enable   (read_enable && !read_upper),
+    .read_address  (read_address[8:0]),
+    .read_data     (read_data[0])
   );
 
   crx_sram_512x32 u_upper (
-    .clk             (clk),
-    .port_clk        (port_clk),
-    .scan_mode       (scan_mode),
-    .write_enable    (write_enable && write_upper),
-    .write_port_read (1'b0),
-    .write_address   (write_address[8:0]),
-    .write_data      (write_data),
-    .write_port_data (),
-    .read_enable     (read_enable && read_upper),
-    .read_address    (read_address[8:0]),
-    .read_data       (read_data[1])
+    .clk           (clk),
+    .port_clk      (port_clk),
+    .scan_mode     (scan_mode),
+    .write_enable  (write_enable && write_upper),
+    .write_address (write_address[8:0]),
+    .write_data    (write_data),
+    .read_enable   (read_enable && read_upper),
+    .read_address  (read_address[8:0]),
+    .read_data     (read_data[1])
   );
 
 endmodule
