@@ -35,6 +35,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/deep/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/deep/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -64,7 +69,7 @@ reason = "the slave treats SEQ and NONSEQ transfers alike, so only htrans[1] tel
 
 [[timing.macro_pin]]
 # written by scripts/sram_pin_list.py
-name = ["u_bank0/u_lower/u_macro/addr0[0]", "u_bank0/u_lower/u_macro/addr0[1]", "u_bank0/u_lower/u_macro/addr0[2]", "u_bank0/u_lower/u_macro/addr0[3]", "u_bank0/u_lower/u_macro/addr0[4]", "u_bank0/u_lower/u_macro/addr0[5]", "u_bank0/u_lower/u_macro/addr0[6]", "u_bank0/u_lower/u_macro/addr0[7]", "u_bank0/u_lower/u_macro/addr0[8]", "u_bank0/u_lower/u_macro/wmask0[0]", "u_bank0/u_lower/u_macro/wmask0[1]", "u_bank0/u_lower/u_macro/wmask0[2]", "u_bank0/u_lower/u_macro/wmask0[3]", "u_bank0/u_lower/u_macro/addr1[0]", "u_bank0/u_lower/u_macro/addr1[1]", "u_bank0/u_lower/u_macro/addr1[2]", "u_bank0/u_lower/u_macro/addr1[3]", "u_bank0/u_lower/u_macro/addr1[4]", "u_bank0/u_lower/u_macro/addr1[5]", "u_bank0/u_lower/u_macro/addr1[6]", "u_bank0/u_lower/u_macro/addr1[7]", "u_bank0/u_lower/u_macro/addr1[8]", "u_bank0/u_upper/u_macro/addr0[0]", "u_bank0/u_upper/u_macro/addr0[1]", "u_bank0/u_upper/u_macro/addr0[2]", "u_bank0/u_upper/u_macro/addr0[3]", "u_bank0/u_upper/u_macro/addr0[4]", "u_bank0/u_upper/u_macro/addr0[5]", "u_bank0/u_upper/u_macro/addr0[6]", "u_bank0/u_upper/u_macro/addr0[7]", "u_bank0/u_upper/u_macro/addr0[8]", "u_bank0/u_upper/u_macro/wmask0[0]", "u_bank0/u_upper/u_macro/wmask0[1]", "u_bank0/u_upper/u_macro/wmask0[2]", "u_bank0/u_upper/u_macro/wmask0[3]", "u_bank0/u_upper/u_macro/addr1[0]", "u_bank0/u_upper/u_macro/addr1[1]", "u_bank0/u_upper/u_macro/addr1[2]", "u_bank0/u_upper/u_macro/addr1[3]", "u_bank0/u_upper/u_macro/addr1[4]", "u_bank0/u_upper/u_macro/addr1[5]", "u_bank0/u_upper/u_macro/addr1[6]", "u_bank0/u_upper/u_macro/addr1[7]", "u_bank0/u_upper/u_macro/addr1[8]", "u_bank1/u_lower/u_macro/addr0[0]", "u_bank1/u_lower/u_macro/addr0[1]", "u_bank1/u_lower/u_macro/addr0[2]", "u_bank1/u_lower/u_macro/addr0[3]", "u_bank1/u_lower/u_macro/addr0[4]", "u_bank1/u_lower/u_macro/addr0[5]", "u_bank1/u_lower/u_macro/addr0[6]", "u_bank1/u_lower/u_macro/addr0[7]", "u_bank1/u_lower/u_macro/addr0[8]", "u_bank1/u_lower/u_macro/wmask0[0]", "u_bank1/u_lower/u_macro/wmask0[1]", "u_bank1/u_lower/u_macro/wmask0[2]", "u_bank1/u_lower/u_macro/wmask0[3]", "u_bank1/u_lower/u_macro/addr1[0]", "u_bank1/u_lower/u_macro/addr1[1]", "u_bank1/u_lower/u_macro/addr1[2]", "u_bank1/u_lower/u_macro/addr1[3]", "u_bank1/u_lower/u_macro/addr1[4]", "u_bank1/u_lower/u_macro/addr1[5]", "u_bank1/u_lower/u_macro/addr1[6]", "u_bank1/u_lower/u_macro/addr1[7]", "u_bank1/u_lower/u_macro/addr1[8]", "u_bank1/u_upper/u_macro/addr0[0]", "u_bank1/u_upper/u_macro/addr0[1]", "u_bank1/u_upper/u_macro/addr0[2]", "u_bank1/u_upper/u_macro/addr0[3]", "u_bank1/u_upper/u_macro/addr0[4]", "u_bank1/u_upper/u_macro/addr0[5]", "u_bank1/u_upper/u_macro/addr0[6]", "u_bank1/u_upper/u_macro/addr0[7]", "u_bank1/u_upper/u_macro/addr0[8]", "u_bank1/u_upper/u_macro/wmask0[0]", "u_bank1/u_upper/u_macro/wmask0[1]", "u_bank1/u_upper/u_macro/wmask0[2]", "u_bank1/u_upper/u_macro/wmask0[3]", "u_bank1/u_upper/u_macro/addr1[0]", "u_bank1/u_upper/u_macro/addr1[1]", "u_bank1/u_upper/u_macro/addr1[2]", "u_bank1/u_upper/u_macro/addr1[3]", "u_bank1/u_upper/u_macro/addr1[4]", "u_bank1/u_upper/u_macro/addr1[5]", "u_bank1/u_upper/u_macro/addr1[6]", "u_bank1/u_upper/u_macro/addr1[7]", "u_bank1/u_upper/u_macro/addr1[8]", "u_bank2/u_lower/u_macro/addr0[0]", "u_bank2/u_lower/u_macro/addr0[1]", "u_bank2/u_lower/u_macro/addr0[2]", "u_bank2/u_lower/u_macro/addr0[3]", "u_bank2/u_lower/u_macro/addr0[4]", "u_bank2/u_lower/u_macro/addr0[5]", "u_bank2/u_lower/u_macro/addr0[6]", "u_bank2/u_lower/u_macro/addr0[7]", "u_bank2/u_lower/u_macro/addr0[8]", "u_bank2/u_lower/u_macro/wmask0[0]", "u_bank2/u_lower/u_macro/wmask0[1]", "u_bank2/u_lower/u_macro/wmask0[2]", "u_bank2/u_lower/u_macro/wmask0[3]", "u_bank2/u_lower/u_macro/addr1[0]", "u_bank2/u_lower/u_macro/addr1[1]", "u_bank2/u_lower/u_macro/addr1[2]", "u_bank2/u_lower/u_macro/addr1[3]", "u_bank2/u_lower/u_macro/addr1[4]", "u_bank2/u_lower/u_macro/addr1[5]", "u_bank2/u_lower/u_macro/addr1[6]", "u_bank2/u_lower/u_macro/addr1[7]", "u_bank2/u_lower/u_macro/addr1[8]", "u_bank2/u_upper/u_macro/addr0[0]", "u_bank2/u_upper/u_macro/addr0[1]", "u_bank2/u_upper/u_macro/addr0[2]", "u_bank2/u_upper/u_macro/addr0[3]", "u_bank2/u_upper/u_macro/addr0[4]", "u_bank2/u_upper/u_macro/addr0[5]", "u_bank2/u_upper/u_macro/addr0[6]", "u_bank2/u_upper/u_macro/addr0[7]", "u_bank2/u_upper/u_macro/addr0[8]", "u_bank2/u_upper/u_macro/wmask0[0]", "u_bank2/u_upper/u_macro/wmask0[1]", "u_bank2/u_upper/u_macro/wmask0[2]", "u_bank2/u_upper/u_macro/wmask0[3]", "u_bank2/u_upper/u_macro/addr1[0]", "u_bank2/u_upper/u_macro/addr1[1]", "u_bank2/u_upper/u_macro/addr1[2]", "u_bank2/u_upper/u_macro/addr1[3]", "u_bank2/u_upper/u_macro/addr1[4]", "u_bank2/u_upper/u_macro/addr1[5]", "u_bank2/u_upper/u_macro/addr1[6]", "u_bank2/u_upper/u_macro/addr1[7]", "u_bank2/u_upper/u_macro/addr1[8]", "u_bank3/u_lower/u_macro/addr0[0]", "u_bank3/u_lower/u_macro/addr0[1]", "u_bank3/u_lower/u_macro/addr0[2]", "u_bank3/u_lower/u_macro/addr0[3]", "u_bank3/u_lower/u_macro/addr0[4]", "u_bank3/u_lower/u_macro/addr0[5]", "u_bank3/u_lower/u_macro/addr0[6]", "u_bank3/u_lower/u_macro/addr0[7]", "u_bank3/u_lower/u_macro/addr0[8]", "u_bank3/u_lower/u_macro/wmask0[0]", "u_bank3/u_lower/u_macro/wmask0[1]", "u_bank3/u_lower/u_macro/wmask0[2]", "u_bank3/u_lower/u_macro/wmask0[3]", "u_bank3/u_lower/u_macro/addr1[0]", "u_bank3/u_lower/u_macro/addr1[1]", "u_bank3/u_lower/u_macro/addr1[2]", "u_bank3/u_lower/u_macro/addr1[3]", "u_bank3/u_lower/u_macro/addr1[4]", "u_bank3/u_lower/u_macro/addr1[5]", "u_bank3/u_lower/u_macro/addr1[6]", "u_bank3/u_lower/u_macro/addr1[7]", "u_bank3/u_lower/u_macro/addr1[8]", "u_bank3/u_upper/u_macro/addr0[0]", "u_bank3/u_upper/u_macro/addr0[1]", "u_bank3/u_upper/u_macro/addr0[2]", "u_bank3/u_upper/u_macro/addr0[3]", "u_bank3/u_upper/u_macro/addr0[4]", "u_bank3/u_upper/u_macro/addr0[5]", "u_bank3/u_upper/u_macro/addr0[6]", "u_bank3/u_upper/u_macro/addr0[7]", "u_bank3/u_upper/u_macro/addr0[8]", "u_bank3/u_upper/u_macro/wmask0[0]", "u_bank3/u_upper/u_macro/wmask0[1]", "u_bank3/u_upper/u_macro/wmask0[2]", "u_bank3/u_upper/u_macro/wmask0[3]", "u_bank3/u_upper/u_macro/addr1[0]", "u_bank3/u_upper/u_macro/addr1[1]", "u_bank3/u_upper/u_macro/addr1[2]", "u_bank3/u_upper/u_macro/addr1[3]", "u_bank3/u_upper/u_macro/addr1[4]", "u_bank3/u_upper/u_macro/addr1[5]", "u_bank3/u_upper/u_macro/addr1[6]", "u_bank3/u_upper/u_macro/addr1[7]", "u_bank3/u_upper/u_macro/addr1[8]", "u_bank4/u_lower/u_macro/addr0[0]", "u_bank4/u_lower/u_macro/addr0[1]", "u_bank4/u_lower/u_macro/addr0[2]", "u_bank4/u_lower/u_macro/addr0[3]", "u_bank4/u_lower/u_macro/addr0[4]", "u_bank4/u_lower/u_macro/addr0[5]", "u_bank4/u_lower/u_macro/addr0[6]", "u_bank4/u_lower/u_macro/addr0[7]", "u_bank4/u_lower/u_macro/addr0[8]", "u_bank4/u_lower/u_macro/wmask0[0]", "u_bank4/u_lower/u_macro/wmask0[1]", "u_bank4/u_lower/u_macro/wmask0[2]", "u_bank4/u_lower/u_macro/wmask0[3]", "u_bank4/u_lower/u_macro/addr1[0]", "u_bank4/u_lower/u_macro/addr1[1]", "u_bank4/u_lower/u_macro/addr1[2]", "u_bank4/u_lower/u_macro/addr1[3]", "u_bank4/u_lower/u_macro/addr1[4]", "u_bank4/u_lower/u_macro/addr1[5]", "u_bank4/u_lower/u_macro/addr1[6]", "u_bank4/u_lower/u_macro/addr1[7]", "u_bank4/u_lower/u_macro/addr1[8]", "u_bank4/u_upper/u_macro/addr0[0]", "u_bank4/u_upper/u_macro/addr0[1]", "u_bank4/u_upper/u_macro/addr0[2]", "u_bank4/u_upper/u_macro/addr0[3]", "u_bank4/u_upper/u_macro/addr0[4]", "u_bank4/u_upper/u_macro/addr0[5]", "u_bank4/u_upper/u_macro/addr0[6]", "u_bank4/u_upper/u_macro/addr0[7]", "u_bank4/u_upper/u_macro/addr0[8]", "u_bank4/u_upper/u_macro/wmask0[0]", "u_bank4/u_upper/u_macro/wmask0[1]", "u_bank4/u_upper/u_macro/wmask0[2]", "u_bank4/u_upper/u_macro/wmask0[3]", "u_bank4/u_upper/u_macro/addr1[0]", "u_bank4/u_upper/u_macro/addr1[1]", "u_bank4/u_upper/u_macro/addr1[2]", "u_bank4/u_upper/u_macro/addr1[3]", "u_bank4/u_upper/u_macro/addr1[4]", "u_bank4/u_upper/u_macro/addr1[5]", "u_bank4/u_upper/u_macro/addr1[6]", "u_bank4/u_upper/u_macro/addr1[7]", "u_bank4/u_upper/u_macro/addr1[8]", "u_bank5/u_lower/u_macro/addr0[0]", "u_bank5/u_lower/u_macro/addr0[1]", "u_bank5/u_lower/u_macro/addr0[2]", "u_bank5/u_lower/u_macro/addr0[3]", "u_bank5/u_lower/u_macro/addr0[4]", "u_bank5/u_lower/u_macro/addr0[5]", "u_bank5/u_lower/u_macro/addr0[6]", "u_bank5/u_lower/u_macro/addr0[7]", "u_bank5/u_lower/u_macro/addr0[8]", "u_bank5/u_lower/u_macro/wmask0[0]", "u_bank5/u_lower/u_macro/wmask0[1]", "u_bank5/u_lower/u_macro/wmask0[2]", "u_bank5/u_lower/u_macro/wmask0[3]", "u_bank5/u_lower/u_macro/addr1[0]", "u_bank5/u_lower/u_macro/addr1[1]", "u_bank5/u_lower/u_macro/addr1[2]", "u_bank5/u_lower/u_macro/addr1[3]", "u_bank5/u_lower/u_macro/addr1[4]", "u_bank5/u_lower/u_macro/addr1[5]", "u_bank5/u_lower/u_macro/addr1[6]", "u_bank5/u_lower/u_macro/addr1[7]", "u_bank5/u_lower/u_macro/addr1[8]", "u_bank5/u_upper/u_macro/addr0[0]", "u_bank5/u_upper/u_macro/addr0[1]", "u_bank5/u_upper/u_macro/addr0[2]", "u_bank5/u_upper/u_macro/addr0[3]", "u_bank5/u_upper/u_macro/addr0[4]", "u_bank5/u_upper/u_macro/addr0[5]", "u_bank5/u_upper/u_macro/addr0[6]", "u_bank5/u_upper/u_macro/addr0[7]", "u_bank5/u_upper/u_macro/addr0[8]", "u_bank5/u_upper/u_macro/wmask0[0]", "u_bank5/u_upper/u_macro/wmask0[1]", "u_bank5/u_upper/u_macro/wmask0[2]", "u_bank5/u_upper/u_macro/wmask0[3]", "u_bank5/u_upper/u_macro/addr1[0]", "u_bank5/u_upper/u_macro/addr1[1]", "u_bank5/u_upper/u_macro/addr1[2]", "u_bank5/u_upper/u_macro/addr1[3]", "u_bank5/u_upper/u_macro/addr1[4]", "u_bank5/u_upper/u_macro/addr1[5]", "u_bank5/u_upper/u_macro/addr1[6]", "u_bank5/u_upper/u_macro/addr1[7]", "u_bank5/u_upper/u_macro/addr1[8]", "u_bank6/u_lower/u_macro/addr0[0]", "u_bank6/u_lower/u_macro/addr0[1]", "u_bank6/u_lower/u_macro/addr0[2]", "u_bank6/u_lower/u_macro/addr0[3]", "u_bank6/u_lower/u_macro/addr0[4]", "u_bank6/u_lower/u_macro/addr0[5]", "u_bank6/u_lower/u_macro/addr0[6]", "u_bank6/u_lower/u_macro/addr0[7]", "u_bank6/u_lower/u_macro/addr0[8]", "u_bank6/u_lower/u_macro/wmask0[0]", "u_bank6/u_lower/u_macro/wmask0[1]", "u_bank6/u_lower/u_macro/wmask0[2]", "u_bank6/u_lower/u_macro/wmask0[3]", "u_bank6/u_lower/u_macro/addr1[0]", "u_bank6/u_lower/u_macro/addr1[1]", "u_bank6/u_lower/u_macro/addr1[2]", "u_bank6/u_lower/u_macro/addr1[3]", "u_bank6/u_lower/u_macro/addr1[4]", "u_bank6/u_lower/u_macro/addr1[5]", "u_bank6/u_lower/u_macro/addr1[6]", "u_bank6/u_lower/u_macro/addr1[7]", "u_bank6/u_lower/u_macro/addr1[8]", "u_bank6/u_upper/u_macro/addr0[0]", "u_bank6/u_upper/u_macro/addr0[1]", "u_bank6/u_upper/u_macro/addr0[2]", "u_bank6/u_upper/u_macro/addr0[3]", "u_bank6/u_upper/u_macro/addr0[4]", "u_bank6/u_upper/u_macro/addr0[5]", "u_bank6/u_upper/u_macro/addr0[6]", "u_bank6/u_upper/u_macro/addr0[7]", "u_bank6/u_upper/u_macro/addr0[8]", "u_bank6/u_upper/u_macro/wmask0[0]", "u_bank6/u_upper/u_macro/wmask0[1]", "u_bank6/u_upper/u_macro/wmask0[2]", "u_bank6/u_upper/u_macro/wmask0[3]", "u_bank6/u_upper/u_macro/addr1[0]", "u_bank6/u_upper/u_macro/addr1[1]", "u_bank6/u_upper/u_macro/addr1[2]", "u_bank6/u_upper/u_macro/addr1[3]", "u_bank6/u_upper/u_macro/addr1[4]", "u_bank6/u_upper/u_macro/addr1[5]", "u_bank6/u_upper/u_macro/addr1[6]", "u_bank6/u_upper/u_macro/addr1[7]", "u_bank6/u_upper/u_macro/addr1[8]", "u_bank7/u_lower/u_macro/addr0[0]", "u_bank7/u_lower/u_macro/addr0[1]", "u_bank7/u_lower/u_macro/addr0[2]", "u_bank7/u_lower/u_macro/addr0[3]", "u_bank7/u_lower/u_macro/addr0[4]", "u_bank7/u_lower/u_macro/addr0[5]", "u_bank7/u_lower/u_macro/addr0[6]", "u_bank7/u_lower/u_macro/addr0[7]", "u_bank7/u_lower/u_macro/addr0[8]", "u_bank7/u_lower/u_macro/wmask0[0]", "u_bank7/u_lower/u_macro/wmask0[1]", "u_bank7/u_lower/u_macro/wmask0[2]", "u_bank7/u_lower/u_macro/wmask0[3]", "u_bank7/u_lower/u_macro/addr1[0]", "u_bank7/u_lower/u_macro/addr1[1]", "u_bank7/u_lower/u_macro/addr1[2]", "u_bank7/u_lower/u_macro/addr1[3]", "u_bank7/u_lower/u_macro/addr1[4]", "u_bank7/u_lower/u_macro/addr1[5]", "u_bank7/u_lower/u_macro/addr1[6]", "u_bank7/u_lower/u_macro/addr1[7]", "u_bank7/u_lower/u_macro/addr1[8]", "u_bank7/u_upper/u_macro/addr0[0]", "u_bank7/u_upper/u_macro/addr0[1]", "u_bank7/u_upper/u_macro/addr0[2]", "u_bank7/u_upper/u_macro/addr0[3]", "u_bank7/u_upper/u_macro/addr0[4]", "u_bank7/u_upper/u_macro/addr0[5]", "u_bank7/u_upper/u_macro/addr0[6]", "u_bank7/u_upper/u_macro/addr0[7]", "u_bank7/u_upper/u_macro/addr0[8]", "u_bank7/u_upper/u_macro/wmask0[0]", "u_bank7/u_upper/u_macro/wmask0[1]", "u_bank7/u_upper/u_macro/wmask0[2]", "u_bank7/u_upper/u_macro/wmask0[3]", "u_bank7/u_upper/u_macro/addr1[0]", "u_bank7/u_upper/u_macro/addr1[1]", "u_bank7/u_upper/u_macro/addr1[2]", "u_bank7/u_upper/u_macro/addr1[3]", "u_bank7/u_upper/u_macro/addr1[4]", "u_bank7/u_upper/u_macro/addr1[5]", "u_bank7/u_upper/u_macro/addr1[6]", "u_bank7/u_upper/u_macro/addr1[7]", "u_bank7/u_upper/u_macro/addr1[8]", "u_bank8/u_lower/u_macro/addr0[0]", "u_bank8/u_lower/u_macro/addr0[1]", "u_bank8/u_lower/u_macro/addr0[2]", "u_bank8/u_lower/u_macro/addr0[3]", "u_bank8/u_lower/u_macro/addr0[4]", "u_bank8/u_lower/u_macro/addr0[5]", "u_bank8/u_lower/u_macro/addr0[6]", "u_bank8/u_lower/u_macro/addr0[7]", "u_bank8/u_lower/u_macro/addr0[8]", "u_bank8/u_lower/u_macro/wmask0[0]", "u_bank8/u_lower/u_macro/wmask0[1]", "u_bank8/u_lower/u_macro/wmask0[2]", "u_bank8/u_lower/u_macro/wmask0[3]", "u_bank8/u_lower/u_macro/addr1[0]", "u_bank8/u_lower/u_macro/addr1[1]", "u_bank8/u_lower/u_macro/addr1[2]", "u_bank8/u_lower/u_macro/addr1[3]", "u_bank8/u_lower/u_macro/addr1[4]", "u_bank8/u_lower/u_macro/addr1[5]", "u_bank8/u_lower/u_macro/addr1[6]", "u_bank8/u_lower/u_macro/addr1[7]", "u_bank8/u_lower/u_macro/addr1[8]", "u_bank8/u_upper/u_macro/addr0[0]", "u_bank8/u_upper/u_macro/addr0[1]", "u_bank8/u_upper/u_macro/addr0[2]", "u_bank8/u_upper/u_macro/addr0[3]", "u_bank8/u_upper/u_macro/addr0[4]", "u_bank8/u_upper/u_macro/addr0[5]", "u_bank8/u_upper/u_macro/addr0[6]", "u_bank8/u_upper/u_macro/addr0[7]", "u_bank8/u_upper/u_macro/addr0[8]", "u_bank8/u_upper/u_macro/wmask0[0]", "u_bank8/u_upper/u_macro/wmask0[1]", "u_bank8/u_upper/u_macro/wmask0[2]", "u_bank8/u_upper/u_macro/wmask0[3]", "u_bank8/u_upper/u_macro/addr1[0]", "u_bank8/u_upper/u_macro/addr1[1]", "u_bank8/u_upper/u_macro/addr1[2]", "u_bank8/u_upper/u_macro/addr1[3]", "u_bank8/u_upper/u_macro/addr1[4]", "u_bank8/u_upper/u_macro/addr1[5]", "u_bank8/u_upper/u_macro/addr1[6]", "u_bank8/u_upper/u_macro/addr1[7]", "u_bank8/u_upper/u_macro/addr1[8]", "u_store/u_context_manager/u_context/u_macro/addr0[0]", "u_store/u_context_manager/u_context/u_macro/addr0[1]", "u_store/u_context_manager/u_context/u_macro/addr0[2]", "u_store/u_context_manager/u_context/u_macro/addr0[3]", "u_store/u_context_manager/u_context/u_macro/addr0[4]", "u_store/u_context_manager/u_context/u_macro/addr0[5]", "u_store/u_context_manager/u_context/u_macro/addr0[6]", "u_store/u_context_manager/u_context/u_macro/addr0[7]", "u_store/u_context_manager/u_context/u_macro/addr0[8]", "u_store/u_context_manager/u_context/u_macro/wmask0[0]", "u_store/u_context_manager/u_context/u_macro/wmask0[1]", "u_store/u_context_manager/u_context/u_macro/wmask0[2]", "u_store/u_context_manager/u_context/u_macro/wmask0[3]", "u_store/u_context_manager/u_context/u_macro/addr1[0]", "u_store/u_context_manager/u_context/u_macro/addr1[1]", "u_store/u_context_manager/u_context/u_macro/addr1[2]", "u_store/u_context_manager/u_context/u_macro/addr1[3]", "u_store/u_context_manager/u_context/u_macro/addr1[4]", "u_store/u_context_manager/u_context/u_macro/addr1[5]", "u_store/u_context_manager/u_context/u_macro/addr1[6]", "u_store/u_context_manager/u_context/u_macro/addr1[7]", "u_store/u_context_manager/u_context/u_macro/addr1[8]"]
+name = ["u_bank0/u_lower/u_macro/addr0[0]", "u_bank0/u_lower/u_macro/addr0[1]", "u_bank0/u_lower/u_macro/addr0[2]", "u_bank0/u_lower/u_macro/addr0[3]", "u_bank0/u_lower/u_macro/addr0[4]", "u_bank0/u_lower/u_macro/addr0[5]", "u_bank0/u_lower/u_macro/addr0[6]", "u_bank0/u_lower/u_macro/addr0[7]", "u_bank0/u_lower/u_macro/addr0[8]", "u_bank0/u_lower/u_macro/wmask0[0]", "u_bank0/u_lower/u_macro/wmask0[1]", "u_bank0/u_lower/u_macro/wmask0[2]", "u_bank0/u_lower/u_macro/wmask0[3]", "u_bank0/u_lower/u_macro/addr1[0]", "u_bank0/u_lower/u_macro/addr1[1]", "u_bank0/u_lower/u_macro/addr1[2]", "u_bank0/u_lower/u_macro/addr1[3]", "u_bank0/u_lower/u_macro/addr1[4]", "u_bank0/u_lower/u_macro/addr1[5]", "u_bank0/u_lower/u_macro/addr1[6]", "u_bank0/u_lower/u_macro/addr1[7]", "u_bank0/u_lower/u_macro/addr1[8]", "u_bank0/u_upper/u_macro/addr0[0]", "u_bank0/u_upper/u_macro/addr0[1]", "u_bank0/u_upper/u_macro/addr0[2]", "u_bank0/u_upper/u_macro/addr0[3]", "u_bank0/u_upper/u_macro/addr0[4]", "u_bank0/u_upper/u_macro/addr0[5]", "u_bank0/u_upper/u_macro/addr0[6]", "u_bank0/u_upper/u_macro/addr0[7]", "u_bank0/u_upper/u_macro/addr0[8]", "u_bank0/u_upper/u_macro/wmask0[0]", "u_bank0/u_upper/u_macro/wmask0[1]", "u_bank0/u_upper/u_macro/wmask0[2]", "u_bank0/u_upper/u_macro/wmask0[3]", "u_bank0/u_upper/u_macro/addr1[0]", "u_bank0/u_upper/u_macro/addr1[1]", "u_bank0/u_upper/u_macro/addr1[2]", "u_bank0/u_upper/u_macro/addr1[3]", "u_bank0/u_upper/u_macro/addr1[4]", "u_bank0/u_upper/u_macro/addr1[5]", "u_bank0/u_upper/u_macro/addr1[6]", "u_bank0/u_upper/u_macro/addr1[7]", "u_bank0/u_upper/u_macro/addr1[8]", "u_bank1/u_lower/u_macro/addr0[0]", "u_bank1/u_lower/u_macro/addr0[1]", "u_bank1/u_lower/u_macro/addr0[2]", "u_bank1/u_lower/u_macro/addr0[3]", "u_bank1/u_lower/u_macro/addr0[4]", "u_bank1/u_lower/u_macro/addr0[5]", "u_bank1/u_lower/u_macro/addr0[6]", "u_bank1/u_lower/u_macro/addr0[7]", "u_bank1/u_lower/u_macro/addr0[8]", "u_bank1/u_lower/u_macro/wmask0[0]", "u_bank1/u_lower/u_macro/wmask0[1]", "u_bank1/u_lower/u_macro/wmask0[2]", "u_bank1/u_lower/u_macro/wmask0[3]", "u_bank1/u_lower/u_macro/addr1[0]", "u_bank1/u_lower/u_macro/addr1[1]", "u_bank1/u_lower/u_macro/addr1[2]", "u_bank1/u_lower/u_macro/addr1[3]", "u_bank1/u_lower/u_macro/addr1[4]", "u_bank1/u_lower/u_macro/addr1[5]", "u_bank1/u_lower/u_macro/addr1[6]", "u_bank1/u_lower/u_macro/addr1[7]", "u_bank1/u_lower/u_macro/addr1[8]", "u_bank1/u_upper/u_macro/addr0[0]", "u_bank1/u_upper/u_macro/addr0[1]", "u_bank1/u_upper/u_macro/addr0[2]", "u_bank1/u_upper/u_macro/addr0[3]", "u_bank1/u_upper/u_macro/addr0[4]", "u_bank1/u_upper/u_macro/addr0[5]", "u_bank1/u_upper/u_macro/addr0[6]", "u_bank1/u_upper/u_macro/addr0[7]", "u_bank1/u_upper/u_macro/addr0[8]", "u_bank1/u_upper/u_macro/wmask0[0]", "u_bank1/u_upper/u_macro/wmask0[1]", "u_bank1/u_upper/u_macro/wmask0[2]", "u_bank1/u_upper/u_macro/wmask0[3]", "u_bank1/u_upper/u_macro/addr1[0]", "u_bank1/u_upper/u_macro/addr1[1]", "u_bank1/u_upper/u_macro/addr1[2]", "u_bank1/u_upper/u_macro/addr1[3]", "u_bank1/u_upper/u_macro/addr1[4]", "u_bank1/u_upper/u_macro/addr1[5]", "u_bank1/u_upper/u_macro/addr1[6]", "u_bank1/u_upper/u_macro/addr1[7]", "u_bank1/u_upper/u_macro/addr1[8]", "u_bank2/u_lower/u_macro/addr0[0]", "u_bank2/u_lower/u_macro/addr0[1]", "u_bank2/u_lower/u_macro/addr0[2]", "u_bank2/u_lower/u_macro/addr0[3]", "u_bank2/u_lower/u_macro/addr0[4]", "u_bank2/u_lower/u_macro/addr0[5]", "u_bank2/u_lower/u_macro/addr0[6]", "u_bank2/u_lower/u_macro/addr0[7]", "u_bank2/u_lower/u_macro/addr0[8]", "u_bank2/u_lower/u_macro/wmask0[0]", "u_bank2/u_lower/u_macro/wmask0[1]", "u_bank2/u_lower/u_macro/wmask0[2]", "u_bank2/u_lower/u_macro/wmask0[3]", "u_bank2/u_lower/u_macro/addr1[0]", "u_bank2/u_lower/u_macro/addr1[1]", "u_bank2/u_lower/u_macro/addr1[2]", "u_bank2/u_lower/u_macro/addr1[3]", "u_bank2/u_lower/u_macro/addr1[4]", "u_bank2/u_lower/u_macro/addr1[5]", "u_bank2/u_lower/u_macro/addr1[6]", "u_bank2/u_lower/u_macro/addr1[7]", "u_bank2/u_lower/u_macro/addr1[8]", "u_bank2/u_upper/u_macro/addr0[0]", "u_bank2/u_upper/u_macro/addr0[1]", "u_bank2/u_upper/u_macro/addr0[2]", "u_bank2/u_upper/u_macro/addr0[3]", "u_bank2/u_upper/u_macro/addr0[4]", "u_bank2/u_upper/u_macro/addr0[5]", "u_bank2/u_upper/u_macro/addr0[6]", "u_bank2/u_upper/u_macro/addr0[7]", "u_bank2/u_upper/u_macro/addr0[8]", "u_bank2/u_upper/u_macro/wmask0[0]", "u_bank2/u_upper/u_macro/wmask0[1]", "u_bank2/u_upper/u_macro/wmask0[2]", "u_bank2/u_upper/u_macro/wmask0[3]", "u_bank2/u_upper/u_macro/addr1[0]", "u_bank2/u_upper/u_macro/addr1[1]", "u_bank2/u_upper/u_macro/addr1[2]", "u_bank2/u_upper/u_macro/addr1[3]", "u_bank2/u_upper/u_macro/addr1[4]", "u_bank2/u_upper/u_macro/addr1[5]", "u_bank2/u_upper/u_macro/addr1[6]", "u_bank2/u_upper/u_macro/addr1[7]", "u_bank2/u_upper/u_macro/addr1[8]", "u_bank3/u_lower/u_macro/addr0[0]", "u_bank3/u_lower/u_macro/addr0[1]", "u_bank3/u_lower/u_macro/addr0[2]", "u_bank3/u_lower/u_macro/addr0[3]", "u_bank3/u_lower/u_macro/addr0[4]", "u_bank3/u_lower/u_macro/addr0[5]", "u_bank3/u_lower/u_macro/addr0[6]", "u_bank3/u_lower/u_macro/addr0[7]", "u_bank3/u_lower/u_macro/addr0[8]", "u_bank3/u_lower/u_macro/wmask0[0]", "u_bank3/u_lower/u_macro/wmask0[1]", "u_bank3/u_lower/u_macro/wmask0[2]", "u_bank3/u_lower/u_macro/wmask0[3]", "u_bank3/u_lower/u_macro/addr1[0]", "u_bank3/u_lower/u_macro/addr1[1]", "u_bank3/u_lower/u_macro/addr1[2]", "u_bank3/u_lower/u_macro/addr1[3]", "u_bank3/u_lower/u_macro/addr1[4]", "u_bank3/u_lower/u_macro/addr1[5]", "u_bank3/u_lower/u_macro/addr1[6]", "u_bank3/u_lower/u_macro/addr1[7]", "u_bank3/u_lower/u_macro/addr1[8]", "u_bank3/u_upper/u_macro/addr0[0]", "u_bank3/u_upper/u_macro/addr0[1]", "u_bank3/u_upper/u_macro/addr0[2]", "u_bank3/u_upper/u_macro/addr0[3]", "u_bank3/u_upper/u_macro/addr0[4]", "u_bank3/u_upper/u_macro/addr0[5]", "u_bank3/u_upper/u_macro/addr0[6]", "u_bank3/u_upper/u_macro/addr0[7]", "u_bank3/u_upper/u_macro/addr0[8]", "u_bank3/u_upper/u_macro/wmask0[0]", "u_bank3/u_upper/u_macro/wmask0[1]", "u_bank3/u_upper/u_macro/wmask0[2]", "u_bank3/u_upper/u_macro/wmask0[3]", "u_bank3/u_upper/u_macro/addr1[0]", "u_bank3/u_upper/u_macro/addr1[1]", "u_bank3/u_upper/u_macro/addr1[2]", "u_bank3/u_upper/u_macro/addr1[3]", "u_bank3/u_upper/u_macro/addr1[4]", "u_bank3/u_upper/u_macro/addr1[5]", "u_bank3/u_upper/u_macro/addr1[6]", "u_bank3/u_upper/u_macro/addr1[7]", "u_bank3/u_upper/u_macro/addr1[8]", "u_bank4/u_lower/u_macro/addr0[0]", "u_bank4/u_lower/u_macro/addr0[1]", "u_bank4/u_lower/u_macro/addr0[2]", "u_bank4/u_lower/u_macro/addr0[3]", "u_bank4/u_lower/u_macro/addr0[4]", "u_bank4/u_lower/u_macro/addr0[5]", "u_bank4/u_lower/u_macro/addr0[6]", "u_bank4/u_lower/u_macro/addr0[7]", "u_bank4/u_lower/u_macro/addr0[8]", "u_bank4/u_lower/u_macro/wmask0[0]", "u_bank4/u_lower/u_macro/wmask0[1]", "u_bank4/u_lower/u_macro/wmask0[2]", "u_bank4/u_lower/u_macro/wmask0[3]", "u_bank4/u_lower/u_macro/addr1[0]", "u_bank4/u_lower/u_macro/addr1[1]", "u_bank4/u_lower/u_macro/addr1[2]", "u_bank4/u_lower/u_macro/addr1[3]", "u_bank4/u_lower/u_macro/addr1[4]", "u_bank4/u_lower/u_macro/addr1[5]", "u_bank4/u_lower/u_macro/addr1[6]", "u_bank4/u_lower/u_macro/addr1[7]", "u_bank4/u_lower/u_macro/addr1[8]", "u_bank4/u_upper/u_macro/addr0[0]", "u_bank4/u_upper/u_macro/addr0[1]", "u_bank4/u_upper/u_macro/addr0[2]", "u_bank4/u_upper/u_macro/addr0[3]", "u_bank4/u_upper/u_macro/addr0[4]", "u_bank4/u_upper/u_macro/addr0[5]", "u_bank4/u_upper/u_macro/addr0[6]", "u_bank4/u_upper/u_macro/addr0[7]", "u_bank4/u_upper/u_macro/addr0[8]", "u_bank4/u_upper/u_macro/wmask0[0]", "u_bank4/u_upper/u_macro/wmask0[1]", "u_bank4/u_upper/u_macro/wmask0[2]", "u_bank4/u_upper/u_macro/wmask0[3]", "u_bank4/u_upper/u_macro/addr1[0]", "u_bank4/u_upper/u_macro/addr1[1]", "u_bank4/u_upper/u_macro/addr1[2]", "u_bank4/u_upper/u_macro/addr1[3]", "u_bank4/u_upper/u_macro/addr1[4]", "u_bank4/u_upper/u_macro/addr1[5]", "u_bank4/u_upper/u_macro/addr1[6]", "u_bank4/u_upper/u_macro/addr1[7]", "u_bank4/u_upper/u_macro/addr1[8]", "u_bank5/u_lower/u_macro/addr0[0]", "u_bank5/u_lower/u_macro/addr0[1]", "u_bank5/u_lower/u_macro/addr0[2]", "u_bank5/u_lower/u_macro/addr0[3]", "u_bank5/u_lower/u_macro/addr0[4]", "u_bank5/u_lower/u_macro/addr0[5]", "u_bank5/u_lower/u_macro/addr0[6]", "u_bank5/u_lower/u_macro/addr0[7]", "u_bank5/u_lower/u_macro/addr0[8]", "u_bank5/u_lower/u_macro/wmask0[0]", "u_bank5/u_lower/u_macro/wmask0[1]", "u_bank5/u_lower/u_macro/wmask0[2]", "u_bank5/u_lower/u_macro/wmask0[3]", "u_bank5/u_lower/u_macro/addr1[0]", "u_bank5/u_lower/u_macro/addr1[1]", "u_bank5/u_lower/u_macro/addr1[2]", "u_bank5/u_lower/u_macro/addr1[3]", "u_bank5/u_lower/u_macro/addr1[4]", "u_bank5/u_lower/u_macro/addr1[5]", "u_bank5/u_lower/u_macro/addr1[6]", "u_bank5/u_lower/u_macro/addr1[7]", "u_bank5/u_lower/u_macro/addr1[8]", "u_bank5/u_upper/u_macro/addr0[0]", "u_bank5/u_upper/u_macro/addr0[1]", "u_bank5/u_upper/u_macro/addr0[2]", "u_bank5/u_upper/u_macro/addr0[3]", "u_bank5/u_upper/u_macro/addr0[4]", "u_bank5/u_upper/u_macro/addr0[5]", "u_bank5/u_upper/u_macro/addr0[6]", "u_bank5/u_upper/u_macro/addr0[7]", "u_bank5/u_upper/u_macro/addr0[8]", "u_bank5/u_upper/u_macro/wmask0[0]", "u_bank5/u_upper/u_macro/wmask0[1]", "u_bank5/u_upper/u_macro/wmask0[2]", "u_bank5/u_upper/u_macro/wmask0[3]", "u_bank5/u_upper/u_macro/addr1[0]", "u_bank5/u_upper/u_macro/addr1[1]", "u_bank5/u_upper/u_macro/addr1[2]", "u_bank5/u_upper/u_macro/addr1[3]", "u_bank5/u_upper/u_macro/addr1[4]", "u_bank5/u_upper/u_macro/addr1[5]", "u_bank5/u_upper/u_macro/addr1[6]", "u_bank5/u_upper/u_macro/addr1[7]", "u_bank5/u_upper/u_macro/addr1[8]", "u_bank6/u_lower/u_macro/addr0[0]", "u_bank6/u_lower/u_macro/addr0[1]", "u_bank6/u_lower/u_macro/addr0[2]", "u_bank6/u_lower/u_macro/addr0[3]", "u_bank6/u_lower/u_macro/addr0[4]", "u_bank6/u_lower/u_macro/addr0[5]", "u_bank6/u_lower/u_macro/addr0[6]", "u_bank6/u_lower/u_macro/addr0[7]", "u_bank6/u_lower/u_macro/addr0[8]", "u_bank6/u_lower/u_macro/wmask0[0]", "u_bank6/u_lower/u_macro/wmask0[1]", "u_bank6/u_lower/u_macro/wmask0[2]", "u_bank6/u_lower/u_macro/wmask0[3]", "u_bank6/u_lower/u_macro/addr1[0]", "u_bank6/u_lower/u_macro/addr1[1]", "u_bank6/u_lower/u_macro/addr1[2]", "u_bank6/u_lower/u_macro/addr1[3]", "u_bank6/u_lower/u_macro/addr1[4]", "u_bank6/u_lower/u_macro/addr1[5]", "u_bank6/u_lower/u_macro/addr1[6]", "u_bank6/u_lower/u_macro/addr1[7]", "u_bank6/u_lower/u_macro/addr1[8]", "u_bank6/u_upper/u_macro/addr0[0]", "u_bank6/u_upper/u_macro/addr0[1]", "u_bank6/u_upper/u_macro/addr0[2]", "u_bank6/u_upper/u_macro/addr0[3]", "u_bank6/u_upper/u_macro/addr0[4]", "u_bank6/u_upper/u_macro/addr0[5]", "u_bank6/u_upper/u_macro/addr0[6]", "u_bank6/u_upper/u_macro/addr0[7]", "u_bank6/u_upper/u_macro/addr0[8]", "u_bank6/u_upper/u_macro/wmask0[0]", "u_bank6/u_upper/u_macro/wmask0[1]", "u_bank6/u_upper/u_macro/wmask0[2]", "u_bank6/u_upper/u_macro/wmask0[3]", "u_bank6/u_upper/u_macro/addr1[0]", "u_bank6/u_upper/u_macro/addr1[1]", "u_bank6/u_upper/u_macro/addr1[2]", "u_bank6/u_upper/u_macro/addr1[3]", "u_bank6/u_upper/u_macro/addr1[4]", "u_bank6/u_upper/u_macro/addr1[5]", "u_bank6/u_upper/u_macro/addr1[6]", "u_bank6/u_upper/u_macro/addr1[7]", "u_bank6/u_upper/u_macro/addr1[8]", "u_bank7/u_lower/u_macro/addr0[0]", "u_bank7/u_lower/u_macro/addr0[1]", "u_bank7/u_lower/u_macro/addr0[2]", "u_bank7/u_lower/u_macro/addr0[3]", "u_bank7/u_lower/u_macro/addr0[4]", "u_bank7/u_lower/u_macro/addr0[5]", "u_bank7/u_lower/u_macro/addr0[6]", "u_bank7/u_lower/u_macro/addr0[7]", "u_bank7/u_lower/u_macro/addr0[8]", "u_bank7/u_lower/u_macro/wmask0[0]", "u_bank7/u_lower/u_macro/wmask0[1]", "u_bank7/u_lower/u_macro/wmask0[2]", "u_bank7/u_lower/u_macro/wmask0[3]", "u_bank7/u_lower/u_macro/addr1[0]", "u_bank7/u_lower/u_macro/addr1[1]", "u_bank7/u_lower/u_macro/addr1[2]", "u_bank7/u_lower/u_macro/addr1[3]", "u_bank7/u_lower/u_macro/addr1[4]", "u_bank7/u_lower/u_macro/addr1[5]", "u_bank7/u_lower/u_macro/addr1[6]", "u_bank7/u_lower/u_macro/addr1[7]", "u_bank7/u_lower/u_macro/addr1[8]", "u_bank7/u_upper/u_macro/addr0[0]", "u_bank7/u_upper/u_macro/addr0[1]", "u_bank7/u_upper/u_macro/addr0[2]", "u_bank7/u_upper/u_macro/addr0[3]", "u_bank7/u_upper/u_macro/addr0[4]", "u_bank7/u_upper/u_macro/addr0[5]", "u_bank7/u_upper/u_macro/addr0[6]", "u_bank7/u_upper/u_macro/addr0[7]", "u_bank7/u_upper/u_macro/addr0[8]", "u_bank7/u_upper/u_macro/wmask0[0]", "u_bank7/u_upper/u_macro/wmask0[1]", "u_bank7/u_upper/u_macro/wmask0[2]", "u_bank7/u_upper/u_macro/wmask0[3]", "u_bank7/u_upper/u_macro/addr1[0]", "u_bank7/u_upper/u_macro/addr1[1]", "u_bank7/u_upper/u_macro/addr1[2]", "u_bank7/u_upper/u_macro/addr1[3]", "u_bank7/u_upper/u_macro/addr1[4]", "u_bank7/u_upper/u_macro/addr1[5]", "u_bank7/u_upper/u_macro/addr1[6]", "u_bank7/u_upper/u_macro/addr1[7]", "u_bank7/u_upper/u_macro/addr1[8]", "u_bank8/u_lower/u_macro/addr0[0]", "u_bank8/u_lower/u_macro/addr0[1]", "u_bank8/u_lower/u_macro/addr0[2]", "u_bank8/u_lower/u_macro/addr0[3]", "u_bank8/u_lower/u_macro/addr0[4]", "u_bank8/u_lower/u_macro/addr0[5]", "u_bank8/u_lower/u_macro/addr0[6]", "u_bank8/u_lower/u_macro/addr0[7]", "u_bank8/u_lower/u_macro/addr0[8]", "u_bank8/u_lower/u_macro/wmask0[0]", "u_bank8/u_lower/u_macro/wmask0[1]", "u_bank8/u_lower/u_macro/wmask0[2]", "u_bank8/u_lower/u_macro/wmask0[3]", "u_bank8/u_lower/u_macro/addr1[0]", "u_bank8/u_lower/u_macro/addr1[1]", "u_bank8/u_lower/u_macro/addr1[2]", "u_bank8/u_lower/u_macro/addr1[3]", "u_bank8/u_lower/u_macro/addr1[4]", "u_bank8/u_lower/u_macro/addr1[5]", "u_bank8/u_lower/u_macro/addr1[6]", "u_bank8/u_lower/u_macro/addr1[7]", "u_bank8/u_lower/u_macro/addr1[8]", "u_bank8/u_upper/u_macro/addr0[0]", "u_bank8/u_upper/u_macro/addr0[1]", "u_bank8/u_upper/u_macro/addr0[2]", "u_bank8/u_upper/u_macro/addr0[3]", "u_bank8/u_upper/u_macro/addr0[4]", "u_bank8/u_upper/u_macro/addr0[5]", "u_bank8/u_upper/u_macro/addr0[6]", "u_bank8/u_upper/u_macro/addr0[7]", "u_bank8/u_upper/u_macro/addr0[8]", "u_bank8/u_upper/u_macro/wmask0[0]", "u_bank8/u_upper/u_macro/wmask0[1]", "u_bank8/u_upper/u_macro/wmask0[2]", "u_bank8/u_upper/u_macro/wmask0[3]", "u_bank8/u_upper/u_macro/addr1[0]", "u_bank8/u_upper/u_macro/addr1[1]", "u_bank8/u_upper/u_macro/addr1[2]", "u_bank8/u_upper/u_macro/addr1[3]", "u_bank8/u_upper/u_macro/addr1[4]", "u_bank8/u_upper/u_macro/addr1[5]", "u_bank8/u_upper/u_macro/addr1[6]", "u_bank8/u_upper/u_macro/addr1[7]", "u_bank8/u_upper/u_macro/addr1[8]", "u_store/u_context_manager/u_context/u_macro/addr0[0]", "u_store/u_context_manager/u_context/u_macro/addr0[1]", "u_store/u_context_manager/u_context/u_macro/addr0[2]", "u_store/u_context_manager/u_context/u_macro/addr0[3]", "u_store/u_context_manager/u_context/u_macro/addr0[4]", "u_store/u_context_manager/u_context/u_macro/addr0[5]", "u_store/u_context_manager/u_context/u_macro/addr0[6]", "u_store/u_context_manager/u_context/u_macro/addr0[7]", "u_store/u_context_manager/u_context/u_macro/wmask0[0]", "u_store/u_context_manager/u_context/u_macro/wmask0[1]", "u_store/u_context_manager/u_context/u_macro/wmask0[2]", "u_store/u_context_manager/u_context/u_macro/wmask0[3]", "u_store/u_context_manager/u_context/u_macro/addr1[0]", "u_store/u_context_manager/u_context/u_macro/addr1[1]", "u_store/u_context_manager/u_context/u_macro/addr1[2]", "u_store/u_context_manager/u_context/u_macro/addr1[3]", "u_store/u_context_manager/u_context/u_macro/addr1[4]", "u_store/u_context_manager/u_context/u_macro/addr1[5]", "u_store/u_context_manager/u_context/u_macro/addr1[6]", "u_store/u_context_manager/u_context/u_macro/addr1[7]"]
 reason = "the sram views limit address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; held to the SDC's limit here, and to 0.15 ns by the flow's copies of the views (scripts/macro_slew.tcl reports each pin)"
 
 # a run beside the design's bench, which coverage and mutants count: every unit's first
