@@ -614,15 +614,20 @@ in ``runs/``.
        ID; the SRAM idle run counts the configuration's ports.
      - ``bench`` of crx_deep and crx (run 18), ``make deep-sram-idle``
    * - DEEP-4
-     - The first derivation of 64 contexts counted 612 us packet slots in 36.86 ms of one
-       channel, but each packet holds a whole page, so 126 shortest packets fit the store.
-       Shortest S=2 packets on four channels with ``record_ready`` low take all 64
-       contexts, and 75 hits are refused while half the store is free.
+     - The first plan gave crx_deep 64 contexts in a 512x32 context memory, derived from
+       612 us packet slots in 36.86 ms of one channel. Each packet holds a whole page,
+       though, so 126 shortest packets fit the store, and neither 32 nor 64 contexts cover
+       them while the east port stalls: shortest S=2 packets on four channels with
+       ``record_ready`` low take all 64 contexts and 75 hits are refused while half the
+       store is free.
      - low
-     - The specification derives the count from the pages that shortest packets hold
-       while the east port stalls (6.5 ms of six channels at 64 contexts, 12.9 ms for the
-       pages), and says that REFUSED with STATUS bit 1 at 0 means no free context.
-     - review probe ``deep_ctx`` on crx_deep
+     - The specification derives the count from the packets held while the east port
+       takes records, about ten at both depths, so crx_deep keeps crx's 32 contexts and
+       256x32 context memory (the locked power limits also list that macro), and it says
+       that during a stall contexts run out before pages and REFUSED counts the hits while
+       STATUS bit 1 may read 0.
+     - review probe ``deep_ctx`` on crx_deep (64 contexts); the ``pressure`` run, whose
+       store fill runs out of pages and contexts together
    * - DEEP-5
      - Scaled from release 4.0's tree, crx_deep's far SRAM clock pins and the capture and
        select-history flops beside the corner SRAMs were reached after about 4.0 ns, against

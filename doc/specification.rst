@@ -1977,12 +1977,8 @@ in bank w mod 9 at row 8p + w div 9, as in crx.
      - one entry per page
    * - Contexts, context memory
      - 32, 256x32
-     - 64, 512x32
+     - 32, 256x32
      - see below
-   * - Context number
-     - 5 bits
-     - 6 bits
-     -
    * - Pages left beside two longest packets
      - none (one longest packet, 4 pages left)
      - 10
@@ -2005,25 +2001,24 @@ clk_core reset is asserted.
 Contexts of crx_deep
 ~~~~~~~~~~~~~~~~~~~~
 
-A context is held from a packet's hit to the release of its record. While the east port
-takes records, the second pass finishes each packet soon after its last word, so the
-contexts in use are the packets being stored (one per channel at most) and the few waiting
-for a run, well under 32 at both depths. Contexts run short only while ``record_ready`` is
-held low and packets stay in the store. Each holds one page at least, so crx's 62 packet
-pages can hold 62 of the shortest packets (S=2, empty PDU, 32 words) and crx_deep's 126
-pages 126 of them.
+A context is held from a packet's hit to the release of its record, so the contexts must
+cover the packets that the store holds while the east port takes records. The shortest
+packet (S=2, empty PDU) is 462 us on air (376 us for the preamble, access address, CI and
+TERM1, and 43 bits of 2 us), and the next packet on the same channel follows at least
+150 us later, the inter-frame space, so six channels deliver a packet at most every 102 us.
+The second pass finishes such a packet's header and full runs in a few hundred cycles, a
+few microseconds, and the longest full run takes 4,176 cycles (52 us). A packet therefore
+holds its context while it is stored and for at most one longest run after it, so the
+contexts in use are one per channel being stored, the packets waiting behind one longest
+run, and the two record slots, about ten at both depths. The store's depth adds pages for
+long packets, not packets at once, so crx_deep keeps crx's 32 contexts and its 256x32
+context memory.
 
-crx has one context for about every two packet pages, and crx_deep keeps that ratio with 64
-contexts in one 512x32 context memory, context k in words 8k to 8k + 7. The shortest packet
-is 462 us on air (376 us for the preamble, access address, CI and TERM1, and 43 bits of
-2 us), and the next packet on the same channel follows at least 150 us later, the
-inter-frame space, so one channel delivers a packet at most every 612 us. With six channels
-of such packets and ``record_ready`` low, 64 contexts last 6.5 ms, against 3.3 ms for 32,
-while the 126 pages would last 12.9 ms. Covering every page would take a 1,024-word context
-memory, a twentieth SRAM that the die and power goals leave no room for. When every context
-is held, a hit is refused and counted in REFUSED while STATUS bit 1 (store full) may still
-read 0. The free, header-run and full-run bitmaps have 64 bits, and the lowest number still
-goes first.
+Contexts run short only while ``record_ready`` is held low and packets stay in the store.
+Each holds one page at least, so crx's 62 packet pages could hold 62 of the shortest
+packets and crx_deep's 126 pages 126 of them. With six channels of such packets, 32
+contexts last 3.3 ms and crx_deep's pages 12.9 ms. A hit is then refused and counted in
+REFUSED while STATUS bit 1 (store full) may still read 0, as in crx.
 
 Seven-bit page numbers do not fit three page fields and the stored word count in word 5, so
 crx_deep keeps the first page in word 4. The first page never changes after the hit, and a
