@@ -19,14 +19,14 @@ if {[info exists bank_arrangement] && $bank_arrangement eq "pairs"} {
     # band, which leaves the band open at mid-height on both sides for the ports.
     set banks {}
     set halves [dict create]
-    foreach cell [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
         set name [get_full_name $cell]
+        set inst [$block findInst $name]
         if {[regexp {^u_bank(\d+)/u_(lower|upper)/u_macro$} $name -> bank half]} {
-            set inst [$block findInst $name]
             lappend banks $inst
             dict set halves $bank $half $inst
-        } else {
-            set context [$block findInst $name]
+        } elseif {[string match */u_context/u_macro $name]} {
+            set context $inst
         }
     }
     if {[llength $banks] != 18 || [dict size $halves] != 9 || ![info exists context]} {
@@ -77,13 +77,19 @@ if {[info exists bank_arrangement] && $bank_arrangement eq "pairs"} {
         if {[llength $members] == 1} {
             set orients [lindex $orients [expr {[string match *west $corner] ? 0 : 1}]]
         }
-        set width [expr {[llength $members] * $bank_height + ([llength $members] - 1) * $band_pair_channel}]
+        # A turned macro is as wide as its master is tall. Bottom edges keep the straps'
+        # pitch, so a smaller macro in a north corner ends short of the others' top.
+        set width [expr {([llength $members] - 1) * $band_pair_channel}]
+        foreach inst $members {
+            set width [expr {$width + double([[$inst getMaster] getHeight]) / $dbu}]
+        }
         set x [expr {[string match *west $corner] ? $row_left : [on_sites [expr {$row_right - $width}]]}]
         set bottom [expr {[string match north* $corner] ? $north_top - $bank_width : $south_block_bottom}]
         foreach inst $members orient $orients {
+            set turned_width [expr {double([[$inst getMaster] getHeight]) / $dbu}]
             place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $bottom]] \
                 -orientation $orient -exact
-            set x [on_sites [expr {$x + $bank_height + $band_pair_channel}]]
+            set x [on_sites [expr {$x + $turned_width + $band_pair_channel}]]
         }
         lappend blocks $members
     }
