@@ -10,7 +10,7 @@
 #   west_of INSTANCE        north or south edge, from 10 um inside the core's corner to
 #                           5 um short of the instance
 #   gap INSTANCE INSTANCE   north or south edge, in the gap between the two, the first
-#                           port at its centre
+#                           port at its centre and the rest west of it, as in crx
 # Within a section the ports keep the order of their patterns, each pattern's ports in
 # dictionary order, one track or more apart.
 
@@ -92,7 +92,7 @@ foreach section $sections {
             set edge_y [expr {$side eq "N" ? $die_top : 0.0}]
             place_pin -pin_name [lindex $names 0] -layer met2 -location [list $centre $edge_y] -force_to_die_boundary
             set names [lrange $names 1 end]
-            set region [format "%s:%.2f-%.2f" [expr {$side eq "N" ? "top" : "bottom"}] [expr {[lindex $west 2] + 5}] [expr {[lindex $east 0] - 5}]]
+            set region [format "%s:%.2f-%.2f" [expr {$side eq "N" ? "top" : "bottom"}] [expr {[lindex $west 2] + 5}] [expr {$centre - 5}]]
         }
         default {
             error "pins: unknown place '$kind'"
