@@ -389,8 +389,14 @@
     int three;
     int pair;
     int single;
+    int long_packet;
+    int long_pages;
+    int extra;
+    int longs;
     int pairs;
     int singles;
+    int page;
+    bit across;
     int group;
     int start;
     load_case("workload");
@@ -400,16 +406,37 @@
     pair = take_source(0, 0, 0);
     single = take_source(0, 1, 0);
     disabled = take_source(0, 0, 5);
+    long_packet = take_source(0, 0, 64);
+    long_pages = source_pages(long_packet);
 
-    // 3 + 2 pairs + singles + 6 x 3 pages in 1 + pairs + singles + 6 contexts, the pairs on odd pages, so that
-    // one takes pages PAGES/2 - 1 and PAGES/2, the halves' boundary in crx_deep
-    pairs = PACKET_PAGES - CONTEXTS - 14;
-    singles = CONTEXTS - 7 - pairs;
-    if (source_pages(three) != 3 || source_pages(pair) != 2 || source_pages(single) != 1 || singles < 0 ||
-        3 + 2 * pairs + singles + 18 != PACKET_PAGES || 2 * pairs < PAGES / 2 || source_length[three] <= 8)
+    // 3 + long_pages x longs + 2 pairs + singles + 6 x 3 pages in 1 + longs + pairs + singles + 6 contexts.
+    // The pages beyond one a packet go to pairs, and to long packets as well where pairs alone would need more
+    // contexts than are left, as in crx_deep.
+    extra = PACKET_PAGES - CONTEXTS - 14;
+    longs = 0;
+    if (extra > CONTEXTS - 7)
+      longs = (extra - (CONTEXTS - 7) + long_pages - 3) / (long_pages - 2);
+    pairs = extra - (long_pages - 1) * longs;
+    singles = CONTEXTS - 7 - longs - pairs;
+
+    // The first four packets give pages 0 and 1 back before the next hit, so the three takes pages 0 to 2 and
+    // the long packets and pairs follow in order. One of them must take pages PAGES/2 - 1 and PAGES/2, the
+    // halves' boundary in crx_deep.
+    page = 3;
+    across = 0;
+    for (int k = 0; k < longs + pairs; k++) begin
+      int size;
+      size = k < longs ? long_pages : 2;
+      if (page < PAGES / 2 && page + size > PAGES / 2)
+        across = 1;
+      page += size;
+    end
+    if (source_pages(three) != 3 || source_pages(pair) != 2 || source_pages(single) != 1 || long_pages <= 2 ||
+        pairs < 0 || singles < 0 || 3 + long_pages * longs + 2 * pairs + singles + 18 != PACKET_PAGES || !across ||
+        source_length[three] <= 8)
       bench_fail("the fill does not match the store's depth");
-    $display("store fill: %0d pages, %0d contexts: 3 + %0d x 2 + %0d x 1 + 6 x 3 pages", PACKET_PAGES, CONTEXTS,
-             pairs, singles);
+    $display("store fill: %0d pages, %0d contexts: 3 + %0d x %0d + %0d x 2 + %0d x 1 + 6 x 3 pages", PACKET_PAGES,
+             CONTEXTS, longs, long_pages, pairs, singles);
 
     // An S=8 packet whose channel is disabled during its second header run, two packets cut one word apart
     // after their header runs, and one whole packet are released before the rest comes, with 2 pages each, so
@@ -422,8 +449,9 @@
     place(pair, 0, place_end(2), 0, 1);
     released = place_end(3);
     start = released;
-    for (int k = 1; k <= 1 + pairs + singles; k++) begin
-      place(k == 1 ? three : k <= 1 + pairs ? pair : single, k % CHANNELS, start, k % 15, 1);
+    for (int k = 1; k <= 1 + longs + pairs + singles; k++) begin
+      place(k == 1 ? three : k <= 1 + longs ? long_packet : k <= 1 + longs + pairs ? pair : single, k % CHANNELS,
+            start, k % 15, 1);
       start = place_end(place_count - 1);
     end
     group = start;
