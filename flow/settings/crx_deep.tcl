@@ -2,10 +2,10 @@
 # and by scripts/check_floorplan.py. Plain 'set name value' lines only, so that both can
 # read them.
 
-# outline: core 10,079 sites by 1,062 rows (4,636.34 x 2,888.64 um) and the margins of
-# crx; die 4,656.58 x 2,910.40 um, 13,552,510 um2, 1.59998:1
-set core_sites 10079
-set core_rows 1062
+# outline: core 9,994 sites by 1,053 rows (4,597.24 x 2,864.16 um) and the margins of
+# crx; die 4,617.48 x 2,885.92 um, 13,325,642 um2, 1.59999:1
+set core_sites 9994
+set core_rows 1053
 set margin_sites 22
 set margin_rows 4
 
@@ -50,8 +50,10 @@ set pin_north {west_of u_bank0/u_lower/u_macro}
 set pin_south {gap u_bank4/u_lower/u_macro u_bank4/u_upper/u_macro}
 set pin_east {middle}
 
-# placement density, a site of padding either side of each cell, and the spare cells' mix
-set place_density 0.35
+# placement density, a site of padding either side of each cell, and the spare cells' mix;
+# at 0.35 the ports' new order left one to three gcell edges one track over at global route
+# beside the clock gates' column
+set place_density 0.33
 set place_padding 1
 set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
 
