@@ -98,9 +98,11 @@ set sram_delay_cell clkbuf_4
 # clock tree repair: leaves over 0.2 ns of slew at ss take a larger cell
 set clock_leaf_slew 0.2
 
-# hold repair leaves paths this much setup slack, so that its delay goes on the short
-# paths' own branches
-set hold_setup_margin 0.5
+# Hold repair leaves every path it pads 3 ns of setup slack, so that its delay goes on the
+# short paths' own branches: at 0.5 ns it padded the write bus's registers (bank_write_data)
+# behind paths of 1.74 to 2.52 ns, and at 3 ns the pads moved to the first passes' words
+# and none of the worst 200 endpoints passes one.
+set hold_setup_margin 3.0
 
 # Global routing keeps a tenth of met3 and met4 in reserve, where crx keeps 0.15. At 0.15
 # the trials left 4 to 14 gcell edges one track over, each where two units' regions meet,
