@@ -14,7 +14,8 @@ north edge.
 The block is one flat level in sky130hd, timed at the slow corner (ss, 1.60 V, 100 C) with
 clk_core at 80 MHz for the speed grade ``crx`` and at 100 MHz for ``crx_fast`` (see Speed
 grades). It holds nine 512x32 sample banks and one 256x32 context memory, all of them the
-kit's ``sky130_sram_*_1rw1r`` macros.
+kit's ``sky130_sram_*_1rw1r`` macros. The derivative ``crx_deep`` builds each bank from two
+512x32 SRAMs, for a store twice as deep, on an outline of its own (see crx_deep).
 
 The ports, the register map and the record formats are defined in the interface document
 (crx interface, all sections). This document defines the behaviour behind them.
@@ -2057,6 +2058,109 @@ Host view of crx_deep
 The ID register reads 0x43525802 on crx_deep and 0x43525801 on crx, so software tells the
 designs apart by it. The register map, the counters and STATUS bit 1 (store full) are
 crx's, with the deeper store behind them.
+
+Outline and floorplan of crx_deep
+---------------------------------
+
+The outline follows crx's rule: 1.6:1, long side east to west, with a core that the
+synthesized cells and the SRAMs fill to 44%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Value
+     - Derivation
+   * - SRAMs
+     - 5,312,404 um2
+     - 18 of 683.1 x 416.54 um and the 479.78 x 397.5 um context memory
+   * - Synthesized cells
+     - 482,097 um2
+     - synthesis at 10 ns
+   * - Core
+     - 4,597.24 x 2,864.16 um, 13,167,262 um2
+     - (cells + SRAMs) / 0.44, as 9,994 sites by 1,053 rows
+   * - Die
+     - 4,617.48 x 2,885.92 um, 13,325,678 um2, 1.6000:1
+     - core with crx's margins of 10.12 and 10.88 um, under the 13,800,000 um2 ceiling
+
+Each bank's two SRAMs stand side by side, mirrored, so that both read ports and their
+capture registers share the 60 um gap between them, and the write ports face the gaps
+between pairs. Banks 0 to 2 form a row along the north edge (orientations FS and S) and
+banks 3 to 5 a row along the south edge (N and FN), 70 um from the core's edge, with soft
+blockages over every gap. Banks 6 and 8 stand turned in the band's south-west and
+south-east corners and bank 7 in its north-east corner, each pair's halves facing across a
+100 um channel. The context memory stands turned in the north-west corner. The turned
+macros' bottom edges lie whole met5 strap pitches apart, so that their met4 rings meet the
+straps. The band stays open between y = 1,332.5 and 1,547.0 um on both sides, where the
+west ports enter and the east ports leave.
+
+The ports keep crx's sides and their order along each side, from the pin generator and
+``flow/pin_order.cfg``: the AHB ports on the north edge west of bank 0, the west and east
+ports at mid-height, and the south ports in bank 4's gap with ``clk_core`` east of the
+others, as in crx. Placement regions steer the units along the data flow: the first pass
+units by the west ports, the write path, context manager, arbiter and second pass at the
+centre among the banks, the decoders and output by the east ports, and the AHB slave and
+register file in the north-west by their pins. The write bus (41 nets to 18 SRAMs up to
+4.4 mm apart) gets a buffer tree before placement, with a buffer beside each SRAM pin.
+Spare cells, scan flops among them, stand in groups over the band as in crx.
+
+Clocks of crx_deep
+------------------
+
+The clock gates stand at the band's centre, about (2,329, 1,450) um, 1.45 mm north of the
+``clk_core`` pin. The register tree below the gates is built by the tree builder as in crx,
+keeping the best of three cluster sizes by its latest divided register. The SRAM branch
+starts at the core gate's input, as in crx, and is built by hand: trunks of clkinv_16, at
+most 600 um a stage, run to a hub in each quarter of the core and on to 25 clusters of
+SRAM port gates, and clusters that come early take a delay cell. The insertion was
+predicted from release 4.0's figures before the first tree was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Late arrival at ss
+     - Release 4.0
+     - crx_deep, predicted
+     - crx_deep, run 18
+   * - Core gate input
+     - 0.559 ns (1.06 mm)
+     - 0.64 ns (1.45 mm)
+     - 0.58 ns
+   * - Latest register, clk_core
+     - 3.307 ns
+     - 3.45 ns
+     - 3.455 ns
+   * - Latest register, clk_acq and clk_bit
+     - 3.317, 3.274 ns
+     - 3.45, 3.40 ns
+     - 3.409, 3.290 ns
+   * - SRAM clock pins
+     - 3.0 to 3.3 ns
+     - 3.0 to 3.2 ns
+     - 3.109 ns earliest
+   * - Skew within clk_core
+     - 0.426 ns
+     - 0.50 ns
+     - 0.346 ns
+
+The limits are crx's: 3.5 ns of insertion, 0.6 ns of skew, and 0.5 ns of crossing
+arrival difference (see Insertion delay and skew). The figures of run 18 are the layout
+tool's, with extracted parasitics, and the clock checks repeat them with the sign-off's.
+
+Power of crx_deep
+-----------------
+
+The limits charge 3 mW to each SRAM, 57 mW for nineteen, against 30 mW for crx's ten, so
+the goals are 92 mW for ``power_mw`` (crx's 65 mW less 30 plus 57) and 61.3 mW for
+``macro_power_mw`` (57 plus the SRAMs' own 4.3 mW). The logic's share is crx's 35 mW. The
+deeper store adds 1,088 flops to crx's, the link table, free-context list and run waiting
+lists, which a layout without their clock gates measured at about 37.7 mW of logic at tt
+(94.7 mW in all). Behind their gates, a layout on crx_deep's first outline gave 89.69 mW
+and 57.72 mW for the SRAMs. The static drop stays far under the 3% limit, since the grid
+is crx's and the SRAMs' own power is 0.7 mW.
 
 Verification
 ============

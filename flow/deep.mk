@@ -45,3 +45,10 @@ deep-early: $(DEEP_DESIGN)
 deep-ci-flow: $(DEEP_DESIGN)
 	$(MAKE) stitch check-floorplan ci-equiv $(DEEP_VARS)
 	$(MAKE) deep-early
+
+# the readme's picture of crx_deep's routed layout
+.PHONY: deep-doc-picture
+deep-doc-picture: $(DEEP_DESIGN)
+	$(MAKE) picture $(DEEP_VARS)
+	@mkdir -p doc/images
+	cp $(DEEP)/report/routed.png doc/images/crx_deep_layout.png
