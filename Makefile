@@ -272,12 +272,15 @@ $(foreach grade,$(GRADES),early-$(grade)): early-%: stitch $(FAST_DESIGN)
 $(foreach grade,$(GRADES),signoff-$(grade)): signoff-%: gds $(FAST_DESIGN)
 	signoff run $(GRADE_CONFIG_$*) $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS)
 
-# Both grades' sign-off, one after the other, then the project's own checks on the same
-# layout; every part runs before the verdict of any stops make.
+# Both grades' sign-off of crx, one after the other, and the project's own checks on its
+# layout, then crx_deep's layout, sign-off and own checks; every part runs before the
+# verdict of any stops make.
 signoff: gds $(FAST_DESIGN)
 	status=0; \
 	    for grade in $(GRADES); do $(MAKE) signoff-$$grade || status=1; done; \
 	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) deep-signoff || status=1; \
+	    $(MAKE) deep-own-checks || status=1; \
 	    exit $$status
 
 # The project's own checks on the routed layout. The checks that no grade changes run
@@ -329,8 +332,8 @@ powerup:
 
 # continuous integration: the function checks with coverage and mutants, the bench at
 # 100 MHz, the flow through placement and scan stitching, the stitched netlist proved equal
-# to the rtl, constraints and taps on the placed layout at each grade, and the floorplan
-# and scan targets
+# to the rtl, constraints and taps on the placed layout at each grade, the floorplan and
+# scan targets, and crx_deep's bench and flow to its early sign-off
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 

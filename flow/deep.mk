@@ -52,3 +52,10 @@ deep-doc-picture: $(DEEP_DESIGN)
 	$(MAKE) picture $(DEEP_VARS)
 	@mkdir -p doc/images
 	cp $(DEEP)/report/routed.png doc/images/crx_deep_layout.png
+
+# crx_deep's pin shapes for the integration notes, from its routed DEF
+.PHONY: deep-pin-table
+deep-pin-table:
+	$(MAKE) final $(DEEP_VARS)
+	python3 scripts/pin_table.py $(DEEP)/final/$(DESIGN_TOP).def \
+	    --source "crx_deep's routed DEF (make deep-pin-table)" --out doc/crx_deep_pins.tsv
