@@ -15,7 +15,8 @@ clk_core period and in what follows from it, such as the port budgets and the ha
 constraints. The layout keeps the outline, pins and pin order of release 1.2, and its
 cells and clock trees are new. Its SRAM port gates take clk_core from the pin side of the
 core gate (Clocks and phase at the boundary). Figures are from the routed layout of release
-4.0 (run 17) unless another run is named. Its views replace release 2.1's.
+4.0 (run 17) unless another run is named. Its views replace release 2.1's. Release 5.0
+adds the derivative ``crx_deep`` beside it, with its own outline and views (crx_deep).
 
 Clocks and phase at the boundary
 ================================
@@ -1054,3 +1055,84 @@ them on a branch of their own behind the core gate and release 4.0 on a branch f
 core gate's input. At ss
 clk_core's arrivals at its registers and SRAM clock pins spread from 3.010 to 3.421 ns, and
 at ff from 1.190 to 1.348 ns (crx design review, CMP-1).
+
+crx_deep
+========
+
+``crx_deep`` (release 5.0) is crx with a store twice as deep, on an outline of its own. Its
+ports, pin order and sides, clocks, modes, constraints, budgets and limits are crx's at
+80 MHz, so a chip takes it with a larger floorplan slot and new pin positions, but no change
+to its wiring or constraints. It is not timed at 100 MHz. Software tells it from crx by the
+ID register (0x43525802, against 0x43525801). Figures are from run 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crx (release 4.0)
+     - crx_deep (release 5.0)
+   * - Die
+     - 3432.06 x 2146.08 um
+     - 4617.48 x 2885.92 um
+   * - Core
+     - 3411.82 x 2124.32 um
+     - 4597.24 x 2864.16 um
+   * - SRAMs
+     - ten
+     - nineteen (18 of 512x32, one of 256x32)
+   * - Supply pins
+     - met5 straps, vccd1 and vssd1
+     - met5 straps, vccd1 and vssd1
+
+Each pin keeps its edge and its place in crx's pin order, and the pin generator places them
+for the new edges one met2 (north and south) or met3 (east and west) track apart.
+``doc/crx_deep_pins.tsv`` gives every pin's layer and shape, written from the routed DEF
+(``make deep-pin-table``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Centres of the first and last pin (um)
+   * - North
+     - AHB-Lite, ``hclk`` first
+     - 88
+     - x = 64.17 to 104.19
+   * - South
+     - ``reset_n`` to ``clk_core``
+     - 21
+     - x = 2291.95 to 2308.97, ``clk_core`` at 2308.97
+   * - West
+     - ``sample_*``
+     - 44
+     - y = 1497.70 to 1526.94
+   * - East
+     - ``record_*``, ``record_ready`` first
+     - 35
+     - y = 1519.46 to 1542.58
+
+The clock enters on the south edge, as in crx, and the clock gates stand 1.45 mm north of
+the pin at the band's centre. The chip's budgets for the ports are crx's at 80 MHz (crx
+interface, Port timing), and the block's clock arrivals are these (own clock checks on the
+routed layout with the sign-off's parasitics, run 18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+   * - clk_core, latest register or SRAM clock pin
+     - 3.455 ns
+     - 1.406 ns
+   * - clk_core skew
+     - 0.346 ns
+     - 0.150 ns
+   * - clk_acq, clk_bit latest
+     - 3.409, 3.290 ns
+     - 1.358, 1.256 ns
+   * - Crossing arrival difference, worst pair
+     - 0.184 ns
+     - 0.117 ns
