@@ -27,6 +27,20 @@ crx_compact,setup_slack_ns,1.24098
 crx_compact,synth_cells,33684
 crx_compact,timed_endpoints,64284
 crx_compact,wire_length_um,3.47896e+06
+crx_deep,bench_decode_cycles,4239
+crx_deep,cell_area_um2,690905
+crx_deep,core_area_um2,1.31672e+07
+crx_deep,die_area_um2,1.33257e+07
+crx_deep,excepted_endpoints,380
+crx_deep,exceptions,8
+crx_deep,hold_slack_ns,0.17712
+crx_deep,max_delays_ns,10
+crx_deep,period_ns,12.5
+crx_deep,power_mw,89.6958
+crx_deep,setup_slack_ns,2.09833
+crx_deep,synth_cells,37721
+crx_deep,timed_endpoints,70596
+crx_deep,wire_length_um,6.43804e+06
 crx_eco1,bench_decode_cycles,4239
 crx_eco1,cell_area_um2,581411
 crx_eco1,core_area_um2,7.2478e+06
