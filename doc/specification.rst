@@ -2158,9 +2158,9 @@ the goals are 92 mW for ``power_mw`` (crx's 65 mW less 30 plus 57) and 61.3 mW f
 ``macro_power_mw`` (57 plus the SRAMs' own 4.3 mW). The logic's share is crx's 35 mW. The
 deeper store adds 1,088 flops to crx's, the link table, free-context list and run waiting
 lists, which a layout without their clock gates measured at about 37.7 mW of logic at tt
-(94.7 mW in all). Behind their gates, a layout on crx_deep's first outline gave 89.69 mW
-and 57.72 mW for the SRAMs. The static drop stays far under the 3% limit, since the grid
-is crx's and the SRAMs' own power is 0.7 mW.
+(94.7 mW in all). Behind their gates, the layout of run 18 draws 89.70 mW, of which
+57.72 mW are the SRAMs with the limits' charge (their own 0.72 mW) and 13.67 mW the clock
+network. The static drop is 0.015% of the supply, since the grid is crx's.
 
 Verification
 ============

@@ -10,38 +10,45 @@ Liberty, SDC and pin order.
 
 The block is sold in two speed grades on one layout: `crx` with clk_core at 80 MHz and
 `crx_fast` with clk_core at 100 MHz. Release 4.0 is that layout, signed off at both.
+Release 5.0 adds `crx_deep`, a derivative at 80 MHz whose store is twice as deep, each bank
+built from two 512x32 SRAMs, laid out on an outline of its own. One RTL serves both
+designs; the define `CRX_DEEP` selects the derivative, and crx's synthesized netlist and
+layout are release 4.0's, byte for byte.
 
-<img src="doc/images/crx_layout.png" width="45%" alt="Routed crx, signal layers">
+<img src="doc/images/crx_layout.png" width="40%" alt="Routed crx, signal layers">
+<img src="doc/images/crx_deep_layout.png" width="53%" alt="Routed crx_deep, signal layers">
 
-The picture shows release 4.0's routed layout (run 17), about 3.4 x 2.1 mm, made by
-`make doc-picture`.
+The pictures show release 4.0's routed layout of crx (run 17), about 3.4 x 2.1 mm, made by
+`make doc-picture`, and crx_deep's (run 18), about 4.6 x 2.9 mm, made by
+`make deep-doc-picture`.
 
 ## Targets
 
 A sign-off figure names the commit whose layout was signed off, and an own check's figure
-the run that made it. The layout is that of commit 8fa0998, signed off at 9224c5c, whose
-constraint change left it byte for byte the same. `runs/signoff.csv` holds the sign-off
-figures. Release 2.1's and 3.0's figures are in the release notes.
+the run that made it. crx's layout is that of commit 8fa0998, signed off at 9224c5c, whose
+constraint change left it byte for byte the same; crx_deep's is that of commit abfd6a2.
+`runs/signoff.csv` holds the sign-off figures. Release 2.1's and 3.0's figures are in the
+release notes. crx_deep's limits are crx's at 80 MHz but its outline's.
 
-| Target | Limit | crx, 80 MHz | crx_fast, 100 MHz |
-|---|---|---|---|
-| Cells | 76,000 (38,000 planned) | 34,651 synthesized, 48,947 placed (run 17, 9224c5c) | the same layout |
-| Outline and pins | those of release 1.2 | the same (run 17) | the same layout |
-| Die area, 1.6:1 | 7,350,000 to 7,366,000 um2 | 7,365,475 um2 (run 17, 9224c5c) | the same layout |
-| Setup, both modes, ss, tt and ff | met | +1.821 ns (run 17, 9224c5c) | +0.721 ns (run 17, 9224c5c) |
-| Hold, both modes, ss, tt and ff | met | +0.166 ns (run 17, 9224c5c) | +0.166 ns (run 17, 9224c5c) |
-| Insertion delay, ss | 3.5 ns | 3.317 ns (run 17, trial D) | the same tree |
-| Skew within a domain, ss | 0.6 ns | 0.426 ns (run 17, trial D) | the same tree |
-| Crossing arrival difference | 0.5 ns | 0.156 ns (run 17, trial D) | the same tree |
-| Clock slew at tt | 150 ps | 123 ps (run 17, 9224c5c) | 123 ps (run 17, 9224c5c) |
-| Power, four-channel workload | 65 mW (crx_fast 81 mW) | 60.58 mW (run 17, 9224c5c) | 67.99 mW (run 17, 9224c5c) |
-| SRAMs' own power | 4.3 mW | 0.55 mW, estimate (run 17, 9224c5c) | 0.64 mW, estimate (run 17, 9224c5c) |
-| Static IR drop per rail | 3% | 0.016%, estimate (run 17, 9224c5c) | 0.020%, estimate (run 17, 9224c5c) |
-| Routing, antenna, DRC and LVS | clean | clean (run 17, 9224c5c) | clean (run 17, 9224c5c) |
-| decode_cycles, longest S=8 packet | under 4,300 | 4,239 (run 17, 9224c5c) | 4,241 (run 17, 9224c5c) |
-| Bench runs, RTL and netlists | all pass | all pass (run 17, 9224c5c) | all pass at 10 ns (run 17, 9224c5c) |
-| Line and branch coverage | 90% | 97.0% and 95.7% (run 17, 9224c5c) | the same |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0% (run 17, 9224c5c) | the same |
+| Target | Limit | crx, 80 MHz | crx_fast, 100 MHz | crx_deep, 80 MHz |
+|---|---|---|---|---|
+| Cells | 76,000 (38,000 planned) | 34,651 synthesized, 48,947 placed (run 17, 9224c5c) | the same layout | 37,721 synthesized, 56,106 placed (run 18, abfd6a2) |
+| Outline and pins | crx: those of release 1.2; crx_deep: 1.6:1 at 44%, crx's pin order | the same (run 17) | the same layout | 4617.48 x 2885.92 um, crx's pin order and sides (run 18) |
+| Die area | crx: 7,350,000 to 7,366,000 um2; crx_deep: 13,800,000 um2 | 7,365,475 um2 (run 17, 9224c5c) | the same layout | 13,325,678 um2 (run 18, abfd6a2) |
+| Setup, both modes, ss, tt and ff | met | +1.821 ns (run 17, 9224c5c) | +0.721 ns (run 17, 9224c5c) | +2.098 ns (run 18, abfd6a2) |
+| Hold, both modes, ss, tt and ff | met | +0.166 ns (run 17, 9224c5c) | +0.166 ns (run 17, 9224c5c) | +0.177 ns (run 18, abfd6a2) |
+| Insertion delay, ss | 3.5 ns | 3.317 ns (run 17, trial D) | the same tree | 3.455 ns (run 18) |
+| Skew within a domain, ss | 0.6 ns | 0.426 ns (run 17, trial D) | the same tree | 0.346 ns (run 18) |
+| Crossing arrival difference | 0.5 ns | 0.156 ns (run 17, trial D) | the same tree | 0.184 ns (run 18) |
+| Clock slew at tt | 150 ps | 123 ps (run 17, 9224c5c) | 123 ps (run 17, 9224c5c) | 126 ps (run 18, abfd6a2) |
+| Power, four-channel workload | 65 mW (crx_fast 81, crx_deep 92) | 60.58 mW (run 17, 9224c5c) | 67.99 mW (run 17, 9224c5c) | 89.70 mW (run 18, abfd6a2) |
+| SRAMs' own power | 4.3 mW | 0.55 mW, estimate (run 17, 9224c5c) | 0.64 mW, estimate (run 17, 9224c5c) | 0.72 mW, estimate (run 18, abfd6a2) |
+| Static IR drop per rail | 3% | 0.016%, estimate (run 17, 9224c5c) | 0.020%, estimate (run 17, 9224c5c) | 0.015%, estimate (run 18, abfd6a2) |
+| Routing, antenna, DRC and LVS | clean | clean (run 17, 9224c5c) | clean (run 17, 9224c5c) | clean (run 18, abfd6a2) |
+| decode_cycles, longest S=8 packet | under 4,300 | 4,239 (run 17, 9224c5c) | 4,241 (run 17, 9224c5c) | 4,239 (run 18, abfd6a2) |
+| Bench runs, RTL and netlists | all pass | all pass (run 17, 9224c5c) | all pass at 10 ns (run 17, 9224c5c) | all pass (run 18, abfd6a2) |
+| Line and branch coverage | 90% | 97.0% and 95.7% (run 17, 9224c5c) | the same | 97.6% and 96.3% (run 18, abfd6a2) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0% (run 17, 9224c5c) | the same | 93.3% and 90.0% (run 18, abfd6a2) |
 
 ## State
 
