@@ -186,3 +186,14 @@ survivors that remain.
      - 0
      - 34,651 / 48,947
      - 600,672
+   * - `18 <18_crx_deep.rst>`_
+     - crx_deep: the define ``CRX_DEEP``, banks of two SRAMs, 32 contexts
+     - trials 1 to J on the first plan's RTL, N0 to H3 on the final RTL, H3 routed and
+       signed off as ``crx_deep`` (80 MHz)
+     - +2.172 at the final stage (sign-off +2.098)
+     - 0
+     - +0.183 (sign-off +0.177)
+     - 0 edges
+     - 0
+     - 37,721 / 56,106
+     - 690,905
