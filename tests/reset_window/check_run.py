@@ -9,7 +9,9 @@ with the PASS line and no FAIL line in its log, no trial left a partial outcome,
 instance violated but those where an asynchronous change is expected: a synchronizer's
 first stage, a FIFO's commit flop, which takes the one decision of a push that a reset can
 race, and, in a trial where reset_n falls, a first-pass clock gate, whose enable the
-clk_acq reset opens at once while every register behind it is being reset.
+clk_acq reset opens at once while every register behind it is being reset, or one of
+crx_deep's context-manager list gates, whose enable the clk_core reset opens in the same
+way.
 """
 import argparse
 import collections
@@ -23,6 +25,7 @@ CLASSES = [
     ("synchronizer first stages", re.compile(r"sync_stage1|reset_stage1")),
     ("FIFO commit flops", re.compile(r"_fifo/write_commit")),
     ("first-pass clock gates", re.compile(r"u_first_pass/u_clock_gate")),
+    ("context list gates", re.compile(r"u_context_manager/(g_link\[\d+\]\.u_link_gate|u_wait_gate|u_context_gate)/")),
     ("request FIFO storage", re.compile(r"u_request_fifo/memory")),
     ("request FIFO pointers and flags", re.compile(r"u_request_fifo/")),
     ("response FIFO storage", re.compile(r"u_response_fifo/memory")),
@@ -38,7 +41,7 @@ ALWAYS_EXPECTED = {"synchronizer first stages", "FIFO commit flops"}
 def expected(kind, case):
     if kind in ALWAYS_EXPECTED:
         return True
-    return kind == "first-pass clock gates" and case is not None and not case.startswith("hresetn")
+    return kind in ("first-pass clock gates", "context list gates") and case is not None and not case.startswith("hresetn")
 
 # a sweep whose violations come this close to its ends may miss some; the cases of both
 # resets take a few offsets only
