@@ -8,8 +8,8 @@ span holds them and counted per class of instance. The run passes when every par
 simulator exited 0 with the PASS line and no FAIL line, every part measured the same
 window and swept the same offsets, every offset of the sweep ran once, no trial left a
 counter or a read outside the old count and one more, and no instance violated but a
-synchronizer's first stage, a first-pass clock gate or a flop whose D pin takes an event
-flop's Q.
+synchronizer's first stage, a first-pass clock gate, one of crx_deep's context-manager
+list gates or a flop whose D pin takes an event flop's Q.
 """
 import argparse
 import collections
@@ -27,6 +27,7 @@ CLASSES = [
     ("synchronizer first stages", re.compile(r"sync_stage1|reset_stage1")),
     ("FIFO commit flops", re.compile(r"_fifo/write_commit")),
     ("first-pass clock gates", re.compile(r"u_first_pass/u_clock_gate")),
+    ("context list gates", re.compile(r"u_context_manager/(g_link\[\d+\]\.u_link_gate|u_wait_gate|u_context_gate)/")),
     ("response FIFO", re.compile(r"u_response_fifo/")),
     ("request FIFO", re.compile(r"u_request_fifo/")),
     ("other register file flops", re.compile(r"u_host/u_registers/")),
@@ -36,8 +37,9 @@ CLASSES = [
 CAPTURE = "flops that take an event"
 
 # A first-pass clock gate is expected too, since reset_n falls in every trial and the clk_acq
-# reset opens its enable at once while every register behind it is being reset.
-EXPECTED = {"synchronizer first stages", "first-pass clock gates", CAPTURE}
+# reset opens its enable at once while every register behind it is being reset; crx_deep's
+# context-manager list gates are opened by the clk_core reset in the same way.
+EXPECTED = {"synchronizer first stages", "first-pass clock gates", "context list gates", CAPTURE}
 
 # the cell kind that synthesis appends to a flop's name
 SUFFIX = re.compile(r"\$_\w+$")
