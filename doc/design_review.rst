@@ -316,10 +316,13 @@ in ``runs/``.
        synchronizer need (-0.130 ns at ff without it), because those flops shared the
        port's net when hold was repaired.
      - medium
-     - crx's layout keeps its figures (release 4.0). In crx_deep, hold repair keeps a
-       setup margin on the paths that it may delay, so that its cells go on the short
-       paths' own branches.
-     - path traces at ff on release 4.0 (run 18); crx_deep's sign-off (run 18)
+     - crx's layout keeps its figures (release 4.0). In crx_deep, hold repair keeps 3 ns of
+       setup slack on the paths that it pads, so its cells go on the first passes'
+       ``word_data`` branches and none of the worst 200 endpoints passes one
+       (``bank_write_data`` 2.403 ns against 1.736 ns at a margin of 0.5 ns), and the
+       reset synchronizers stand by the clock gates 1.45 mm from ``reset_n``, so no delay
+       cell stands at the port.
+     - path traces at ff on release 4.0 and crx_deep's trials I and J (run 18)
    * - ECO-1
      - ``reset_n`` held low for 5 ns, starting 3 ns after a clk_core edge: the core reset
        rises on the edge where the host's synchronizer output falls, and the OR of the two

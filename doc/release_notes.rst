@@ -2,6 +2,47 @@
 crx release notes
 =====================
 
+Release 5.0
+===========
+
+Release 5.0 adds ``crx_deep``, a derivative of crx whose store is twice as deep: nine
+word-interleaved banks of 1,024 words, each built from two 512x32 SRAMs, 9,216 words or
+36.86 ms of one channel, so that two maximum-length S=8 packets are held and decoded at
+once. Its function, ports, pin order and sides, clocks, modes, constraints and limits are
+crx's at 80 MHz, on an outline of its own (4,617.48 x 2,885.92 um). ``signoff run
+signoff/crx_deep.toml --record`` gives SIGNOFF PASS with 29 checks on the layout of commit
+abfd6a2: setup +2.098 ns, hold +0.177 ns, power 89.70 mW (goal 92), macro power 57.72 mW
+(goal 61.3), drop 0.015%, decode 4,239 cycles (run 18). crx and crx_fast are release 4.0:
+crx's synthesized netlist and layout are the same byte for byte with the derivative's RTL.
+
+Changes since release 4.0
+-------------------------
+
+- One RTL serves both designs. The define ``CRX_DEEP`` sets ``BANK_ROWS`` to 1,024 in the
+  package, and pages (128), page pointers (7 bits) and row addresses (10 bits) follow from
+  it. Each bank of crx_deep is ``crx_bank``, two SRAM wrappers with their own port gates,
+  row bit 9 picking the half behind a capture register for each SRAM.
+- crx_deep keeps crx's 32 contexts and 256x32 context memory (DEEP-4), and moves the first
+  page into context word 4 for its 7-bit page numbers.
+- In crx_deep a header result that needs more pages than are unreserved closes its packet,
+  so a reserved packet is never truncated (DEEP-1). crx keeps its rule (DEEP-2 stays open
+  for crx).
+- crx_deep's link table, free-context list and run waiting lists sit behind clock gates
+  (DEEP-6).
+- The ID register reads 0x43525802 on crx_deep.
+- The bench takes the depth from the package and checks two longest S=8 packets (both
+  decoded on crx_deep, the second refused on crx), a store filled from reset across the
+  halves' boundary until pages and contexts run out together, and the ID.
+- Synthesis and the simulations take the defines of ``RTL_DEFINES``, and ``make deep-STAGE``
+  builds any stage of crx_deep in ``build/deep``.
+
+Build and sign-off
+------------------
+
+``make deep-gds`` builds crx_deep's layout, ``make deep-signoff`` runs ``signoff run
+signoff/crx_deep.toml --release``, and ``make deep-own-checks`` runs the project's own checks
+on its layout. ``make signoff`` runs crx's part as in release 4.0 and then these.
+
 Release 4.0
 ===========
 

@@ -52,20 +52,44 @@ release notes. crx_deep's limits are crx's at 80 MHz but its outline's.
 
 ## State
 
+Release 5.0 adds crx_deep. `signoff run signoff/crx_deep.toml --record` gives SIGNOFF PASS
+with 29 checks on the layout of commit abfd6a2 (46 minutes), and {REL}. Its own checks pass
+but two: equivalence of the stitched and routed netlists with the RTL, the scan flush
+through eight chains of 11,909 flops in both netlists, the divider, four-state, power-up
+(10 of 10) and SRAM idle runs (38 ports), the clock checks with pulse widths (clk_core
+3.455 ns latest and 0.346 ns skew at ss, 1.406 and 0.150 ns at ff, crossings 0.184 ns),
+the path, port, named-risk, reset-tree, reset-arc, SRAM slew and budget reports, the
+floorplan check (44.01%), `check-views`, the abstract held to crx's pin order, density,
+own power at tt (32.57 mW without the SRAM allowance, drop 0.47%) and the gate-level
+power-up runs at ss and ff. The reset-window and counter-window runs pass at ss and fail at
+ff on two setup violations of one register (see the open items). crx's synthesized
+netlist and layout are release 4.0's byte for byte (netlist sha256 3ec05f79, DEF 3213f896),
+and crx's function checks pass at the head in CI. {CI}
+
 Release 4.0 gives SIGNOFF PASS as `crx` and as `crx_fast`, with `--record` (29 checks each,
 run 17) and with `--release` (record 16 of 16 each), and passes every own check at both
 grades. A clean clone of 9242907 ran `make signoff` (8 threads, 12 sign-off jobs) without an
 error in 112 minutes: the layout was rebuilt byte for byte (DEF sha256 3213f896), both
-sign-offs passed with the release bars, and every own check passed, among them the clock
-checks (clk_core 3.307 ns latest, skew 0.426 ns at ss), the equivalence proofs, the scan
-flush through eight chains, `lef-compare` against release 1.2, `check-views` at both grades,
-the own power at tt (30.57 mW at 80 MHz and 37.99 mW at 100 MHz without the SRAM
-allowance), and the power-up, reset-window and counter-window runs with delays at ss and ff
-at 10 ns. CI passed its eight parts in 1,203 s (20.1 minutes) from a clean clone of 9242907
-on the idle machine.
+sign-offs passed with the release bars, and every own check passed.
 
 These items are open.
 
+- The whole sign-off of crx and crx_fast was not run again at the head. Their layout and
+  synthesized netlist are release 4.0's, byte for byte, and the RTL, bench and design
+  description changed around them; CI runs their function checks. A clean clone's
+  `make signoff` of release 5.0 was not run either: it takes the three sign-offs and the
+  own checks of both layouts, over four hours.
+- crx_deep's reset-window and counter-window runs fail at ff on
+  `u_second_pass/u_demapper/token_w[14]`, whose D misses setup by 8 to 33 ps when reset_n
+  falls 1.6 ns before a clk_core edge; the register is cleared by the same reset.
+- crx keeps its reservation rule, under which a third long packet can truncate a reserved
+  one, and its unreserved count can wrap (DEEP-1, DEEP-2); both need crx's netlist to
+  change. crx_deep closes such a packet instead.
+- crx_deep's register tree reaches its latest register 45 ps inside the 3.5 ns limit; the
+  clock gates of its link table cost about 0.3 ns and save about 5 mW.
+- While `record_ready` is held low, shortest packets take all 32 contexts before the
+  store's pages (DEEP-4); REFUSED then counts hits with STATUS bit 1 low. No bench run
+  shows it.
 - The port budgets of crx_fast are 0.8 of crx's (SPD-6), which the specification sets.
 - The SRAM figures rest on typical views with derates from a sibling macro's corner views;
   temperature is not covered (crx integration notes, SRAM timing budget).
@@ -84,6 +108,7 @@ These items are open.
 
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
+| 5.0 | fc23c06 | crx: release 4.0's; crx_deep: run 18 | PASS on `crx_deep` |
 | 4.0 | 9242907 | run 17, for 80 and 100 MHz | PASS on `crx` and `crx_fast` |
 | 3.0 | 0beb14c | crx_compact, release 2.1's RTL on a smaller outline (run 16) | PASS on `crx_compact` |
 | 2.1 | d450579 | run 14 with metal-only ECO 2 (run 15) | PASS on `crx_eco2` |
@@ -95,7 +120,8 @@ These items are open.
 Each release is rebuilt from its own commit with `make signoff`: release 2.1 and 3.0 by
 checking out 0beb14c, whose `make signoff` rebuilds releases 2.0, 2.1 (`make eco2-gds`) and
 3.0 (`make compact-gds`). At every commit before release 4.0 the sign-off's lock check fails,
-because the locked limits of crx_fast have been added since. Every other check stands.
+because the locked limits of crx_fast and crx_deep have been added since, and at release
+4.0's commit 9242907 it fails because crx_deep's have. Every other check stands.
 
 ## Build and test
 
@@ -103,11 +129,18 @@ because the locked limits of crx_fast have been added since. Every other check s
 
 | Command | Action |
 |---|---|
-| `make gds` | the layout from `rtl/`, made for 100 MHz |
-| `make signoff` | the layout, both sign-offs with the release bars, then the own checks |
-| `make signoff-80`, `make signoff-100` | one grade's sign-off (`SIGNOFF_OPTIONS=--record` to renew its figures) |
-| `make own-checks` | the own checks of the layout at both grades |
+| `make gds` | crx's layout from `rtl/`, made for 100 MHz |
+| `make deep-gds` | crx_deep's layout, with the define `CRX_DEEP`, in `build/deep` (`make deep-STAGE` runs any stage) |
+| `make signoff` | both layouts, the three sign-offs with the release bars, and the own checks of both layouts |
+| `make signoff-80`, `make signoff-100` | one grade's sign-off of crx (`SIGNOFF_OPTIONS=--record` to renew its figures) |
+| `make deep-signoff` | crx_deep's sign-off (`DEEP_SIGNOFF_OPTIONS=--record` to renew its figures) |
+| `make own-checks` | the own checks of crx's layout at both grades |
 | `make deep-own-checks` | the own checks of crx_deep's layout at 80 MHz, against its sign-off run |
+
+CI runs crx's function checks with coverage and mutants, and crx_deep's bench only, since
+the draw of mutants takes most of CI's time and the sign-off of each layout holds both
+designs to the same bars. crx_fast's part runs its bench at 10 ns. The flow parts take
+crx's and crx_deep's layouts through scan stitching to their early sign-off.
 
 The own checks cover equivalence, simulations, scan, clocks, timing reports, views, density,
 power and gate-level runs with delays, and every one runs before a miss stops make.
