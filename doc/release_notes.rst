@@ -12,7 +12,8 @@ once. Its function, ports, pin order and sides, clocks, modes, constraints and l
 crx's at 80 MHz, on an outline of its own (4,617.48 x 2,885.92 um). ``signoff run
 signoff/crx_deep.toml --record`` gives SIGNOFF PASS with 29 checks on the layout of commit
 abfd6a2: setup +2.098 ns, hold +0.177 ns, power 89.70 mW (goal 92), macro power 57.72 mW
-(goal 61.3), drop 0.015%, decode 4,239 cycles (run 18). crx and crx_fast are release 4.0:
+(goal 61.3), drop 0.015%, decode 4,239 cycles (run 18), and ``--release`` on the same files
+gives SIGNOFF PASS with 30 checks, record 16 of 16. crx and crx_fast are release 4.0:
 crx's synthesized netlist and layout are the same byte for byte with the derivative's RTL.
 
 Changes since release 4.0

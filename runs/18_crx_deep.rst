@@ -207,7 +207,54 @@ Sign-off
 
 A first attempt to write the record and apply the release bars in one run stopped with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
-own``, so the release run follows the record run.
+own``, so the release run follows the record run. ``signoff run signoff/crx_deep.toml
+--release`` on the same files took 39 minutes::
+
+    PASS  drc          3 of 3 items passed, 2341 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS crx_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Own checks
+==========
+
+``make deep-own-checks`` ran on the final layout against the record run (29 minutes for the
+simulations and proofs, 21 for the layout parts, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan check
+     - pass, 44.01%
+   * - equivalence, stitched and routed netlists with the RTL
+     - pass, both
+   * - scan flush, stitched and routed
+     - pass, 8 chains, 11,909 flops, 2,351 shifts
+   * - divider (RTL and netlist), four-state, power-up, SRAM idle
+     - pass; power-up 10 of 10, SRAM idle 11 of 11 with 38 ports, the runs without the
+       deselecting edge fail as they must
+   * - reset-arc cases that must fail
+     - fail, as required
+   * - clock checks at ss and ff, pulse widths, crossings
+     - pass: 3.455 / 0.346 ns at ss, 1.406 / 0.150 ns at ff, crossings 0.184 and 0.117 ns
+   * - path, port, named-risk, reset-tree, reset-arc, SRAM slew and budget reports
+     - pass: setup +2.172 ns (func) and +6.435 ns (shift), hold +0.183 ns
+   * - views, ``check-views``, abstract against crx's pin order
+     - pass
+   * - own power at tt, drop
+     - 32.57 mW without the SRAM allowance (clock tree 13.93 mW), 0.47% at the pins
+   * - gate-level power-up at ss and ff
+     - pass, every violation at a register's first clock edge
+   * - reset-window, counter-window
+     - pass at ss, fail at ff
+
+The reset-window and counter-window runs first failed at both corners on the new clock
+gates of the link table and lists, whose enable the clk_core reset opens while reset_n
+falls, as the clk_acq reset opens a first-pass gate's. Both classifiers now expect them.
+At ff two violations remain, both on ``u_second_pass/u_demapper/token_w[14]``, whose D
+misses setup by 8 to 33 ps when reset_n falls 1.6 ns before a clk_core edge. The register
+is cleared by the same reset, so the run stays failed and the item is listed.
 
 crx against crx_deep
 ====================

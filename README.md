@@ -53,7 +53,7 @@ release notes. crx_deep's limits are crx's at 80 MHz but its outline's.
 ## State
 
 Release 5.0 adds crx_deep. `signoff run signoff/crx_deep.toml --record` gives SIGNOFF PASS
-with 29 checks on the layout of commit abfd6a2 (46 minutes), and {REL}. Its own checks pass
+with 29 checks on the layout of commit abfd6a2 (46 minutes), and `--release` gives SIGNOFF PASS with 30 checks, record 16 of 16 (39 minutes). Its own checks pass
 but two: equivalence of the stitched and routed netlists with the RTL, the scan flush
 through eight chains of 11,909 flops in both netlists, the divider, four-state, power-up
 (10 of 10) and SRAM idle runs (38 ports), the clock checks with pulse widths (clk_core
