@@ -42,7 +42,21 @@ Build and sign-off
 
 ``make deep-gds`` builds crx_deep's layout, ``make deep-signoff`` runs ``signoff run
 signoff/crx_deep.toml --release``, and ``make deep-own-checks`` runs the project's own checks
-on its layout. ``make signoff`` runs crx's part as in release 4.0 and then these.
+on its layout. ``make signoff`` runs crx's part as in release 4.0 and then these. CI gains
+crx_deep's bench and its flow through scan stitching to the early sign-off: ``.ci/run``
+from a clean clone of c13dfa2 on the idle machine passed its ten parts in 1,400 s
+(23.3 minutes). A clean clone's ``make signoff`` of this release was not run, and crx and
+crx_fast were not signed off again at the head (README, State).
+
+Known limits
+------------
+
+- crx keeps its reservation rule (DEEP-1) and its unreserved count can wrap (DEEP-2); the
+  fixes change crx's netlist.
+- crx_deep's reset-window and counter-window runs fail at ff on one register that the
+  same reset clears (run 18).
+- crx_deep's register tree reaches its latest register 45 ps inside the 3.5 ns limit.
+- The limits of release 4.0 stand.
 
 Release 4.0
 ===========

@@ -64,7 +64,9 @@ own power at tt (32.57 mW without the SRAM allowance, drop 0.47%) and the gate-l
 power-up runs at ss and ff. The reset-window and counter-window runs pass at ss and fail at
 ff on two setup violations of one register (see the open items). crx's synthesized
 netlist and layout are release 4.0's byte for byte (netlist sha256 3ec05f79, DEF 3213f896),
-and crx's function checks pass at the head in CI. {CI}
+and crx's function checks pass at the head in CI. CI passed its ten parts in 1,400 s (23.3 minutes) from a clean clone of c13dfa2 on
+the idle machine, against 1,203 s for release 4.0's eight; crx_deep's bench and flow to its
+early sign-off add the difference.
 
 Release 4.0 gives SIGNOFF PASS as `crx` and as `crx_fast`, with `--record` (29 checks each,
 run 17) and with `--release` (record 16 of 16 each), and passes every own check at both
