@@ -110,7 +110,7 @@ These items are open.
 
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
-| 5.0 | fc23c06 | crx: release 4.0's; crx_deep: run 18 | PASS on `crx_deep` |
+| 5.0 | c13dfa2 | crx: release 4.0's; crx_deep: run 18 | PASS on `crx_deep` |
 | 4.0 | 9242907 | run 17, for 80 and 100 MHz | PASS on `crx` and `crx_fast` |
 | 3.0 | 0beb14c | crx_compact, release 2.1's RTL on a smaller outline (run 16) | PASS on `crx_compact` |
 | 2.1 | d450579 | run 14 with metal-only ECO 2 (run 15) | PASS on `crx_eco2` |
