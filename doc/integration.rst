@@ -214,10 +214,18 @@ The sequence is as follows.
 
 Either reset may later be asserted alone. ``hresetn`` alone leaves the receiver running, and
 ``reset_n`` alone clears every packet in flight. The chip must send ``divider_sync`` again
-inside every ``reset_n``, because the divider takes its phase only there. A
-``divider_sync`` outside reset is ignored and sets STATUS bit 0 if it disagrees with the
-running phase. Each clock gate of the block is open while its domain's reset is asserted,
-so a reset held from power-up clears every register.
+inside every ``reset_n``, because the divider takes its phase only while ``reset_n`` is low
+and up to the third clk_core edge after it rises. A later ``divider_sync`` is ignored and
+sets STATUS bit 0 if it disagrees with the running phase.
+
+The first pass's clock gates take the clk_acq reset into their enable and are open while it
+is asserted, as are the context manager's list gates in crx_deep. The gates of the Viterbi
+decoder, the packet decoder and the bank arbiter are not, and their registers are cleared by
+their asynchronous resets alone. A simulator that clears a register only on an edge of its
+reset or of its clock leaves those registers at their start values when ``reset_n`` is low
+from time zero. A two-state simulation must therefore run both clocks with ``reset_n`` high
+for at least eight clk_core cycles before it asserts ``reset_n``, so that every reset
+synchronizer has released its domain and the reset reaches every register as an edge.
 
 From release 1.2 on, either reset may assert at any phase of its clock. The AHB master must
 then hold ``hwdata`` until its first hclk edge after ``hresetn`` falls, as a master with

@@ -37,7 +37,8 @@ Ports
      - in
      - south
      - clk_core
-     - divider phase, honoured only while ``reset_n`` is low
+     - divider phase, honoured while ``reset_n`` is low and up to the third clk_core edge
+       after it rises
    * - ``scan_mode``
      - in
      - south
@@ -201,14 +202,16 @@ clk_acq edge.
 Clock phase
 ===========
 
-``divider_sync`` is sampled on rising edges of ``clk_core``. While ``reset_n`` is low, an
-edge E that samples it high sets the divider's phase: clk_acq rises on the clk_core edges
-E+2, E+4 and so on, and clk_bit on E+4, E+8 and so on, where E+k is the k-th rising edge of
-clk_core after E. The channelizer must launch west samples on the clk_core edges on which
-clk_acq rises. The chip sends ``divider_sync`` inside every reset.
+``divider_sync`` is sampled on rising edges of ``clk_core``. While ``reset_n`` is low, and
+up to and including the third clk_core edge after it rises, an edge E that samples it high
+sets the divider's phase: clk_acq rises on the clk_core edges E+2, E+4 and so on, and
+clk_bit on E+4, E+8 and so on, where E+k is the k-th rising edge of clk_core after E. The
+channelizer must launch west samples on the clk_core edges on which clk_acq rises. The chip
+sends ``divider_sync`` inside every reset.
 
-While ``reset_n`` is high, ``divider_sync`` does not change the phase. If it is sampled high
-on an edge that is not an edge E+4k of the running phase, STATUS bit 0 is set.
+From the fourth clk_core edge after ``reset_n`` rises, ``divider_sync`` does not change the
+phase. If it is sampled high on an edge that is not an edge E+4k of the running phase,
+STATUS bit 0 is set.
 
 Resets
 ======
@@ -235,15 +238,17 @@ Resets
      - as above
      - address phase on the 8th hclk edge after the later release, or later
 
-An earlier transfer gets the two-cycle ERROR response and changes nothing. The figures rest
-on a handshake between the two FIFO sides (crx specification, Resets) and hold for hclk at
-20 ns in both grades. The clk_core part of each release takes three clk_core edges, which
-end within two hclk periods at 12.5 ns and at 10 ns alike, so the hclk edges are the same for
-crx and crx_fast. They leave at least one edge for a synchronizer that resolves a changed
-bit late. When the core reset synchronizer and a FIFO synchronizer both resolve late after
-``reset_n`` rises, the first transfer answered OKAY can move to the 9th hclk edge in crx. In
-crx_fast the four clk_core edges of that case still end within two hclk periods, and the 8th
-edge holds. Both resets must be asserted once at power-up, with both clocks running.
+The table gives the edge from which OKAY is certain. The slave runs again from the 5th hclk
+edge after the later release at the earliest, and a transfer before it runs again gets the
+two-cycle ERROR response and changes nothing. The figures rest on a handshake between the
+two FIFO sides (crx specification, Resets) and hold for hclk at 20 ns in both grades. The
+clk_core part of each release takes three clk_core edges, which end within two hclk periods
+at 12.5 ns and at 10 ns alike, so the hclk edges are the same for crx and crx_fast. They
+leave at least one edge for a synchronizer that resolves a changed bit late. When the core
+reset synchronizer and a FIFO synchronizer both resolve late after ``reset_n`` rises, the
+first transfer answered OKAY can move to the 9th hclk edge in crx. In crx_fast the four
+clk_core edges of that case still end within two hclk periods, and the 8th edge holds. Both
+resets must be asserted once at power-up, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +420,9 @@ resolves a changed pointer bit one edge late adds at most one wait state, so a t
 testbench's ``host`` run at both periods, and the bound of 9 is derived.
 
 The ERROR response is one cycle with ``hreadyout`` low and ``hresp`` high, then one with both
-high. A transfer that gets ERROR changes nothing. A write to ID is answered OKAY. ``hrdata``
-is loaded by a read answered OKAY and holds its value until the next such read (0 after
-``hresetn``).
+high. A transfer that gets ERROR changes no register. A write to ID is answered OKAY.
+``hrdata`` is loaded by a read answered OKAY, and with 0 in the first ERROR cycle of a word
+read of an unmapped address. It holds its value otherwise, and is 0 after ``hresetn``.
 
 Registers
 =========
@@ -560,7 +565,7 @@ Where requests meet
        until the channel's next hit.
    * - CONTROL bit 0 cleared while packets are being stored
      - Samples of every channel are dropped, and every packet being stored ends as above.
-   * - ``divider_sync`` high while ``reset_n`` is high
+   * - ``divider_sync`` high from the fourth clk_core edge after ``reset_n`` rises
      - The divider's phase does not change. STATUS bit 0 is set unless the edge is a
        clk_bit edge of the running phase.
    * - ``hresetn`` while a register write waits in the request FIFO

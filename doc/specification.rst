@@ -214,12 +214,15 @@ First pass
 Every channel has its own first-pass unit. Its clock gate passes one clk_acq edge per
 accepted sample of the channel, so its results depend on the order of the samples and on
 their timebase values, never on their spacing. When the channel is disabled while the unit
-is busy, the unit gets one more edge without a sample. That edge clears the tracker, the
-word stream and the preamble timer, and the word in progress is lost. The histories keep
-their contents, and a new hit needs a whole preamble and access address after the channel
-is enabled again. The gate is also open while the clk_acq reset is asserted, so that the
-unit's registers are cleared on a clock edge even where the reset was already low at
-power-up.
+is busy, the unit gets one more edge without a sample of its own. That edge shifts the
+sample held in the west port's input register, which is the phase and timebase presented at
+the clk_acq edge before it, of whatever channel and valid or not, into every history: the
+discriminator, unwrapped phase, decisions, correlation, alternation runs, frequency, phase
+and timebase. It clears the tracker, the word stream and the preamble timer, and the word in
+progress is lost. The alternation runs keep their contents, so a new hit needs its access
+address after the channel is enabled again, but its preamble may have begun before the
+disable. The gate is also open while the clk_acq reset is asserted, so that the unit's
+registers are cleared on a clock edge even where the reset was already low at power-up.
 
 In the table, x[n] is the 4-bit phase of the channel's n-th sample and tb[n] its timebase.
 The unit takes sample n at its edge n. All histories are zero after reset.
@@ -934,10 +937,15 @@ ends that channel's packet two clk_core cycles after the CONTROL change, once an
 already delivered has been written. The packet then follows the rules above: a header run if
 at least 30 words are stored, otherwise it is closed, and it is closed as truncated if it
 ended before its last word. A packet stored whole before the disable is sent as usual.
-Words that arrive after the enable returns are dropped until the channel's next hit. The
-same holds for CONTROL bit 0, which disables every channel. A hit whose word 0 crosses the
-enable change still opens a context, which is then closed at once, so that HITS and CLOSED
-both count it.
+Words that arrive after the enable returns are dropped until the channel's next hit. A hit
+whose word 0 crosses the enable change still opens a context, which is then closed at once,
+so that HITS and CLOSED both count it.
+
+CONTROL bit 0 stops the samples of every channel at the west port, and the store ends every
+packet being stored as it does for a channel's enable bit. The first-pass units see only
+their own channel's enable bit, so they take no disable edge and keep their tracker, word
+stream and preamble timer until samples return. A hit decided just before bit 0 is cleared
+therefore delivers its word 0, and opens its packet, after bit 0 is set again.
 
 Scheduling
 ~~~~~~~~~~
