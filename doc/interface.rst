@@ -124,7 +124,9 @@ Clocks
 ------
 
 clk_acq is made inside the block from every second clk_core edge and times the west port.
-hclk is asynchronous to clk_core and has the same period in both grades.
+hclk is asynchronous to clk_core and has the same period in both grades. It may stop while
+no transfer is outstanding, outside either reset. The receiver runs on, and the slave
+answers transfers again when hclk returns.
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +522,12 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Hits of two channels in one clk_core cycle
-     - The lower channel number is served first and the other a few cycles later. When one
-       context, or one page that a hit may take, is left, the lower channel gets it and the
-       other hit is refused (REFUSED).
+   * - Hits of two channels close together
+     - Hits are served one at a time, a few cycles apart. A word 0 that finds the store
+       free is served at once, so the earlier hit goes first. Hits that wait together behind
+       other work of the store are served lowest channel first. When one context, or one
+       page that a hit may take, is left, the hit served first gets it and the other is
+       refused (REFUSED).
    * - A new hit on a channel whose previous packet is still being stored
      - The previous packet ends at the new packet's start, and the new hit is served next.
        The previous packet gets its record if all its words were stored by then, and is

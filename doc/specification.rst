@@ -319,7 +319,8 @@ Word alignment
 Word k of a packet holds the samples x[c+1+8k] to x[c+8+8k], sample i (i = 0 first in time)
 in bits [4i+3:4i]. A word is emitted at the edge of its own eighth sample, so the stream adds
 no delay. Words continue until 4,176 words or a new hit on the channel. At a new hit the old
-packet's word in progress is dropped and the new packet's word 0 follows.
+packet's word in progress is dropped, also one whose eighth sample comes on the decision's
+own edge, and the new packet's word 0 follows.
 ``hit_timestamp`` and ``hit_quality`` change at the decision, and ``hit_frequency`` and
 ``hit_phase`` at the next sample, two to six samples before word 0. No word is emitted in
 between, so a reader that takes the estimates with word 0 sees the new packet's values.
@@ -333,6 +334,8 @@ between, so a reader that takes the estimates with word 0 sees the new packet's 
      - n
    * - h[n], C[n]
      - n + 1
+   * - R[n], and the preamble timer's load when R[n] >= 14
+     - n + 2, where a hit decision on that edge clears the timer instead
    * - peak rule step for C[n]
      - n + 2
    * - hit decision
@@ -369,8 +372,9 @@ at S=2). Every packet gave exactly one hit with quality 64.
 
 At thresholds below 48 a partial correlation in the preamble can open a window early, and
 the rest of the preamble starts the timer again, so a packet gives several hits of which the
-last is the true one. The rule that a new hit ends the channel's previous packet discards
-the others. Thresholds of 48 and more are recommended.
+last is the true one. Whether an earlier hit of such a group delivers its word 0, and so
+opens a packet that is then closed, is not specified. The rule that a new hit ends the
+channel's previous packet discards the others. Thresholds of 48 and more are recommended.
 
 Second pass
 -----------
@@ -1015,7 +1019,9 @@ When the last record word's data is back, the record page is freed and a new ful
 take it. With crc_ok = 1 the packet's pages are then released. With crc_ok = 0 the output
 queues the two export header words and reads the packet's W stored words along its page
 chain, and releases the pages once the last of them is read into the queue. An export
-runs at one word per cycle when the banks are free and ``record_ready`` is high. A new full
+runs at one word per cycle when the banks are free and ``record_ready`` is high. Its first
+stored word is offered five cycles after its second header word when the banks are free,
+and later while the second pass holds that word's bank. A new full
 run may take the record page while the export of the previous record is still going,
 because the export's data are copied from the slot when the page is freed. RECORDS counts a
 record, and CRC_FAILS a record with crc_ok = 0, on the second clk_core edge after its last
