@@ -92,11 +92,12 @@ decoding table: $(BENCH)
 	    echo "$$name: $$(grep '^S=' $(BUILD)/runs/$$name.txt 2>/dev/null || echo 'no result')"; \
 	done; exit $$status
 
-# the tracker's input against word start: S=8 with exact estimates and no noise, and the
-# header words of S=2 packets with estimate errors as large as the first pass's
+# the tracker's input against word start: S=8 and S=2 with exact estimates and no noise,
+# and the header words of S=2 packets with estimate errors as large as the first pass's
 tracker: $(BENCH)
-	python3 tracker.py --bench $(BENCH) --work $(BUILD)/tracker/exact --scheme 8 --length-min 20 \
+	python3 tracker.py --bench $(BENCH) --work $(BUILD)/tracker/exact-s8 --scheme 8 --length-min 20 \
 	    --length-max 20
+	python3 tracker.py --bench $(BENCH) --work $(BUILD)/tracker/exact-s2 --length-min 10 --length-max 10
 	python3 tracker.py --bench $(BENCH) --work $(BUILD)/tracker/first-pass --first 0.1 --last 1.2 \
 	    --per-bin 200 --length-min 0 --length-max 10 --frequency-error 0.4 --phase-error 21 \
 	    --white-degrees 3.5 --walk 0.2
