@@ -519,7 +519,7 @@ data-aided stretch, and the phase error is e = (-1)^s E1 for a decided 1 and (-1
 a decided 0. Theta then takes the advance of the bit now in the rotate stage plus the
 correction e times 32 on the ten header words, 16 on S=8 block 2 and 8 at S=2. The advance
 is 8f for an S=8 bit and 2f less a quarter turn for an S=2 bit. The frequency takes e/4 at
-S=8 and e/8 at S=2, limited as above.
+S=8 and e/16 at S=2, limited as above.
 
 The rotate stage of bit n runs in the same cycle as the update of bit n - 2 and the correlate
 stage of bit n - 1. Theta as bit n reads it was last written by the update of bit n - 3, so
@@ -538,26 +538,69 @@ wrong decision gives a pair of errors, as in coherent MSK, which the Viterbi dec
 corrects.
 
 The gains take about 0.26 of the phase error per S=8 bit (0.52 on the ten header words, to
-pull in the first pass's frequency error before block 2) and about 0.1 at S=2. They were
-chosen by sweep over initial frequency errors up to 1.2 units of 2 pi / 256 per sample and
-initial phase errors of 30 to 45 degrees.
+pull in the first pass's frequency error before block 2) and about 0.1 at S=2. The S=8
+gains were chosen by sweep over initial frequency errors up to 1.2 units of 2 pi / 256 per
+sample and initial phase errors of 30 to 45 degrees.
+
+Per coded bit the frequency term moves the phase by 1/8 of the phase correction at S=8,
+1/16 on the header words and 1/64 at S=2. At S=2 a timing error of the window shows as a
+steady phase error on a run of equal coded bits, which the frequency term integrates, so
+such runs pull the frequency off in proportion to the S=2 gain. The frequency error that
+the header words leave decays over about 64 coded bits at this gain, and over twice as many
+at half of it, so e/16 keeps both parts small.
 
 Timing tracking
 ~~~~~~~~~~~~~~~
 
 Only S=8 bits that are not a packet's first or last bit move the timing. The tracker keeps
-acc (signed 8 bits), acc = acc - acc/4 + abs(M_2) - abs(M_0). Above +90 the offset o grows by one
-(at most +2) and acc is cleared, and below -90 it falls by one (at least -2). A bit windowed
-before the last step is still in the pipeline and is not counted, so one drift cannot give
-two steps. The metric crosses zero about 0.65 sample after the start of a bit, and the limits
-of +-90 give a dead band of about 1.3 samples, wider than one step, so the offset does not
-toggle on a long S=8 packet.
+acc (signed 8 bits), acc = acc - acc/4 + x with x = abs(M_2) - abs(M_0). Above the late
+limit the offset o grows by one (at most +2), below the early limit it falls by one (at
+least -2), and either step clears acc. A bit windowed before the last step is still in the
+pipeline and is not counted, so one drift cannot give two steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Late limit
+     - Early limit
+   * - Header words 1 to 8
+     - +127
+     - -90
+   * - Header word 9
+     - +127
+     - -40
+   * - S=8 block 2
+     - +90
+     - -90
+
+With exact estimates and no noise, the mean x on S=8 block bits falls by about 30 per sample
+of word start and crosses zero about 0.7 sample after the start of a bit, not at the
+templates' half sample. For a steady x acc settles
+at 4x, so the block limits of +-90 are met where the mean x is +-22.5, about 0 and 1.4
+samples after the start of a bit. This dead band of about 1.4 samples is wider than one
+step, so the offset does not toggle on a long S=8 packet.
 
 S=2 bits keep the offset that the ten S=8 header words leave, because the early and late
-energies are biased at S=2 (the phase does not return). The sample rate and symbol rate
-share their clock, so no drift needs tracking (+-50 ppm would move 0.1 sample over 2,000
-symbols). A late S=2 window suffers from the next symbol, so the lower limit for the last
-header word (word 9) is -40 instead of -90.
+energies are biased at S=2 (the phase does not return). The nine header words that count
+take acc to about 3.7 times their mean x, which depends on the header codeword. On an S=2
+packet it is about +25 at starts of 0.1 to 0.2 and grows to about +55 at -0.9. The first
+pass starts word 0 0.12 to 1.22 samples after the CI and never before it (Measured
+accuracy), so the header
+words step late only above 127, the full scale of acc. At starts of 0.1 to 0.2 the highest
+header value of an S=2 packet was 107 with exact estimates and 108 with estimate errors as
+large as the first pass's, while starts before about 0 reach 128 and more. A late S=2 window
+suffers from the next symbol more than an early one from the previous symbol, so word 9
+steps early below -40, which acc reaches at starts of about 0.9 and more. On an S=8 packet
+the header x stays below about +25 at every start with exact estimates, so its late steps
+come in block 2.
+
+The sample rate and symbol rate share their clock, so no drift needs tracking (+-50 ppm
+would move 0.1 sample over 2,000 symbols). The figures of this section come from
+``make -C tests/demapper_quality tracker`` on the RTL, with 40 packets of each scheme per
+tenth of a sample of word start and exact estimates, and 200 S=2 packets per tenth of a
+sample with frequency errors up to 0.4, phase errors up to 21 degrees and the noise of
+Measured quality.
 
 Soft values
 ~~~~~~~~~~~
@@ -615,12 +658,15 @@ even, so every group is whole.
 Measured quality
 ~~~~~~~~~~~~~~~~
 
-The statistics below come from a cycle-exact model of the demapper, which matched the RTL on
-every soft value of the unit testbench (48,240 soft bits). The signal had 3.5 degrees of
-white phase noise and a random phase walk of 0.2 units of 2 pi / 256 per sample. The first
-pass's estimates were given errors of up to ferr units of frequency (before rounding) and
-perr degrees of phase, and word 0 started 0.2 to 1.2 samples after the CI ("first pass"),
-within half a sample ("nearest") or a further sample either way ("stress").
+The statistics below come from simulation of the RTL's second pass and bit decoder, driven
+from a model of the store (``make -C tests/demapper_quality table``). Every packet had a
+header run and a full run. The signal was GFSK (BT 0.5, h 0.5) at two samples a symbol with
+offsets uniform within +-30 kHz, payloads of 0 to 255 octets, 3.5 degrees of white phase
+noise and a random phase walk of 0.2 units of 2 pi / 256 per sample, followed by random
+samples. The estimates were the true frequency and phase with errors uniform within +-ferr
+units of frequency (before rounding) and +-perr degrees of phase, and word 0 started 0.12 to
+1.22 samples after the CI ("first pass"), within half a sample of it ("nearest") or a
+further sample either way, -0.88 to 2.22 ("stress").
 
 .. list-table::
    :header-rows: 1
@@ -634,47 +680,99 @@ within half a sample ("nearest") or a further sample either way ("stress").
    * - S=2
      - first pass
      - 0.7, 30
-     - 200
-     - 0 of 418,336
+     - 400
+     - 113 of 826,736
      - 0
    * - S=2
      - first pass
      - 0.3, 20
      - 400
-     - 0 of 475,360
+     - 104 of 853,632
      - 0
    * - S=2
      - nearest
      - 0.7, 30
-     - 200
-     - 0 of 419,536
+     - 400
+     - 86 of 847,008
      - 0
    * - S=2
      - stress
      - 1.0, 45
-     - 150
-     - 26 of 326,036
-     - 1
+     - 300
+     - 3,592 of 600,024
+     - 7
    * - S=8
      - first pass
      - 0.7, 30
-     - 150
-     - 0 of 312,628
+     - 300
+     - 0 of 648,632
      - 0
    * - S=8
      - nearest
      - 0.7, 30
-     - 150
-     - 0 of 307,988
+     - 300
+     - 0 of 616,888
      - 0
    * - S=8
      - stress
      - 1.0, 45
-     - 120
-     - 0 of 255,760
+     - 240
+     - 0 of 493,712
+     - 2
+
+No CI decision was wrong. A packet counts as decoded wrong when its header run gives a wrong
+CI or header, or its full run a wrong record. All but two of the sign errors in the first
+pass and nearest rows fall on the last coded bit, whose on-time window takes a sample after
+the packet. In the S=2 stress row all seven packets decoded wrong started 0.52 to 0.87
+sample before the CI, where the header words did not step the offset late (Timing
+tracking), and five of them had a wrong header. The two in the S=8 stress row had a wrong
+header with a right full run, at starts of 0.43 and 0.61 and frequency errors of 1.1 and
+1.4 units.
+
+Without noise, with the sample stream and estimates of the first-pass model or with word 0
+placed as given, ``make -C tests/demapper_quality decoding`` gives the following (offsets
+uniform within +-30 kHz, random payloads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme, octets
+     - Word start and estimates
+     - Packets
+     - Sign errors, full runs
+     - Packets decoded wrong
+   * - S=2, 200 to 255
+     - first-pass model, sample phase 0.18 to 0.26
+     - 640
+     - 190 of 2,384,224
+     - 0
+   * - S=2, 200 to 255
+     - first-pass model, sample phase uniform
+     - 640
+     - 153 of 2,391,120
+     - 0
+   * - S=2, 200 to 255
+     - 0.12 to 1.22, exact estimates
+     - 640
+     - 162 of 2,374,752
+     - 0
+   * - S=2, 200 to 255
+     - 0.12 to 0.32, exact estimates
+     - 640
+     - 187 of 2,379,632
+     - 0
+   * - S=2, 200 to 255
+     - 1.02 to 1.22, exact estimates
+     - 640
+     - 208 of 2,381,600
+     - 0
+   * - S=8, 255
+     - first-pass model, sample phase uniform
+     - 96
+     - 0 of 399,936
      - 0
 
-No CI decision was wrong in any of these header runs.
+Every sign error of these runs is on the last coded bit.
 
 Viterbi decoder
 ---------------
@@ -2176,3 +2274,9 @@ packet's reads at the banks. The run ``powerup`` starts with both resets low fro
 and compares every record word with a bit-exact model of the first pass
 (``model/first_pass.py``); ``make powerup`` repeats it from all-zero, all-one and eight
 random start states of every register and memory.
+
+The decoding statistics of Timing tracking and Measured quality come from a bench of the
+second pass and bit decoder on the RTL (``tests/demapper_quality``), whose packets the
+reference model's modulator and first-pass model make. It is run by hand and not in CI.
+``make -C tests/demapper_quality decoding`` and ``table`` fail when a packet or a header run
+decodes wrong, so ``table`` fails on the stress rows.
