@@ -593,9 +593,9 @@ in ``runs/``.
        while U was 122, asks first for a page and is truncated and closed, and channel 3's,
        which over-committed the store, is decoded. crx has the same rule.
      - medium
-     - In crx_deep a header result whose reservation is larger than U closes its packet at
-       once and leaves U as it was (Reservations in crx_deep), so U never falls below zero.
-       crx keeps release 4.0's rule, which changes its netlist otherwise.
+     - A header result whose reservation is larger than U closes its packet at once and
+       leaves U as it was, so U never falls below zero (specification, Pages and contexts).
+       crx_deep has it from release 5.0 on, and crx takes it with DEEP-2.
      - review probe ``deep_third2`` on crx_deep: before, channel 1's record is missing;
        after, channels 1 and 2 give records and channel 3 is closed
    * - DEEP-2
@@ -604,9 +604,9 @@ in ``runs/``.
        0.87 to 4.83 ms while every free page is promised, and hits of channels 4 and 5 would
        be taken.
      - medium
-     - Open in crx (release 4.0): the fix, U of 10 signed bits or crx_deep's rule, changes
-       crx's netlist and waits for its next layout. crx_deep's U never falls below zero
-       (DEEP-1), and its 9 bits would hold -222.
+     - crx takes crx_deep's rule (DEEP-1), so U lies between 0 and F in both designs and is
+       kept unsigned in as many bits as F, 7 in crx and 8 in crx_deep (specification, Pages
+       and contexts). Open in crx's layout until its next layout run.
      - review probe ``four_close`` on crx
    * - DEEP-3
      - The bench expected crx's ID and a store of 62 pages, so every run failed on crx_deep,

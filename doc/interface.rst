@@ -279,7 +279,10 @@ hold from release 1.2 on (crx specification, Resets during a push). In each clk_
 until the register file's reset, a counter holds its value of the cycle before or that
 value plus one, and a read returns one of those. This holds from release 2.1 on (crx
 specification, Resets). In releases 1.2 and 2.0 a counter read within three clk_core edges
-of ``reset_n`` falling could return a count that never stood in the counter.
+of ``reset_n`` falling could return a count that never stood in the counter. STATUS bit 1
+likewise keeps its value from before the reset until the register file's reset. Up to
+release 5.0 a STATUS read answered in those edges could return bit 1 as 0 from a full
+store.
 
 West port: samples
 ==================

@@ -874,7 +874,7 @@ Pages and contexts
 A page is taken when its first word is written, word 0 at the hit and then word 72k. The new
 page is the head of the free list, and the previous page's link is set to it. The context
 manager keeps the free count F and the unreserved count U, which is F less the pages promised
-to packets after their header runs.
+to packets after their header runs. The rule is the same in crx and crx_deep.
 
 .. list-table::
    :header-rows: 1
@@ -892,17 +892,42 @@ to packets after their header runs.
    * - No page can be taken
      - storing ends and the word is dropped
    * - Header result, packet still storing
-     - reservation R = ceil(N / 72) - pages taken, U - R, storing limit N
+     - reservation R = ceil(N / 72) - pages taken and storing limit N if R <= U (U - R),
+       else the packet is closed at once (CLOSED) and U is unchanged
    * - End of storing
      - the unused reservation returns to U
    * - Release
      - F and U grow by the packet's pages, the context is freed
 
-U may become negative when a header result finds fewer unreserved pages than the packet still
-needs. Every hit is then refused until U is positive again, and reserved takes go on while F
-is positive. If no pages are released in time, the packet that runs out first is truncated
-and closed. STATUS bit 1 (store full) is U <= 0, one cycle late, so it is also high while
-free pages exist that are all promised.
+Every event that lowers U is checked against U first, and U cannot fall below zero. The
+header result is compared with U in the command cycle, in which no page take and no other
+change of U is pending, and page takes wait in the response cycle and the cycle after it,
+until the reservation is counted. Because reservations are not negative, U is at most F,
+which is at most the packet pages P. The range holds whatever the traffic and however many
+packets hold reservations at once (at most one per channel being stored), and U is kept
+unsigned in as many bits as F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crx
+     - crx_deep
+   * - Packet pages P
+     - 62
+     - 126
+   * - Range of F and U
+     - 0 to 62
+     - 0 to 126
+   * - Width of F and U, PAGE_BITS + 1 bits unsigned
+     - 7 bits, 0 to 127
+     - 8 bits, 0 to 255
+
+F is at least the sum of the reservations, and a packet that holds a reservation always
+gets its pages. A maximum-length S=8 packet holds 58 pages, 56 of them reserved at its
+header result, and crx reserves for one such packet at a time, crx_deep for two. While
+U = 0 every hit is refused. STATUS bit 1 (store full) is U = 0, one cycle late, so it is
+also high while free pages exist that are all promised.
 
 Packet rules
 ~~~~~~~~~~~~
@@ -922,7 +947,7 @@ list. The header result then decides.
 * A packet with all its words stored joins the full-run list, and its stored word count is
   set to its length.
 * A packet still storing gets its length as the storing limit and a reservation for its
-  remaining pages.
+  remaining pages, or is closed when they exceed the unreserved pages (Pages and contexts).
 * A packet whose storing has ended short of its length is closed (truncated).
 
 A closed packet has its pages returned and its context freed, and CLOSED counts it. It
@@ -1392,6 +1417,13 @@ with wait states for up to 5 hclk edges after ``reset_n`` falls, and then ends i
 These are the behaviours since release 2.1 (ECO 2), whose fix release 4.0 takes into the
 RTL. In earlier releases the counters took their events directly, and a counter read in
 those edges could return a count that never stood in the counter.
+
+STATUS bit 1 is kept in a flop of the register file as well. The context manager sets and
+clears it through two flags, full and not full, which the core reset clears to neither, so
+the reset changes at most one flag and the bit holds its value until the register file's
+own reset. A read in those edges therefore returns the bit from before the reset. Up to
+release 5.0 the bit was read from the context manager directly, and a STATUS read answered
+in those edges could return it as 0 from a full store.
 
 Resets during a push
 --------------------
@@ -1932,8 +1964,7 @@ packets on two channels are held and decoded at once. Its function, ports, pin o
 sides, clocks, modes, scan, constraints and limits are crx's, and it is signed off with its
 own limits as ``crx_deep``. It is not sold at 100 MHz. One RTL serves both designs. The
 define ``CRX_DEEP`` sets ``BANK_ROWS`` in the package to 1,024 in place of 512, and every other
-size of the store follows from it. crx's synthesized netlist is the same with or without the
-derivative's RTL, so crx's layout is release 4.0's.
+size of the store follows from it.
 
 Store of crx_deep
 -----------------
@@ -2040,17 +2071,6 @@ are crx's.
    * - 5
      - [12:0] stored words, [19:13] last page, [26:20] pages, [31:27] 0
      - hit, end of storing, header result
-
-Reservations in crx_deep
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-A header result whose reservation R is larger than U closes its packet at once in
-crx_deep, as a closed packet (CLOSED counts it, no record), and leaves U as it was. U then
-never falls below zero, and a packet that holds a reservation always gets its pages. Two
-maximum-length S=8 packets reserve 116 of the 126 packet pages, and a third long packet
-whose header run finds only the rest is closed, instead of the packet that runs out of
-pages first being truncated. crx keeps the rule of Pages and contexts, under which U may
-become negative.
 
 Host view of crx_deep
 ~~~~~~~~~~~~~~~~~~~~~
