@@ -198,8 +198,9 @@ picture: $(REPORT_DIR)/routed.png
 
 # clock insertion, skew and crossing arrivals, one corner a session, on the database of
 # CLOCK_STAGE (cts_repair by default, final once routed), and the pulse widths at each
-# grade; pulse widths of the final layout are timed with the corner parasitics of the
-# grade's sign-off run
+# grade. A routed layout is timed on the sign-off SPEF of each corner from the grade's
+# sign-off run, and the checks fail without it; earlier stages take the placement or
+# global-route estimate.
 CLOCK_STAGE ?= cts_repair
 CLOCK_CHECKS := $(foreach check,clock_insertion crossing_arrival,$(foreach corner,ss ff,$(check)-$(corner)))
 PULSE_CHECKS := $(foreach corner,ss ff,pulse_width-$(corner))
@@ -207,7 +208,7 @@ PULSE_DIR := $(BUILD)/$(CLOCK_STAGE)/grade_$(CRX_GRADE)
 CLOCK_SPEF_DIR ?= $(if $(filter final,$(CLOCK_STAGE)),$(GRADE_SIGNOFF_DIR)/parasitics)
 
 $(CLOCK_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb
-	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) \
+	CHECK_INPUT=$< CHECK_CORNER=$(lastword $(subst -, ,$@)) CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    $(call run_check,scripts/$(firstword $(subst -, ,$@)).tcl,$(BUILD)/$(CLOCK_STAGE)/$@.txt)
 
 $(PULSE_CHECKS): $(BUILD)/$(CLOCK_STAGE)/$(DESIGN_TOP).odb

@@ -1,3 +1,4 @@
+set signoff_parasitics_only 1
 source scripts/clock_session.tcl
 
 set insertion_limit 3.5

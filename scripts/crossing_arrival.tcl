@@ -1,3 +1,4 @@
+set signoff_parasitics_only 1
 source scripts/clock_session.tcl
 
 set limit 0.5
@@ -13,7 +14,7 @@ proc domain_registers {clock} {
 }
 
 puts "crossing arrival difference at $corner, $parasitics parasitics (ns)"
-puts [format "%-20s %6s %6s %6s %7s  %-s" direction ends gating pairs worst verdict]
+puts [format "%-20s %-12s %6s %6s %7s  %-s" direction ends count pairs worst verdict]
 set failures 0
 foreach direction $directions {
     lassign $direction launch capture
@@ -21,18 +22,26 @@ foreach direction $directions {
     set capture_registers [domain_registers $capture]
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
         -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-    set pairs 0
-    set worst -1
-    set gating 0
+
+    # The enable of a clock gate is checked at the gate's own clock pin, ahead of its
+    # branch, so those ends get a row of their own. Any other kind of end stops the check.
+    set counts [dict create registers 0 "gate enables" 0]
+    set pairs [dict create registers 0 "gate enables" 0]
+    set worst [dict create registers -1 "gate enables" -1]
+    set worst_pair [dict create registers "" "gate enables" ""]
     foreach end $ends {
         set capture_pin [get_property $end endpoint_clock_pin]
-
-        # The enable of a clock gate is checked at the gate's own clock input, ahead of
-        # its branch, so these ends are counted apart and not held to the limit.
-        if {![dict exists $capture_registers [get_full_name [$capture_pin instance]]]} {
-            incr gating
+        set capture_inst [$capture_pin instance]
+        if {[dict exists $capture_registers [get_full_name $capture_inst]]} {
+            set kind registers
+        } elseif {[string match sky130_fd_sc_hd__*clkp_* [get_property $capture_inst ref_name]]} {
+            set kind "gate enables"
+        } else {
+            puts "FAIL $launch>$capture end at [get_full_name [get_property $end endpoint]] is neither a $capture register nor a clock gate"
+            incr failures
             continue
         }
+        dict incr counts $kind
         set capture_late [clock_arrival $capture_pin max]
         set capture_early [clock_arrival $capture_pin min]
         foreach start [get_fanin -to [get_property $end endpoint] -startpoints_only] {
@@ -47,30 +56,37 @@ foreach direction $directions {
             set late [expr {abs([clock_arrival $launch_pin max] - $capture_late)}]
             set early [expr {abs([clock_arrival $launch_pin min] - $capture_early)}]
             set difference [expr {max($late, $early)}]
-            incr pairs
-            if {$difference > $worst} {
-                set worst $difference
-                set worst_pair "[get_full_name $launch_pin] -> [get_full_name $capture_pin]"
+            dict incr pairs $kind
+            if {$difference > [dict get $worst $kind]} {
+                dict set worst $kind $difference
+                dict set worst_pair $kind "[get_full_name $launch_pin] -> [get_full_name $capture_pin]"
             }
         }
     }
-    if {!$pairs} {
-        puts [format "%-20s %6d %6d %6d %7s  FAIL no path found" "$launch>$capture" [llength $ends] $gating 0 -]
-        incr failures
-        continue
+    foreach kind {registers "gate enables"} {
+        set row [format "%-20s %-12s %6d %6d" "$launch>$capture" $kind [dict get $counts $kind] [dict get $pairs $kind]]
+        if {![dict get $pairs $kind]} {
+            if {$kind eq "registers" || [dict get $counts $kind]} {
+                puts "$row [format %7s -]  FAIL no launching register found"
+                incr failures
+            } else {
+                puts "$row [format %7s -]  none"
+            }
+            continue
+        }
+        set verdict pass
+        if {[dict get $worst $kind] > $limit} {
+            set verdict FAIL
+            incr failures
+        }
+        puts "$row [format %7.3f [dict get $worst $kind]]  $verdict"
+        puts "                     [dict get $worst_pair $kind]"
     }
-    set verdict pass
-    if {$worst > $limit} {
-        set verdict FAIL
-        incr failures
-    }
-    puts [format "%-20s %6d %6d %6d %7.3f  %s" "$launch>$capture" [llength $ends] $gating $pairs $worst $verdict]
-    puts "                     $worst_pair"
 }
-puts [format "limit %.2f: launch against capture clock arrival, late with late and early with early" $limit]
+puts [format "limit %.2f on every end: launch against capture clock arrival, late with late and early with early" $limit]
 
 if {$failures} {
-    puts "FAIL crossing arrival at $corner: $failures direction(s)"
+    puts "FAIL crossing arrival at $corner: $failures miss(es)"
     exit 1
 }
 puts "PASS crossing arrival at $corner"

@@ -1,16 +1,5 @@
+set signoff_parasitics_only 1
 source scripts/clock_session.tcl
-
-# sign-off parasitics of the layout, when the stage has them
-if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
-    regexp {__([^/]+)\.lib$} [dict get $libraries $corner] -> corner_name
-    set spef $::env(CHECK_SPEF_DIR)/$corner_name.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CHECK_INPUT)]} {
-        puts "FAIL $spef is missing or older than $::env(CHECK_INPUT); run sign-off on this layout first"
-        exit 1
-    }
-    read_spef $spef
-    set parasitics "sign-off ($corner_name)"
-}
 
 # A margin in ns, taken off every slack, tightens the check for a trial run.
 set margin 0.0

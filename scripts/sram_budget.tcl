@@ -9,18 +9,6 @@ if {![info exists ::env(CRX_GRADE)]} {
     exit 1
 }
 
-# sign-off parasitics of the layout, when given
-if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
-    regexp {__([^/]+)\.lib$} [dict get $libraries $corner] -> corner_name
-    set spef $::env(CHECK_SPEF_DIR)/$corner_name.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CHECK_INPUT)]} {
-        puts "FAIL $spef is missing or older than $::env(CHECK_INPUT); run sign-off on this layout first"
-        exit 1
-    }
-    read_spef $spef
-    set parasitics "sign-off ($corner_name)"
-}
-
 proc number {value what} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
         puts "FAIL cannot read $what"
