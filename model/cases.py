@@ -3,6 +3,7 @@
 import numpy as np
 
 from model import ble
+from model import gfsk
 from model import scenario
 from model.scenario import AIR, FAST, Case, Excerpt, Packet, Pacing
 
@@ -336,5 +337,60 @@ def low_snr():
                    [(noisy_a, 15), (noisy_a, 36), (noisy_b, 74), (noisy_c, 80), (noisy_d, 12)])
 
 
+# An S=2 packet of 254 octets, sent clean with word 0 0.22 sample after the CI, that the
+# second pass once decoded wrong: its S=2 bits took the late window that the header words
+# had left, and a run of equal coded bits then pulled the carrier loop off.
+LONG_S2_PDU = bytes.fromhex(
+    "03fe013f91c4ccbedbc5188e1b5fc54f23bff8899b69174d6be26432ce6b356ad2a7b029a90e185f6abddf"
+    "49ee66c46afea821037549ac19563a2cefe2dd1e9d1e0d10a1cd71518e08daa80bd4f59154c7ed2459b98f"
+    "33ec48c87a4f0f9ee248358bef6d6615911310a0947d92a6c249130c6f9116b81e120b8cc431ddd3b68b17"
+    "65b1d5c64eeb8cf7577940204ebd096d6965e218a5d982ff693853627ec85b4a3b699bf9f7e177a69cb496"
+    "13d61100984154e643c3afe66a20e70fac7a7dbbe43966472db92efb733859e21797c83558793f13d9772b"
+    "3182d82a09d7a90b0cbc985558f0d55fc2db7282686140ae35a0828f444026b7a4fc9bb565ef0b3f78")
+
+
+def s2_long():
+    case = Case("s2_long", 1011, 0x00E00000, 1,
+                "clean S=2 packets of 200 to 255 octets at offsets within 30 kHz, with the "
+                "sample phase swept so that word 0 starts across the first pass's range, and "
+                "the packet of 254 octets at sample phase 0.224 on channel 3 after 50 random "
+                "samples; every channel takes 255 octets; fast pacing")
+    case.channels = [scenario.ChannelConfig(0, ble.ADVERTISING_ACCESS_ADDRESS, ble.ADVERTISING_CRC_INIT, 37, 255),
+                     scenario.ChannelConfig(1, 0x50654A33, 0x2C6B19, 17, 255),
+                     scenario.ChannelConfig(2, ble.ADVERTISING_ACCESS_ADDRESS, ble.ADVERTISING_CRC_INIT, 39, 255),
+                     scenario.reset_channels(4)[3]]
+    case.uniform_idle = True
+
+    # sample phases over one sample, and more where word 0 starts 0.18 to 0.26 sample late
+    deltas = [(index + 0.5) / 14 for index in range(14)] + [0.18 + 0.08 * (index + 0.5) / 6 for index in range(6)]
+    deltas += [0.125, 0.15, 0.175]
+    rng = np.random.RandomState(case.seed + 1)
+    deltas = [deltas[index] for index in rng.permutation(len(deltas))]
+
+    # The packet of the fault, with the random samples around it, and again with phi(0) = 0,
+    # which turns every sample by 0.026 turn. Only the first was seen to fail.
+    after = 100
+    case.add(Packet(3, 50, S2, 254, pdu=list(LONG_S2_PDU), exact=True,
+                    burst=gfsk.CleanBurst(0.22405967, 1.03150601, 0.30008208),
+                    note="decoded wrong with the late window"))
+    later = 50 + air_samples(S2, 254) + after + 600
+    case.add(Packet(3, later, S2, 254, pdu=list(LONG_S2_PDU), exact=True,
+                    burst=gfsk.CleanBurst(0.22405967, 1.03150601, 0.30008208, from_zero=True),
+                    note="the same with phi(0) = 0"))
+    # the pages of a packet stay held for some 1,100 sample periods after it
+    starts = [300, 2500, 4700, later + air_samples(S2, 254) + 600]
+    ends = []
+    for index, delta in enumerate(deltas):
+        channel = index % 4
+        payload_length = int(rng.randint(200, 256))
+        frequency = gfsk.frequency_units(rng.uniform(-gfsk.FREQUENCY_OFFSET_MAX, gfsk.FREQUENCY_OFFSET_MAX))
+        burst = gfsk.CleanBurst(delta, frequency, rng.uniform(0.0, 1.0))
+        pdu = scenario.make_pdu(rng, channel, payload_length)
+        case.add(Packet(channel, starts[channel], S2, payload_length, pdu=pdu, burst=burst, exact=True))
+        starts[channel] += air_samples(S2, payload_length) + 600
+    case.periods = max(starts)
+    return case
+
+
 ALL = [workload, s2, air_rate, crc_export, headers, pressure, overlap, cut_short, traffic, powerup, last_reads,
-       low_snr]
+       low_snr, s2_long]

@@ -158,6 +158,7 @@ def first_pass_words(case, packet, found):
     if len(near) != 1:
         raise ValueError(f"{case.name}: channel {packet.channel} packet at {packet.start} "
                          f"gives {len(near)} first-pass hits near its CI")
+    packet.word_start = near[0].center + 1 - packet.timestamp_index + packet.burst.delta
     return [case.timebase(near[0].center + 1), near[0].word2()]
 
 
@@ -300,6 +301,8 @@ def describe(case, outcomes, cycles):
             text += ", decode_cycles"
         if packet.exact:
             text += ", first-pass estimates exact"
+        if packet.word_start is not None:
+            text += f", word 0 {packet.word_start:.3f} samples after the CI"
         if packet.note:
             text += f"; {packet.note}"
         timestamp = case.timebase(packet.timestamp_index)

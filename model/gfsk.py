@@ -85,3 +85,38 @@ def idle_noise(rng, count):
 
 def phase4(phase8):
     return ((np.asarray(phase8) + 8) >> 4) & 15
+
+
+
+class CleanBurst:
+    """A packet without noise: sample n is the phase carrier + phi(t) + frequency t / 256 turns,
+    rounded to 1/256 turn, at t = n + delta sample periods after the first symbol begins. phi is
+    modulation_phase, which is -0.026 turn at t = 0, where the filter's start spreads the first
+    symbol back; from_zero takes that off, so that phi(0) = 0."""
+
+    white_noise = 0.0
+
+    def __init__(self, delta, frequency, carrier, from_zero=False):
+        self.delta = delta
+        # 2 pi / 256 per sample, and turns
+        self.frequency = frequency
+        self.carrier = carrier
+        self.from_zero = from_zero
+        self.frequency_offset = frequency * SAMPLE_RATE / PHASE_UNITS
+
+    def start_phase(self, symbols):
+        return modulation_phase(symbols, 0.0, 1)[0] / (2.0 * math.pi)
+
+    def samples(self, symbols, count):
+        times = np.arange(count) + self.delta
+        turns = self.carrier + modulation_phase(symbols, self.delta, count) / (2.0 * math.pi)
+        turns = turns + self.frequency * times / PHASE_UNITS
+        if self.from_zero:
+            turns = turns - self.start_phase(symbols)
+        self.carrier_start = 0.0 if self.from_zero else self.start_phase(symbols)
+        return np.mod(np.round(turns * PHASE_UNITS), PHASE_UNITS).astype(np.int64)
+
+    def carrier_at(self, sample):
+        # the modulation phase is about phi(0) at every coded-bit boundary of the preamble and access address
+        turns = self.carrier + self.carrier_start + self.frequency * (sample + self.delta) / PHASE_UNITS
+        return int(np.mod(np.round(turns * PHASE_UNITS), PHASE_UNITS))

@@ -65,7 +65,7 @@ class Packet:
 
     def __init__(self, channel, start, ci, payload_length, note="", flip_pdu_bits=(),
                  flip_crc_bits=(), header_length=None, cut=None, optional=False,
-                 measure=False, exact=False, white_noise=None):
+                 measure=False, exact=False, white_noise=None, pdu=None, burst=None):
         self.channel = channel
         self.start = start
         self.ci = ci
@@ -79,9 +79,14 @@ class Packet:
         self.measure = measure
         self.exact = exact
         self.white_noise = white_noise
+        # a PDU and a burst given here replace the case's random ones
+        self.pdu = pdu
+        self.given_burst = burst
         self.frame = None
         self.burst = None
         self.count = 0
+        # samples from the start of the CI to the start of word 0, where the first pass is modelled
+        self.word_start = None
 
     @property
     def timestamp_index(self):
@@ -126,6 +131,8 @@ class Case:
         self.pacing = [Pacing(0, FAST)]
         # (first sample period, record_ready mode); every case starts in mode 0
         self.east = []
+        # idle samples drift slowly, or are uniform at random
+        self.uniform_idle = False
         self.streams = None
 
     def add(self, packet):
@@ -137,20 +144,27 @@ class Case:
         rng = np.random.RandomState(self.seed)
         for packet in self.packets:
             config = self.channels[packet.channel]
-            pdu = make_pdu(rng, packet.channel, packet.payload_length)
+            pdu = packet.pdu
+            if pdu is None:
+                pdu = make_pdu(rng, packet.channel, packet.payload_length)
             flips = list(packet.flip_pdu_bits)
             if packet.header_length is not None:
                 changed = packet.header_length ^ packet.payload_length
                 flips += [8 + bit for bit in range(8) if (changed >> bit) & 1]
             packet.frame = ble.Frame(config.access_address, packet.ci, pdu, config.crc_init,
                                      config.channel_index, flips, packet.flip_crc_bits)
-            packet.burst = gfsk.Burst(rng)
+            packet.burst = packet.given_burst
+            if packet.burst is None:
+                packet.burst = gfsk.Burst(rng)
             if packet.white_noise is not None:
                 packet.burst.white_noise = packet.white_noise
 
         streams = []
         for channel in range(len(self.channels)):
-            streams.append(gfsk.idle_noise(rng, self.periods))
+            if self.uniform_idle:
+                streams.append(rng.randint(0, gfsk.PHASE_UNITS, self.periods).astype(np.int64))
+            else:
+                streams.append(gfsk.idle_noise(rng, self.periods))
         for packet in sorted(self.packets, key=lambda item: item.start):
             full = len(packet.frame.symbols) * gfsk.SAMPLES_PER_SYMBOL
             packet.count = full if packet.cut is None else min(packet.cut, full)

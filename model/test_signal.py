@@ -52,6 +52,23 @@ class ModulatorTest(unittest.TestCase):
                          [0, 0, 1, 1, 2, 15, 0, 0])
 
 
+class CleanBurstTest(unittest.TestCase):
+
+    def test_start_phase(self):
+        # the filter spreads the first preamble symbol (0) back before t = 0
+        symbols = ble.PREAMBLE_SYMBOLS
+        self.assertEqual(int(gfsk.CleanBurst(0.0, 0.0, 0.0).samples(symbols, 1)[0]), 249)
+        self.assertEqual(int(gfsk.CleanBurst(0.0, 0.0, 0.0, from_zero=True).samples(symbols, 1)[0]), 0)
+
+    def test_no_noise(self):
+        # a run of ones advances exactly a quarter turn per symbol plus the offset
+        symbols = ble.PREAMBLE_SYMBOLS + [1] * 40
+        burst = gfsk.CleanBurst(0.3, 2.5, 0.7)
+        steps = unwrap_units(burst.samples(symbols, 2 * len(symbols)))[180:230]
+        self.assertLessEqual(np.abs(steps - 34.5).max(), 0.5)
+        self.assertEqual(burst.carrier_at(0), int(np.round((0.7 + burst.carrier_start) * 256 + 2.5 * 0.3)) % 256)
+
+
 class IdleNoiseTest(unittest.TestCase):
 
     def test_drifts_slowly(self):
