@@ -560,3 +560,128 @@
     $display("two longest packets on channels %0d and %0d beside the case, %0d samples", CHANNELS - 2, CHANNELS - 1,
              background_length);
   endfunction
+
+  // ready entry in the composed stimulus, before its first sample at or after period
+  function automatic void insert_ready(logic [31:0] base, int period, int mode);
+    int index;
+    index = 0;
+    while (index < stimulus_length && timebase_distance(stimulus[index][31:0], base + 32'(period)) < 0)
+      index++;
+    for (int i = stimulus_length; i >= index; i--)
+      stimulus[i + 1] = stimulus[i];
+    stimulus[index] = {4'h2, 16'd0, 44'(mode)};
+    stimulus_length++;
+  endfunction
+
+  task automatic expect_store_full(string when, int unreserved);
+    logic [31:0] value;
+    register_read(12'h008, value);
+    $display("STATUS %s: %08h, U = %0d by the reservation rule", when, value, unreserved);
+    if (value[31:2] != 0 || value[1] != (unreserved <= 0))
+      bench_fail($sformatf("STATUS reads %08h %s, where the reservation rule gives U = %0d", value, when, unreserved));
+  endtask
+
+  // Five longest S=8 packets start together on channels 0 to 4, and from their 200th word on six shortest S=2
+  // packets follow one another on channel 5 with record_ready low, so that each short one holds its page until
+  // the last has come. The expectations follow the reservation rule: a hit needs U > 0, and a header result
+  // whose reservation is larger than U closes its packet, which gives its pages back. STATUS bit 1 must be
+  // U <= 0 at every read.
+  localparam int RESERVATION_LONGS = 5;
+  localparam int RESERVATION_SHORTS = 6;
+
+  task automatic test_reservations();
+    logic [31:0] base;
+    int longest;
+    int single;
+    int unreserved;
+    int hits;
+    int refused;
+    int closed;
+    int records;
+    int start;
+    int short_first;
+    int long_unreserved;
+    bit long_closed [RESERVATION_LONGS];
+    bit short_taken [RESERVATION_SHORTS];
+    int short_unreserved [RESERVATION_SHORTS];
+    power_on();
+    load_case("workload");
+    source_count = 0;
+    pool_length = 0;
+    longest = take_source(3, 0, 255);
+    single = take_source(0, 1, 0);
+    if (source_pages(longest) != LONGEST_PAGES || source_pages(single) != 1 || CHANNELS < RESERVATION_LONGS + 1)
+      bench_fail("the reservation run does not match the store");
+
+    // The hits and the second pages, at word 72, of the long packets come before their header results, which
+    // follow in context order, that is channel order, by word 100, before any takes its third page at word 144.
+    unreserved = PACKET_PAGES - 2 * RESERVATION_LONGS;
+    hits = RESERVATION_LONGS;
+    closed = 0;
+    records = 0;
+    for (int c = 0; c < RESERVATION_LONGS; c++) begin
+      long_closed[c] = LONGEST_PAGES - 2 > unreserved;
+      if (long_closed[c]) begin
+        unreserved += 2;
+        closed++;
+      end else begin
+        unreserved -= LONGEST_PAGES - 2;
+        records++;
+      end
+    end
+    long_unreserved = unreserved;
+    refused = 0;
+    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+      short_taken[k] = unreserved > 0;
+      if (short_taken[k]) begin
+        unreserved--;
+        hits++;
+        records++;
+      end else begin
+        refused++;
+      end
+      short_unreserved[k] = unreserved;
+    end
+    $display("reservations: %0d of %0d long packets closed at their header results, %0d of %0d short ones refused",
+             closed, RESERVATION_LONGS, refused, RESERVATION_SHORTS);
+
+    place_count = 0;
+    for (int c = 0; c < RESERVATION_LONGS; c++) begin
+      if (long_closed[c])
+        place_disabled(longest, c, 0, c + 1);
+      else
+        place(longest, c, 0, c + 1, 1);
+    end
+    short_first = place_count;
+    start = 8 * 200;
+    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+      place(single, RESERVATION_LONGS, start, k, short_taken[k]);
+      start = place_end(place_count - 1) + 600;
+    end
+    base = 32'h0A00_0000;
+    compose_case("reservations", base);
+    insert_ready(base, place_start[short_first], 2);
+    insert_ready(base, place_hit(place_count - 1) + 400, 0);
+    parse_case();
+    watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
+    write_config();
+    replay_begin();
+    player_start();
+
+    wait_stimulus(base + 32'(place_hit(short_first) - 100));
+    expect_store_full("after the long packets' header results", long_unreserved);
+    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+      wait_stimulus(base + 32'(place_hit(short_first + k) + 300));
+      expect_store_full($sformatf("after short packet %0d's hit", k + 1), short_unreserved[k]);
+    end
+    for (int quarter = 1; quarter <= 3; quarter++) begin
+      wait_stimulus(base + 32'((place_end(0) * quarter + place_end(place_count - 1) * (4 - quarter)) / 4));
+      expect_store_full("while the long packets are sent", long_unreserved);
+    end
+    wait_player_end();
+    ready_mode = 0;
+    replay_wait(400000);
+    core_cycles(2000);
+    expect_counters("after the reservation run", hits, refused, closed, records);
+    check_status(2'b00, 2'b11);
+  endtask
