@@ -253,7 +253,7 @@ SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_OPTIONS ?= --release
 
 .PHONY: bench mutants early signoff own-checks grade-checks ci ci-function ci-function-100 ci-flow ci-equiv divider-sim \
-	divider-sim-netlist xprop scan-flush scan-flush-final final-equiv powerup sram-idle doc-picture \
+	divider-sim-netlist xprop scan-flush scan-flush-final final-equiv powerup sram-idle extra-runs doc-picture \
 	$(foreach grade,$(GRADES),signoff-$(grade) early-$(grade))
 
 bench:
@@ -330,10 +330,15 @@ sram-idle:
 powerup:
 	$(MAKE) -C tests/powerup run BUILD=$(abspath $(BUILD))/powerup
 
+# the sign-off configuration's extra bench runs alone, which the function check of crx_deep
+# in CI leaves out (deep-extra-runs)
+extra-runs:
+	$(MAKE) -C tests/extra_runs run BUILD=$(abspath $(BUILD))/extra_runs CONFIG=$(SIGNOFF_CONFIG)
+
 # continuous integration: the function checks with coverage and mutants, the bench at
 # 100 MHz, the flow through placement and scan stitching, the stitched netlist proved equal
 # to the rtl, constraints and taps on the placed layout at each grade, the floorplan and
-# scan targets, and crx_deep's bench and flow to its early sign-off
+# scan targets, and crx_deep's bench, extra runs and flow to its early sign-off
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j $(SIGNOFF_JOBS)
 
@@ -349,7 +354,8 @@ ci-flow: stitch check-floorplan ci-equiv early
 final-equiv: $(BUILD)/final/$(DESIGN_TOP).odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN_TOP).v EQUIV_STAGES= EQUIV_DIR=$(BUILD)/equiv-final
 
-ci: ci-function ci-function-100 ci-flow divider-sim xprop scan-flush powerup sram-idle deep-ci-function deep-ci-flow
+ci: ci-function ci-function-100 ci-flow divider-sim xprop scan-flush powerup sram-idle deep-ci-function \
+	deep-extra-runs deep-ci-flow
 
 # the readme's picture: the routed layout, about 3.5 um a pixel
 doc-picture: $(REPORT_DIR)/routed.png

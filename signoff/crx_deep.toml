@@ -72,12 +72,14 @@ reason = "the slave treats SEQ and NONSEQ transfers alike, so only htrans[1] tel
 name = ["u_bank0/u_lower/u_macro/addr0[0]", "u_bank0/u_lower/u_macro/addr0[1]", "u_bank0/u_lower/u_macro/addr0[2]", "u_bank0/u_lower/u_macro/addr0[3]", "u_bank0/u_lower/u_macro/addr0[4]", "u_bank0/u_lower/u_macro/addr0[5]", "u_bank0/u_lower/u_macro/addr0[6]", "u_bank0/u_lower/u_macro/addr0[7]", "u_bank0/u_lower/u_macro/addr0[8]", "u_bank0/u_lower/u_macro/wmask0[0]", "u_bank0/u_lower/u_macro/wmask0[1]", "u_bank0/u_lower/u_macro/wmask0[2]", "u_bank0/u_lower/u_macro/wmask0[3]", "u_bank0/u_lower/u_macro/addr1[0]", "u_bank0/u_lower/u_macro/addr1[1]", "u_bank0/u_lower/u_macro/addr1[2]", "u_bank0/u_lower/u_macro/addr1[3]", "u_bank0/u_lower/u_macro/addr1[4]", "u_bank0/u_lower/u_macro/addr1[5]", "u_bank0/u_lower/u_macro/addr1[6]", "u_bank0/u_lower/u_macro/addr1[7]", "u_bank0/u_lower/u_macro/addr1[8]", "u_bank0/u_upper/u_macro/addr0[0]", "u_bank0/u_upper/u_macro/addr0[1]", "u_bank0/u_upper/u_macro/addr0[2]", "u_bank0/u_upper/u_macro/addr0[3]", "u_bank0/u_upper/u_macro/addr0[4]", "u_bank0/u_upper/u_macro/addr0[5]", "u_bank0/u_upper/u_macro/addr0[6]", "u_bank0/u_upper/u_macro/addr0[7]", "u_bank0/u_upper/u_macro/addr0[8]", "u_bank0/u_upper/u_macro/wmask0[0]", "u_bank0/u_upper/u_macro/wmask0[1]", "u_bank0/u_upper/u_macro/wmask0[2]", "u_bank0/u_upper/u_macro/wmask0[3]", "u_bank0/u_upper/u_macro/addr1[0]", "u_bank0/u_upper/u_macro/addr1[1]", "u_bank0/u_upper/u_macro/addr1[2]", "u_bank0/u_upper/u_macro/addr1[3]", "u_bank0/u_upper/u_macro/addr1[4]", "u_bank0/u_upper/u_macro/addr1[5]", "u_bank0/u_upper/u_macro/addr1[6]", "u_bank0/u_upper/u_macro/addr1[7]", "u_bank0/u_upper/u_macro/addr1[8]", "u_bank1/u_lower/u_macro/addr0[0]", "u_bank1/u_lower/u_macro/addr0[1]", "u_bank1/u_lower/u_macro/addr0[2]", "u_bank1/u_lower/u_macro/addr0[3]", "u_bank1/u_lower/u_macro/addr0[4]", "u_bank1/u_lower/u_macro/addr0[5]", "u_bank1/u_lower/u_macro/addr0[6]", "u_bank1/u_lower/u_macro/addr0[7]", "u_bank1/u_lower/u_macro/addr0[8]", "u_bank1/u_lower/u_macro/wmask0[0]", "u_bank1/u_lower/u_macro/wmask0[1]", "u_bank1/u_lower/u_macro/wmask0[2]", "u_bank1/u_lower/u_macro/wmask0[3]", "u_bank1/u_lower/u_macro/addr1[0]", "u_bank1/u_lower/u_macro/addr1[1]", "u_bank1/u_lower/u_macro/addr1[2]", "u_bank1/u_lower/u_macro/addr1[3]", "u_bank1/u_lower/u_macro/addr1[4]", "u_bank1/u_lower/u_macro/addr1[5]", "u_bank1/u_lower/u_macro/addr1[6]", "u_bank1/u_lower/u_macro/addr1[7]", "u_bank1/u_lower/u_macro/addr1[8]", "u_bank1/u_upper/u_macro/addr0[0]", "u_bank1/u_upper/u_macro/addr0[1]", "u_bank1/u_upper/u_macro/addr0[2]", "u_bank1/u_upper/u_macro/addr0[3]", "u_bank1/u_upper/u_macro/addr0[4]", "u_bank1/u_upper/u_macro/addr0[5]", "u_bank1/u_upper/u_macro/addr0[6]", "u_bank1/u_upper/u_macro/addr0[7]", "u_bank1/u_upper/u_macro/addr0[8]", "u_bank1/u_upper/u_macro/wmask0[0]", "u_bank1/u_upper/u_macro/wmask0[1]", "u_bank1/u_upper/u_macro/wmask0[2]", "u_bank1/u_upper/u_macro/wmask0[3]", "u_bank1/u_upper/u_macro/addr1[0]", "u_bank1/u_upper/u_macro/addr1[1]", "u_bank1/u_upper/u_macro/addr1[2]", "u_bank1/u_upper/u_macro/addr1[3]", "u_bank1/u_upper/u_macro/addr1[4]", "u_bank1/u_upper/u_macro/addr1[5]", "u_bank1/u_upper/u_macro/addr1[6]", "u_bank1/u_upper/u_macro/addr1[7]", "u_bank1/u_upper/u_macro/addr1[8]", "u_bank2/u_lower/u_macro/addr0[0]", "u_bank2/u_lower/u_macro/addr0[1]", "u_bank2/u_lower/u_macro/addr0[2]", "u_bank2/u_lower/u_macro/addr0[3]", "u_bank2/u_lower/u_macro/addr0[4]", "u_bank2/u_lower/u_macro/addr0[5]", "u_bank2/u_lower/u_macro/addr0[6]", "u_bank2/u_lower/u_macro/addr0[7]", "u_bank2/u_lower/u_macro/addr0[8]", "u_bank2/u_lower/u_macro/wmask0[0]", "u_bank2/u_lower/u_macro/wmask0[1]", "u_bank2/u_lower/u_macro/wmask0[2]", "u_bank2/u_lower/u_macro/wmask0[3]", "u_bank2/u_lower/u_macro/addr1[0]", "u_bank2/u_lower/u_macro/addr1[1]", "u_bank2/u_lower/u_macro/addr1[2]", "u_bank2/u_lower/u_macro/addr1[3]", "u_bank2/u_lower/u_macro/addr1[4]", "u_bank2/u_lower/u_macro/addr1[5]", "u_bank2/u_lower/u_macro/addr1[6]", "u_bank2/u_lower/u_macro/addr1[7]", "u_bank2/u_lower/u_macro/addr1[8]", "u_bank2/u_upper/u_macro/addr0[0]", "u_bank2/u_upper/u_macro/addr0[1]", "u_bank2/u_upper/u_macro/addr0[2]", "u_bank2/u_upper/u_macro/addr0[3]", "u_bank2/u_upper/u_macro/addr0[4]", "u_bank2/u_upper/u_macro/addr0[5]", "u_bank2/u_upper/u_macro/addr0[6]", "u_bank2/u_upper/u_macro/addr0[7]", "u_bank2/u_upper/u_macro/addr0[8]", "u_bank2/u_upper/u_macro/wmask0[0]", "u_bank2/u_upper/u_macro/wmask0[1]", "u_bank2/u_upper/u_macro/wmask0[2]", "u_bank2/u_upper/u_macro/wmask0[3]", "u_bank2/u_upper/u_macro/addr1[0]", "u_bank2/u_upper/u_macro/addr1[1]", "u_bank2/u_upper/u_macro/addr1[2]", "u_bank2/u_upper/u_macro/addr1[3]", "u_bank2/u_upper/u_macro/addr1[4]", "u_bank2/u_upper/u_macro/addr1[5]", "u_bank2/u_upper/u_macro/addr1[6]", "u_bank2/u_upper/u_macro/addr1[7]", "u_bank2/u_upper/u_macro/addr1[8]", "u_bank3/u_lower/u_macro/addr0[0]", "u_bank3/u_lower/u_macro/addr0[1]", "u_bank3/u_lower/u_macro/addr0[2]", "u_bank3/u_lower/u_macro/addr0[3]", "u_bank3/u_lower/u_macro/addr0[4]", "u_bank3/u_lower/u_macro/addr0[5]", "u_bank3/u_lower/u_macro/addr0[6]", "u_bank3/u_lower/u_macro/addr0[7]", "u_bank3/u_lower/u_macro/addr0[8]", "u_bank3/u_lower/u_macro/wmask0[0]", "u_bank3/u_lower/u_macro/wmask0[1]", "u_bank3/u_lower/u_macro/wmask0[2]", "u_bank3/u_lower/u_macro/wmask0[3]", "u_bank3/u_lower/u_macro/addr1[0]", "u_bank3/u_lower/u_macro/addr1[1]", "u_bank3/u_lower/u_macro/addr1[2]", "u_bank3/u_lower/u_macro/addr1[3]", "u_bank3/u_lower/u_macro/addr1[4]", "u_bank3/u_lower/u_macro/addr1[5]", "u_bank3/u_lower/u_macro/addr1[6]", "u_bank3/u_lower/u_macro/addr1[7]", "u_bank3/u_lower/u_macro/addr1[8]", "u_bank3/u_upper/u_macro/addr0[0]", "u_bank3/u_upper/u_macro/addr0[1]", "u_bank3/u_upper/u_macro/addr0[2]", "u_bank3/u_upper/u_macro/addr0[3]", "u_bank3/u_upper/u_macro/addr0[4]", "u_bank3/u_upper/u_macro/addr0[5]", "u_bank3/u_upper/u_macro/addr0[6]", "u_bank3/u_upper/u_macro/addr0[7]", "u_bank3/u_upper/u_macro/addr0[8]", "u_bank3/u_upper/u_macro/wmask0[0]", "u_bank3/u_upper/u_macro/wmask0[1]", "u_bank3/u_upper/u_macro/wmask0[2]", "u_bank3/u_upper/u_macro/wmask0[3]", "u_bank3/u_upper/u_macro/addr1[0]", "u_bank3/u_upper/u_macro/addr1[1]", "u_bank3/u_upper/u_macro/addr1[2]", "u_bank3/u_upper/u_macro/addr1[3]", "u_bank3/u_upper/u_macro/addr1[4]", "u_bank3/u_upper/u_macro/addr1[5]", "u_bank3/u_upper/u_macro/addr1[6]", "u_bank3/u_upper/u_macro/addr1[7]", "u_bank3/u_upper/u_macro/addr1[8]", "u_bank4/u_lower/u_macro/addr0[0]", "u_bank4/u_lower/u_macro/addr0[1]", "u_bank4/u_lower/u_macro/addr0[2]", "u_bank4/u_lower/u_macro/addr0[3]", "u_bank4/u_lower/u_macro/addr0[4]", "u_bank4/u_lower/u_macro/addr0[5]", "u_bank4/u_lower/u_macro/addr0[6]", "u_bank4/u_lower/u_macro/addr0[7]", "u_bank4/u_lower/u_macro/addr0[8]", "u_bank4/u_lower/u_macro/wmask0[0]", "u_bank4/u_lower/u_macro/wmask0[1]", "u_bank4/u_lower/u_macro/wmask0[2]", "u_bank4/u_lower/u_macro/wmask0[3]", "u_bank4/u_lower/u_macro/addr1[0]", "u_bank4/u_lower/u_macro/addr1[1]", "u_bank4/u_lower/u_macro/addr1[2]", "u_bank4/u_lower/u_macro/addr1[3]", "u_bank4/u_lower/u_macro/addr1[4]", "u_bank4/u_lower/u_macro/addr1[5]", "u_bank4/u_lower/u_macro/addr1[6]", "u_bank4/u_lower/u_macro/addr1[7]", "u_bank4/u_lower/u_macro/addr1[8]", "u_bank4/u_upper/u_macro/addr0[0]", "u_bank4/u_upper/u_macro/addr0[1]", "u_bank4/u_upper/u_macro/addr0[2]", "u_bank4/u_upper/u_macro/addr0[3]", "u_bank4/u_upper/u_macro/addr0[4]", "u_bank4/u_upper/u_macro/addr0[5]", "u_bank4/u_upper/u_macro/addr0[6]", "u_bank4/u_upper/u_macro/addr0[7]", "u_bank4/u_upper/u_macro/addr0[8]", "u_bank4/u_upper/u_macro/wmask0[0]", "u_bank4/u_upper/u_macro/wmask0[1]", "u_bank4/u_upper/u_macro/wmask0[2]", "u_bank4/u_upper/u_macro/wmask0[3]", "u_bank4/u_upper/u_macro/addr1[0]", "u_bank4/u_upper/u_macro/addr1[1]", "u_bank4/u_upper/u_macro/addr1[2]", "u_bank4/u_upper/u_macro/addr1[3]", "u_bank4/u_upper/u_macro/addr1[4]", "u_bank4/u_upper/u_macro/addr1[5]", "u_bank4/u_upper/u_macro/addr1[6]", "u_bank4/u_upper/u_macro/addr1[7]", "u_bank4/u_upper/u_macro/addr1[8]", "u_bank5/u_lower/u_macro/addr0[0]", "u_bank5/u_lower/u_macro/addr0[1]", "u_bank5/u_lower/u_macro/addr0[2]", "u_bank5/u_lower/u_macro/addr0[3]", "u_bank5/u_lower/u_macro/addr0[4]", "u_bank5/u_lower/u_macro/addr0[5]", "u_bank5/u_lower/u_macro/addr0[6]", "u_bank5/u_lower/u_macro/addr0[7]", "u_bank5/u_lower/u_macro/addr0[8]", "u_bank5/u_lower/u_macro/wmask0[0]", "u_bank5/u_lower/u_macro/wmask0[1]", "u_bank5/u_lower/u_macro/wmask0[2]", "u_bank5/u_lower/u_macro/wmask0[3]", "u_bank5/u_lower/u_macro/addr1[0]", "u_bank5/u_lower/u_macro/addr1[1]", "u_bank5/u_lower/u_macro/addr1[2]", "u_bank5/u_lower/u_macro/addr1[3]", "u_bank5/u_lower/u_macro/addr1[4]", "u_bank5/u_lower/u_macro/addr1[5]", "u_bank5/u_lower/u_macro/addr1[6]", "u_bank5/u_lower/u_macro/addr1[7]", "u_bank5/u_lower/u_macro/addr1[8]", "u_bank5/u_upper/u_macro/addr0[0]", "u_bank5/u_upper/u_macro/addr0[1]", "u_bank5/u_upper/u_macro/addr0[2]", "u_bank5/u_upper/u_macro/addr0[3]", "u_bank5/u_upper/u_macro/addr0[4]", "u_bank5/u_upper/u_macro/addr0[5]", "u_bank5/u_upper/u_macro/addr0[6]", "u_bank5/u_upper/u_macro/addr0[7]", "u_bank5/u_upper/u_macro/addr0[8]", "u_bank5/u_upper/u_macro/wmask0[0]", "u_bank5/u_upper/u_macro/wmask0[1]", "u_bank5/u_upper/u_macro/wmask0[2]", "u_bank5/u_upper/u_macro/wmask0[3]", "u_bank5/u_upper/u_macro/addr1[0]", "u_bank5/u_upper/u_macro/addr1[1]", "u_bank5/u_upper/u_macro/addr1[2]", "u_bank5/u_upper/u_macro/addr1[3]", "u_bank5/u_upper/u_macro/addr1[4]", "u_bank5/u_upper/u_macro/addr1[5]", "u_bank5/u_upper/u_macro/addr1[6]", "u_bank5/u_upper/u_macro/addr1[7]", "u_bank5/u_upper/u_macro/addr1[8]", "u_bank6/u_lower/u_macro/addr0[0]", "u_bank6/u_lower/u_macro/addr0[1]", "u_bank6/u_lower/u_macro/addr0[2]", "u_bank6/u_lower/u_macro/addr0[3]", "u_bank6/u_lower/u_macro/addr0[4]", "u_bank6/u_lower/u_macro/addr0[5]", "u_bank6/u_lower/u_macro/addr0[6]", "u_bank6/u_lower/u_macro/addr0[7]", "u_bank6/u_lower/u_macro/addr0[8]", "u_bank6/u_lower/u_macro/wmask0[0]", "u_bank6/u_lower/u_macro/wmask0[1]", "u_bank6/u_lower/u_macro/wmask0[2]", "u_bank6/u_lower/u_macro/wmask0[3]", "u_bank6/u_lower/u_macro/addr1[0]", "u_bank6/u_lower/u_macro/addr1[1]", "u_bank6/u_lower/u_macro/addr1[2]", "u_bank6/u_lower/u_macro/addr1[3]", "u_bank6/u_lower/u_macro/addr1[4]", "u_bank6/u_lower/u_macro/addr1[5]", "u_bank6/u_lower/u_macro/addr1[6]", "u_bank6/u_lower/u_macro/addr1[7]", "u_bank6/u_lower/u_macro/addr1[8]", "u_bank6/u_upper/u_macro/addr0[0]", "u_bank6/u_upper/u_macro/addr0[1]", "u_bank6/u_upper/u_macro/addr0[2]", "u_bank6/u_upper/u_macro/addr0[3]", "u_bank6/u_upper/u_macro/addr0[4]", "u_bank6/u_upper/u_macro/addr0[5]", "u_bank6/u_upper/u_macro/addr0[6]", "u_bank6/u_upper/u_macro/addr0[7]", "u_bank6/u_upper/u_macro/addr0[8]", "u_bank6/u_upper/u_macro/wmask0[0]", "u_bank6/u_upper/u_macro/wmask0[1]", "u_bank6/u_upper/u_macro/wmask0[2]", "u_bank6/u_upper/u_macro/wmask0[3]", "u_bank6/u_upper/u_macro/addr1[0]", "u_bank6/u_upper/u_macro/addr1[1]", "u_bank6/u_upper/u_macro/addr1[2]", "u_bank6/u_upper/u_macro/addr1[3]", "u_bank6/u_upper/u_macro/addr1[4]", "u_bank6/u_upper/u_macro/addr1[5]", "u_bank6/u_upper/u_macro/addr1[6]", "u_bank6/u_upper/u_macro/addr1[7]", "u_bank6/u_upper/u_macro/addr1[8]", "u_bank7/u_lower/u_macro/addr0[0]", "u_bank7/u_lower/u_macro/addr0[1]", "u_bank7/u_lower/u_macro/addr0[2]", "u_bank7/u_lower/u_macro/addr0[3]", "u_bank7/u_lower/u_macro/addr0[4]", "u_bank7/u_lower/u_macro/addr0[5]", "u_bank7/u_lower/u_macro/addr0[6]", "u_bank7/u_lower/u_macro/addr0[7]", "u_bank7/u_lower/u_macro/addr0[8]", "u_bank7/u_lower/u_macro/wmask0[0]", "u_bank7/u_lower/u_macro/wmask0[1]", "u_bank7/u_lower/u_macro/wmask0[2]", "u_bank7/u_lower/u_macro/wmask0[3]", "u_bank7/u_lower/u_macro/addr1[0]", "u_bank7/u_lower/u_macro/addr1[1]", "u_bank7/u_lower/u_macro/addr1[2]", "u_bank7/u_lower/u_macro/addr1[3]", "u_bank7/u_lower/u_macro/addr1[4]", "u_bank7/u_lower/u_macro/addr1[5]", "u_bank7/u_lower/u_macro/addr1[6]", "u_bank7/u_lower/u_macro/addr1[7]", "u_bank7/u_lower/u_macro/addr1[8]", "u_bank7/u_upper/u_macro/addr0[0]", "u_bank7/u_upper/u_macro/addr0[1]", "u_bank7/u_upper/u_macro/addr0[2]", "u_bank7/u_upper/u_macro/addr0[3]", "u_bank7/u_upper/u_macro/addr0[4]", "u_bank7/u_upper/u_macro/addr0[5]", "u_bank7/u_upper/u_macro/addr0[6]", "u_bank7/u_upper/u_macro/addr0[7]", "u_bank7/u_upper/u_macro/addr0[8]", "u_bank7/u_upper/u_macro/wmask0[0]", "u_bank7/u_upper/u_macro/wmask0[1]", "u_bank7/u_upper/u_macro/wmask0[2]", "u_bank7/u_upper/u_macro/wmask0[3]", "u_bank7/u_upper/u_macro/addr1[0]", "u_bank7/u_upper/u_macro/addr1[1]", "u_bank7/u_upper/u_macro/addr1[2]", "u_bank7/u_upper/u_macro/addr1[3]", "u_bank7/u_upper/u_macro/addr1[4]", "u_bank7/u_upper/u_macro/addr1[5]", "u_bank7/u_upper/u_macro/addr1[6]", "u_bank7/u_upper/u_macro/addr1[7]", "u_bank7/u_upper/u_macro/addr1[8]", "u_bank8/u_lower/u_macro/addr0[0]", "u_bank8/u_lower/u_macro/addr0[1]", "u_bank8/u_lower/u_macro/addr0[2]", "u_bank8/u_lower/u_macro/addr0[3]", "u_bank8/u_lower/u_macro/addr0[4]", "u_bank8/u_lower/u_macro/addr0[5]", "u_bank8/u_lower/u_macro/addr0[6]", "u_bank8/u_lower/u_macro/addr0[7]", "u_bank8/u_lower/u_macro/addr0[8]", "u_bank8/u_lower/u_macro/wmask0[0]", "u_bank8/u_lower/u_macro/wmask0[1]", "u_bank8/u_lower/u_macro/wmask0[2]", "u_bank8/u_lower/u_macro/wmask0[3]", "u_bank8/u_lower/u_macro/addr1[0]", "u_bank8/u_lower/u_macro/addr1[1]", "u_bank8/u_lower/u_macro/addr1[2]", "u_bank8/u_lower/u_macro/addr1[3]", "u_bank8/u_lower/u_macro/addr1[4]", "u_bank8/u_lower/u_macro/addr1[5]", "u_bank8/u_lower/u_macro/addr1[6]", "u_bank8/u_lower/u_macro/addr1[7]", "u_bank8/u_lower/u_macro/addr1[8]", "u_bank8/u_upper/u_macro/addr0[0]", "u_bank8/u_upper/u_macro/addr0[1]", "u_bank8/u_upper/u_macro/addr0[2]", "u_bank8/u_upper/u_macro/addr0[3]", "u_bank8/u_upper/u_macro/addr0[4]", "u_bank8/u_upper/u_macro/addr0[5]", "u_bank8/u_upper/u_macro/addr0[6]", "u_bank8/u_upper/u_macro/addr0[7]", "u_bank8/u_upper/u_macro/addr0[8]", "u_bank8/u_upper/u_macro/wmask0[0]", "u_bank8/u_upper/u_macro/wmask0[1]", "u_bank8/u_upper/u_macro/wmask0[2]", "u_bank8/u_upper/u_macro/wmask0[3]", "u_bank8/u_upper/u_macro/addr1[0]", "u_bank8/u_upper/u_macro/addr1[1]", "u_bank8/u_upper/u_macro/addr1[2]", "u_bank8/u_upper/u_macro/addr1[3]", "u_bank8/u_upper/u_macro/addr1[4]", "u_bank8/u_upper/u_macro/addr1[5]", "u_bank8/u_upper/u_macro/addr1[6]", "u_bank8/u_upper/u_macro/addr1[7]", "u_bank8/u_upper/u_macro/addr1[8]", "u_store/u_context_manager/u_context/u_macro/addr0[0]", "u_store/u_context_manager/u_context/u_macro/addr0[1]", "u_store/u_context_manager/u_context/u_macro/addr0[2]", "u_store/u_context_manager/u_context/u_macro/addr0[3]", "u_store/u_context_manager/u_context/u_macro/addr0[4]", "u_store/u_context_manager/u_context/u_macro/addr0[5]", "u_store/u_context_manager/u_context/u_macro/addr0[6]", "u_store/u_context_manager/u_context/u_macro/addr0[7]", "u_store/u_context_manager/u_context/u_macro/wmask0[0]", "u_store/u_context_manager/u_context/u_macro/wmask0[1]", "u_store/u_context_manager/u_context/u_macro/wmask0[2]", "u_store/u_context_manager/u_context/u_macro/wmask0[3]", "u_store/u_context_manager/u_context/u_macro/addr1[0]", "u_store/u_context_manager/u_context/u_macro/addr1[1]", "u_store/u_context_manager/u_context/u_macro/addr1[2]", "u_store/u_context_manager/u_context/u_macro/addr1[3]", "u_store/u_context_manager/u_context/u_macro/addr1[4]", "u_store/u_context_manager/u_context/u_macro/addr1[5]", "u_store/u_context_manager/u_context/u_macro/addr1[6]", "u_store/u_context_manager/u_context/u_macro/addr1[7]"]
 reason = "the sram views limit address and mask slew to 0.04 ns, the edge of their tables, which no cell drives; held to the SDC's limit here, and to 0.15 ns by the flow's copies of the views (scripts/macro_slew.tcl reports each pin)"
 
-# a run beside the design's bench, which coverage and mutants count: every unit's first
-# result after a reset held from time zero
+# Runs beside the design's bench, which has its twelve, and which coverage and mutants count:
+# every unit's first result after a reset held from time zero, clean long S=2 packets with
+# word 0 across the first pass's range, a STATUS read that reset_n meets, and the reservation
+# rule with five longest packets at once. make deep-extra-runs runs them alone.
 [[extra_bench]]
 top = "crx_tb"
 files = ["tb/crx_tb.sv"]
 inc = ["tb"]
 defines = ["CRX_DEEP"]
 timescale = "1ns/1ps"
-plusargs = ["+test=powerup"]
+plusargs = ["+test=powerup", "+test=s2_long", "+test=status_reset", "+test=reservations"]

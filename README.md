@@ -138,11 +138,13 @@ because the locked limits of crx_fast and crx_deep have been added since, and at
 | `make deep-signoff` | crx_deep's sign-off (`DEEP_SIGNOFF_OPTIONS=--record` to renew its figures) |
 | `make own-checks` | the own checks of crx's layout at both grades |
 | `make deep-own-checks` | the own checks of crx_deep's layout at 80 MHz, against its sign-off run |
+| `make extra-runs`, `make deep-extra-runs` | the bench runs that the sign-off configuration adds beside design.json's twelve, alone |
 
-CI runs crx's function checks with coverage and mutants, and crx_deep's bench only, since
-the draw of mutants takes most of CI's time and the sign-off of each layout holds both
-designs to the same bars. crx_fast's part runs its bench at 10 ns. The flow parts take
-crx's and crx_deep's layouts through scan stitching to their early sign-off.
+CI runs crx's function checks with coverage and mutants, which count its extra runs, and
+crx_deep's bench and extra runs only, since the draw of mutants takes most of CI's time and
+the sign-off of each layout holds both designs to the same bars. crx_fast's part runs its
+bench at 10 ns. The flow parts take crx's and crx_deep's layouts through scan stitching to
+their early sign-off.
 
 The own checks cover equivalence, simulations, scan, clocks, timing reports, views, density,
 power and gate-level runs with delays, and every one runs before a miss stops make.
