@@ -349,6 +349,26 @@ LONG_S2_PDU = bytes.fromhex(
     "3182d82a09d7a90b0cbc985558f0d55fc2db7282686140ae35a0828f444026b7a4fc9bb565ef0b3f78")
 
 
+def clean_s2(rng, channel, start, delta):
+    """A clean S=2 packet of 200 to 255 random octets at a random offset within 30 kHz."""
+    payload_length = int(rng.randint(200, 256))
+    frequency = gfsk.frequency_units(rng.uniform(-gfsk.FREQUENCY_OFFSET_MAX, gfsk.FREQUENCY_OFFSET_MAX))
+    burst = gfsk.CleanBurst(delta, frequency, rng.uniform(0.0, 1.0))
+    pdu = scenario.make_pdu(rng, channel, payload_length)
+    return Packet(channel, start, S2, payload_length, pdu=pdu, burst=burst, exact=True)
+
+
+def clean_s2_draw(seed, count):
+    """Clean S=2 packets at sample phases of 0.18 to 0.26, packet k on channel k mod 4, drawn
+    in order from seed."""
+    rng = np.random.RandomState(seed)
+    packets = []
+    for index in range(count):
+        delta = rng.uniform(0.18, 0.26)
+        packets.append(clean_s2(rng, index % 4, 0, delta))
+    return packets
+
+
 def s2_long():
     case = Case("s2_long", 1011, 0x00E00000, 1,
                 "clean S=2 packets of 200 to 255 octets at offsets within 30 kHz, with the "
@@ -379,15 +399,21 @@ def s2_long():
                     note="the same with phi(0) = 0"))
     # the pages of a packet stay held for some 1,100 sample periods after it
     starts = [300, 2500, 4700, later + air_samples(S2, 254) + 600]
-    ends = []
+    # channel 3 holds the packets of the fault as well, so the last sweep packets skip it
     for index, delta in enumerate(deltas):
-        channel = index % 4
-        payload_length = int(rng.randint(200, 256))
-        frequency = gfsk.frequency_units(rng.uniform(-gfsk.FREQUENCY_OFFSET_MAX, gfsk.FREQUENCY_OFFSET_MAX))
-        burst = gfsk.CleanBurst(delta, frequency, rng.uniform(0.0, 1.0))
-        pdu = scenario.make_pdu(rng, channel, payload_length)
-        case.add(Packet(channel, starts[channel], S2, payload_length, pdu=pdu, burst=burst, exact=True))
-        starts[channel] += air_samples(S2, payload_length) + 600
+        channel = index % 4 if index < 15 else index % 3
+        packet = clean_s2(rng, channel, starts[channel], delta)
+        case.add(packet)
+        starts[channel] += air_samples(S2, packet.payload_length) + 600
+
+    # Two packets of draws of eight from seeds 2001 to 2021, each on a case of its own, that
+    # the second pass decoded wrong; the other 166 decoded right.
+    for seed, index in [(2003, 3), (2008, 3)]:
+        packet = clean_s2_draw(seed, index + 1)[index]
+        packet.start = starts[packet.channel]
+        packet.note = f"draw {index} from seed {seed}, decoded wrong"
+        case.add(packet)
+        starts[packet.channel] += air_samples(S2, packet.payload_length) + 600
     case.periods = max(starts)
     return case
 
