@@ -338,8 +338,8 @@ def low_snr():
 
 
 # An S=2 packet of 254 octets, sent clean with word 0 0.22 sample after the CI, that the
-# second pass once decoded wrong: its S=2 bits took the late window that the header words
-# had left, and a run of equal coded bits then pulled the carrier loop off.
+# second pass was seen to decode wrong: its S=2 bits took the late window that the header
+# words had left, and a run of equal coded bits then pulled the carrier loop off.
 LONG_S2_PDU = bytes.fromhex(
     "03fe013f91c4ccbedbc5188e1b5fc54f23bff8899b69174d6be26432ce6b356ad2a7b029a90e185f6abddf"
     "49ee66c46afea821037549ac19563a2cefe2dd1e9d1e0d10a1cd71518e08daa80bd4f59154c7ed2459b98f"
@@ -392,7 +392,7 @@ def s2_long():
     after = 100
     case.add(Packet(3, 50, S2, 254, pdu=list(LONG_S2_PDU), exact=True,
                     burst=gfsk.CleanBurst(0.22405967, 1.03150601, 0.30008208),
-                    note="decoded wrong with the late window"))
+                    note="the packet of the S=2 decoding fault"))
     later = 50 + air_samples(S2, 254) + after + 600
     case.add(Packet(3, later, S2, 254, pdu=list(LONG_S2_PDU), exact=True,
                     burst=gfsk.CleanBurst(0.22405967, 1.03150601, 0.30008208, from_zero=True),
@@ -406,12 +406,13 @@ def s2_long():
         case.add(packet)
         starts[channel] += air_samples(S2, packet.payload_length) + 600
 
-    # Two packets of draws of eight from seeds 2001 to 2021, each on a case of its own, that
-    # the second pass decoded wrong; the other 166 decoded right.
+    # Draws of eight at seeds 2001 to 2021, each replayed as a case of its own, gave these two
+    # as the ones of 168 that the second pass was seen to decode wrong, so a change in the
+    # demapper may call for a new pick.
     for seed, index in [(2003, 3), (2008, 3)]:
         packet = clean_s2_draw(seed, index + 1)[index]
         packet.start = starts[packet.channel]
-        packet.note = f"draw {index} from seed {seed}, decoded wrong"
+        packet.note = f"draw {index} of seed {seed}"
         case.add(packet)
         starts[packet.channel] += air_samples(S2, packet.payload_length) + 600
     case.periods = max(starts)
