@@ -1533,9 +1533,7 @@ those edges could return a count that never stood in the counter.
 STATUS bit 1 is kept in a flop of the register file as well. The context manager sets and
 clears it through two flags, full and not full, which the core reset clears to neither, so
 the reset changes at most one flag and the bit holds its value until the register file's
-own reset. A read in those edges therefore returns the bit from before the reset. Up to
-release 5.0 the bit was read from the context manager directly, and a STATUS read answered
-in those edges could return it as 0 from a full store.
+own reset. A read in those edges therefore returns the bit from before the reset.
 
 Resets during a push
 --------------------
