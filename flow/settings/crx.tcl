@@ -38,6 +38,9 @@ set place_density 0.35
 set spare_mix {inv_2 inv_2 nand2_2 nand2_2 nor2_2 nor2_2 mux2_2 a21oi_2 dfrtp_1 sdfrtp_1}
 set place_padding 0
 
+# clock tree: sink clusters of up to 20 registers within 100 um
+set register_tree_clusters {20 100}
+
 # clock tree: the srams' port gates get a branch of their own from the core gate's input
 set sram_gates_in_tree 0
 
