@@ -561,16 +561,25 @@
              background_length);
   endfunction
 
-  // ready entry in the composed stimulus, before its first sample at or after period
-  function automatic void insert_ready(logic [31:0] base, int period, int mode);
+  // entry in the composed stimulus, before its first sample at or after period
+  function automatic void insert_entry(logic [31:0] base, int period, logic [63:0] entry);
     int index;
     index = 0;
     while (index < stimulus_length && timebase_distance(stimulus[index][31:0], base + 32'(period)) < 0)
       index++;
     for (int i = stimulus_length; i >= index; i--)
       stimulus[i + 1] = stimulus[i];
-    stimulus[index] = {4'h2, 16'd0, 44'(mode)};
+    stimulus[index] = entry;
     stimulus_length++;
+  endfunction
+
+  function automatic void insert_ready(logic [31:0] base, int period, int mode);
+    insert_entry(base, period, {4'h2, 16'd0, 44'(mode)});
+  endfunction
+
+  // clk_acq cycles without samples before period
+  function automatic void insert_idle(logic [31:0] base, int period, int cycles);
+    insert_entry(base, period, {4'h1, 16'(cycles), 44'h0});
   endfunction
 
   task automatic expect_store_full(string when, int unreserved);
@@ -581,16 +590,25 @@
       bench_fail($sformatf("STATUS reads %08h %s, where the reservation rule gives U = %0d", value, when, unreserved));
   endtask
 
-  // Five longest S=8 packets start together on channels 0 to 4, and from their 200th word on six shortest S=2
-  // packets follow one another on channel 5 with record_ready low, so that each short one holds its page until
-  // the last has come. The expectations follow the reservation rule: a hit needs U > 0, and a header result
-  // whose reservation is larger than U closes its packet, which gives its pages back. STATUS bit 1 must be
-  // U <= 0 at every read.
+  // An S=8 packet whose record is as long as the output queue goes first on channel 5 with record_ready low. Its
+  // record fills the queue, and its pages are released before the rest comes, so both record pages are free and
+  // the queue is full. Five longest S=8 packets then start together on channels 0 to 4, and from their 200th word
+  // on shortest S=2 packets follow one another on channel 5. No record word can enter the queue, so each short
+  // packet holds its page until record_ready rises after the last one. The expectations follow the reservation
+  // rule: a hit needs U > 0, and a header result whose reservation is larger than U closes its packet, which
+  // gives its pages back. There are two short packets more than U after the long packets' header results, and
+  // STATUS bit 1 must be U <= 0 at every read.
   localparam int RESERVATION_LONGS = 5;
-  localparam int RESERVATION_SHORTS = 6;
+  localparam int RESERVATION_REFUSED = 2;
+  localparam int RESERVATION_SHORTS_MAX = 16;
+  localparam int OUTPUT_QUEUE_WORDS = 8;
+
+  // clk_acq cycles between the first packet's last sample and the long packets' hits, for its record and release
+  localparam int RESERVATION_DRAIN_CYCLES = 4000;
 
   task automatic test_reservations();
     logic [31:0] base;
+    int filler;
     int longest;
     int single;
     int unreserved;
@@ -599,26 +617,30 @@
     int closed;
     int records;
     int start;
+    int shorts;
+    int first_long;
     int short_first;
     int long_unreserved;
     bit long_closed [RESERVATION_LONGS];
-    bit short_taken [RESERVATION_SHORTS];
-    int short_unreserved [RESERVATION_SHORTS];
+    bit short_taken [RESERVATION_SHORTS_MAX];
+    int short_unreserved [RESERVATION_SHORTS_MAX];
     power_on();
     load_case("workload");
     source_count = 0;
     pool_length = 0;
+    filler = take_source(0, 0, 12);
     longest = take_source(3, 0, 255);
     single = take_source(0, 1, 0);
-    if (source_pages(longest) != LONGEST_PAGES || source_pages(single) != 1 || CHANNELS < RESERVATION_LONGS + 1)
+    if (source_length[filler] != OUTPUT_QUEUE_WORDS || source_length[single] > OUTPUT_QUEUE_WORDS ||
+        source_pages(longest) != LONGEST_PAGES || source_pages(single) != 1 || CHANNELS < RESERVATION_LONGS + 1)
       bench_fail("the reservation run does not match the store");
 
     // The hits and the second pages, at word 72, of the long packets come before their header results, which
     // follow in context order, that is channel order, by word 100, before any takes its third page at word 144.
     unreserved = PACKET_PAGES - 2 * RESERVATION_LONGS;
-    hits = RESERVATION_LONGS;
+    hits = 1 + RESERVATION_LONGS;
     closed = 0;
-    records = 0;
+    records = 1;
     for (int c = 0; c < RESERVATION_LONGS; c++) begin
       long_closed[c] = LONGEST_PAGES - 2 > unreserved;
       if (long_closed[c]) begin
@@ -630,8 +652,11 @@
       end
     end
     long_unreserved = unreserved;
+    shorts = long_unreserved + RESERVATION_REFUSED;
+    if (shorts > RESERVATION_SHORTS_MAX)
+      bench_fail("the reservation run has too many short packets");
     refused = 0;
-    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+    for (int k = 0; k < shorts; k++) begin
       short_taken[k] = unreserved > 0;
       if (short_taken[k]) begin
         unreserved--;
@@ -643,24 +668,28 @@
       short_unreserved[k] = unreserved;
     end
     $display("reservations: %0d of %0d long packets closed at their header results, %0d of %0d short ones refused",
-             closed, RESERVATION_LONGS, refused, RESERVATION_SHORTS);
+             closed, RESERVATION_LONGS, refused, shorts);
 
     place_count = 0;
+    place(filler, RESERVATION_LONGS, 0, 3, 1);
+    first_long = place_count;
+    start = place_end(0);
     for (int c = 0; c < RESERVATION_LONGS; c++) begin
       if (long_closed[c])
-        place_disabled(longest, c, 0, c + 1);
+        place_disabled(longest, c, start, c + 1);
       else
-        place(longest, c, 0, c + 1, 1);
+        place(longest, c, start, c + 1, 1);
     end
     short_first = place_count;
-    start = 8 * 200;
-    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+    start += 8 * 200;
+    for (int k = 0; k < shorts; k++) begin
       place(single, RESERVATION_LONGS, start, k, short_taken[k]);
       start = place_end(place_count - 1) + 600;
     end
     base = 32'h0A00_0000;
     compose_case("reservations", base);
-    insert_ready(base, place_start[short_first], 2);
+    insert_ready(base, 0, 2);
+    insert_idle(base, place_start[first_long], RESERVATION_DRAIN_CYCLES);
     insert_ready(base, place_hit(place_count - 1) + 400, 0);
     parse_case();
     watchdog_cycles = core_cycle + 4 * case_acq_cycles + 400000;
@@ -670,12 +699,12 @@
 
     wait_stimulus(base + 32'(place_hit(short_first) - 100));
     expect_store_full("after the long packets' header results", long_unreserved);
-    for (int k = 0; k < RESERVATION_SHORTS; k++) begin
+    for (int k = 0; k < shorts; k++) begin
       wait_stimulus(base + 32'(place_hit(short_first + k) + 300));
       expect_store_full($sformatf("after short packet %0d's hit", k + 1), short_unreserved[k]);
     end
     for (int quarter = 1; quarter <= 3; quarter++) begin
-      wait_stimulus(base + 32'((place_end(0) * quarter + place_end(place_count - 1) * (4 - quarter)) / 4));
+      wait_stimulus(base + 32'((place_end(first_long) * quarter + place_end(place_count - 1) * (4 - quarter)) / 4));
       expect_store_full("while the long packets are sent", long_unreserved);
     end
     wait_player_end();
