@@ -61,7 +61,10 @@ foreach inst [$block getInsts] {
 # cluster size on one placement, so where the settings list cluster sizes and spans
 # (register_tree_clusters) each is built in turn and the tree whose latest clk_acq or
 # clk_bit register comes earliest at ss is kept. The divided clocks set the tree, since
-# the core gate's input loses its delay below.
+# the core gate's input loses its delay below. A tree built after another in one session
+# can differ from the same tree built alone (clusters of 30 within 120 um on crx: latest
+# register 3.67 ns built second in a list, 3.30 ns alone, on the placement estimate), so
+# the kept tree is the one that was measured only when it is the last of the list.
 if {[info exists register_tree_clusters]} {
     set best ""
     foreach {size span} $register_tree_clusters {
@@ -124,6 +127,83 @@ while {[llength [$padded getITerms]] == 1} {
     odb::dbNet_destroy $padded
     set padded $input_net
 }
+
+# On the way from the clk_core pin to the clocking gates the builder can end in a pair of
+# inverters side by side, which adds two stages and no reach. Each such pair ahead of a
+# gate is skipped: the second inverter's loads move to the first one's input, which has
+# the same sense, and the inverters that are left without loads go. The pairs ahead of
+# all three gates go alike, so the domains keep their balance.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+proc is_inverter {inst} {
+    regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]
+}
+proc drop_unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                return 0
+            }
+        }
+    }
+    puts "removed [$inst getName] ([[$inst getMaster] getName]) ahead of the clocking gates"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            return 1
+        }
+    }
+    odb::dbInst_destroy $inst
+    return 1
+}
+set pair_span [expr {round(50 * $dbu)}]
+set skipped 0
+foreach gate {u_core_gate u_acq_gate u_bit_gate} {
+    set net [[[$block findInst u_clocking/$gate/u_cell] findITerm CLK] getNet]
+    while {[set second [net_driver $net]] ne ""} {
+        set middle [input_net $second]
+        set first [net_driver $middle]
+        if {$first eq "" || ![is_inverter $second] || ![is_inverter $first]} {
+            set net $middle
+            continue
+        }
+        set box_first [$first getBBox]
+        set box_second [$second getBBox]
+        if {abs([$box_first xMin] - [$box_second xMin]) + abs([$box_first yMin] - [$box_second yMin]) > $pair_span} {
+            set net $middle
+            continue
+        }
+        set upstream [input_net $first]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+        }
+        drop_unloaded $second
+        drop_unloaded $first
+        incr skipped
+        set net $upstream
+    }
+}
+puts "clocking gates: $skipped pairs of inverters skipped"
 
 if {!$sram_gates_in_tree} {
     # sram branch: one root buffer beside the core gate on the gate's input, then a tree of
