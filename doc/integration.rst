@@ -32,9 +32,9 @@ mode (crx specification, Clocks). The chip balances the channelizer's and the ca
 clocks against the insertion below, which the hand-off timing models also carry (their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
 
-Insertion from the ``clk_core`` pin, late arrivals on extracted parasitics
-(``make clock-checks CLOCK_STAGE=final``, run 17). The insertion does not depend on the
-grade.
+Insertion from the ``clk_core`` pin, late arrivals on the sign-off SPEF of each corner
+(``make clock-checks CLOCK_STAGE=final`` on the layout of run 17, DEF sha256 3213f896).
+The insertion does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +47,28 @@ grade.
      - ff skew (ns)
    * - clk_core, with 20 SRAM clock pins
      - 4,050
-     - 2.881 / 3.218 / 3.307
-     - 0.426
-     - 1.146 / 1.288 / 1.331
-     - 0.185
+     - 3.072 / 3.455 / 3.573
+     - 0.501
+     - 1.163 / 1.296 / 1.336
+     - 0.172
    * - clk_acq
      - 6,284
-     - 3.066 / 3.269 / 3.317
-     - 0.250
-     - 1.164 / 1.281 / 1.312
-     - 0.148
+     - 3.351 / 3.432 / 3.491
+     - 0.140
+     - 1.207 / 1.280 / 1.306
+     - 0.099
    * - clk_bit
      - 537
-     - 3.208 / 3.256 / 3.274
-     - 0.066
-     - 1.209 / 1.237 / 1.249
-     - 0.040
+     - 3.345 / 3.369 / 3.390
+     - 0.045
+     - 1.223 / 1.238 / 1.249
+     - 0.026
 
 These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
-insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
-The SRAM branch starts on the core gate's input and ends before the registers, so at both
-corners the earliest clk_core pin is an SRAM write clock (bank 8's at ss, bank 4's at ff)
+insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew),
+and clk_core's latest pin misses the first by 73 ps at ss. The SRAM branch starts on the
+core gate's input and ends before the registers, so at both corners the earliest clk_core
+pin is an SRAM clock (bank 8's write clock at ss, the context memory's read clock at ff)
 and the latest a register of the write path. In release 2.1 (run 15), whose port gates
 hung behind the core gate on a branch of their own, clk_core's latest pin was bank 3's read
 clock at 3.277 ns with a skew of 0.275 ns at ss. The timing models give the insertion of
@@ -185,9 +186,14 @@ at 100 MHz.
      - 0.249, launch side earlier
 
 What breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to
-0.36 ns, in both grades. On every path between clk_core and clk_acq or clk_bit the launch
-and capture clocks arrive at most 0.156 ns apart at ss and 0.110 ns at ff, against the
-limit of 0.5 ns (``make clock-checks CLOCK_STAGE=final``, run 17).
+0.36 ns, in both grades. On the sign-off SPEF, between registers of clk_core and clk_acq
+or clk_bit the launch and capture clocks arrive at most 0.227 ns apart at ss and 0.112 ns
+at ff, against the limit of 0.5 ns (``make clock-checks CLOCK_STAGE=final`` on the layout
+of run 17). The paths from clk_core registers into the enables of the six first-pass
+clock gates (clk_acq) and of the Viterbi decoder's gate (clk_bit) are captured at the
+gates' clock pins, ahead of their branches, and miss that limit: 1.859 and 1.163 ns at
+ss, and 0.688 ns for the first-pass gates at ff, where the Viterbi gate's 0.452 ns
+passes.
 
 ``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
 handshake pass through two-flop synchronizers. Those paths keep a 10 ns
@@ -1115,8 +1121,9 @@ for the new edges one met2 (north and south) or met3 (east and west) track apart
 
 The clock enters on the south edge, as in crx, and the clock gates stand 1.45 mm north of
 the pin at the band's centre. The chip's budgets for the ports are crx's at 80 MHz (crx
-interface, Port timing), and the block's clock arrivals are these (own clock checks on the
-routed layout with the sign-off's parasitics, run 18):
+interface, Port timing), and the block's clock arrivals are these (the clock checks of
+``make deep-layout-checks`` on the sign-off SPEF of each corner, layout of run 18, DEF
+sha256 7c654e53):
 
 .. list-table::
    :header-rows: 1
@@ -1125,14 +1132,21 @@ routed layout with the sign-off's parasitics, run 18):
      - ss
      - ff
    * - clk_core, latest register or SRAM clock pin
-     - 3.455 ns
-     - 1.406 ns
+     - 3.636 ns
+     - 1.394 ns
    * - clk_core skew
-     - 0.346 ns
-     - 0.150 ns
+     - 0.391 ns
+     - 0.163 ns
    * - clk_acq, clk_bit latest
-     - 3.409, 3.290 ns
-     - 1.358, 1.256 ns
-   * - Crossing arrival difference, worst pair
-     - 0.184 ns
-     - 0.117 ns
+     - 3.548, 3.394 ns
+     - 1.338, 1.242 ns
+   * - Crossing arrival difference, worst pair of registers
+     - 0.253 ns
+     - 0.092 ns
+   * - Crossing arrival difference, worst clock-gate enable
+     - 1.923 ns
+     - 0.668 ns
+
+On this layout clk_core and clk_acq miss the 3.5 ns insertion limit at ss, and the enables
+of the first-pass, Viterbi and context gates miss the 0.5 ns crossing limit (crx
+specification, Clocks of crx_deep).

@@ -1163,6 +1163,44 @@ pin in 3.5 ns at most, the skew within each domain is 0.6 ns at most, and on eve
 to clk_core and clk_bit to clk_core path, in both directions, launch and capture arrivals
 differ by 0.5 ns at most at ss and ff.
 
+The clock checks (``make clock-checks``) measure rising clock arrivals with the derates of
+the constraints, one corner a session: late arrivals for insertion and skew, and late with
+late and early with early for the crossings. A routed layout is timed on the sign-off SPEF of
+each corner from the grade's sign-off run, ss with the max RC rules and ff with the min RC
+rules, and a check fails when a file is missing, older than the layout or written for
+another layout. Before routing the checks time the placement or global-route estimate.
+A path that ends at a clock gate's enable is captured at the gate's clock pin, ahead of
+its branch, and is held to the 0.5 ns limit like a path between registers. The crossing
+report gives it a row of its own for each direction.
+
+.. list-table:: Clock checks on the sign-off SPEF, layout of run 17 (DEF sha256 3213f896)
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+   * - Latest pin, clk_core, clk_acq, clk_bit
+     - 3.573, 3.491, 3.390 ns
+     - 1.336, 1.306, 1.249 ns
+   * - Skew, clk_core, clk_acq, clk_bit
+     - 0.501, 0.140, 0.045 ns
+     - 0.172, 0.099, 0.026 ns
+   * - Crossing difference, register ends
+     - 0.227 ns
+     - 0.112 ns
+   * - Crossing difference, clk_core to clk_acq gate enables (6 first-pass gates)
+     - 1.859 ns
+     - 0.688 ns
+   * - Crossing difference, clk_core to clk_bit gate enable (Viterbi gate)
+     - 1.163 ns
+     - 0.452 ns
+
+On that layout clk_core misses the insertion limit at ss by 73 ps, and the gate enables
+miss the crossing limit. A first-pass gate drives 1,040 registers through 70 to 139 tree
+cells, so its clock pin is reached 1.5 to 1.8 ns before the registers behind it and
+before the clk_core registers that launch its enable (``channel_enable``). The Viterbi
+gate drives 384 registers, 1.1 ns below its clock pin.
+
 Speed grades
 ------------
 
@@ -2111,7 +2149,10 @@ Clocks of crx_deep
 
 The clock gates stand at the band's centre, about (2,329, 1,450) um, 1.45 mm north of the
 ``clk_core`` pin. The register tree below the gates is built by the tree builder as in crx,
-keeping the best of three cluster sizes by its latest divided register. The SRAM branch
+keeping the best of three cluster sizes by its latest divided register. Where the builder
+ends the way from the pin to the three clocking gates in a pair of inverters side by side,
+the pair is skipped ahead of all three gates alike, which takes two stages off every
+domain's insertion. The SRAM branch
 starts at the core gate's input, as in crx, and is built by hand: trunks of clkinv_16, at
 most 600 um a stage, run to a hub in each quarter of the core and on to 25 clusters of
 SRAM port gates, and clusters that come early take a delay cell. The insertion was
@@ -2148,7 +2189,40 @@ predicted from release 4.0's figures before the first tree was built.
 
 The limits are crx's: 3.5 ns of insertion, 0.6 ns of skew, and 0.5 ns of crossing
 arrival difference (see Insertion delay and skew). The figures of run 18 are the layout
-tool's, with extracted parasitics, and the clock checks repeat them with the sign-off's.
+tool's, on the kit's nominal extraction. On the sign-off SPEF the same layout (DEF sha256
+7c654e53, built before the inverter pairs were skipped) gives these (the clock checks of
+``make deep-layout-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+   * - Latest pin, clk_core, clk_acq, clk_bit
+     - 3.636, 3.548, 3.394 ns
+     - 1.394, 1.338, 1.242 ns
+   * - Skew, clk_core, clk_acq, clk_bit
+     - 0.391, 0.200, 0.066 ns
+     - 0.163, 0.130, 0.029 ns
+   * - Crossing difference, register ends
+     - 0.253 ns
+     - 0.092 ns
+   * - Crossing difference, clk_core to clk_acq gate enables (6 first-pass gates)
+     - 1.923 ns
+     - 0.668 ns
+   * - Crossing difference, clk_core to clk_bit gate enable (Viterbi gate)
+     - 1.336 ns
+     - 0.475 ns
+   * - Crossing difference, clk_acq and clk_bit to clk_core gate enable (context gate)
+     - 0.730, 0.599 ns
+     - 0.298, 0.214 ns
+
+clk_core and clk_acq miss the insertion limit at ss on that layout. The context manager's
+context gate, a clk_core gate of 32 registers, takes its enable from the write path's
+``context_take``, which is decoded from the first passes' word toggles (clk_acq) and the
+packet decoder's record toggle (clk_bit), and its clock pin is reached 0.75 ns before its
+registers.
 
 Power of crx_deep
 -----------------
