@@ -46,3 +46,8 @@ set sram_gates_in_tree 0
 
 # clock tree repair: leaves over 0.2 ns of slew at ss take a larger cell
 set clock_leaf_slew 0.2
+
+# Global routing keeps a tenth of met3 and met4 in reserve. At the default 0.15 and at 0.12
+# one or two gcell edges came one track over beside the clocking gates at the band's centre,
+# where the three clock trunks and the write path meet.
+set route_upper_reserve 0.10
