@@ -10,6 +10,9 @@ define run_stage
 	$(ROUTER_TOOL) -exit -threads $(NUM_THREADS) flow/$(1).tcl > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 endef
 
+# the router's repair on routed wires, which the detailed-route stage sources
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # pictures: openroad, since the router draws none
 PICTURE_TOOL := openroad
 define run_picture
