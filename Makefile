@@ -171,7 +171,7 @@ $(eval $(call layout_stage,cts,$(STITCH_DIR)/$(DESIGN_TOP).odb,$(ROUTE_COMMON) f
 $(eval $(call layout_stage,cts_repair,$(BUILD)/cts/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts_repair/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,antenna,$(BUILD)/global_route/$(DESIGN_TOP).odb,$(ROUTE_COMMON) $(MACRO_LEFS)))
-$(eval $(call layout_stage,detailed_route,$(BUILD)/antenna/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
+$(eval $(call layout_stage,detailed_route,$(BUILD)/antenna/$(DESIGN_TOP).odb,$(ROUTE_COMMON) $(ROUTED_REPAIR)))
 $(eval $(call layout_stage,fill,$(BUILD)/detailed_route/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 $(eval $(call layout_stage,final,$(BUILD)/fill/$(DESIGN_TOP).odb,$(ROUTE_COMMON)))
 
