@@ -21,7 +21,8 @@ the change, and the first layout of run 17 timed at both grades (SPD-1 to SPD-8)
 derivative crx_deep was worked through case by case from the requirements, the
 specification, the interface and integration documents and the RTL change, with probe
 simulations of its cases (DEEP-1 to DEEP-8), and release 4.0's hold repair was traced path
-by path at ff (RV-22). Each
+by path at ff (RV-22). Four faults of release 5.0 found in its use, each traced to its
+cause in the RTL or the flow, are RV-23 to RV-26. Each
 finding below gives the
 failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
 run that covers it. Runs and their results are listed
@@ -596,8 +597,8 @@ in ``runs/``.
      - A header result whose reservation is larger than U closes its packet at once and
        leaves U as it was, so U never falls below zero (specification, Pages and contexts).
        crx_deep has it from release 5.0 on, and crx takes it with DEEP-2.
-     - review probe ``deep_third2`` on crx_deep: before, channel 1's record is missing;
-       after, channels 1 and 2 give records and channel 3 is closed
+     - review probe ``deep_third2`` on crx_deep (before, channel 1's record is missing;
+       after, channels 1 and 2 give records and channel 3 is closed), ``+test=reservations``
    * - DEEP-2
      - crx, four S=8 packets of 255 octets on channels 0 to 3, 5 us apart: the header
        results take U to -170, which its 8 bits hold as +86, so STATUS bit 1 reads 0 from
@@ -606,8 +607,8 @@ in ``runs/``.
      - medium
      - crx takes crx_deep's rule (DEEP-1), so U lies between 0 and F in both designs and is
        kept unsigned in as many bits as F, 7 in crx and 8 in crx_deep (specification, Pages
-       and contexts). Open in crx's layout until its next layout run.
-     - review probe ``four_close`` on crx
+       and contexts). In crx's layout from run 19 on.
+     - ``+test=reservations`` on both designs
    * - DEEP-3
      - The bench expected crx's ID and a store of 62 pages, so every run failed on crx_deep,
        no run used a page above 63, and the SRAM idle monitor expected 20 ports.
@@ -660,3 +661,32 @@ in ``runs/``.
      - low
      - The bank ties them inside and drops the two ports.
      - synthesis of both designs, crx's netlist unchanged
+   * - RV-23
+     - Long clean S=2 packets decoded wrong when word 0 started 0.12 to 0.3 sample after the
+       CI: the header words stepped the timing offset late, S=2 bits kept it, and on a run of
+       equal coded bits the S=2 frequency update pulled the loop off (8 of 640 packets of
+       200 to 255 octets).
+     - high
+     - Header words step late only at the accumulator's full scale, and the S=2 frequency
+       update is e/16 (specification, Carrier loop and Timing tracking).
+     - ``+test=s2_long`` (extra bench), ``make -C tests/demapper_quality decoding``
+   * - RV-24
+     - A STATUS read answered in the two or three clk_core edges between the core reset and
+       the register file's reset read bit 1 from the context manager after its reset, OKAY
+       with 0x00000000 from a full store, and the response FIFO took the bit while it changed.
+     - medium
+     - The register file keeps STATUS bit 1 in a flop of its own reset, set and cleared by
+       two flags that the core reset clears to neither (specification, Resets).
+     - ``+test=status_reset`` (extra bench) on both designs
+   * - RV-25
+     - crx's unreserved count wrapped below -128 (DEEP-2).
+     - medium
+     - As DEEP-2.
+     - ``+test=reservations`` (extra bench) on both designs
+   * - RV-26
+     - The own clock checks timed insertion, skew and crossings on the nominal extraction,
+       and held no crossing into a clock gate's enable to 0.5 ns.
+     - medium
+     - The checks read the sign-off SPEF of each corner and hold gate enables to the limit
+       in rows of their own. The enables still miss it (README, open items).
+     - ``make clock-checks CLOCK_STAGE=final`` and crx_deep's layout checks (run 19)
