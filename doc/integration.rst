@@ -33,7 +33,7 @@ clocks against the insertion below, which the hand-off timing models also carry 
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs).
 
 Insertion from the ``clk_core`` pin, late arrivals on the sign-off SPEF of each corner
-(``make clock-checks CLOCK_STAGE=final`` on the layout of run 17, DEF sha256 3213f896).
+(``make clock-checks CLOCK_STAGE=final`` on the layout of run 19).
 The insertion does not depend on the grade.
 
 .. list-table::
@@ -46,30 +46,29 @@ The insertion does not depend on the grade.
      - ff earliest / mean / latest (ns)
      - ff skew (ns)
    * - clk_core, with 20 SRAM clock pins
-     - 4,050
-     - 3.072 / 3.455 / 3.573
-     - 0.501
-     - 1.163 / 1.296 / 1.336
-     - 0.172
+     - 4,051
+     - 2.894 / 3.091 / 3.174
+     - 0.279
+     - 1.096 / 1.169 / 1.195
+     - 0.099
    * - clk_acq
      - 6,284
-     - 3.351 / 3.432 / 3.491
-     - 0.140
-     - 1.207 / 1.280 / 1.306
-     - 0.099
+     - 3.196 / 3.283 / 3.417
+     - 0.220
+     - 1.148 / 1.203 / 1.237
+     - 0.088
    * - clk_bit
      - 537
-     - 3.345 / 3.369 / 3.390
-     - 0.045
-     - 1.223 / 1.238 / 1.249
-     - 0.026
+     - 3.193 / 3.212 / 3.236
+     - 0.043
+     - 1.153 / 1.173 / 1.178
+     - 0.025
 
 These arrivals carry the 5% late derate of the constraints. The limits are 3.5 ns of
-insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew),
-and clk_core's latest pin misses the first by 73 ps at ss. The SRAM branch starts on the
-core gate's input and ends before the registers, so at both corners the earliest clk_core
-pin is an SRAM clock (bank 8's write clock at ss, the context memory's read clock at ff)
-and the latest a register of the write path. In release 2.1 (run 15), whose port gates
+insertion and 0.6 ns of skew in each domain (crx specification, Insertion delay and skew).
+The SRAM branch starts on the core gate's input and ends before the registers, so at both
+corners the earliest clk_core pin is bank 8's write clock and the latest a register of the
+write path. In release 2.1 (run 15), whose port gates
 hung behind the core gate on a branch of their own, clk_core's latest pin was bank 3's read
 clock at 3.277 ns with a skew of 0.275 ns at ss. The timing models give the insertion of
 the rising edge without derates and at a sharp clock edge (their clock-tree arcs).
@@ -187,12 +186,12 @@ at 100 MHz.
 
 What breaks first if the clk_core insertion moved is hold on these buses, at 0.25 to
 0.36 ns, in both grades. On the sign-off SPEF, between registers of clk_core and clk_acq
-or clk_bit the launch and capture clocks arrive at most 0.227 ns apart at ss and 0.112 ns
+or clk_bit the launch and capture clocks arrive at most 0.314 ns apart at ss and 0.102 ns
 at ff, against the limit of 0.5 ns (``make clock-checks CLOCK_STAGE=final`` on the layout
-of run 17). The paths from clk_core registers into the enables of the six first-pass
+of run 19). The paths from clk_core registers into the enables of the six first-pass
 clock gates (clk_acq) and of the Viterbi decoder's gate (clk_bit) are captured at the
-gates' clock pins, ahead of their branches, and miss that limit: 1.859 and 1.163 ns at
-ss, and 0.688 ns for the first-pass gates at ff, where the Viterbi gate's 0.452 ns
+gates' clock pins, ahead of their branches, and miss that limit: 1.657 and 1.010 ns at
+ss, and 0.614 ns for the first-pass gates at ff, where the Viterbi gate's 0.401 ns
 passes.
 
 ``hclk`` and clk_core meet only in the host's two FIFOs, whose Gray pointers and reset
@@ -1077,7 +1076,7 @@ crx_deep
 ports, pin order and sides, clocks, modes, constraints, budgets and limits are crx's at
 80 MHz, so a chip takes it with a larger floorplan slot and new pin positions, but no change
 to its wiring or constraints. It is not timed at 100 MHz. Software tells it from crx by the
-ID register (0x43525802, against 0x43525801). Figures are from run 18.
+ID register (0x43525802, against 0x43525801). Figures are from run 18 unless run 19 is named.
 
 .. list-table::
    :header-rows: 1
@@ -1130,8 +1129,7 @@ for the new edges one met2 (north and south) or met3 (east and west) track apart
 The clock enters on the south edge, as in crx, and the clock gates stand 1.45 mm north of
 the pin at the band's centre. The chip's budgets for the ports are crx's at 80 MHz (crx
 interface, Port timing), and the block's clock arrivals are these (the clock checks of
-``make deep-layout-checks`` on the sign-off SPEF of each corner, layout of run 18, DEF
-sha256 7c654e53):
+``make deep-layout-checks`` on the sign-off SPEF of each corner, layout of run 19):
 
 .. list-table::
    :header-rows: 1
@@ -1140,21 +1138,20 @@ sha256 7c654e53):
      - ss
      - ff
    * - clk_core, latest register or SRAM clock pin
-     - 3.636 ns
-     - 1.394 ns
+     - 3.459 ns
+     - 1.309 ns
    * - clk_core skew
-     - 0.391 ns
-     - 0.163 ns
+     - 0.459 ns
+     - 0.159 ns
    * - clk_acq, clk_bit latest
-     - 3.548, 3.394 ns
-     - 1.338, 1.242 ns
+     - 3.297, 3.238 ns
+     - 1.220, 1.191 ns
    * - Crossing arrival difference, worst pair of registers
-     - 0.253 ns
-     - 0.092 ns
+     - 0.320 ns
+     - 0.099 ns
    * - Crossing arrival difference, worst clock-gate enable
-     - 1.923 ns
-     - 0.668 ns
+     - 1.948 ns
+     - 0.665 ns
 
-On this layout clk_core and clk_acq miss the 3.5 ns insertion limit at ss, and the enables
-of the first-pass, Viterbi and context gates miss the 0.5 ns crossing limit (crx
-specification, Clocks of crx_deep).
+The enables of the first-pass, Viterbi and context gates miss the 0.5 ns crossing limit
+(crx specification, Clocks of crx_deep).

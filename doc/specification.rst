@@ -1310,33 +1310,35 @@ A path that ends at a clock gate's enable is captured at the gate's clock pin, a
 its branch, and is held to the 0.5 ns limit like a path between registers. The crossing
 report gives it a row of its own for each direction.
 
-.. list-table:: Clock checks on the sign-off SPEF, layout of run 17 (DEF sha256 3213f896)
+.. list-table:: Clock checks on the sign-off SPEF, crx's layout of run 19
    :header-rows: 1
 
    * - Figure
      - ss
      - ff
    * - Latest pin, clk_core, clk_acq, clk_bit
-     - 3.573, 3.491, 3.390 ns
-     - 1.336, 1.306, 1.249 ns
+     - 3.174, 3.417, 3.236 ns
+     - 1.195, 1.237, 1.178 ns
    * - Skew, clk_core, clk_acq, clk_bit
-     - 0.501, 0.140, 0.045 ns
-     - 0.172, 0.099, 0.026 ns
+     - 0.279, 0.220, 0.043 ns
+     - 0.099, 0.088, 0.025 ns
    * - Crossing difference, register ends
-     - 0.227 ns
-     - 0.112 ns
+     - 0.314 ns
+     - 0.102 ns
    * - Crossing difference, clk_core to clk_acq gate enables (6 first-pass gates)
-     - 1.859 ns
-     - 0.688 ns
+     - 1.657 ns
+     - 0.614 ns
    * - Crossing difference, clk_core to clk_bit gate enable (Viterbi gate)
-     - 1.163 ns
-     - 0.452 ns
+     - 1.010 ns
+     - 0.401 ns
 
-On that layout clk_core misses the insertion limit at ss by 73 ps, and the gate enables
-miss the crossing limit. A first-pass gate drives 1,040 registers through 70 to 139 tree
-cells, so its clock pin is reached 1.5 to 1.8 ns before the registers behind it and
-before the clk_core registers that launch its enable (``channel_enable``). The Viterbi
-gate drives 384 registers, 1.1 ns below its clock pin.
+The gate enables miss the crossing limit. A first-pass gate drives 1,040 registers through
+a branch of its own, so its clock pin is reached 1.3 to 1.7 ns before the registers behind
+it and before the clk_core registers that launch its enable (``channel_enable``). The
+Viterbi gate drives 384 registers, about 1 ns below its clock pin. Meeting the limit needs
+each enable registered again in the capture domain, so that the crossing ends at a
+register. A write to CONTROL's channel bits would then act one clk_acq cycle later, and
+decoding would take one clk_bit cycle more.
 
 Speed grades
 ------------
@@ -2319,9 +2321,8 @@ predicted from release 4.0's figures before the first tree was built.
 
 The limits are crx's: 3.5 ns of insertion, 0.6 ns of skew, and 0.5 ns of crossing
 arrival difference (see Insertion delay and skew). The figures of run 18 are the layout
-tool's, on the kit's nominal extraction. On the sign-off SPEF the same layout (DEF sha256
-7c654e53, built before the inverter pairs were skipped) gives these (the clock checks of
-``make deep-layout-checks``):
+tool's, on the kit's nominal extraction. On the sign-off SPEF the layout of run 19 gives
+these (the clock checks of ``make deep-layout-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -2330,29 +2331,29 @@ tool's, on the kit's nominal extraction. On the sign-off SPEF the same layout (D
      - ss
      - ff
    * - Latest pin, clk_core, clk_acq, clk_bit
-     - 3.636, 3.548, 3.394 ns
-     - 1.394, 1.338, 1.242 ns
+     - 3.459, 3.297, 3.238 ns
+     - 1.309, 1.220, 1.191 ns
    * - Skew, clk_core, clk_acq, clk_bit
-     - 0.391, 0.200, 0.066 ns
-     - 0.163, 0.130, 0.029 ns
+     - 0.459, 0.164, 0.099 ns
+     - 0.159, 0.076, 0.066 ns
    * - Crossing difference, register ends
-     - 0.253 ns
-     - 0.092 ns
+     - 0.320 ns
+     - 0.099 ns
    * - Crossing difference, clk_core to clk_acq gate enables (6 first-pass gates)
-     - 1.923 ns
-     - 0.668 ns
+     - 1.948 ns
+     - 0.665 ns
    * - Crossing difference, clk_core to clk_bit gate enable (Viterbi gate)
-     - 1.336 ns
-     - 0.475 ns
+     - 1.260 ns
+     - 0.462 ns
    * - Crossing difference, clk_acq and clk_bit to clk_core gate enable (context gate)
-     - 0.730, 0.599 ns
-     - 0.298, 0.214 ns
+     - 0.648, 0.593 ns
+     - 0.249, 0.193 ns
 
-clk_core and clk_acq miss the insertion limit at ss on that layout. The context manager's
-context gate, a clk_core gate of 32 registers, takes its enable from the write path's
-``context_take``, which is decoded from the first passes' word toggles (clk_acq) and the
-packet decoder's record toggle (clk_bit), and its clock pin is reached 0.75 ns before its
-registers.
+The gate enables miss the crossing limit at ss, and the first-pass gates' at ff too, for
+the reason given for crx. The context manager's context gate, a clk_core gate of 32
+registers, takes its enable from the write path's ``context_take``, which is decoded from
+the first passes' word toggles (clk_acq) and the packet decoder's record toggle (clk_bit),
+and its clock pin is reached about 0.7 ns before its registers.
 
 Power of crx_deep
 -----------------
