@@ -1,18 +1,18 @@
 name,figure,value
 crx,bench_decode_cycles,4239
-crx,cell_area_um2,600672
+crx,cell_area_um2,600998
 crx,core_area_um2,7.2478e+06
 crx,die_area_um2,7.36548e+06
 crx,excepted_endpoints,380
 crx,exceptions,8
-crx,hold_slack_ns,0.166137
+crx,hold_slack_ns,0.176994
 crx,max_delays_ns,10
 crx,period_ns,12.5
-crx,power_mw,60.5819
-crx,setup_slack_ns,1.82052
-crx,synth_cells,34651
-crx,timed_endpoints,64284
-crx,wire_length_um,3.59852e+06
+crx,power_mw,61.8696
+crx,setup_slack_ns,1.94396
+crx,synth_cells,34641
+crx,timed_endpoints,64292
+crx,wire_length_um,3.60301e+06
 crx_compact,bench_decode_cycles,4239
 crx_compact,cell_area_um2,585967
 crx_compact,core_area_um2,5.19714e+06
@@ -28,19 +28,19 @@ crx_compact,synth_cells,33684
 crx_compact,timed_endpoints,64284
 crx_compact,wire_length_um,3.47896e+06
 crx_deep,bench_decode_cycles,4239
-crx_deep,cell_area_um2,690905
+crx_deep,cell_area_um2,692669
 crx_deep,core_area_um2,1.31672e+07
 crx_deep,die_area_um2,1.33257e+07
 crx_deep,excepted_endpoints,380
 crx_deep,exceptions,8
-crx_deep,hold_slack_ns,0.17712
+crx_deep,hold_slack_ns,0.177993
 crx_deep,max_delays_ns,10
 crx_deep,period_ns,12.5
-crx_deep,power_mw,89.6958
-crx_deep,setup_slack_ns,2.09833
-crx_deep,synth_cells,37721
-crx_deep,timed_endpoints,70596
-crx_deep,wire_length_um,6.43804e+06
+crx_deep,power_mw,89.3517
+crx_deep,setup_slack_ns,1.94569
+crx_deep,synth_cells,38143
+crx_deep,timed_endpoints,70602
+crx_deep,wire_length_um,6.4409e+06
 crx_eco1,bench_decode_cycles,4239
 crx_eco1,cell_area_um2,581411
 crx_eco1,core_area_um2,7.2478e+06
@@ -70,16 +70,16 @@ crx_eco2,synth_cells,33684
 crx_eco2,timed_endpoints,64274
 crx_eco2,wire_length_um,3.5484e+06
 crx_fast,bench_decode_cycles,4241
-crx_fast,cell_area_um2,600672
+crx_fast,cell_area_um2,600998
 crx_fast,core_area_um2,7.2478e+06
 crx_fast,die_area_um2,7.36548e+06
 crx_fast,excepted_endpoints,380
 crx_fast,exceptions,8
-crx_fast,hold_slack_ns,0.166137
+crx_fast,hold_slack_ns,0.176994
 crx_fast,max_delays_ns,10
 crx_fast,period_ns,10
-crx_fast,power_mw,67.9921
-crx_fast,setup_slack_ns,0.720517
-crx_fast,synth_cells,34651
-crx_fast,timed_endpoints,64284
-crx_fast,wire_length_um,3.59852e+06
+crx_fast,power_mw,69.6017
+crx_fast,setup_slack_ns,0.768957
+crx_fast,synth_cells,34641
+crx_fast,timed_endpoints,64292
+crx_fast,wire_length_um,3.60301e+06
