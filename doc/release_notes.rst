@@ -2,6 +2,50 @@
 crx release notes
 =====================
 
+Release 5.1
+===========
+
+Release 5.1 is one revision of the RTL for both designs and a new layout of each (run 19):
+crx, signed off as ``crx`` at 80 MHz and ``crx_fast`` at 100 MHz on one layout, and
+crx_deep. Outlines, pins, pin order, ports, registers and limits are release 5.0's.
+
+Changes since release 5.0
+-------------------------
+
+- The demapper's timing tracker steps the offset late on the ten header words only at the
+  accumulator's full scale (+127), and the S=2 frequency update is e/16. Long clean S=2
+  packets whose word 0 starts early in the first pass's range are decoded right
+  (specification, Timing tracking and Measured quality).
+- STATUS bit 1 is kept in a flop of the register file, set and cleared by two flags that
+  the core reset clears to neither, so a read racing ``reset_n`` returns ERROR or the value
+  from before the reset.
+- crx takes crx_deep's reservation rule: a header result whose reservation is larger than
+  U closes its packet. U lies between 0 and F and is unsigned in both designs (DEEP-1,
+  DEEP-2).
+- The own clock checks time routed layouts on the sign-off SPEF of each corner and hold
+  every crossing into a clock gate's enable to 0.5 ns.
+- Layout: crx's register tree is built in clusters of 20 within 100 um, and both designs
+  keep a tenth of met3 and met4 in global-route reserve. The router's routed-wire repair
+  is sourced from ``tools/``.
+- The bench gains the extra runs ``s2_long``, ``status_reset`` and ``reservations``, run
+  beside ``powerup`` by the sign-off and, for crx_deep, by CI's ``deep-extra-runs`` part.
+  ``make -C tests/demapper_quality`` runs the demapper's decoding statistics by hand.
+- The documents state thirteen behaviours that they gave wrongly or not at all (interface,
+  AHB-Lite slave, Resets, Clock phase, Where requests meet; specification, First pass,
+  Word alignment, Measured accuracy, Packet rules, Records and export; integration notes,
+  Resets).
+
+Known limits
+------------
+
+- Crossings into clock-gate enables miss the 0.5 ns limit on both layouts (README, open
+  items).
+- S=2 packets whose word 0 starts 0.5 to 0.9 sample before the CI, outside the first
+  pass's range, decode wrong more often than in release 5.0 (specification, Measured
+  quality).
+- The limits of release 5.0 stand, less DEEP-1 and DEEP-2.
+
+
 Release 5.0
 ===========
 
