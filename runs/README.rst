@@ -197,3 +197,13 @@ survivors that remain.
      - 0
      - 37,721 / 56,106
      - 690,905
+   * - `19 <19_revision_5_1.rst>`_
+     - release 5.1: mended demapper, STATUS bit 1 and reservation rule
+     - crx and crx_deep routed and signed off (crx, crx_fast, crx_deep)
+     - +0.790 at 10 ns and +2.064 at the final stage (sign-off +1.944, +0.769, +1.946)
+     - 0
+     - +0.181, +0.182 (sign-off +0.177, +0.178)
+     - 0 edges
+     - 0
+     - 34,641 / 49,026 and 38,143 / 55,857
+     - 600,998 and 692,669

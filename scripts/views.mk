@@ -168,16 +168,19 @@ density: $(HANDOFF)/$(DESIGN_TOP).gds
 
 # The block's outline, pins and pin order must stay those of release 1.2, so that the top
 # takes the new views without a change. Release 1.2's abstract is built from its own
-# commit, in a folder of its own.
+# commit, in a folder of its own, by a make that inherits none of this one's variables,
+# since its own rtl list and settings differ.
 RELEASE_1_2_COMMIT := 84e0cae
+RELEASE_1_2_MAKE := env -u MAKEFLAGS -u MAKEOVERRIDES -u RTL_FILES -u RTL_DEFINES -u FLOW_SETTINGS \
+    -u CRX_GRADE $(MAKE)
 RELEASE_1_2 ?= $(BUILD)/release-1.2
 
 $(RELEASE_1_2)/$(DESIGN_TOP).lef:
 	rm -rf $(RELEASE_1_2)/src && mkdir -p $(RELEASE_1_2)/src
 	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
-	$(MAKE) -C $(RELEASE_1_2)/src eco1-gds BUILD=$(abspath $(RELEASE_1_2))/build > $(RELEASE_1_2)/build.log 2>&1 \
+	$(RELEASE_1_2_MAKE) -C $(RELEASE_1_2)/src eco1-gds BUILD=$(abspath $(RELEASE_1_2))/build > $(RELEASE_1_2)/build.log 2>&1 \
 	    || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
-	$(MAKE) -C $(RELEASE_1_2)/src $(abspath $(RELEASE_1_2))/build/eco1/handoff/$(DESIGN_TOP).lef \
+	$(RELEASE_1_2_MAKE) -C $(RELEASE_1_2)/src $(abspath $(RELEASE_1_2))/build/eco1/handoff/$(DESIGN_TOP).lef \
 	    BUILD=$(abspath $(RELEASE_1_2))/build VIEW_DIR=$(abspath $(RELEASE_1_2))/build/eco1/final \
 	    HANDOFF=$(abspath $(RELEASE_1_2))/build/eco1/handoff HANDOFF_WORK=$(abspath $(RELEASE_1_2))/build/eco1/handoff-work \
 	    >> $(RELEASE_1_2)/build.log 2>&1 || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
