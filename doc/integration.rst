@@ -9,14 +9,15 @@ interface document (crx interface, Ports and Port timing) and the block's behavi
 specification (crx specification). These notes give what the chip has to provide around
 the block.
 
-Release 4.0 is one layout sold in two speed grades, ``crx`` with clk_core at 80 MHz and
+crx is one layout sold in two speed grades, ``crx`` with clk_core at 80 MHz and
 ``crx_fast`` at 100 MHz (crx specification, Speed grades). The grades differ only in the
 clk_core period and in what follows from it, such as the port budgets and the hand-off
-constraints. The layout keeps the outline, pins and pin order of release 1.2, and its
-cells and clock trees are new. Its SRAM port gates take clk_core from the pin side of the
-core gate (Clocks and phase at the boundary). Figures are from the routed layout of release
-4.0 (run 17) unless another run is named. Its views replace release 2.1's. Release 5.0
-adds the derivative ``crx_deep`` beside it, with its own outline and views (crx_deep).
+constraints. The layout keeps the outline, pins and pin order of release 1.2. Its SRAM port
+gates take clk_core from the pin side of the core gate (Clocks and phase at the boundary).
+The derivative ``crx_deep`` has its own outline and views (crx_deep). Release 5.1 lays out
+both designs again (run 19), and its views replace release 5.0's. The clock figures are run
+19's, and the other figures are from release 4.0's layout (run 17) or crx_deep's of run 18
+unless run 19 is named.
 
 Clocks and phase at the boundary
 ================================
