@@ -117,3 +117,33 @@ Result
      - 0.320 / 1.948
 
 Sign-off, own checks and what was not run are in the README (State).
+
+Sign-off
+========
+
+``make signoff-80``, ``make signoff-100`` and ``make deep-signoff`` (``--release``), one
+after the other on run 19's layouts, with their figures recorded first by ``signoff run
+--record --only bench,size,placement,routing,parasitics,slack,exceptions,constrained,power``.
+The last lines of each::
+
+    PASS  drc          3 of 3 items passed, 2218 s
+    PASS  mutants      2 of 2 items passed, 2857 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1879 s
+    PASS  mutants      2 of 2 items passed, 2468 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS crx_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 2833 s
+    PASS  mutants      2 of 2 items passed, 3259 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS crx_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each run took 50 to 57 minutes beside the own checks. The own checks of the grade of
+100 MHz and crx_deep's layout checks read the parasitics and timing of the ``--record
+--only`` runs, which time the same layouts with the same extraction, and their gate-level
+runs those of crx_fast's sign-off and of ``signoff run signoff/crx_deep.toml --only
+parasitics,slack,clocks``, since the record runs give no clock arrivals. Every own check
+passed but the crossing checks, which miss on the clock-gate enables alone.
