@@ -35,6 +35,17 @@ Changes since release 5.0
   Word alignment, Measured accuracy, Packet rules, Records and export; integration notes,
   Resets).
 
+Build and sign-off
+------------------
+
+``make gds`` and ``make deep-gds`` build run 19's layouts. ``signoff run --release`` gives
+SIGNOFF PASS with 30 checks, record 16 of 16, as ``crx``, ``crx_fast`` and ``crx_deep``,
+after ``--record --only`` on the checks that give the figures: setup +1.944, +0.769 and
++1.946 ns, hold +0.177, +0.177 and +0.178 ns, power 61.87, 69.60 and 89.35 mW, decode
+4,239, 4,241 and 4,239 cycles. Every own check of both layouts passes but the crossings
+into clock-gate enables. ``.ci/run`` from a clean clone of f4e0186 passed its eleven parts
+in 2,558 s beside other runs. A clean clone's ``make signoff`` was not run.
+
 Known limits
 ------------
 

@@ -9,107 +9,113 @@ sky130hd, timed at 80 and 100 MHz at ss, 1.60 V, 100 C, and handed to chip integ
 Liberty, SDC and pin order.
 
 The block is sold in two speed grades on one layout: `crx` with clk_core at 80 MHz and
-`crx_fast` with clk_core at 100 MHz. Release 4.0 is that layout, signed off at both.
-Release 5.0 adds `crx_deep`, a derivative at 80 MHz whose store is twice as deep, each bank
-built from two 512x32 SRAMs, laid out on an outline of its own. One RTL serves both
-designs; the define `CRX_DEEP` selects the derivative, and crx's synthesized netlist and
-layout are release 4.0's, byte for byte.
+`crx_fast` with clk_core at 100 MHz. `crx_deep` is a derivative at 80 MHz whose store is
+twice as deep, each bank built from two 512x32 SRAMs, laid out on an outline of its own.
+One RTL serves both designs, and the define `CRX_DEEP` selects the derivative. Release 5.1
+is a revision of that RTL with a new layout of each design (run 19).
 
 <img src="doc/images/crx_layout.png" width="40%" alt="Routed crx, signal layers">
 <img src="doc/images/crx_deep_layout.png" width="53%" alt="Routed crx_deep, signal layers">
 
-The pictures show release 4.0's routed layout of crx (run 17), about 3.4 x 2.1 mm, made by
-`make doc-picture`, and crx_deep's (run 18), about 4.6 x 2.9 mm, made by
-`make deep-doc-picture`.
+The pictures show run 19's routed layouts of crx, about 3.4 x 2.1 mm, made by
+`make doc-picture`, and of crx_deep, about 4.6 x 2.9 mm, made by `make deep-doc-picture`.
 
 ## Targets
 
 A sign-off figure names the commit whose layout was signed off, and an own check's figure
-the run that made it. crx's layout is that of commit 8fa0998, signed off at 9224c5c, whose
-constraint change left it byte for byte the same; crx_deep's is that of commit abfd6a2.
-`runs/signoff.csv` holds the sign-off figures. Release 2.1's and 3.0's figures are in the
-release notes. crx_deep's limits are crx's at 80 MHz but its outline's.
+the run that made it. Both layouts are those of commit d174b35 (run 19), and no later
+commit changes an input of their stages. `runs/signoff.csv` holds the sign-off figures.
+Earlier releases' figures are in the release notes. crx_deep's limits are crx's at 80 MHz
+but its outline's.
 
 | Target | Limit | crx, 80 MHz | crx_fast, 100 MHz | crx_deep, 80 MHz |
 |---|---|---|---|---|
-| Cells | 76,000 (38,000 planned) | 34,651 synthesized, 48,947 placed (run 17, 9224c5c) | the same layout | 37,721 synthesized, 56,106 placed (run 18, abfd6a2) |
-| Outline and pins | crx: those of release 1.2; crx_deep: 1.6:1 at 44%, crx's pin order | the same (run 17) | the same layout | 4617.48 x 2885.92 um, crx's pin order and sides (run 18) |
-| Die area | crx: 7,350,000 to 7,366,000 um2; crx_deep: 13,800,000 um2 | 7,365,475 um2 (run 17, 9224c5c) | the same layout | 13,325,678 um2 (run 18, abfd6a2) |
-| Setup, both modes, ss, tt and ff | met | +1.821 ns (run 17, 9224c5c) | +0.721 ns (run 17, 9224c5c) | +2.098 ns (run 18, abfd6a2) |
-| Hold, both modes, ss, tt and ff | met | +0.166 ns (run 17, 9224c5c) | +0.166 ns (run 17, 9224c5c) | +0.177 ns (run 18, abfd6a2) |
-| Insertion delay, ss | 3.5 ns | 3.317 ns (run 17, trial D) | the same tree | 3.455 ns (run 18) |
-| Skew within a domain, ss | 0.6 ns | 0.426 ns (run 17, trial D) | the same tree | 0.346 ns (run 18) |
-| Crossing arrival difference | 0.5 ns | 0.156 ns (run 17, trial D) | the same tree | 0.184 ns (run 18) |
-| Clock slew at tt | 150 ps | 123 ps (run 17, 9224c5c) | 123 ps (run 17, 9224c5c) | 126 ps (run 18, abfd6a2) |
-| Power, four-channel workload | 65 mW (crx_fast 81, crx_deep 92) | 60.58 mW (run 17, 9224c5c) | 67.99 mW (run 17, 9224c5c) | 89.70 mW (run 18, abfd6a2) |
-| SRAMs' own power | 4.3 mW | 0.55 mW, estimate (run 17, 9224c5c) | 0.64 mW, estimate (run 17, 9224c5c) | 0.72 mW, estimate (run 18, abfd6a2) |
-| Static IR drop per rail | 3% | 0.016%, estimate (run 17, 9224c5c) | 0.020%, estimate (run 17, 9224c5c) | 0.015%, estimate (run 18, abfd6a2) |
-| Routing, antenna, DRC and LVS | clean | clean (run 17, 9224c5c) | clean (run 17, 9224c5c) | clean (run 18, abfd6a2) |
-| decode_cycles, longest S=8 packet | under 4,300 | 4,239 (run 17, 9224c5c) | 4,241 (run 17, 9224c5c) | 4,239 (run 18, abfd6a2) |
-| Bench runs, RTL and netlists | all pass | all pass (run 17, 9224c5c) | all pass at 10 ns (run 17, 9224c5c) | all pass (run 18, abfd6a2) |
-| Line and branch coverage | 90% | 97.0% and 95.7% (run 17, 9224c5c) | the same | 97.6% and 96.3% (run 18, abfd6a2) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0% (run 17, 9224c5c) | the same | 93.3% and 90.0% (run 18, abfd6a2) |
+| Cells | 76,000 (38,000 planned) | 34,641 synthesized, 49,026 placed | the same layout | 38,143 synthesized, 55,857 placed |
+| Outline and pins | crx: those of release 1.2; crx_deep: 1.6:1 at 44%, crx's pin order | the same (`make lef-compare`) | the same layout | 4617.48 x 2885.92 um, crx's pin order and sides (`make deep-lef-compare`) |
+| Die area | crx: 7,350,000 to 7,366,000 um2; crx_deep: 13,800,000 um2 | 7,365,475 um2 | the same layout | 13,325,678 um2 |
+| Setup, both modes, ss, tt and ff | met | +1.944 ns | +0.769 ns | +1.946 ns |
+| Hold, both modes, ss, tt and ff | met | +0.177 ns | +0.177 ns | +0.178 ns |
+| Insertion delay, ss, sign-off SPEF | 3.5 ns | 3.417 ns (clk_acq) | the same tree | 3.459 ns (clk_core) |
+| Skew within a domain, ss, sign-off SPEF | 0.6 ns | 0.279 ns | the same tree | 0.459 ns |
+| Crossing arrival difference, ss, sign-off SPEF | 0.5 ns | registers 0.314 ns; clock-gate enables 1.657 ns, **missed** | the same tree | registers 0.320 ns; clock-gate enables 1.948 ns, **missed** |
+| Clock slew at tt | 150 ps | 103 ps | 103 ps | 130 ps |
+| Power, four-channel workload | 65 mW (crx_fast 81, crx_deep 92) | 61.87 mW | 69.60 mW | 89.35 mW |
+| SRAMs' own power | 4.3 mW | 0.56 mW, estimate | 0.65 mW, estimate | 0.72 mW, estimate |
+| Static IR drop per rail | 3% | 0.015%, estimate | 0.015%, estimate | 0.015%, estimate |
+| Routing, antenna, DRC and LVS | clean | clean | clean | clean |
+| decode_cycles, longest S=8 packet | under 4,300 | 4,239 | 4,241 | 4,239 |
+| Bench runs, RTL and netlists | all pass | all pass | all pass at 10 ns | all pass |
+| Line and branch coverage | 90% | 97.6% and 96.3% | the same | 97.6% and 96.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85.0% | the same | 93.3% and 90.0% |
+
+The sign-off figures are those of run 19's sign-off runs at commit 3d6e015, and the clock figures
+those of the own clock checks on their sign-off SPEF.
 
 ## State
 
-Release 5.0 adds crx_deep. `signoff run signoff/crx_deep.toml --record` gives SIGNOFF PASS
-with 29 checks on the layout of commit abfd6a2 (46 minutes), and `--release` gives SIGNOFF PASS with 30 checks, record 16 of 16 (39 minutes). Its own checks pass
-but two: equivalence of the stitched and routed netlists with the RTL, the scan flush
-through eight chains of 11,909 flops in both netlists, the divider, four-state, power-up
-(10 of 10) and SRAM idle runs (38 ports), the clock checks with pulse widths (clk_core
-3.455 ns latest and 0.346 ns skew at ss, 1.406 and 0.150 ns at ff, crossings 0.184 ns),
-the path, port, named-risk, reset-tree, reset-arc, SRAM slew and budget reports, the
-floorplan check (44.01%), `check-views`, the abstract held to crx's pin order, density,
-own power at tt (32.57 mW without the SRAM allowance, drop 0.47%) and the gate-level
-power-up runs at ss and ff. The reset-window and counter-window runs pass at ss and fail at
-ff on two setup violations of one register (see the open items). crx's synthesized
-netlist and layout are release 4.0's byte for byte (netlist sha256 3ec05f79, DEF 3213f896),
-and crx's function checks pass at the head in CI. CI passed its ten parts in 1,400 s (23.3 minutes) from a clean clone of c13dfa2 on
-the idle machine, against 1,203 s for release 4.0's eight; crx_deep's bench and flow to its
-early sign-off add the difference.
+`signoff run signoff/crx.toml --release` gives SIGNOFF PASS with 30 checks (record 16 of
+16), as do `signoff/crx_fast.toml` (30 checks, record 16 of 16) and `signoff/crx_deep.toml` (30 checks, record 16 of 16), each on run 19's
+layout. Their figures were recorded first by `signoff run --record --only` on the checks
+that give them. The own checks of both layouts pass but the crossing checks (below):
+equivalence of the stitched and routed netlists with the RTL, the scan flush (crx: 8 chains
+of 11,017 flops; crx_deep: 8 chains of 11,910 flops), the divider, four-state, power-up (10 of 10) and SRAM idle runs,
+the reset-arc cases, the clock insertion, skew and pulse-width checks on the sign-off SPEF,
+the path, port, named-risk, reset-tree, reset-arc, SRAM slew and budget reports at each
+grade, the floorplan check, the views and `check-views`, the abstracts held to release
+1.2's (crx) and to crx's pin order (crx_deep), density, own power at tt (31.85 mW on crx and 32.24 mW on crx_deep without the SRAM
+allowance), and the gate-level
+power-up, reset-window and counter-window runs at ss and ff. The grade of 100 MHz and crx_deep's layout checks read the `--record --only` runs' parasitics and timing, and their gate-level runs crx_fast's sign-off and a `--only parasitics,slack,clocks` run of crx_deep (run 19).
 
-Release 4.0 gives SIGNOFF PASS as `crx` and as `crx_fast`, with `--record` (29 checks each,
-run 17) and with `--release` (record 16 of 16 each), and passes every own check at both
-grades. A clean clone of 9242907 ran `make signoff` (8 threads, 12 sign-off jobs) without an
-error in 112 minutes: the layout was rebuilt byte for byte (DEF sha256 3213f896), both
-sign-offs passed with the release bars, and every own check passed.
+CI passed its eleven parts in 2,558 s (42.6 minutes, with SIGNOFF_JOBS=4 and NUM_THREADS=4) from a clean clone of f4e0186, beside other runs on the machine.
 
 These items are open.
 
-- The whole sign-off of crx and crx_fast was not run again at the head. Their layout and
-  synthesized netlist are release 4.0's, byte for byte, and the RTL, bench and design
-  description changed around them; CI runs their function checks. A clean clone's
-  `make signoff` of release 5.0 was not run either: it takes the three sign-offs and the
-  own checks of both layouts, over four hours.
-- crx_deep's reset-window and counter-window runs fail at ff on
-  `u_second_pass/u_demapper/token_w[14]`, whose D misses setup by 8 to 33 ps when reset_n
-  falls 1.6 ns before a clk_core edge; the register is cleared by the same reset.
-- crx keeps its reservation rule, under which a third long packet can truncate a reserved
-  one, and its unreserved count can wrap (DEEP-1, DEEP-2); both need crx's netlist to
-  change. crx_deep closes such a packet instead.
-- crx_deep's register tree reaches its latest register 45 ps inside the 3.5 ns limit; the
-  clock gates of its link table cost about 0.3 ns and save about 5 mW.
+- Every crossing into a clock gate's enable misses the 0.5 ns limit: clk_core into the
+  six first-pass gates (clk_acq) 1.657 ns at ss and 0.614 ns at ff on crx, 1.948 and
+  0.665 ns on crx_deep; clk_core into the Viterbi gate (clk_bit) 1.010 ns at ss on crx and
+  1.260 ns on crx_deep; clk_acq and clk_bit into crx_deep's context gate (clk_core) 0.648
+  and 0.593 ns at ss. Each gate sits ahead of its branch, so its clock pin sees the clock
+  1.0 to 1.9 ns before the registers that launch its enable. No change to the tree meets it:
+  the enables would have to be registered again in the capture domain, which moves CONTROL's
+  channel bits one clk_acq cycle later and decoding one clk_bit cycle later. The misses are
+  rows of signoff/pending.
+- S=2 packets whose word 0 starts 0.5 to 0.9 sample before the CI, outside the first
+  pass's range, are decoded wrong more often than before the tracker's change (7 of 300 in
+  the stress row of Measured quality, against none), and two of 240 S=8 stress packets get
+  a wrong header (specification, Measured quality). `make -C tests/demapper_quality table`
+  fails on those rows.
 - While `record_ready` is held low, shortest packets take all 32 contexts before the
   store's pages (DEEP-4); REFUSED then counts hits with STATUS bit 1 low. No bench run
   shows it.
+- The interface's row for hits close together states what a simulation of the store
+  showed: the earlier word 0 is served first when the store is free, and hits waiting
+  together go lowest channel first.
+- STATUS bit 1 is kept hazard-free by the structure of one flop's input (a multiplexer on
+  its own output); no constraint holds that structure through a later synthesis or ECO.
+  The gate-level reset-window runs send no STATUS read with bit 1 set.
 - The port budgets of crx_fast are 0.8 of crx's (SPD-6), which the specification sets.
 - The SRAM figures rest on typical views with derates from a sibling macro's corner views;
   temperature is not covered (crx integration notes, SRAM timing budget).
 - The AHB wait states and reset times at both grades rest on the RTL and one probe of the
   testbench's host run (SPD-5).
+- The integration notes' port, path and view figures are run 17's (release 4.0's layout)
+  where run 19 is not named.
 - The held wordline of PWR-1 was not simulated as a circuit.
 - The gate-level runs keep one clock phase between hclk and clk_core, and the counter-window
   runs sweep one increment.
 - The block holds no metal fill, and the placement does not hold the plan's unit order by
   fences.
 - Five mutants survive that no port shows (run 10).
-- Sign-off's rtl check leaves 68 compare points to random cycles.
+- Sign-off's rtl check leaves 68 compare points (crx_deep 69) to random cycles.
 - The CRC and whitening are checked without the Core specification's vectors.
+- A clean clone's `make signoff` of release 5.1 was not run; it takes the three sign-offs
+  and the own checks of both layouts, about four hours.
 
 ## Releases
 
 | Release | Commit | Layout | Sign-off |
 |---|---|---|---|
+| 5.1 | 3d6e015 | run 19, crx for 80 and 100 MHz, and crx_deep | PASS on `crx`, `crx_fast` and `crx_deep` |
 | 5.0 | c13dfa2 | crx: release 4.0's; crx_deep: run 18 | PASS on `crx_deep` |
 | 4.0 | 9242907 | run 17, for 80 and 100 MHz | PASS on `crx` and `crx_fast` |
 | 3.0 | 0beb14c | crx_compact, release 2.1's RTL on a smaller outline (run 16) | PASS on `crx_compact` |
@@ -139,6 +145,7 @@ because the locked limits of crx_fast and crx_deep have been added since, and at
 | `make own-checks` | the own checks of crx's layout at both grades |
 | `make deep-own-checks` | the own checks of crx_deep's layout at 80 MHz, against its sign-off run |
 | `make extra-runs`, `make deep-extra-runs` | the bench runs that the sign-off configuration adds beside design.json's twelve, alone |
+| `make -C tests/demapper_quality decoding` (and `table`, `tracker`) | the demapper's decoding statistics, run by hand, not in CI |
 
 CI runs crx's function checks with coverage and mutants, which count its extra runs, and
 crx_deep's bench and extra runs only, since the draw of mutants takes most of CI's time and
