@@ -419,5 +419,30 @@ def s2_long():
     return case
 
 
+def preamble():
+    case = Case("preamble", 1012, 0x00F00000, 1,
+                "access addresses without a preamble, after a preamble cut to 64 samples, and "
+                "160 samples after a whole preamble, which give no hit; after a preamble cut to "
+                "128 samples and 24 samples after a whole one, which give a hit; fast pacing")
+    # the first pass of the packets that give a hit is modelled exactly
+    heard = {"exact": True}
+    unheard = {"hit": False}
+    plans = [
+        [(S2, 6, heard), (S2, 4, {"preamble": 0, **unheard}), (S8, 2, {"preamble": 64, **unheard}),
+         (S2, 9, {"preamble": 128, **heard})],
+        [(S8, 3, heard), (S2, 5, {"preamble_gap": 160, **unheard}), (S2, 7, {"preamble_gap": 24, **heard}),
+         (S2, 2, {"preamble": 0, **unheard})],
+        [(S2, 8, heard), (S8, 1, {"preamble": 0, **unheard}), (S2, 3, {"preamble": 64, **unheard}),
+         (S2, 5, heard)],
+        [(S2, 3, heard), (S2, 6, {"preamble": 128, **heard}), (S8, 0, {"preamble_gap": 160, **unheard}),
+         (S2, 4, {"preamble_gap": 24, **heard})],
+    ]
+    ends = []
+    for channel, plan in enumerate(plans):
+        ends.append(chain(case, channel, 200 + 150 * channel, plan, gap=600 + scenario.PREAMBLE_SAMPLES))
+    case.periods = max(ends)
+    return case
+
+
 ALL = [workload, s2, air_rate, crc_export, headers, pressure, overlap, cut_short, traffic, powerup, last_reads,
-       low_snr, s2_long]
+       low_snr, s2_long, preamble]

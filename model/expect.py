@@ -75,9 +75,10 @@ def check_certain(case, outcome, on_air):
 def decide(case):
     """Outcome of every packet from the packet handling rules."""
     outcomes = []
-    for packet in case.packets:
+    heard = [packet for packet in case.packets if packet.hit]
+    for packet in heard:
         frame = packet.frame
-        later = [other for other in case.packets
+        later = [other for other in heard
                  if other.channel == packet.channel and other.start > packet.start]
         stored = frame.words
         if later:
@@ -106,6 +107,35 @@ def decide(case):
         check_certain(case, outcome, on_air)
         outcomes.append(outcome)
     return outcomes
+
+
+def check_unheard(case):
+    """A packet that must give no hit gives none in the first-pass model, and gives one at its CI
+    when the model opens windows without the preamble timer, so that only the preamble rule
+    keeps it out."""
+    found = {}
+    for packet in case.packets:
+        if packet.hit:
+            continue
+        config = case.channels[packet.channel]
+        where = f"{case.name}: channel {packet.channel} packet at {packet.start}"
+        for pacing in case.pacing:
+            if packet.channel not in pacing.channels:
+                raise ValueError(f"{where} is not delivered from period 0 on")
+        for rule in (True, False):
+            if (packet.channel, rule) not in found:
+                found[packet.channel, rule] = first_pass.hits(case.streams[packet.channel],
+                                                              config.access_address,
+                                                              case.hit_threshold, rule)
+        first = packet.start + scenario.PREAMBLE_SAMPLES - packet.preamble_gap - packet.preamble
+        heard = [hit for hit in found[packet.channel, True]
+                 if first <= hit.center <= packet.end_index]
+        if heard:
+            raise ValueError(f"{where} gives a first-pass hit at {heard[0].center}")
+        near = [hit for hit in found[packet.channel, False]
+                if abs(hit.center + 1 - packet.timestamp_index) <= TOLERANCE]
+        if len(near) != 1:
+            raise ValueError(f"{where} gives {len(near)} hits near its CI without the preamble rule")
 
 
 def pack_nibbles(nibbles):
@@ -272,7 +302,7 @@ def write_hex(path, words, digits, what):
 
 
 def describe(case, outcomes, cycles):
-    names = {KIND_RECORD: "record", KIND_NO_RECORD: "no record"}
+    names = {KIND_RECORD: "record", KIND_NO_RECORD: "no record", None: "no hit"}
     reasons = {0: "", REASON_RESERVED_CI: " (reserved CI)", REASON_LENGTH: " (length over limit)",
                REASON_CUT: " (cut before its header)",
                REASON_TRUNCATED: " (truncated by a new hit)"}
@@ -288,11 +318,18 @@ def describe(case, outcomes, cycles):
         lines.append(f"from period {first}: record_ready {modes[mode]}")
     lines.append("")
     lines.append("chan  start  timestamp   S  len  words  outcome")
-    for outcome in sorted(outcomes, key=lambda item: item.packet.start):
-        packet = outcome.packet
+    decided = {id(outcome.packet): outcome for outcome in outcomes}
+    for packet in sorted(case.packets, key=lambda item: item.start):
+        outcome = decided.get(id(packet), Outcome(packet, None))
         frame = packet.frame
         scheme = {0: "8", 1: "2"}.get(packet.ci, f"r{packet.ci}")
         text = names[outcome.kind] + reasons[outcome.reason]
+        if packet.preamble == 0:
+            text += ", no preamble"
+        elif packet.preamble != scenario.PREAMBLE_SAMPLES:
+            text += f", only the last {packet.preamble} preamble samples"
+        if packet.preamble_gap:
+            text += f", {packet.preamble_gap} noise samples between preamble and access address"
         if outcome.kind == KIND_RECORD and not frame.crc_ok:
             text += ", crc_ok 0 and export"
         if packet.optional:
@@ -313,6 +350,7 @@ def describe(case, outcomes, cycles):
 
 def write_case(case, folder):
     outcomes = decide(case)
+    check_unheard(case)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "config.hex"), config_entries(case), 16, "register writes")
     stimulus = stimulus_entries(case)

@@ -67,8 +67,9 @@ def correlations(hard, pattern):
     return matches
 
 
-def hits(phase8, access_address, threshold):
-    """Every hit of the stream, in order."""
+def hits(phase8, access_address, threshold, require_preamble=True):
+    """Every hit of the stream, in order. Without require_preamble a window opens whatever the
+    preamble timer holds."""
     unwrapped, cut, steps = phases(phase8)
     hard = decisions(unwrapped)
     pattern = expected_pattern(access_address)
@@ -96,7 +97,7 @@ def hits(phase8, access_address, threshold):
             timer -= 1
 
         # peak rule
-        if window is None and timer and matches[n] >= threshold:
+        if window is None and (timer or not require_preamble) and matches[n] >= threshold:
             window = [n, []]
         if window is None:
             continue

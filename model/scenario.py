@@ -25,6 +25,7 @@ HIT_THRESHOLD = 56
 
 # sample offset of coded bit 0 of the CI from the first preamble sample
 CI_OFFSET = ble.CI_SYMBOL * gfsk.SAMPLES_PER_SYMBOL
+PREAMBLE_SAMPLES = ble.PREAMBLE_LENGTH * gfsk.SAMPLES_PER_SYMBOL
 
 
 class ChannelConfig:
@@ -65,7 +66,8 @@ class Packet:
 
     def __init__(self, channel, start, ci, payload_length, note="", flip_pdu_bits=(),
                  flip_crc_bits=(), header_length=None, cut=None, optional=False,
-                 measure=False, exact=False, white_noise=None, pdu=None, burst=None):
+                 measure=False, exact=False, white_noise=None, pdu=None, burst=None,
+                 preamble=PREAMBLE_SAMPLES, preamble_gap=0, hit=True):
         self.channel = channel
         self.start = start
         self.ci = ci
@@ -82,6 +84,11 @@ class Packet:
         # a PDU and a burst given here replace the case's random ones
         self.pdu = pdu
         self.given_burst = burst
+        # only the last preamble samples are sent, this many samples before the access address
+        self.preamble = preamble
+        self.preamble_gap = preamble_gap
+        # a packet that must give no first-pass hit has no outcome and holds no page
+        self.hit = hit
         self.frame = None
         self.burst = None
         self.count = 0
@@ -173,7 +180,14 @@ class Case:
             if end > self.periods:
                 raise ValueError(f"{self.name}: packet on channel {packet.channel} "
                                  "runs past the end")
-            streams[packet.channel][packet.start:end] = samples
+            stream = streams[packet.channel]
+            stream[packet.start + PREAMBLE_SAMPLES:end] = samples[PREAMBLE_SAMPLES:]
+            first = packet.start + PREAMBLE_SAMPLES - packet.preamble_gap - packet.preamble
+            if first < 0:
+                raise ValueError(f"{self.name}: preamble on channel {packet.channel} starts "
+                                 "before the case")
+            stream[first:first + packet.preamble] = samples[PREAMBLE_SAMPLES - packet.preamble:
+                                                            PREAMBLE_SAMPLES]
         self.streams = streams
 
     def sample_order(self):

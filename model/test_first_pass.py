@@ -51,6 +51,26 @@ class FirstPassTest(unittest.TestCase):
                 checked += 1
         self.assertEqual(checked, len(scenario.reset_channels(6)))
 
+    def test_unheard_packets(self):
+        # the preamble case's silent packets pass the check, and a whole packet marked silent fails it
+        case = cases.preamble()
+        case.build()
+        expect.check_unheard(case)
+        whole = next(packet for packet in case.packets
+                     if packet.hit and packet.preamble == scenario.PREAMBLE_SAMPLES
+                     and not packet.preamble_gap)
+        whole.hit = False
+        with self.assertRaises(ValueError):
+            expect.check_unheard(case)
+
+        # a silent packet that no access address of its channel matches fails it too
+        case = cases.preamble()
+        case.build()
+        silent = next(packet for packet in case.packets if not packet.hit)
+        case.channels[silent.channel].access_address ^= 0x0000FFFF
+        with self.assertRaises(ValueError):
+            expect.check_unheard(case)
+
 
 if __name__ == "__main__":
     unittest.main()

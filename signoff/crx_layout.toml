@@ -48,11 +48,12 @@ reason = "the sram views limit address and mask slew to 0.04 ns, the edge of the
 # Runs beside the design's bench, which has its twelve, and which coverage and mutants count:
 # every unit's first result after a reset held from time zero (tests/powerup repeats it from
 # ten start states), clean long S=2 packets with word 0 across the first pass's range, a
-# STATUS read that reset_n meets, and the reservation rule with five longest packets at once.
+# STATUS read that reset_n meets, the reservation rule with five longest packets at once, and
+# access addresses without a whole preamble or after its hold time, which give no hit.
 # make extra-runs runs them alone.
 [[extra_bench]]
 top = "crx_tb"
 files = ["tb/crx_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=powerup", "+test=s2_long", "+test=status_reset", "+test=reservations"]
+plusargs = ["+test=powerup", "+test=s2_long", "+test=status_reset", "+test=reservations", "+test=preamble"]
