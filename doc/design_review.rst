@@ -22,7 +22,8 @@ derivative crx_deep was worked through case by case from the requirements, the
 specification, the interface and integration documents and the RTL change, with probe
 simulations of its cases (DEEP-1 to DEEP-8), and release 4.0's hold repair was traced path
 by path at ff (RV-22). Four faults of release 5.0 found in its use, each traced to its
-cause in the RTL or the flow, are RV-23 to RV-26. Each
+cause in the RTL or the flow, are RV-23 to RV-26. RV-27 is a one-line fault of the first pass
+that every bench run of release 5.1 passed. Each
 finding below gives the
 failing case, its severity, the change made, and the testbench run (``+test=NAME``) or flow
 run that covers it. Runs and their results are listed
@@ -690,3 +691,19 @@ in ``runs/``.
      - The checks read the sign-off SPEF of each corner and hold gate enables to the limit
        in rows of their own. The enables still miss it (README, open items).
      - ``make clock-checks CLOCK_STAGE=final`` and crx_deep's layout checks (run 19)
+   * - RV-27
+     - With the preamble timer loaded whenever no preamble was seen, instead of when one
+       was, the first pass opened a window on any access address, and every bench run
+       passed, because each of their packets has a whole preamble.
+     - medium
+     - No RTL change. The bench case ``preamble`` sends access addresses with no preamble,
+       with only the last 64 preamble samples, and 160 samples after a whole preamble, which
+       must give no hit, beside ones after the last 128 preamble samples and 24 samples after a
+       whole preamble, which must. The case generator holds each silent packet to no hit in
+       the first-pass model and to a hit at its CI when the model ignores the timer. On
+       the bench of commit 5f6329d the run fails on that fault with a record for the first
+       packet without a preamble, and on PREAMBLE_RUN at 7 or a timer that never counts
+       down. PREAMBLE_HOLD at 530 instead of 576 still passes, because noise after a
+       preamble can prolong the alternation runs by some coded bits, so the case does not
+       bound the hold time.
+     - ``+test=preamble`` (extra bench) on both designs

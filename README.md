@@ -106,6 +106,10 @@ These items are open.
 - The block holds no metal fill, and the placement does not hold the plan's unit order by
   fences.
 - Five mutants survive that no port shows (run 10).
+- The bench case `preamble` holds the first pass to its preamble rule but does not bound
+  the preamble timer's hold: the first pass with a hold of 530 samples instead of 576
+  passes it, because noise after a preamble can prolong the alternation runs by a few coded
+  bits (crx design review, RV-27).
 - Sign-off's rtl check leaves 68 compare points (crx_deep 69) to random cycles.
 - The CRC and whitening are checked without the Core specification's vectors.
 - A clean clone's `make signoff` of release 5.1 was not run; it takes the three sign-offs
