@@ -66,7 +66,7 @@ grade, the floorplan check, the views and `check-views`, the abstracts held to r
 allowance), and the gate-level
 power-up, reset-window and counter-window runs at ss and ff. The grade of 100 MHz and crx_deep's layout checks read the `--record --only` runs' parasitics and timing, and their gate-level runs crx_fast's sign-off and a `--only parasitics,slack,clocks` run of crx_deep (run 19).
 
-CI passed its eleven parts in 2,558 s (42.6 minutes, with SIGNOFF_JOBS=4 and NUM_THREADS=4) from a clean clone of f4e0186, beside other runs on the machine.
+CI passed its eleven parts in 1,923 s (32.0 minutes, with SIGNOFF_JOBS at the 15 cores and an empty HOME) from a clean clone of 6021ef7, the machine otherwise idle. Its function checks of crx count the extra bench runs, `preamble` among them, in coverage and mutants, and `deep-extra-runs` runs crx_deep's.
 
 These items are open.
 
